@@ -47,16 +47,17 @@ module npe_lane_stage (
   // First three events of that line
   // ==========================================================================
 
-  logic        first_found;
-  logic        second_found;
-  logic        third_found;
-  logic [1:0]  first_index;
-  logic [1:0]  second_index;
-  logic [1:0]  third_index;
-  logic        line_marker;
-  logic [23:0] first_event;
-  logic [23:0] second_event;
-  logic [23:0] third_event;
+  logic             first_found;
+  logic             second_found;
+  logic             third_found;
+  logic [1:0]       first_index;
+  logic [1:0]       second_index;
+  logic [1:0]       third_index;
+  logic             line_marker;
+  logic [3:0][23:0] line_events;
+  logic [23:0]      first_event;
+  logic [23:0]      second_event;
+  logic [23:0]      third_event;
 
   always_comb begin
     first_found  = 1'b0;
@@ -82,9 +83,10 @@ module npe_lane_stage (
   end
 
   assign line_marker  = marker[slot];
-  assign first_event  = event_word[slot][first_index];
-  assign second_event = event_word[slot][second_index];
-  assign third_event  = event_word[slot][third_index];
+  assign line_events  = event_word[slot];
+  assign first_event  = line_events[first_index];
+  assign second_event = line_events[second_index];
+  assign third_event  = line_events[third_index];
 
   // ==========================================================================
   // Pairing

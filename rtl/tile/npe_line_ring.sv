@@ -34,16 +34,13 @@ module npe_line_ring (
 
   assign line = bank_rdata[issue_bank];
 
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      for (int word = 0; word < 4; word++) begin
-        if (issue_marker) begin
-          line_pending[lane][word] = word == 0;
-        end else begin
-          line_pending[lane][word] = line[32 * word + 31] & (line[32 * word + 28 +: 3] == 3'(lane));
-        end
-      end
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    for (genvar word = 0; word < 4; word++) begin : g_word
+      assign line_pending[lane][word] = issue_marker ? word == 0 : line[32 * word + 31] & (line[32 * word + 28 +: 3] == 3'(lane));
     end
+  end
+
+  always_comb begin
     for (int word = 0; word < 4; word++) begin
       line_word[word] = {line[32 * word + 16 +: 8], line[32 * word +: 16]};
     end
@@ -64,14 +61,9 @@ module npe_line_ring (
 
   assign tail = head_q + count_q[1:0];
 
-  always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        pending_next[slot][lane] = pending_q[slot][lane];
-        if (take_slot[lane] == 2'(slot)) begin
-          pending_next[slot][lane] = pending_q[slot][lane] & ~take_mask[lane];
-        end
-      end
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+      assign pending_next[slot][lane] = take_slot[lane] == 2'(slot) ? pending_q[slot][lane] & ~take_mask[lane] : pending_q[slot][lane];
     end
   end
 

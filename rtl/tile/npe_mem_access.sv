@@ -112,15 +112,17 @@ module npe_mem_access (
   // Sequence
   // ==========================================================================
 
-  logic        capture_q;
-  logic        ack_q;
-  logic [31:0] read_data_q;
-  logic [31:0] table_word;
-  logic [31:0] bank_word;
-  logic        finish;
+  logic         capture_q;
+  logic         ack_q;
+  logic [31:0]  read_data_q;
+  logic [31:0]  table_word;
+  logic [127:0] bank_line;
+  logic [31:0]  bank_word;
+  logic         finish;
 
   assign table_word = request_addr[0] ? pop_rdata[63:32] : pop_rdata[31:0];
-  assign bank_word  = bank_rdata[bank][32 * request_addr[1:0] +: 32];
+  assign bank_line  = bank_rdata[bank];
+  assign bank_word  = bank_line[32 * request_addr[1:0] +: 32];
   assign finish     = capture_q | (granted & request_we) | (start & ~to_table & ~to_bank);
 
   always_ff @(posedge clk) begin
