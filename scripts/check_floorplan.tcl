@@ -62,6 +62,8 @@ set lane_top_layer    M5
 set tile_top_layer    M7
 set lane_south_ports  {^pe_clk$ ^ref_clk$ ^rst_ ^pmc_ ^scan_}
 set lane_read_ports   {^evf_rdata ^evf_raddr ^evf_ren$}
+set lane_chains       {pe_clk:0 ref_clk:1}
+set tile_chains       {core_clk:16,17,18,19 rx_clk:20 ref_clk:21}
 
 # ==============================================================================
 # Settings
@@ -492,5 +494,94 @@ foreach inst [$block getInsts] {
 }
 item [expr { [llength $plain] == 0 && $scan > 0 }] "scan flops" \
   "$scan scan, $synchronizers reset synchronizer stages, [llength $plain] other plain [lrange $plain 0 3]"
+
+# Chains as the plan numbers them, in the settings and in the database
+set planned [set ${level}_chains]
+item [expr { [setting SCAN_CHAINS] eq $planned }] "setting SCAN_CHAINS" \
+  "[setting SCAN_CHAINS] against $planned"
+
+# Clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_port { iterm } {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver [$candidate getInst]
+      }
+    }
+    if { $driver == "" } {
+      return ""
+    }
+    set iterm [$driver findITerm CLK]
+    if { $iterm == "NULL" } {
+      set iterm [$driver findITerm A]
+    }
+    if { $iterm == "NULL" } {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Each chain is walked from scan_in to scan_out through the flops' SI and QN
+# pins, and through any buffers that placement put between them
+set chained 0
+foreach entry $planned {
+  lassign [split $entry :] domain bits
+  foreach bit [split $bits ,] {
+    set input [$block findBTerm "scan_in\[$bit\]"]
+    set output [$block findBTerm "scan_out\[$bit\]"]
+    if { $input == "NULL" || $output == "NULL" } {
+      item 0 "chain $bit" "no port scan_in\[$bit\] or scan_out\[$bit\]"
+      continue
+    }
+    set net [$input getNet]
+    set length 0
+    set foreign {}
+    set last ""
+    set broken ""
+    for {set step 0} {$step < 100000} {incr step} {
+      if { [lsearch -exact [$net getBTerms] $output] >= 0 } {
+        break
+      }
+      set next ""
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if { [string match SDF* $master] && $pin == "SI" } {
+          set next [[$inst findITerm QN] getNet]
+          incr length
+          set last [$inst getName]
+          if { [clock_port [$inst findITerm CLK]] != $domain } {
+            lappend foreign $last
+          }
+          break
+        } elseif { [regexp {^(BUF|HB)} $master] && $pin == "A" } {
+          set next [[$inst findITerm Y] getNet]
+          break
+        }
+      }
+      if { $next == "" || $next == "NULL" } {
+        set broken "stops at [$net getName]"
+        break
+      }
+      set net $next
+    }
+    incr chained $length
+    set ends_on_first_stage [string match *meta_q* $last]
+    item [expr { $broken == "" && $length > 0 && [llength $foreign] == 0 && !$ends_on_first_stage }] \
+      "chain $bit ($domain)" \
+      "$length flops $broken, [llength $foreign] of other domains [lrange $foreign 0 1], last $last"
+  }
+}
+item [expr { $chained == $scan }] "chains cover every scan flop" "$chained of $scan"
 
 finish
