@@ -22,6 +22,16 @@ sdc  = ["constraints/npe_lane.func.sdc"]
 name = "shift"
 sdc  = ["constraints/npe_lane.shift.sdc"]
 
+# ---------------------------------------------------------------- scan
+
+# The RTL ties scan_out low; the flow swaps the flops for scan flops before
+# the floorplan and stitches the chains after global placement
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
 # ---------------------------------------------------------------- ports
 
 # FIFO macro read across the lane edge: the lane keeps 350 ps of each
@@ -72,3 +82,10 @@ model = ["models/fakeram_256x128.sv"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+
+# ---------------------------------------------------------------- coverage
+
+[[coverage.exclude]]
+module = "npe_lane_pmc"
+text   = ["default: begin"]
+reason = "phase_q is a three-bit enum with five codes, and reset and every case arm load one of them, so no input reaches codes 5 to 7"

@@ -23,6 +23,16 @@ sdc  = ["constraints/npe_tile.func.sdc"]
 name = "shift"
 sdc  = ["constraints/npe_tile.shift.sdc"]
 
+# ---------------------------------------------------------------- scan
+
+# The RTL ties scan_out low; the flow swaps the flops for scan flops before
+# the floorplan and stitches the chains after global placement
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
 # ---------------------------------------------------------------- ports
 
 # chains: 40 percent of the functional period outside the tile
@@ -74,3 +84,10 @@ name = "npe_lane"
 lef  = "build/flow/npe_lane/views/npe_lane.lef"
 gds  = "build/flow/npe_lane/results/asap7/npe_lane/base/6_final.gds"
 lib  = { slow    = "build/flow/npe_lane/views/npe_lane_slow.lib", typical = "build/flow/npe_lane/views/npe_lane_typical.lib", fast    = "build/flow/npe_lane/views/npe_lane_fast.lib" }
+
+# ---------------------------------------------------------------- coverage
+
+[[coverage.exclude]]
+module = "npe_lane_pmc"
+text   = ["default: begin"]
+reason = "phase_q is a three-bit enum with five codes, and reset and every case arm load one of them, so no input reaches codes 5 to 7"

@@ -462,6 +462,19 @@ package npe_ref_pkg;
       return line[int'(address - LINE_BASE) >> 2][32*address[1:0] +: 32];
     endfunction
 
+    // Read value of a lane register that the model holds
+    function logic [31:0] lane_register(int lane, logic [7:0] offset);
+      case (offset)
+        LIF_THRESH : return 32'(lanes[lane].thresh) & 32'h0000_FFFF;
+        LIF_LEAK   : return 32'(lanes[lane].leak);
+        LIF_VRESET : return 32'(lanes[lane].vreset) & 32'h0000_FFFF;
+        PMC_TH     : return lanes[lane].pmc_th;
+        PMC_STEPS  : return lanes[lane].pmc_steps;
+        PMC_CTRL   : return lanes[lane].pmc_ctrl;
+        default    : return 32'h0;
+      endcase
+    endfunction
+
     // Spike key as the transmit side must build it
     function logic [39:0] spike_packet(int lane, int neuron);
       return {8'h00, key_base[31:11], 3'(lane), 8'(neuron)};

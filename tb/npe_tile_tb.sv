@@ -167,6 +167,7 @@ module npe_tile_tb;
 
   bit      reg_busy          = 1'b0;
   bit      reg_outstanding   = 1'b0;
+  bit      reg_edge_driven   = 1'b0;
   realtime ref_release_time  = 0.0;
   realtime core_release_time = 0.0;
   int      last_ack_cycles   = 0;
@@ -227,7 +228,12 @@ module npe_tile_tb;
         @(posedge ref_clk);
       end
       address = request_address;
-      @(negedge ref_clk);
+      if (reg_edge_driven) begin
+        @(posedge ref_clk);
+        #0.002;
+      end else begin
+        @(negedge ref_clk);
+      end
       reg_req            = 1'b1;
       reg_we             = request_write;
       reg_addr           = address;
@@ -272,7 +278,18 @@ module npe_tile_tb;
       end else if (cycles > ack_bound(address)) begin
         fail($sformatf("access to 0x%04h acknowledged after %0d ref_clk cycles, bound %0d", address, cycles, ack_bound(address)));
       end
-      @(negedge ref_clk);
+
+      // A requester clocked by ref_clk sees the acknowledge at the edge
+      // that ends it, so reg_req stays high one cycle past reg_ack.
+      if (reg_edge_driven) begin
+        @(posedge ref_clk);
+        #0.002;
+        if (reg_ack === 1'b1) begin
+          fail($sformatf("reg_ack for 0x%04h high for more than one cycle", address));
+        end
+      end else begin
+        @(negedge ref_clk);
+      end
       reg_req         = 1'b0;
       reg_we          = 1'b0;
       reg_addr        = '0;
@@ -1249,25 +1266,39 @@ module npe_tile_tb;
 
   // Rows whose lines follow each other give a lane two events one or two
   // cycles apart. They must share one word even though the FIFO is empty
-  // when the first arrives.
+  // when the first arrives. Two events of one line, and a held event ahead
+  // of a line of three, must also leave as whole words.
   task automatic check_pairing();
     logic [31:0] words [4];
     longint      words_before  [LANES];
     longint      events_before [LANES];
-    int          groups [3][4] = '{'{0, 1, 0, 1}, '{0, 0, 0, 0}, '{1, 1, 1, 1}};
-    int          lines  [3]    = '{4, 2, 2};
-    for (int row = 0; row < 3; row++) begin
+    int          expected      [LANES];
+    int          lines         [5]       = '{4, 2, 2, 1, 2};
+    int          row_lanes     [5][4][4] = '{
+      '{'{0, 1, 2, 3}, '{4, 5, 6, 7}, '{0, 1, 2, 3}, '{4, 5, 6, 7}},
+      '{'{0, 1, 2, 3}, '{0, 1, 2, 3}, '{0, 0, 0, 0}, '{0, 0, 0, 0}},
+      '{'{4, 5, 6, 7}, '{4, 5, 6, 7}, '{0, 0, 0, 0}, '{0, 0, 0, 0}},
+      '{'{2, 2, 5, 5}, '{0, 0, 0, 0}, '{0, 0, 0, 0}, '{0, 0, 0, 0}},
+      '{'{6, 1, 0, 3}, '{6, 6, 6, 1}, '{0, 0, 0, 0}, '{0, 0, 0, 0}}
+    };
+    for (int row = 0; row < 5; row++) begin
       for (int l = 0; l < lines[row]; l++) begin
         for (int w = 0; w < 4; w++) begin
-          words[w] = make_synapse(1'b1, 4 * groups[row][l] + w, random.next(neurons), random.between(50, 300));
+          words[w] = make_synapse(1'b1, row_lanes[row][l][w], random.next(neurons), random.between(50, 300));
         end
         write_line(120 + 4 * row + l, words);
       end
       write_entry(8'h21 + 8'(row), make_entry(1'b1, TAG, 120 + 4 * row, lines[row], 1));
     end
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 10; round++) begin
       int row;
-      row = round % 3;
+      row = round % 5;
+      expected = '{default: 0};
+      for (int l = 0; l < lines[row]; l++) begin
+        for (int w = 0; w < 4; w++) begin
+          expected[row_lanes[row][l][w]]++;
+        end
+      end
       drain(40);
       for (int i = 0; i < LANES; i++) begin
         words_before[i]  = longint'(evf_words[i]);
@@ -1276,12 +1307,11 @@ module npe_tile_tb;
       send(make_packet(2'd0, make_key(TAG, 8'h21 + 8'(row), 8'd0)));
       drain(40);
       for (int i = 0; i < LANES; i++) begin
-        if (row != 0 && i / 4 != groups[row][0]) begin
-          continue;
-        end
-        if (longint'(evf_events[i]) - events_before[i] != 2 || longint'(evf_words[i]) - words_before[i] != 1) begin
-          fail($sformatf("lane %0d took %0d events in %0d FIFO words, expected 2 in one word", i,
-                         longint'(evf_events[i]) - events_before[i], longint'(evf_words[i]) - words_before[i]));
+        if (longint'(evf_events[i]) - events_before[i] != expected[i] ||
+            longint'(evf_words[i]) - words_before[i] != (expected[i] + 1) / 2) begin
+          fail($sformatf("row %0d: lane %0d took %0d events in %0d FIFO words, expected %0d in %0d", row, i,
+                         longint'(evf_events[i]) - events_before[i], longint'(evf_words[i]) - words_before[i],
+                         expected[i], (expected[i] + 1) / 2));
         end
       end
     end
@@ -2271,6 +2301,7 @@ module npe_tile_tb;
     logic [31:0] words [4];
     logic [63:0] entry;
     int          worst;
+    logic [7:0]  ignored [7] = '{8'h06, 8'h0F, PMC_STATUS, PMC_TICK_BUSY, LANE_EVENTS, LANE_UPDATES, 8'hFF};
     note("memory: register access to every memory and core counter under back-to-back traffic");
     start_tile(5, 1'b0);
     program_key_base(32'h0BAD_0800);
@@ -2282,6 +2313,7 @@ module npe_tile_tb;
     write_entry(8'h80, make_entry(1'b1, TAG, 0, 1, 64));
 
     // registers that ignore writes, and addresses outside the map
+    reg_edge_driven = 1'b1;
     reg_write(TICK_COUNT, 32'h1234_5678);
     reg_write(TILE_CONFIG, 32'hFFFF_FFFF);
     reg_expect(TILE_CONFIG, {20'h0, 4'd8, 8'(neurons)}, "TILE_CONFIG after a write");
@@ -2293,6 +2325,22 @@ module npe_tile_tb;
     reg_expect(16'h00FF, 32'h0, "unmapped 0x00FF");
     reg_expect(16'h5000, 32'h0, "unmapped 0x5000");
     reg_expect(TICK_NOW, 32'h0, "TICK_NOW");
+
+    // the same for a lane window
+    foreach (ignored[k]) begin
+      lane_write(6, ignored[k], 32'hFFFF_FFFF);
+    end
+    for (int offset = 0; offset <= int'(PMC_CTRL); offset++) begin
+      reg_expect(lane_address(6, 8'(offset)), model.lane_register(6, 8'(offset)),
+                 $sformatf("lane 6 offset 0x%02h after ignored writes", offset));
+    end
+    reg_expect(lane_address(6, 8'h06), 32'h0, "unmapped lane offset 0x06 after a write");
+    reg_expect(lane_address(6, 8'hFF), 32'h0, "unmapped lane offset 0xFF after a write");
+    reg_expect(lane_address(6, PMC_TICK_BUSY), 32'h0, "PMC_TICK_BUSY after a write");
+    reg_expect(lane_address(6, LANE_EVENTS), 32'(model.lanes[6].events), "LANE_EVENTS after a write");
+    reg_expect(lane_address(6, LANE_UPDATES), 32'(model.lanes[6].updates), "LANE_UPDATES after a write");
+    check_level(6, 3, 0, 1'b1);
+    reg_edge_driven = 1'b0;
 
     for (int p = 0; p < 4000; p++) begin
       send(make_packet(2'd0, make_key(TAG, 8'h80, 8'(4 * random.next(16)))));
@@ -2621,6 +2669,17 @@ module npe_tile_tb;
       end
     end
     reg_expect(TX_CREDITS, 32'd255, "TX_CREDITS after 255 grants");
+
+    // grants past 255 are lost and the count stays at 255
+    grant_auto   = 1'b0;
+    grant_manual = 3;
+    while (grant_manual > 0) begin
+      @(posedge core_clk);
+    end
+    core_cycles(20);
+    reg_expect(TX_CREDITS, 32'd255, "TX_CREDITS after three grants past 255");
+    tile_credits = 255;
+    grant_auto   = 1'b1;
 
     for (int p = 0; p < 300; p++) begin
       send(make_packet(2'd0, make_key(TAG, 8'h90, 8'(random.next(8)))));
