@@ -32,8 +32,10 @@ orfs = mkdir -p $(FLOW_BUILD)/$(1) && cd $(FLOW_BUILD)/$(1) && \
     NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
     LANE_VIEWS=$(LANE_VIEWS) $(2)
 
-.PHONY: lane-synth lane-floorplan lane-gp lane-gpl lane-place lane-abstract \
+.PHONY: lane-synth lane-floorplan lane-gp lane-gpl lane-place lane-cts lane-grt lane-route \
+        lane-final lane-abstract \
         lane-check lane-flow-check tile-synth tile-floorplan tile-gp tile-place \
+        tile-cts tile-grt tile-route tile-final \
         tile-check tile-flow-check floorplan-check floorplan-check-bad flow-ci
 
 # ==============================================================================
@@ -58,18 +60,40 @@ lane-gpl: lane-gp
 lane-place:
 	$(call orfs,npe_lane,place)
 
-# Abstract and one timing view a corner, each from its own session, written
-# again only when the placed database is newer
-lane-abstract: lane-place
+lane-cts:
+	$(call orfs,npe_lane,cts)
+
+lane-grt:
+	$(call orfs,npe_lane,grt)
+
+lane-route:
+	$(call orfs,npe_lane,route)
+
+# Routed, filled, reported, and streamed to GDS
+lane-final:
+	$(call orfs,npe_lane,finish)
+
+# Abstract and one timing view a corner, each from its own session. They come
+# from the routed database unless LANE_VIEW_STAGE names an earlier one (CI
+# writes them from the placed database), and are written again only when
+# that database has changed.
+LANE_VIEW_STAGE ?= 6_final
+LANE_VIEW_DB     = $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb
+LANE_VIEW_SPEF   = $(if $(filter 6_final,$(LANE_VIEW_STAGE)),$(LANE_RESULTS)/6_final.spef)
+LANE_VIEW_DEPS   = $(if $(filter 6_final,$(LANE_VIEW_STAGE)),lane-final,lane-place)
+
+lane-abstract: $(LANE_VIEW_DEPS)
 	mkdir -p $(LANE_VIEWS)
-	if [ $(LANE_RESULTS)/3_place.odb -nt $(LANE_VIEWS)/npe_lane_fast.lib ]; then \
+	stamp="$$(cat $(LANE_VIEW_DB) $(LANE_VIEW_SPEF) | md5sum | cut -d' ' -f1)"; \
+	if [ "$$stamp" != "$$(cat $(LANE_VIEWS)/source.md5 2>/dev/null)" ]; then \
 	  for corner in slow typical fast; do \
-	    VIEW_CORNER=$$corner VIEW_DB=$(LANE_RESULTS)/3_place.odb VIEW_DIR=$(LANE_VIEWS) \
+	    VIEW_CORNER=$$corner VIEW_DB=$(LANE_VIEW_DB) VIEW_SPEF=$(LANE_VIEW_SPEF) VIEW_DIR=$(LANE_VIEWS) \
 	    PROJECT_DIR=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) DESIGN_NAME=npe_lane \
 	    $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) \
 	      $(FLOW_ROOT)/flow/scripts/write_views.tcl \
 	      > $(LANE_VIEWS)/write_views_$$corner.log 2>&1 || exit 1; \
 	  done; \
+	  echo "$$stamp" > $(LANE_VIEWS)/source.md5; \
 	fi
 
 lane-check: lane-gp
@@ -99,6 +123,18 @@ tile-gp: lane-abstract
 tile-place: lane-abstract
 	$(call orfs,npe_tile,place)
 
+tile-cts: lane-abstract
+	$(call orfs,npe_tile,cts)
+
+tile-grt: lane-abstract
+	$(call orfs,npe_tile,grt)
+
+tile-route: lane-abstract
+	$(call orfs,npe_tile,route)
+
+tile-final: lane-abstract
+	$(call orfs,npe_tile,finish)
+
 tile-check: tile-gp
 	CHECK_LEVEL=tile CHECK_DB=$(TILE_RESULTS)/3_3_place_gp.odb \
 	CHECK_FLOORPLAN=$(TILE_RESULTS)/2_1_floorplan.odb \
@@ -124,8 +160,8 @@ floorplan-check-bad: lane-gp
 	  $(OPENROAD) -exit -no_splash -threads 1 $(FLOW_ROOT)/scripts/check_floorplan.tcl \
 	  > $(LANE_WORK)/floorplan_check_bad.log 2>&1; test $$? -eq 1
 	grep "^FAIL" $(LANE_WORK)/floorplan_check_bad.log
-	test "$$(grep -c '^FAIL  setting \(MAX_ROUTING_LAYER\|LANE_UTILIZATION\|LANE_ASPECT\)' \
-	  $(LANE_WORK)/floorplan_check_bad.log)" -eq 3
-	test "$$(grep -c '^FAIL' $(LANE_WORK)/floorplan_check_bad.log)" -eq 3
+	test "$$(grep -c '^FAIL  setting \(MAX_ROUTING_LAYER\|LANE_UTILIZATION\|LANE_ASPECT\|SCAN_CHAINS\)' \
+	  $(LANE_WORK)/floorplan_check_bad.log)" -eq 4
+	test "$$(grep -c '^FAIL' $(LANE_WORK)/floorplan_check_bad.log)" -eq 4
 
 flow-ci: lane-gp lane-flow-check floorplan-check floorplan-check-bad

@@ -44,10 +44,12 @@ step tools bash -c 'for tool in signoff verilator yosys openroad make python3; d
 
 # ---------------------------------------------------------------- flow
 # Synthesis through global placement of the lane, its checks, and the
-# constraints of both levels before routing, beside the function checks
+# constraints of both levels before routing, beside the function checks. The
+# tile is synthesized against lane views of the placed lane.
 
 (
     export FLOW_THREADS=6
+    export LANE_VIEW_STAGE=3_place
     step lane-place        make -s lane-gp
     chain lane-place && step lane-flow-check     make -s lane-flow-check
     chain lane-place && step floorplan-check     make -s floorplan-check
@@ -59,11 +61,11 @@ step tools bash -c 'for tool in signoff verilator yosys openroad make python3; d
 flow_job=$!
 
 # ---------------------------------------------------------------- function
-# lock, design.json, the bench and mutants on both levels
+# lock, design.json, the bench, mutants and coverage on both levels
 
-step lane-function signoff_step signoff/npe_lane.toml --only lock,design,bench,mutants -j 8 \
+step lane-function signoff_step signoff/npe_lane.toml --only lock,design,bench,mutants,coverage -j 8 \
     --out build/signoff/npe_lane.function
-step tile-function signoff_step signoff/npe_tile.toml --only lock,design,bench,mutants -j 8 \
+step tile-function signoff_step signoff/npe_tile.toml --only lock,design,bench,mutants,coverage -j 8 \
     --out build/signoff/npe_tile.function
 
 wait "${flow_job}"

@@ -19,6 +19,7 @@ export VERILOG_FILES          = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_REPEATABLE_BUILD = 1
 export SDC_FILE               = $(PROJECT_FLOW)/npe_lane/flow.sdc
+export FLOW_SDC_FILE          = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Slow corner, RVT first: the first Vt named gives the flops and clock buffers.
@@ -29,6 +30,12 @@ export ASAP7_USE_VT           = RVT LVT SLVT
 # is too slow for 1 ns at the slow corner.
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
+
+# Timing repair at both corners from placement on
+export CORNERS                = slow fast
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES)
+export HOLD_SLACK_MARGIN      = 15
 
 # ==============================================================================
 # Floorplan
@@ -57,6 +64,26 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 20
 
-export POST_GLOBAL_PLACE_TCL  = $(PROJECT_FLOW)/scripts/supply_connect.tcl
+# One pe_clk chain and one ref_clk chain
+export SCAN_CHAINS            = pe_clk:0 ref_clk:1
+
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_FLOW)/npe_lane/global_place.tcl
 export POST_RESIZE_TCL        = $(PROJECT_FLOW)/scripts/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_FLOW)/scripts/place_report.tcl
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# Timing repair after the tree runs in the hook, with the clocks propagated,
+# so that the port budgets count from the built tree
+export PRE_CTS_TCL            = $(PROJECT_FLOW)/scripts/cts_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_FLOW)/scripts/cts_repair.tcl
+
+# ==============================================================================
+# Routing and finish
+# ==============================================================================
+
+export MIN_CLK_ROUTING_LAYER  = M4
+export SKIP_REPORT_METRICS    = 0

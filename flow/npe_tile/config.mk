@@ -38,12 +38,23 @@ export VERILOG_FILES          = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_REPEATABLE_BUILD = 1
 export SDC_FILE               = $(PROJECT_FLOW)/npe_tile/flow.sdc
+export FLOW_SDC_FILE          = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 export CORNER                 = WC
 export ASAP7_USE_VT           = RVT LVT SLVT
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
+
+# Timing repair at both corners from placement on. The SRAMs have a typical
+# view only, which serves both.
+MACRO_VIEWS = $(MACRO_LIB)/fakeram_256x64.lib \
+              $(MACRO_LIB)/fakeram_256x128.lib \
+              $(MACRO_LIB)/fakeregfile_128x64.lib
+export CORNERS                = slow fast
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(MACRO_VIEWS) $(LANE_VIEWS)/npe_lane_slow.lib
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(MACRO_VIEWS) $(LANE_VIEWS)/npe_lane_fast.lib
+export HOLD_SLACK_MARGIN      = 15
 
 # ==============================================================================
 # Floorplan
@@ -72,6 +83,35 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 20
 
+# Four core_clk chains, one rx_clk and one ref_clk chain; the lanes' chains
+# go straight to bits 0 to 15
+export SCAN_CHAINS            = core_clk:16,17,18,19 rx_clk:20 ref_clk:21
+
+# The top's scan pins stand together on the north edge, so each chain turns
+# back to end where it started
+export SCAN_RETURN            = 1
+
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_FLOW)/npe_tile/global_place.tcl
 export POST_RESIZE_TCL        = $(PROJECT_FLOW)/scripts/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_FLOW)/scripts/place_report.tcl
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# The SRAM and lane clock pins are held out of the tree builder and joined
+# afterwards: SRAMs on the register tree, each pe_clk by its own padded
+# branches. Timing repair then runs on the built tree.
+export PRE_CTS_TCL            = $(PROJECT_FLOW)/npe_tile/cts_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_FLOW)/npe_tile/clock_tree.tcl
+
+# ==============================================================================
+# Routing and finish
+# ==============================================================================
+
+export MIN_CLK_ROUTING_LAYER  = M4
+
+# The lane is merged from its own GDS; the SRAMs have none
+export ADDITIONAL_GDS         = $(LANE_VIEWS)/../results/asap7/npe_lane/base/6_final.gds
+export GDS_ALLOW_EMPTY        = fake.*

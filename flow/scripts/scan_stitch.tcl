@@ -93,37 +93,22 @@ proc stitch_bterm_center { bterm } {
 }
 
 # Serpentine over one group: bins across the long side, each bin walked along
-# the short side, in alternate directions
-proc stitch_serpentine { records pitch } {
-  set xs {}
-  set ys {}
-  foreach record $records {
-    lappend xs [lindex $record 1]
-    lappend ys [lindex $record 2]
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  set width  [expr { [lindex $xs end] - [lindex $xs 0] }]
-  set height [expr { [lindex $ys end] - [lindex $ys 0] }]
-  if { $width >= $height } {
-    set long 1
-    set short 2
-    set origin [lindex $xs 0]
-  } else {
-    set long 2
-    set short 1
-    set origin [lindex $ys 0]
-  }
-
+# the short side, in alternate directions. With SCAN_RETURN set, the chain
+# goes out over one half of the group and comes back over the other, so that
+# it starts and ends at the side nearer its pins.
+proc stitch_walk { records pitch long short origin ascending } {
   set bins [dict create]
   foreach record $records {
     set bin [expr { ([lindex $record $long] - $origin) / $pitch }]
     dict lappend bins $bin $record
   }
-
   set order {}
   set forward 1
-  foreach bin [lsort -integer [dict keys $bins]] {
+  set keys [lsort -integer [dict keys $bins]]
+  if { !$ascending } {
+    set keys [lreverse $keys]
+  }
+  foreach bin $keys {
     if { $forward } {
       set sorted [lsort -integer -increasing -index $short [dict get $bins $bin]]
     } else {
@@ -133,6 +118,47 @@ proc stitch_serpentine { records pitch } {
     set forward [expr { !$forward }]
   }
   return $order
+}
+
+proc stitch_serpentine { records pitch pin_x pin_y } {
+  set xs [lsort -integer [lmap record $records { lindex $record 1 }]]
+  set ys [lsort -integer [lmap record $records { lindex $record 2 }]]
+  set width  [expr { [lindex $xs end] - [lindex $xs 0] }]
+  set height [expr { [lindex $ys end] - [lindex $ys 0] }]
+  if { $width >= $height } {
+    lassign {1 2} long short
+    set lows $xs
+    set pin_long $pin_x
+    set pin_short $pin_y
+    set shorts $ys
+  } else {
+    lassign {2 1} long short
+    set lows $ys
+    set pin_long $pin_y
+    set pin_short $pin_x
+    set shorts $xs
+  }
+  set origin [lindex $lows 0]
+
+  if { ![info exists ::env(SCAN_RETURN)] || !$::env(SCAN_RETURN) } {
+    return [stitch_walk $records $pitch $long $short $origin 1]
+  }
+
+  # Out from the end nearer the pins over the half nearer them, and back
+  set ascending [expr { abs($pin_long - [lindex $lows 0]) <= abs($pin_long - [lindex $lows end]) }]
+  set middle [lindex $shorts [expr { [llength $shorts] / 2 }]]
+  set near {}
+  set far {}
+  set near_low [expr { abs($pin_short - [lindex $shorts 0]) <= abs($pin_short - [lindex $shorts end]) }]
+  foreach record $records {
+    if { ([lindex $record $short] < $middle) == $near_low } {
+      lappend near $record
+    } else {
+      lappend far $record
+    }
+  }
+  return [concat [stitch_walk $near $pitch $long $short $origin $ascending] \
+    [stitch_walk $far $pitch $long $short $origin [expr { !$ascending }]]]
 }
 
 # ------------------------------------------------------------------------------
@@ -176,15 +202,15 @@ foreach port [lsort [dict keys $stitch_domains]] {
     set ys [lsort -integer [lmap record $group { lindex $record 2 }]]
     set area [expr { double([lindex $xs end] - [lindex $xs 0] + $stitch_dbu) * ([lindex $ys end] - [lindex $ys 0] + $stitch_dbu) }]
     set pitch [expr { max(2 * $stitch_dbu, int(3.0 * sqrt($area / [llength $group]))) }]
-    set order [stitch_serpentine $group $pitch]
-
-    # Start at the end nearer the chain's input pin
     set scan_in  [$stitch_block findBTerm "scan_in\[$bit\]"]
     set scan_out [$stitch_block findBTerm "scan_out\[$bit\]"]
     if { $scan_in == "NULL" || $scan_out == "NULL" } {
       utl::error FLW 914 "scan_stitch: no port scan_in\[$bit\] or scan_out\[$bit\]"
     }
     lassign [stitch_bterm_center $scan_in] pin_x pin_y
+    set order [stitch_serpentine $group $pitch $pin_x $pin_y]
+
+    # Start at the end nearer the chain's input pin
     set first [lindex $order 0]
     set last  [lindex $order end]
     set to_first [expr { abs([lindex $first 1] - $pin_x) + abs([lindex $first 2] - $pin_y) }]

@@ -1,0 +1,295 @@
+# ==============================================================================
+# cts_branches.tcl : tile clock branches, padding and forwarded clock
+# ==============================================================================
+
+# Every core_clk and pe_clk sink is brought to 600 ps from its tile pin at
+# the slow corner, the insertion of the neighbouring tiles. Lane registers
+# sit the lane's own insertion behind its pe_clk pin, which the lane's views
+# record.
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set target_ps 600.0
+
+set lane_latency_file $::env(LANE_VIEWS)/npe_lane_latency.txt
+if { ![file exists $lane_latency_file] } {
+  utl::error FLW 960 "cts_branches: $lane_latency_file is missing"
+}
+set lane_latency [dict create {*}[read [open $lane_latency_file]]]
+set lane_pe_ps [dict get $lane_latency pe_clk]
+
+# ------------------------------------------------------------------------------
+# Helpers
+# ------------------------------------------------------------------------------
+
+# Slow-corner clock arrival at a pin in ps, midway between early and late
+proc branch_arrival { pin_name } {
+  set pin [get_pins $pin_name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  dict for {clock corners} $times {
+    if { [dict exists $corners slow] } {
+      return [expr { [sta::time_sta_ui [dict get $corners slow]] }]
+    }
+  }
+  utl::error FLW 961 "cts_branches: no slow-corner clock arrival at $pin_name"
+}
+
+proc branch_update {} {
+  estimate_parasitics -placement
+}
+
+# A chain of buffers from the net source to the given sink pins, placed
+# evenly from (x0, y0) to (x1, y1) in microns. Returns the chain's cells.
+proc branch_chain { name source sinks count x0 y0 x1 y1 } {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set cells {}
+  set net $source
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set cell [odb::dbInst_create $block $master "${name}_$stage"]
+    set fraction [expr { ($stage + 0.5) / $count }]
+    $cell setLocation [expr { round(($x0 + ($x1 - $x0) * $fraction) * $dbu) }] \
+      [expr { round(($y0 + ($y1 - $y0) * $fraction) * $dbu) }]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block "${name}_net$stage"]
+    $net setSigType CLOCK
+    [$cell findITerm Y] connect $net
+    lappend cells $cell
+  }
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $net
+  }
+  return $cells
+}
+
+# Removes the chain's last cells, joining what they drove to the cell before
+proc branch_trim { cells count } {
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set last [lindex $cells end]
+    set cells [lrange $cells 0 end-1]
+    set input [[$last findITerm A] getNet]
+    set output [[$last findITerm Y] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if { [$iterm getInst] != $last } {
+        lappend sinks $iterm
+      }
+    }
+    odb::dbInst_destroy $last
+    foreach sink $sinks {
+      $sink connect $input
+    }
+    odb::dbNet_destroy $output
+  }
+  return $cells
+}
+
+# Builds a chain of first_count cells, measures its delay per stage at the
+# sink, then sets its length so that the sink's arrival meets target_ps
+proc branch_padded { name source sinks probe target_ps x0 y0 x1 y1 } {
+  set first_count 4
+  set cells [branch_chain $name $source $sinks $first_count $x0 $y0 $x1 $y1]
+  branch_update
+  set first [branch_arrival $probe]
+  set extra [branch_chain ${name}_x [[[lindex $cells end] findITerm Y] getNet] $sinks 4 $x0 $y0 $x1 $y1]
+  branch_update
+  set stage_ps [expr { ([branch_arrival $probe] - $first) / 4.0 }]
+  set cells [concat $cells $extra]
+  set wanted [expr { $first_count + round(($target_ps - $first) / $stage_ps) }]
+  set wanted [expr { max(1, $wanted) }]
+  if { $wanted < [llength $cells] } {
+    set cells [branch_trim $cells [expr { [llength $cells] - $wanted }]]
+  } elseif { $wanted > [llength $cells] } {
+    set cells [concat $cells [branch_chain ${name}_y [[[lindex $cells end] findITerm Y] getNet] \
+      $sinks [expr { $wanted - [llength $cells] }] $x0 $y0 $x1 $y1]]
+  }
+  branch_update
+  set reached [branch_arrival $probe]
+  utl::info FLW 962 [format "cts_branches: %s %d stages of %.1f ps, %s at %.1f ps for %.1f" \
+    $name [llength $cells] $stage_ps $probe $reached $target_ps]
+  return $reached
+}
+
+proc branch_center { iterm } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+}
+
+proc branch_port_center { bterm } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$bterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+}
+
+set_propagated_clock [all_clocks]
+branch_update
+
+# ------------------------------------------------------------------------------
+# SRAM clocks on the register tree
+# ------------------------------------------------------------------------------
+
+# Each SRAM clock pin joins the leaf net of its own clock whose driver stands
+# nearest, so the macro is clocked with the registers around it.
+proc branch_root_port { net } {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "" } {
+      return ""
+    }
+    set input [[$driver getInst] findITerm CLK]
+    if { $input == "NULL" } {
+      set input [[$driver getInst] findITerm A]
+    }
+    if { $input == "NULL" || [$input getNet] == "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver ""
+  set register 0
+  foreach candidate [$net getITerms] {
+    if { [$candidate isOutputSignal] } {
+      set driver $candidate
+    } elseif { [string match SDF* [[[$candidate getInst] getMaster] getName]] } {
+      set register 1
+    }
+  }
+  if { $driver != "" && $register } {
+    lassign [branch_center $driver] x y
+    lappend leaves [list $net [branch_root_port $net] $x $y]
+  }
+}
+
+set pe_sinks [dict create]
+foreach held $::tile_held_pins {
+  lassign $held iterm net_name
+  set port [branch_root_port [$block findNet $net_name]]
+  if { [string match pe_clk* $port] } {
+    dict lappend pe_sinks $port $iterm
+    continue
+  }
+
+  lassign [branch_center $iterm] pin_x pin_y
+  set best ""
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign $leaf net leaf_port x y
+    if { $leaf_port != $port } {
+      continue
+    }
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if { $best == "" } {
+    utl::error FLW 963 "cts_branches: no $port leaf net for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  utl::info FLW 964 [format "cts_branches: %s/%s on %s, %.1f um from its driver" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_distance]
+}
+branch_update
+
+# ------------------------------------------------------------------------------
+# Forwarded transmit clock from the transmit flops' leaf
+# ------------------------------------------------------------------------------
+
+# The forwarding cell must see the clock edge that launches tx_data, so its
+# inverter moves from wherever the tree left it to that leaf net.
+set leaf_count [dict create]
+foreach inst [$block getInsts] {
+  if { [string match *tx_data_q* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]] } {
+    dict incr leaf_count [[[$inst findITerm CLK] getNet] getName]
+  }
+}
+if { [dict size $leaf_count] == 0 } {
+  utl::error FLW 965 "cts_branches: no transmit data flops found"
+}
+set tx_leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_count] 0]
+set forward_input [[$block findInst u_tx_clk.u_inv] findITerm A]
+$forward_input disconnect
+$forward_input connect [$block findNet $tx_leaf]
+utl::info FLW 966 "cts_branches: forwarding cell on $tx_leaf, which clocks [dict get $leaf_count $tx_leaf] of the transmit data flops"
+branch_update
+
+# ------------------------------------------------------------------------------
+# core_clk padded at its root
+# ------------------------------------------------------------------------------
+
+# Mean register arrival before padding, from the constraints' own measure
+lassign [::clock_arrival::measure core_clk] name pins means
+set core_mean [sta::time_sta_ui [dict get $means slow]]
+set probe ""
+set probe_off 1e12
+dict for {pin corners} $pins {
+  set off [expr { abs([sta::time_sta_ui [dict get $corners slow]] - $core_mean) }]
+  if { $off < $probe_off } {
+    set probe [sta::get_full_name $pin]
+    set probe_off $off
+  }
+}
+set core_port [$block findBTerm core_clk]
+set core_net [$core_port getNet]
+set core_sinks {}
+foreach iterm [$core_net getITerms] {
+  lappend core_sinks $iterm
+}
+lassign [branch_port_center $core_port] port_x port_y
+set probe_target [expr { $target_ps + [branch_arrival $probe] - $core_mean }]
+branch_padded core_clk_pad $core_net $core_sinks $probe $probe_target \
+  $port_x [expr { $port_y - 8 }] $port_x [expr { $port_y - 20 }]
+
+# ------------------------------------------------------------------------------
+# pe_clk branches
+# ------------------------------------------------------------------------------
+
+# One branch to the lane's pin, padded to the lane's own insertion short of
+# the target, and one along the channel west of the lane to its FIFO macro's
+# read clock, padded to the target.
+foreach port [lsort [dict keys $pe_sinks]] {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  lassign [branch_port_center $bterm] port_x port_y
+  foreach iterm [dict get $pe_sinks $port] {
+    set inst [$iterm getInst]
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    lassign [branch_center $iterm] pin_x pin_y
+    regexp {\[(\d+)\]} $port -> lane
+    if { [[$inst getMaster] getName] == "npe_lane" } {
+      set lane_box [$inst getBBox]
+      branch_padded pe_clk${lane}_lane $net [list $iterm] $pin_name [expr { $target_ps - $lane_pe_ps }] \
+        $port_x [expr { $port_y + 2 }] $pin_x [expr { $port_y + 4 }]
+    } else {
+      set lane_inst [$block findInst u_lane$lane]
+      set channel_x [expr { [[$lane_inst getBBox] xMin] / double($dbu) - 5.0 }]
+      branch_padded pe_clk${lane}_fifo $net [list $iterm] $pin_name $target_ps \
+        $channel_x [expr { $port_y + 3 }] $channel_x [expr { $pin_y - 2 }]
+    }
+  }
+}
+
+detailed_placement
+check_placement -verbose

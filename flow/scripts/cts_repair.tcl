@@ -1,0 +1,17 @@
+# ==============================================================================
+# cts_repair.tcl : timing repair on the built tree
+# ==============================================================================
+
+# The constraints read the built tree's latencies for the port budgets, so
+# they are read again with the tree marked as built before repair.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
