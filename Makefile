@@ -7,11 +7,14 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 PYTHON_EXE   ?= python3
 
-.PHONY: all ci bench lane-bench tile-bench lane-early tile-early mutants picture clean
+.PHONY: all ci bench lane-bench tile-bench lane-early tile-early mutants picture signoff own-checks clean
 
 all: tile-place
 
 include flow/flow.mk
+include flow/checks_timing.mk
+include flow/checks_scan.mk
+include flow/checks_fourstate.mk
 
 # ==============================================================================
 # Function
@@ -61,6 +64,36 @@ picture: tile-place
 	PICTURE_DB=$(TILE_RESULTS)/3_place.odb PICTURE_DEF=build/picture/npe_tile.def \
 	  $(OPENROAD) -exit -no_splash -threads 1 scripts/write_def.tcl > build/picture/write_def.log 2>&1
 	$(PYTHON_EXE) scripts/layout_picture.py build/picture/npe_tile.def doc/layout_tile.png 1200 $(PICTURE_LEFS)
+
+# ==============================================================================
+# Sign-off: every level from a clean checkout to GDS, then the whole runs
+# ==============================================================================
+
+# A failing run does not stop the next one; the verdicts are summed up last
+signoff:
+	$(MAKE) lane-final
+	-$(SIGNOFF) run signoff/npe_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/npe_lane
+	$(MAKE) tile-final
+	-$(SIGNOFF) run signoff/npe_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/npe_tile
+	-$(MAKE) own-checks
+	bash scripts/signoff_summary.sh
+
+# ==============================================================================
+# Own checks, each with its verdict in build/checks/own
+# ==============================================================================
+
+OWN_CHECKS = fourstate scan-shift-lane scan-shift-tile slvt-share clock-insertion link-report flat-timing
+
+own-checks:
+	mkdir -p build/checks/own
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > build/checks/own/$$check.log 2>&1; then \
+	    echo "pass" > build/checks/own/$$check.status; \
+	  else \
+	    echo "FAIL $$(tail -n 1 build/checks/own/$$check.log)" > build/checks/own/$$check.status; \
+	  fi; \
+	  echo "$$check: $$(cat build/checks/own/$$check.status)"; \
+	done
 
 # ==============================================================================
 # Continuous integration

@@ -26,7 +26,7 @@ STA_RUN        = FLOW_HOME=$(FLOW_HOME) $(STA) -no_splash -threads $(TIMING_THRE
 FLAT_INPUTS    = TILE_NETLIST=$(TILE_NETLIST) LANE_NETLIST=$(LANE_NETLIST) \
                  TILE_SPEF=$(TILE_SPEF) LANE_SPEF=$(LANE_SPEF)
 
-.PHONY: slvt-share clock-insertion link-report flat-timing own-checks timing-estimates \
+.PHONY: slvt-share clock-insertion link-report flat-timing timing-checks timing-estimates \
         slvt-share-bad clock-insertion-bad link-report-bad flat-timing-bad
 
 # ==============================================================================
@@ -81,7 +81,7 @@ flat-timing:
 
 # Every check runs, whatever the others give, and its verdict line goes into
 # the summary; a check without one counts as failed
-own-checks:
+timing-checks:
 	mkdir -p $(CHECKS_DIR)
 	rm -f $(CHECKS_DIR)/slvt_share_*.log $(CHECKS_DIR)/clock_insertion.log \
 	  $(CHECKS_DIR)/link_report.log $(CHECKS_DIR)/flat_timing.log
