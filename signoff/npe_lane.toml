@@ -89,3 +89,70 @@ model = ["models/fakeregfile_128x64.sv"]
 module = "npe_lane_pmc"
 text   = ["default: begin"]
 reason = "phase_q is a three-bit enum with five codes, and reset and every case arm load one of them, so no input reaches codes 5 to 7"
+
+# ---------------------------------------------------------------- crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spk_ack"]
+to     = ["u_spike_channel.u_ack_sync.meta_q"]
+reason = "acknowledge toggle from the top's core_clk side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["evf_wevt_gray"]
+to     = ["u_pmc.u_write_sync.meta_q"]
+reason = "Gray count of events written, for the power controller's fill on ref_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["evf_wptr_gray"]
+to     = ["u_fifo_read.u_wptr_sync.meta_q"]
+reason = "Gray word pointer of the FIFO's write side on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo_read.read_count_gray", "u_pe_regs.param_ack", "u_pe_regs.snap_ack", "u_regs.param_req", "u_regs.snap_req"]
+reason = "Gray count of events read, and the toggles of the parameter and snapshot handshakes between pe_clk and ref_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ref_n"]
+to     = ["u_handshake_pe_rst_sync.meta_q", "u_handshake_pe_rst_sync.rst_n", "u_handshake_ref_rst_sync.meta_q", "u_handshake_ref_rst_sync.rst_n", "u_ref_rst_sync.meta_q", "u_ref_rst_sync.rst_n"]
+reason = "ref_clk reset, asserted asynchronously and released by a synchronizer in each domain of the handshakes it resets"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_fifo_rst_sync.meta_q", "u_fifo_rst_sync.rst_n"]
+reason = "core_clk reset, which also resets the FIFO read side, released by its own pe_clk synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_pe_n", "u_fifo_rst_sync.rst_n"]
+reason = "lane reset and the FIFO reset, each released by a synchronizer in its domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_pe_regs.snap_data"]
+to     = ["u_regs.snapshot_q"]
+reason = "status snapshot held on pe_clk until the synchronized snapshot acknowledge loads it on ref_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.param_data"]
+to     = ["u_pe_regs.leak", "u_pe_regs.thresh", "u_pe_regs.vreset"]
+reason = "parameters held on ref_clk until the synchronized load request takes them on pe_clk"
+
+# ---------------------------------------------------------------- structure
+
+[[allow]]
+what   = "constant_output"
+names  = ["spk_neuron[7]"]
+reason = "with 80 neurons a lane's neuron index stays below 128"
+
+[[allow]]
+what   = "unread_input"
+names  = ["evf_rdata[24]", "evf_rdata[25]", "evf_rdata[26]", "evf_rdata[27]", "evf_rdata[28]", "evf_rdata[29]",
+          "evf_rdata[56]", "evf_rdata[57]", "evf_rdata[58]", "evf_rdata[59]", "evf_rdata[60]", "evf_rdata[61]"]
+reason = "bits 29 to 24 of each FIFO slot are reserved and written as zero by the top"

@@ -106,6 +106,7 @@ module npe_tile_tb;
   bit            trace          = 1'b0;
   int            neurons        = 64;
   bit            checks_on      = 1'b0;
+  bit            scan_shifting  = 1'b0;
   bit            pmc_checks     = 1'b0;
 
   function automatic void fail(string text);
@@ -480,6 +481,11 @@ module npe_tile_tb;
     int lane;
     int neuron;
     packets_received++;
+    // A netlist shifts its chains while scan_en is high, so whatever leaves
+    // the tile then carries chain contents and is not judged
+    if (scan_shifting) begin
+      return;
+    end
     if (core_reset_edges > 1) begin
       fail("tile sent a packet while rst_core_n was asserted");
     end
@@ -2258,6 +2264,7 @@ module npe_tile_tb;
     // scan shift forces every lane's clock on, rail 2 and 250 MHz
     pmc_checks = 1'b0;
     evf_tracking = 1'b0;
+    scan_shifting = 1'b1;
     scan_en = 1'b1;
     #(1.0 * period_ns);
     if (pmc_clk_en !== 8'hFF || pmc_rail_sel !== 16'hAAAA || pmc_freq_sel !== 16'h0000) begin
@@ -2276,6 +2283,7 @@ module npe_tile_tb;
     scan_en = 1'b0;
     pmc_checks = 1'b1;
     ref_cycles(4);
+    scan_shifting = 1'b0;
     if (pmc_clk_en !== 8'h00 || pmc_rail_sel !== 16'hAAAA || pmc_freq_sel !== 16'h0000) begin
       fail("power outputs after scan with rst_ref_n asserted");
     end
