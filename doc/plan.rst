@@ -403,6 +403,25 @@ clock, which puts the rising edge of ``tx_clk`` at the centre of the data
 launched on the rising edge of ``core_clk``. Its delay cells match the
 clock-to-output delay of the launch flops at both corners (section 10.2).
 
+The flow builds the trees in three steps. First the tree builder runs on the
+registers alone, with the SRAM clock pins and the lanes' ``pe_clk`` pins held
+out of it, because it would otherwise put all macros on one tree apart from
+the registers. Its clock wires are estimated with M5's resistance, which is
+the layer they are routed on. Then each SRAM clock pin joins the leaf net of
+its own clock whose driver stands nearest, the forwarding cell's inverter
+moves to the leaf that clocks most of the transmit data flops, and
+``core_clk`` gets a buffer chain at its root that brings the mean register
+insertion to 600 ps, or no more than one buffer where the tree alone is
+longer. Last, each ``pe_clk`` gets two buffer chains from its pin: one to the
+lane's pin, whose length is set so that the arrival there plus the lane's
+mean insertion is 600 ps, and one along the channel west of the lane to the
+FIFO macro's read clock, set to 600 ps. Each chain is built, timed at the
+slow corner, and then lengthened or shortened to the nearest stage.
+
+The lane writes its mean insertion behind each clock pin into a file beside
+its views, from the routed database at the slow corner, and the top reads it
+from there.
+
 7. Scan, cells and clock gates
 ==============================
 
@@ -425,6 +444,17 @@ In a lane the chains use ``scan_in[1:0]`` and ``scan_out[1:0]``, which the top
 connects to tile bits ``2i+1:2i``. While ``scan_en`` is 1, ``pmc_clk_en`` is
 forced to 1 and the rail and frequency outputs to 2 and 0. Shifting then
 cannot stop a ``pe_clk`` or move a rail.
+
+The flow replaces the flops by scan flops before the floorplan and stitches
+the chains after global placement, by location. Each clock domain's flops are
+cut into strips along the block's long side, one strip a chain, and each
+strip is walked as a serpentine of bins about three flop pitches wide. At the
+top, where the scan pins stand together on the north edge, a chain goes out
+over one half of its strip and comes back over the other, so that it begins
+and ends near its pins. A synchronizer's first stage is never the last flop of
+a chain. The output port of each chain is driven by a buffer beside its last
+flop. The ASAP7 scan flop has only an inverted output, so a chain of odd
+length inverts its data.
 
 Clock gates are ICG cells with their test enable on ``scan_en``. Cells are
 RVT first, with LVT and SLVT for timing repair. SLVT cells stay at or below

@@ -91,3 +91,90 @@ lib  = { slow    = "build/flow/npe_lane/views/npe_lane_slow.lib", typical = "bui
 module = "npe_lane_pmc"
 text   = ["default: begin"]
 reason = "phase_q is a three-bit enum with five codes, and reset and every case arm load one of them, so no input reaches codes 5 to 7"
+
+# ---------------------------------------------------------------- structure
+
+[[allow]]
+what   = "constant_output"
+names  = ["tx_data[32]", "tx_data[33]", "tx_data[34]", "tx_data[35]", "tx_data[36]", "tx_data[37]", "tx_data[38]", "tx_data[39]"]
+reason = "the header of every spike packet the tile sends is zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["rx_data[32]", "rx_data[33]", "rx_data[34]", "rx_data[35]", "rx_data[36]", "rx_data[37]"]
+reason = "header bits 5 to 0 are reserved, and the tile decodes only the type in bits 7 and 6"
+
+# ---------------------------------------------------------------- crossings
+
+# The lane's inputs go to synchronizers inside the partition, which the top
+# can't see, so they come first, ahead of the top's own reset entries
+[[crossing]]
+scheme = "other"
+from   = ["u_transmit.spk_ack", "g_lane[*].u_write.wptr_gray", "g_lane[*].u_write.wevt_gray"]
+to     = ["u_lane*.spk_ack", "u_lane*.evf_wptr_gray", "u_lane*.evf_wevt_gray"]
+reason = "the acknowledge toggle and the FIFO's Gray counts go to two-flop synchronizers inside the lane, which its own run checks"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_ref_n", "rst_pe_n", "rst_core_n"]
+to     = ["u_lane*.rst_ref_n", "u_lane*.rst_pe_n", "u_lane*.rst_core_n"]
+reason = "the raw resets go to reset synchronizers inside the lane, which its own run checks"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_lane*.evf_rptr_gray", "u_lane*.spk_req", "u_mem_access.ack_toggle", "u_reg.access_toggle",
+          "u_reg.key_base_toggle", "u_rx.credit_gray", "u_rx.drop_gray_q", "u_rx.rptr_gray_q", "u_rx.rptr_q[4]",
+          "u_rx.wptr_gray_q", "u_tick.tick_toggle", "u_transmit.key_base_ack"]
+reason = "Gray pointers and counts of the FIFOs and credits, and the toggles of the spike, memory access, key base and tick handshakes"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_rx_n"]
+to     = ["u_resets.u_link_core_rst.meta_q", "u_resets.u_link_core_rst.rst_n", "u_resets.u_link_rx_rst.meta_q", "u_resets.u_link_rx_rst.rst_n"]
+reason = "link reset, released by a synchronizer in rx_clk and in core_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ref_n"]
+to     = ["u_resets.u_cross_core_rst.meta_q", "u_resets.u_cross_core_rst.rst_n", "u_resets.u_cross_ref_rst.meta_q",
+          "u_resets.u_cross_ref_rst.rst_n", "u_resets.u_ref_rst.meta_q", "u_resets.u_ref_rst.rst_n"]
+reason = "ref_clk reset, released by a synchronizer in each domain of the crossings it resets"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_pe_n"]
+to     = ["u_resets.g_lane[*].u_lane_rst.meta_q", "u_resets.g_lane[*].u_lane_rst.rst_n"]
+reason = "lane resets, each released by a core_clk synchronizer for the lane's FIFO write side"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+reason = "core_clk reset, released by its own synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_lane*.spk_neuron"]
+to     = ["u_transmit.neuron_q"]
+reason = "neuron_q loads only when the synchronized spk_req toggles, and the lane holds spk_neuron from before the toggle until spk_ack returns; the lane view clocks spk_neuron apart from spk_req, so the load enable is not traced to that synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg.key_base_hold"]
+to     = ["u_transmit.key_base_q"]
+reason = "the key base is held on ref_clk until the synchronized toggle loads it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mem_access.read_data"]
+to     = ["u_reg.rdata_q"]
+reason = "read data is held on core_clk until the synchronized acknowledge loads it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg.access_we", "u_reg.access_wdata", "u_reg.access_addr"]
+reason = "the access is held on ref_clk until the synchronized request starts it on core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rx.entry"]
+reason = "receive FIFO entries are read only below the synchronized write pointer"
