@@ -75,9 +75,16 @@ foreach bit {16 17 18 19} {
 scan_delays 20 [at_mean_arrival rx_clk] $fast_outside
 scan_delays 21 $register_clock $ref_outside
 
+# A lane's pe_clk reaches no register of the top, so its chain ports count
+# from the clock's arrival at the lane's pin once the tree is built. The
+# lane's own insertion behind that pin is in its timing view.
 for {set lane 0} {$lane < 8} {incr lane} {
   set bit [expr {2 * $lane}]
-  scan_delays $bit [at_mean_arrival pe_clk$lane] $fast_outside
+  set lane_clock [list -clock pe_clk$lane]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    lappend lane_clock -reference_pin [get_pins u_lane$lane/pe_clk]
+  }
+  scan_delays $bit $lane_clock $fast_outside
   scan_delays [expr {$bit + 1}] $register_clock $ref_outside
 }
 

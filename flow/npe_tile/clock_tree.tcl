@@ -2,5 +2,8 @@
 # clock_tree.tcl : after the tile's tree is built
 # ==============================================================================
 
+# The tree as the builder left it, for work on the branches alone
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
 source $::env(PROJECT_FLOW)/npe_tile/cts_branches.tcl
 source $::env(PROJECT_FLOW)/scripts/cts_repair.tcl

@@ -7,6 +7,10 @@
 # sit the lane's own insertion behind its pe_clk pin, which the lane's views
 # record.
 
+# The stage's SDC is the flow's written copy, without the clock arrival
+# procedures that the project's constraints take from here
+source /opt/signoff/sdc.tcl
+
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
@@ -24,8 +28,9 @@ set lane_pe_ps [dict get $lane_latency pe_clk]
 # ------------------------------------------------------------------------------
 
 # Slow-corner clock arrival at a pin in ps, midway between early and late
-proc branch_arrival { pin_name } {
-  set pin [get_pins $pin_name]
+proc branch_arrival { pin } {
+  set pin_name [get_full_name $pin]
+  sta::worst_slack_cmd max
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   dict for {clock corners} $times {
     if { [dict exists $corners slow] } {
@@ -88,30 +93,33 @@ proc branch_trim { cells count } {
   return $cells
 }
 
-# Builds a chain of first_count cells, measures its delay per stage at the
-# sink, then sets its length so that the sink's arrival meets target_ps
+# Builds a chain of four cells and then four more to measure the delay of a
+# stage at the sink, and then builds the chain again, evenly spaced, with the
+# number of stages that meets target_ps, once corrected. Returns that number.
 proc branch_padded { name source sinks probe target_ps x0 y0 x1 y1 } {
-  set first_count 4
-  set cells [branch_chain $name $source $sinks $first_count $x0 $y0 $x1 $y1]
+  set cells [branch_chain $name $source $sinks 4 $x0 $y0 $x1 $y1]
   branch_update
   set first [branch_arrival $probe]
   set extra [branch_chain ${name}_x [[[lindex $cells end] findITerm Y] getNet] $sinks 4 $x0 $y0 $x1 $y1]
   branch_update
   set stage_ps [expr { ([branch_arrival $probe] - $first) / 4.0 }]
-  set cells [concat $cells $extra]
-  set wanted [expr { $first_count + round(($target_ps - $first) / $stage_ps) }]
-  set wanted [expr { max(1, $wanted) }]
-  if { $wanted < [llength $cells] } {
-    set cells [branch_trim $cells [expr { [llength $cells] - $wanted }]]
-  } elseif { $wanted > [llength $cells] } {
-    set cells [concat $cells [branch_chain ${name}_y [[[lindex $cells end] findITerm Y] getNet] \
-      $sinks [expr { $wanted - [llength $cells] }] $x0 $y0 $x1 $y1]]
+  branch_trim [concat $cells $extra] 8
+  set wanted [expr { max(1, 4 + round(($target_ps - $first) / $stage_ps)) }]
+
+  for {set attempt 0} {$attempt < 2} {incr attempt} {
+    set cells [branch_chain $name $source $sinks $wanted $x0 $y0 $x1 $y1]
+    branch_update
+    set reached [branch_arrival $probe]
+    set correction [expr { round(($target_ps - $reached) / $stage_ps) }]
+    if { $correction == 0 || $attempt == 1 || $wanted + $correction < 1 } {
+      break
+    }
+    branch_trim $cells $wanted
+    set wanted [expr { $wanted + $correction }]
   }
-  branch_update
-  set reached [branch_arrival $probe]
   utl::info FLW 962 [format "cts_branches: %s %d stages of %.1f ps, %s at %.1f ps for %.1f" \
-    $name [llength $cells] $stage_ps $probe $reached $target_ps]
-  return $reached
+    $name $wanted $stage_ps [get_full_name $probe] $reached $target_ps]
+  return $wanted
 }
 
 proc branch_center { iterm } {
@@ -221,7 +229,7 @@ branch_update
 # inverter moves from wherever the tree left it to that leaf net.
 set leaf_count [dict create]
 foreach inst [$block getInsts] {
-  if { [string match *tx_data_q* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]] } {
+  if { [string match u_transmit.tx_data* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]] } {
     dict incr leaf_count [[[$inst findITerm CLK] getNet] getName]
   }
 }
@@ -229,7 +237,29 @@ if { [dict size $leaf_count] == 0 } {
   utl::error FLW 965 "cts_branches: no transmit data flops found"
 }
 set tx_leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_count] 0]
-set forward_input [[$block findInst u_tx_clk.u_inv] findITerm A]
+# The inverter is found from the port back through the delay cells, since
+# the tree builder's inverter repair may have renamed it
+set net [[$block findBTerm tx_clk] getNet]
+set forward_input ""
+for {set depth 0} {$depth < 16 && $forward_input == ""} {incr depth} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver == "" } {
+    break
+  }
+  if { [string match INV* [[$driver getMaster] getName]] } {
+    set forward_input [$driver findITerm A]
+  } else {
+    set net [[$driver findITerm A] getNet]
+  }
+}
+if { $forward_input == "" } {
+  utl::error FLW 967 "cts_branches: no inverter found behind the tx_clk port"
+}
 $forward_input disconnect
 $forward_input connect [$block findNet $tx_leaf]
 utl::info FLW 966 "cts_branches: forwarding cell on $tx_leaf, which clocks [dict get $leaf_count $tx_leaf] of the transmit data flops"
@@ -247,7 +277,7 @@ set probe_off 1e12
 dict for {pin corners} $pins {
   set off [expr { abs([sta::time_sta_ui [dict get $corners slow]] - $core_mean) }]
   if { $off < $probe_off } {
-    set probe [sta::get_full_name $pin]
+    set probe $pin
     set probe_off $off
   }
 }
@@ -268,27 +298,44 @@ branch_padded core_clk_pad $core_net $core_sinks $probe $probe_target \
 
 # One branch to the lane's pin, padded to the lane's own insertion short of
 # the target, and one along the channel west of the lane to its FIFO macro's
-# read clock, padded to the target.
-foreach port [lsort [dict keys $pe_sinks]] {
+# read clock, padded to the target. The lanes and their macros stand alike,
+# so the first lane's chain lengths serve the others, and every branch is
+# timed once all are built.
+set stages [dict create]
+set probes {}
+foreach port [lsort -dictionary [dict keys $pe_sinks]] {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
   lassign [branch_port_center $bterm] port_x port_y
+  regexp {\[(\d+)\]} $port -> lane
   foreach iterm [dict get $pe_sinks $port] {
     set inst [$iterm getInst]
-    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
     lassign [branch_center $iterm] pin_x pin_y
-    regexp {\[(\d+)\]} $port -> lane
     if { [[$inst getMaster] getName] == "npe_lane" } {
-      set lane_box [$inst getBBox]
-      branch_padded pe_clk${lane}_lane $net [list $iterm] $pin_name [expr { $target_ps - $lane_pe_ps }] \
-        $port_x [expr { $port_y + 2 }] $pin_x [expr { $port_y + 4 }]
+      set kind lane
+      set target [expr { $target_ps - $lane_pe_ps }]
+      set from [list $port_x [expr { $port_y + 2 }]]
+      set to   [list $pin_x [expr { $port_y + 4 }]]
     } else {
-      set lane_inst [$block findInst u_lane$lane]
-      set channel_x [expr { [[$lane_inst getBBox] xMin] / double($dbu) - 5.0 }]
-      branch_padded pe_clk${lane}_fifo $net [list $iterm] $pin_name $target_ps \
-        $channel_x [expr { $port_y + 3 }] $channel_x [expr { $pin_y - 2 }]
+      set kind fifo
+      set target $target_ps
+      set channel_x [expr { [[[$block findInst u_lane$lane] getBBox] xMin] / double($dbu) - 5.0 }]
+      set from [list $channel_x [expr { $port_y + 3 }]]
+      set to   [list $channel_x [expr { $pin_y - 2 }]]
     }
+    if { ![dict exists $stages $kind] } {
+      dict set stages $kind [branch_padded pe_clk${lane}_$kind $net [list $iterm] $pin $target {*}$from {*}$to]
+    } else {
+      branch_chain pe_clk${lane}_$kind $net [list $iterm] [dict get $stages $kind] {*}$from {*}$to
+    }
+    lappend probes [list $pin $target]
   }
+}
+branch_update
+foreach probe $probes {
+  lassign $probe pin target
+  utl::info FLW 968 [format "cts_branches: %s at %.1f ps for %.1f" [get_full_name $pin] [branch_arrival $pin] $target]
 }
 
 detailed_placement
