@@ -9,7 +9,7 @@ PYTHON_EXE   ?= python3
 
 .PHONY: all ci bench lane-bench tile-bench lane-early tile-early mutants picture signoff own-checks clean
 
-all: tile-place
+all: tile-final
 
 include flow/flow.mk
 include flow/checks_timing.mk
@@ -50,7 +50,7 @@ tile-early: tile-synth
 	  --early $(TILE_RESULTS)/1_2_yosys.v
 
 # ==============================================================================
-# Layout picture of the placed tile, committed as doc/layout_tile.png
+# Layout picture of the routed tile, committed as doc/layout_tile.png
 # ==============================================================================
 
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
@@ -59,9 +59,9 @@ PICTURE_LEFS = $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_22012
                $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_128x64,$(PLATFORM_LEF)/$(macro).lef) \
                $(LANE_VIEWS)/npe_lane.lef
 
-picture: tile-place
+picture: tile-final
 	mkdir -p build/picture
-	PICTURE_DB=$(TILE_RESULTS)/3_place.odb PICTURE_DEF=build/picture/npe_tile.def \
+	PICTURE_DB=$(TILE_RESULTS)/6_final.odb PICTURE_DEF=build/picture/npe_tile.def \
 	  $(OPENROAD) -exit -no_splash -threads 1 scripts/write_def.tcl > build/picture/write_def.log 2>&1
 	$(PYTHON_EXE) scripts/layout_picture.py build/picture/npe_tile.def doc/layout_tile.png 1200 $(PICTURE_LEFS)
 

@@ -106,6 +106,13 @@ export PRE_CTS_TCL            = $(PROJECT_FLOW)/npe_tile/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_FLOW)/npe_tile/clock_tree.tcl
 
+# The setup misses after the tree come from its skew across the die and from
+# the forwarded clock's edge, which sizing can't mend: setup repair ran for
+# over 20 minutes and moved the worst path from -308 to -281 ps. Hold is
+# repaired after the tree, and nothing more before routing.
+export CTS_REPAIR_SETUP       = 0
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # ==============================================================================
 # Routing and finish
 # ==============================================================================

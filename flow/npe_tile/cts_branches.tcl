@@ -95,7 +95,8 @@ proc branch_trim { cells count } {
 
 # Builds a chain of four cells and then four more to measure the delay of a
 # stage at the sink, and then builds the chain again, evenly spaced, with the
-# number of stages that meets target_ps, once corrected. Returns that number.
+# number of stages that meets target_ps, correcting it up to twice. Returns
+# that number.
 proc branch_padded { name source sinks probe target_ps x0 y0 x1 y1 } {
   set cells [branch_chain $name $source $sinks 4 $x0 $y0 $x1 $y1]
   branch_update
@@ -106,12 +107,17 @@ proc branch_padded { name source sinks probe target_ps x0 y0 x1 y1 } {
   branch_trim [concat $cells $extra] 8
   set wanted [expr { max(1, 4 + round(($target_ps - $first) / $stage_ps)) }]
 
-  for {set attempt 0} {$attempt < 2} {incr attempt} {
+  # A stage of the evenly spaced chain is shorter than one of the doubled
+  # chain, so its delay is measured again against the first four stages
+  for {set attempt 0} {$attempt < 3} {incr attempt} {
     set cells [branch_chain $name $source $sinks $wanted $x0 $y0 $x1 $y1]
     branch_update
     set reached [branch_arrival $probe]
+    if { $wanted != 4 } {
+      set stage_ps [expr { max(5.0, ($reached - $first) / ($wanted - 4.0)) }]
+    }
     set correction [expr { round(($target_ps - $reached) / $stage_ps) }]
-    if { $correction == 0 || $attempt == 1 || $wanted + $correction < 1 } {
+    if { $correction == 0 || $attempt == 2 || $wanted + $correction < 1 } {
       break
     }
     branch_trim $cells $wanted

@@ -9,7 +9,13 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
+# A level whose setup misses after the tree come from the tree itself sets
+# CTS_REPAIR_SETUP to 0 and repairs hold alone
+if { [info exists ::env(CTS_REPAIR_SETUP)] && !$::env(CTS_REPAIR_SETUP) } {
+  repair_timing_helper -hold
+} else {
+  repair_timing_helper
+}
 
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,68 @@
+==================================================
+tile-10: first clock trees of the tile, three tries
+==================================================
+
+1. Inputs
+=========
+
+The placed tile of tile-09 and the lane views written from the routed lane
+of lane-04, whose mean insertion is 254.9 ps for ``pe_clk`` and 136.1 ps for
+``ref_clk`` at the slow corner. The tree step ran as an ORFS step of its own
+(``do-cts``) from the placed database. The tree builder takes about five
+minutes; the branch script ran a second time alone on the saved tree, which
+made each attempt shorter.
+
+2. What each attempt showed
+===========================
+
+The first attempts stopped in the branch script: the transmit flops are named
+``u_transmit.tx_data`` after synthesis, not ``tx_data_q``; the forwarding
+inverter is renamed by the tree step's inverter repair and is now found from
+the ``tx_clk`` port back; and the stage's written SDC lacks the clock arrival
+procedures, which the script now sources itself.
+
+The next attempt built every branch. Timing repair on the tree then found 868
+setup misses, led by these.
+
+.. code-block:: text
+
+   -371.3  scan_out[14]   lane chain outputs, counted from an ideal pe_clk edge
+   -308.2  tx_data[23]    forwarded clock's edge 47 ps after the data changes
+   -161.2  g_lane[5].u_stage.discard_count[17]/D   core_clk skew across the die
+
+Each has its own cause.
+
+* The lane chains' ports had no register of their clock at the top to count
+  from. They now count from the clock's arrival at the lane's pin.
+* ``tx_clk`` is made from the falling edge of ``core_clk``, which passes the
+  13 buffers of the tree in 470 ps, while the rising edge that launches the
+  data takes 762 ps. The plan allowed 20 ps for this duty-cycle distortion of
+  the tree. The inverter therefore needs its own branch, in which the edge
+  that makes ``tx_clk`` rises through as many buffers as the data's clock.
+  That is open.
+* The tree builder's ``core_clk`` tree reaches 648 ps on average before any
+  padding, with leaves from about 600 to 770 ps, and paths from the engine
+  to the lanes' staging logic lose up to 161 ps to that skew. That is open.
+
+Setup repair on the tree ran for over 20 minutes and moved the worst path only
+from -308 to -281 ps, so the tile now repairs hold alone after the tree and
+skips repair at global route.
+
+3. Branches
+===========
+
+The ``pe_clk`` branches are sized on lane 0 and copied to the other lanes.
+The table gives the slow-corner arrivals with placement parasitics and M5
+clock wires, as the script printed them.
+
+=======================  ===========  =====================
+Sink                     Target, ps   Arrival, ps
+=======================  ===========  =====================
+``core_clk`` registers   600          681.4 (mean), 1 stage
+``u_laneN/pe_clk``       345.1        334.5, 9 stages
+``u_evfN.u_ram/rclk``    600          522.0, 11 stages
+=======================  ===========  =====================
+
+The read clock fell short because the stage delay was measured on a chain
+doubled back on itself; the script now measures it again on the evenly spaced
+chain and corrects twice.
