@@ -181,4 +181,13 @@ None of them breaks a requirement that has been checked, but each is open.
           the bench.
    W5     The FIFO macro's write clock inverted is invisible to a       open; needs a timed simulation
           zero-delay simulation.
+   W6     ``tx_clk`` is made from the falling edge of ``core_clk``,     open; found at the tile's first tree
+          and the tree's buffers pass a falling edge faster than a      (run tile-10); the forwarding inverter
+          rising one (470 against 762 ps at SS). The forwarded edge     needs its own branch, in which the edge
+          then sits 47 ps after the transmit data changes, not in the   that makes ``tx_clk`` rises through as
+          middle of the window. The plan allowed 20 ps for this.        many buffers as the data's clock
+   W7     The tree builder's ``core_clk`` tree averages 648 ps before   open; found at the tile's first tree
+          padding, above the 600 ps target, and its skew across the     (run tile-10)
+          die costs paths from the engine to the lanes' staging logic
+          up to 161 ps.
    =====  ============================================================  ===========================================

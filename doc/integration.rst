@@ -202,29 +202,38 @@ The macro powers used for the analysis are estimates: 3 mW for each
 =================
 
 The hand-off views are built by the Makefile from the routed database of
-each level. They are listed below.
+each level. They are listed below with the files that hold them under
+``build/flow``.
 
 .. table:: Hand-off views
 
-   ========================  ================  ================  ===================
-   View                      ``npe_lane``      ``npe_tile``      Status
-   ========================  ================  ================  ===================
-   GDS                       yes               yes               not built
-   LEF abstract              yes               yes               lane: placed only
-   Liberty timing model      yes               yes               lane: placed only
-   Netlist                   yes               yes               not built
-   SPEF                      yes               yes               not built
-   SDC, ``func`` and         yes               yes               committed in
-   ``shift``                                                     ``constraints/``
-   Link timing sheet         \-                yes               not built
-   ========================  ================  ================  ===================
+   ========================  ======================================  ======================================
+   View                      ``npe_lane``                            ``npe_tile``
+   ========================  ======================================  ======================================
+   GDS                       ``results/.../6_final.gds``             ``results/.../6_final.gds``
+   LEF abstract              ``npe_lane/views/npe_lane.lef``         not written
+   Liberty timing model      ``npe_lane/views/npe_lane_{slow,        not written
+                             typical,fast}.lib``
+   Mean clock insertion      ``npe_lane/views/npe_lane_latency.txt``  \-
+   Netlist                   ``results/.../6_final.v``               ``results/.../6_final.v``
+   SPEF                      ``results/.../6_final.spef``            ``results/.../6_final.spef``
+   SDC, ``func`` and         ``constraints/``                        ``constraints/``
+   ``shift``
+   Link timing sheet         \-                                      ``build/checks/link/link_report.txt``
+   ========================  ======================================  ======================================
 
-No routed view has been built yet. ``make lane-abstract`` writes the lane's
-LEF and its slow, typical and fast timing views from the placed lane, with
-ideal clocks and placement parasitics, for the top's own placement only. They
-are not hand-off views. The link timing
-sheet gives the window margin of each link wire at SS and at FF, taken from
-the routed top.
+``make lane-abstract`` writes the lane's LEF and each timing view from the
+routed database and its SPEF, one corner a session, because a session with
+several corners gives the fast view the slow clock-to-output delay. The views
+are written from functional constraints without port driving cells, since
+``write_timing_model`` would count a driving cell into every arc. The slow
+session also writes the lane's mean register insertion behind each clock pin,
+which the top's ``pe_clk`` branches subtract from their 600 ps target. CI
+writes the same views from the placed lane (``LANE_VIEW_STAGE=3_place``) for
+the top's synthesis only.
+
+The link timing sheet gives the window margin of each link wire at SS and at
+FF, each corner from its own session, from the routed top and its SPEF.
 
 The SRAM macros have only a typical timing view, so every timing figure that
 rests on a macro (the table and bank paths and the FIFO read across the lane

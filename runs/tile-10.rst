@@ -41,8 +41,9 @@ Each has its own cause.
   that makes ``tx_clk`` rises through as many buffers as the data's clock.
   That is open.
 * The tree builder's ``core_clk`` tree reaches 648 ps on average before any
-  padding, with leaves from about 600 to 770 ps, and paths from the engine
-  to the lanes' staging logic lose up to 161 ps to that skew. That is open.
+  padding, and 762 ps at the transmit flops' leaf. Paths from the engine to
+  the lanes' staging logic lose up to 161 ps to the skew between leaves. The
+  spread of all leaves was not measured in this run. That is open.
 
 Setup repair on the tree ran for over 20 minutes and moved the worst path only
 from -308 to -281 ps, so the tile now repairs hold alone after the tree and

@@ -111,6 +111,10 @@ export POST_CTS_TCL           = $(PROJECT_FLOW)/npe_tile/clock_tree.tcl
 # over 20 minutes and moved the worst path from -308 to -281 ps. Hold is
 # repaired after the tree, and nothing more before routing.
 export CTS_REPAIR_SETUP       = 0
+
+# The forwarded clock's edge sits 47 ps after the transmit data changes, so
+# hold buffers on those outputs would only push the data out of the window
+export CTS_HOLD_SKIP_PORTS    = tx_data* tx_valid tx_credit
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # ==============================================================================

@@ -9,12 +9,24 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Ports named in CTS_HOLD_SKIP_PORTS are left out of hold repair, whose
+# buffers would move their data further from a window that the clock misses
+set skipped {}
+if { [info exists ::env(CTS_HOLD_SKIP_PORTS)] } {
+  set skipped [get_ports $::env(CTS_HOLD_SKIP_PORTS)]
+  set_false_path -hold -to $skipped
+}
+
 # A level whose setup misses after the tree come from the tree itself sets
 # CTS_REPAIR_SETUP to 0 and repairs hold alone
 if { [info exists ::env(CTS_REPAIR_SETUP)] && !$::env(CTS_REPAIR_SETUP) } {
   repair_timing_helper -hold
 } else {
   repair_timing_helper
+}
+
+if { [llength $skipped] > 0 } {
+  unset_path_exceptions -hold -to $skipped
 }
 
 detailed_placement
