@@ -9,3 +9,9 @@ tile-04,npe_tile,detailed placement,core_clk,-221.0,-1163.2,not run,0.0996,not r
 tile-05,npe_tile,detailed placement,core_clk,-202.9,-9294.8,not run,0.0988,not run,4248,33385,"working tree RTL of about 07:47, lane views of lane-03"
 tile-06,npe_tile,detailed placement,core_clk,-65.5,-592.6,not run,not kept,not run,4283,33849,"commit Take each spike's neuron beside the round robin, lane views of lane-03"
 tile-07,npe_tile,detailed placement,all,-19.8,-105.5,not run,0.0999,not run,4238,33420,"commit Register the transmit grant, lane views of lane-03"
+lane-04,npe_lane,GDS,pe_clk,23.4,0,12.6,0,0,4450,29694,"commit Take both levels through clock tree, routing and GDS; lane RTL of lane-03; scan chains stitched, final report with extracted SPEF"
+tile-08,npe_tile,detailed placement,core_clk,-615.5,,not run,,not run,4276,33742,"commit Compile the tile in Icarus...; lane views of lane-04 placed; one-way scan chains"
+tile-09,npe_tile,detailed placement,tx_clk,-26.3,-36.7,not run,,not run,4276,33753,"chains that return to their pins; core_clk +0.1"
+tile-10,npe_tile,clock tree (global route stopped at pin access),tx_clk,-308.2,,-247.4,,not run,,,"lane views of lane-04 routed; tree builder with own branches; placement parasitics"
+signoff-lane-01,npe_lane,whole sign-off: FAIL (gatesim structure crossings record),all,23.4,,12.6,,0,4416,30300,"routed lane of lane-04"
+signoff-lane-02,npe_lane,whole sign-off: PASS,all,23.4,,12.6,,0,4416,30300,"routed lane of lane-04, commit List the lane's crossings..."

@@ -67,3 +67,26 @@ Sink                     Target, ps   Arrival, ps
 The read clock fell short because the stage delay was measured on a chain
 doubled back on itself; the script now measures it again on the evenly spaced
 chain and corrects twice.
+
+4. Global route
+===============
+
+With hold repaired after the tree (2,981 hold buffers, the transmit outputs
+left out) the run went on to global routing, which stopped at pin access.
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_lane0/evf_raddr[0] (npe_lane).
+
+The lanes stood at x = 173.070 um and on, on the 0.054 um site grid, which put
+every lane pin half an M3 pitch (18 nm) off the top's M3 tracks (origin 9 nm,
+pitch 36 nm). The lane's abstract covers M1 to M5 with obstructions, so a pin
+off the tracks has few access points, and the first one of ``u_lane0`` had
+none. The floorplan script now steps the lanes by 0.108 um, a multiple of both
+the site and the M3 pitch, and the top is built again from its floorplan.
+
+5. Not checked
+==============
+
+Nothing after the tree was measured with routed parasitics, and no own check
+ran on this database.

@@ -22,10 +22,15 @@ proc tile_instances { master_name pattern } {
   return $found
 }
 
-# Place on the site and row grid, fixed, with a halo
+# Place on the site and row grid, fixed, with a halo. A lane's pins stand on
+# its own M3 tracks, so a lane also steps by whole M3 pitches (0.108 um is a
+# multiple of both): half a pitch off, the router found no access point.
 proc tile_place { inst x y orient halo } {
   set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
   set site [expr { round(0.054 * $dbu) }]
+  if { [[$inst getMaster] getName] == "npe_lane" } {
+    set site [expr { round(0.108 * $dbu) }]
+  }
   set row  [expr { round(0.27 * $dbu) }]
   set x [expr { $site * round($x * $dbu / $site) }]
   set y [expr { $row * round($y * $dbu / $row) }]
