@@ -185,7 +185,9 @@ None of them breaks a requirement that has been checked, but each is open.
           and the tree's buffers pass a falling edge faster than a      (run tile-10); the forwarding inverter
           rising one (470 against 762 ps at SS). The forwarded edge     needs its own branch, in which the edge
           then sits 47 ps after the transmit data changes, not in the   that makes ``tx_clk`` rises through as
-          middle of the window. The plan allowed 20 ps for this.        many buffers as the data's clock
+          middle of the window. The plan allowed 20 ps for this. The    many buffers as the data's clock
+          flow also removed the wrapper's three delay cells before
+          the tree, leaving the inverter and the port buffer.
    W7     The tree builder's ``core_clk`` tree averages 648 ps before   open; found at the tile's first tree
           padding, above the 600 ps target, and its skew across the     (run tile-10)
           die costs paths from the engine to the lanes' staging logic

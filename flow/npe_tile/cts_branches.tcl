@@ -28,11 +28,14 @@ set lane_pe_ps [dict get $lane_latency pe_clk]
 # ------------------------------------------------------------------------------
 
 # Slow-corner clock arrival at a pin in ps, midway between early and late
-proc branch_arrival { pin } {
+proc branch_arrival { pin {only ""} } {
   set pin_name [get_full_name $pin]
   sta::worst_slack_cmd max
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   dict for {clock corners} $times {
+    if { $only != "" && $clock != $only } {
+      continue
+    }
     if { [dict exists $corners slow] } {
       return [expr { [sta::time_sta_ui [dict get $corners slow]] }]
     }
@@ -97,13 +100,13 @@ proc branch_trim { cells count } {
 # stage at the sink, and then builds the chain again, evenly spaced, with the
 # number of stages that meets target_ps, correcting it up to twice. Returns
 # that number.
-proc branch_padded { name source sinks probe target_ps x0 y0 x1 y1 } {
+proc branch_padded { name source sinks probe target_ps x0 y0 x1 y1 {clock ""} } {
   set cells [branch_chain $name $source $sinks 4 $x0 $y0 $x1 $y1]
   branch_update
-  set first [branch_arrival $probe]
+  set first [branch_arrival $probe $clock]
   set extra [branch_chain ${name}_x [[[lindex $cells end] findITerm Y] getNet] $sinks 4 $x0 $y0 $x1 $y1]
   branch_update
-  set stage_ps [expr { ([branch_arrival $probe] - $first) / 4.0 }]
+  set stage_ps [expr { ([branch_arrival $probe $clock] - $first) / 4.0 }]
   branch_trim [concat $cells $extra] 8
   set wanted [expr { max(1, 4 + round(($target_ps - $first) / $stage_ps)) }]
 
@@ -112,7 +115,7 @@ proc branch_padded { name source sinks probe target_ps x0 y0 x1 y1 } {
   for {set attempt 0} {$attempt < 3} {incr attempt} {
     set cells [branch_chain $name $source $sinks $wanted $x0 $y0 $x1 $y1]
     branch_update
-    set reached [branch_arrival $probe]
+    set reached [branch_arrival $probe $clock]
     if { $wanted != 4 } {
       set stage_ps [expr { max(5.0, ($reached - $first) / ($wanted - 4.0)) }]
     }
@@ -270,6 +273,43 @@ $forward_input disconnect
 $forward_input connect [$block findNet $tx_leaf]
 utl::info FLW 966 "cts_branches: forwarding cell on $tx_leaf, which clocks [dict get $leaf_count $tx_leaf] of the transmit data flops"
 branch_update
+
+# The falling edge that makes tx_clk crosses the tree faster than the rising
+# edge that launches the data, so a chain after the inverter delays tx_clk
+# until its rising edge at the pin comes as late after the falling edge of
+# core_clk as the data comes after the rising one. The data's delay from its
+# flops' clock pin to the pins, 183 ps at SS, is the figure of run tile-10.
+set tx_flop ""
+foreach iterm [[$block findNet $tx_leaf] getITerms] {
+  if { [string match u_transmit.tx_data* [[$iterm getInst] getName]] } {
+    set tx_flop [get_pins "[[$iterm getInst] getName]/CLK"]
+    break
+  }
+}
+set forward_output [[[$forward_input getInst] findITerm Y] getNet]
+set forward_sinks {}
+foreach iterm [$forward_output getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend forward_sinks $iterm
+  }
+}
+# The port itself is where tx_clk is defined, so the input of the cell that
+# drives the port stands in for it, one output buffer short
+set tx_port_driver ""
+foreach iterm [[[$block findBTerm tx_clk] getNet] getITerms] {
+  if { [$iterm isOutputSignal] } {
+    set tx_port_driver [$iterm getInst]
+  }
+}
+set tx_port_pin [get_pins "[$tx_port_driver getName]/A"]
+if { [catch {
+  set data_latency [expr { [branch_arrival $tx_flop] + 183.0 }]
+  lassign [branch_center $forward_input] inverter_x inverter_y
+  branch_padded tx_clk_pad $forward_output $forward_sinks $tx_port_pin $data_latency \
+    $inverter_x [expr { $inverter_y + 1 }] $inverter_x [expr { $inverter_y + 6 }] core_clk
+} message] } {
+  utl::warn FLW 969 "cts_branches: tx_clk left unpadded: $message"
+}
 
 # ------------------------------------------------------------------------------
 # core_clk padded at its root
