@@ -15,3 +15,4 @@ tile-09,npe_tile,detailed placement,tx_clk,-26.3,-36.7,not run,,not run,4276,337
 tile-10,npe_tile,clock tree (global route stopped at pin access),tx_clk,-308.2,,-247.4,,not run,,,"lane views of lane-04 routed; tree builder with own branches; placement parasitics"
 signoff-lane-01,npe_lane,whole sign-off: FAIL (gatesim structure crossings record),all,23.4,,12.6,,0,4416,30300,"routed lane of lane-04"
 signoff-lane-02,npe_lane,whole sign-off: PASS,all,23.4,,12.6,,0,4416,30300,"routed lane of lane-04, commit List the lane's crossings..."
+tile-11,npe_tile,global route (failed GRT-0116),all,-262.0,,-389.4,21 gcells,not run,4270,33678,"lanes on the M3 tracks; placement -15.2 ps core_clk; figures after the tree with placement parasitics"

@@ -13,20 +13,21 @@ The top (`npe_tile`) holds all 13 SRAM macros.
 
 ![Routed tile](doc/layout_tile.png)
 
-The picture is the placed tile of run tile-07 (`make picture`, drawn by
-`scripts/layout_picture.py`): the eight lanes in green along the south edge,
-their FIFO macros north of them and the table and bank macros at the west end
-in dark blue, the top's flops in red and its other cells in grey. No routed
-tile exists yet to draw.
+The picture is the placed tile of run tile-11, drawn from its database by
+`scripts/layout_picture.py` (`make picture` draws the routed tile once it
+exists): the eight lanes in green along the south edge, their FIFO macros
+north of them and the table and bank macros at the west end in dark blue, the
+top's flops in red and its other cells in grey. The dense cluster above lanes
+2 and 3 is where global routing overflowed.
 
 **Status: not signed off.** The lane partition gives SIGNOFF PASS in a whole
-run on its routed database (signoff-lane-02). The top is placed with its scan chains stitched and has had
-its first clock trees (tile-10), but its first routing stopped at pin access
-on the lanes' pins, which stood half an M3 pitch off the top's tracks. The
-lanes now step by whole M3 pitches and the top is being built again from its
-floorplan; no whole sign-off run of the top has been recorded. The items still
-open are listed at the end and in `signoff/pending`. The RTL is frozen at
-commit 858ff4f (see below).
+run on its routed database (signoff-lane-02). The top is placed with its scan
+chains stitched and has its clock trees (tile-11), but its global routing
+ended with 21 overflowing gcells in the FIFO band above lane 2, and it has no
+routed database, GDS or whole sign-off run yet. The items still open are
+listed at the end and in `signoff/pending`. The RTL is frozen at commit
+858ff4f (see below). The figures below come from the commits named in the
+run records, the last of them 57861a6.
 
 ## Targets and results
 
@@ -44,11 +45,12 @@ typical-only views, derated by 10%, and is an estimate.
 | Lane outline | rectangle, aspect at most 1.5, 54% start, M1 to M5 | die 76.518 x 106.380 um, core 74.358 x 104.220 um, aspect 1.40, 53.9% at floorplan, 57% routed | lane-04 |
 | Lane cells (plan 25,000) | at most 50,000 | 30,300 synthesized (signoff synth_cells) | signoff-lane-02 |
 | Lane mean insertion behind its pin | top pads to 600 ps | `pe_clk` 254.9 ps, `ref_clk` 136.1 ps (SS) | lane-04 |
-| Top at 1.0 GHz | setup and hold slack not negative | not routed yet; after the first tree with placement parasitics: worst setup -308.2 ps (`tx_data`), `core_clk` -161.2 ps | tile-10 |
-| Insertion from the tile pin, `core_clk` and `pe_clk` | 550 to 650 ps at SS | `core_clk` mean 681.4 ps; `pe_clk` 614.9 ps at the FIFO read clocks, 333.8 + 254.9 ps at the lane registers (placement parasitics) | tile-10 |
+| Top at 1.0 GHz | setup and hold slack not negative | not routed; after the tree with placement parasitics: worst setup -262.0 ps, worst hold -389.4 ps | tile-11 |
+| Top global routing | no overflow | 21 gcells over (18 on M6), in the FIFO band above lane 2 by the report after 20 passes | tile-11 |
+| Insertion from the tile pin, `core_clk` and `pe_clk` | 550 to 650 ps at SS | `core_clk` mean 661.8 ps; `pe_clk` 614.9 ps at the FIFO read clocks, 333.8 + 254.9 ps at the lane registers (placement parasitics, as the flow measured them) | tile-11 |
 | Link windows and spread | every lane inside, spread at most 40 ps | not run on a routed tile; `tx_data` 308.2 ps outside at SS after the first tree | tile-10 |
-| Tile outline and channels | channels at most 12 um, M1 to M7 | die 862.650 x 155.790 um, channels 10.04 um | tile-09 |
-| SLVT share | at most 25% | lane 13.97% routed, top 8.1% placed | lane-04, tile-09 |
+| Tile outline and channels | channels at most 12 um, M1 to M7 | die 862.650 x 155.790 um, channels 9.99 to 10.10 um | tile-11 |
+| SLVT share | at most 25% | lane 13.97% routed, top 8.0% placed | lane-04, tile-11 |
 | Scan chains | within one domain, as planned | lane 4,992 + 420 flops; top 4 x 661 to 662 `core_clk`, 613 `rx_clk`, 499 `ref_clk` | lane-04, tile-09 |
 | Scan shift simulation | every chain shifts | lane routed: 2 chains pass; top placed with routed lanes: 22 chains pass | `make scan-shift-lane`, `make scan-shift-tile` |
 | Four-state simulation | no control output unknown after reset | tile and lane pass, 21 outputs | `make fourstate` |
@@ -120,22 +122,27 @@ The project needs these tools, all installed on the build machine:
 
 ## Open items
 
-- The top's routing, GDS and whole sign-off run in both modes. The first
-  routing stopped at pin access (tile-10); the top is being rebuilt with the
-  lanes on the M3 track grid.
+- The top's routing, GDS and whole sign-off run in both modes. Its global
+  routing overflows in the FIFO band above lane 2, where the shared line
+  buffer and the staging logic gather (tile-11); that logic needs spreading
+  along the band.
 - The forwarded `tx_clk` edge (design review W6): made from the falling edge
   of `core_clk`, it crosses the tree 292 ps faster than the rising edge that
-  launches the data, and the transmit data missed its window by 308 ps after
-  the first tree. The forwarding inverter needs its own branch.
-- The `core_clk` tree (W7): 681 ps mean insertion against 550 to 650 ps, and
-  up to 161 ps lost to skew on engine-to-lane paths. The tile therefore
-  repairs hold alone after its tree.
+  launches the data, and the flow removed the wrapper's delay cells. A
+  padding chain after the inverter is in the flow, but the arrival it reads
+  has not been checked against a full path report. The inverter needs its own
+  branch.
+- The `core_clk` tree (W7): 662 to 681 ps mean insertion against 550 to
+  650 ps, and up to 161 ps lost to skew on engine-to-lane paths. The tile
+  therefore repairs hold alone after its tree and skips repair at global
+  route.
 - The own checks on the routed top: flat timing, clock insertion and skew,
   link report, SLVT share and the scan shift simulation, each listed in
-  `signoff/pending`.
-- The top has 32,336 cells against the planned 18,000 (limit 54,000 for the
-  size check), and the lane 30,300 against 25,000; the causes are not yet
-  analysed.
+  `signoff/pending`. The link report, clock insertion and flat timing
+  scripts have run only on their bad cases and on development databases.
+- The top has 32,336 instances at floorplan against the planned 18,000
+  cells, and the lane 30,300 synthesized cells against 25,000; the causes are
+  not yet analysed.
 - Two changes to the plan (grouped clock gates, the shared line buffer)
   await a review by reviewers outside the design work (doc/design_review.rst).
 - The weaknesses W1 to W5 of the design review.
