@@ -36,6 +36,20 @@ power               3.55 mW
 wire length         117,253 um
 ==================  ============
 
+Slack by mode and corner, from the run's figures, is given in the next table.
+
+======  ======  ============  ==========
+Mode    Corner  Setup         Hold
+======  ======  ============  ==========
+func    SS      +23.4 ps      +44.6 ps
+func    FF      +221.6 ps     +12.6 ps
+shift   SS      +2,898.1 ps   +44.6 ps
+shift   FF      +3,247.7 ps   +12.6 ps
+======  ======  ============  ==========
+
+For the lane's own registers signoff gives a clock latency of 284.7 ps, a skew
+of 33.7 ps and a port skew of 20.1 ps.
+
 The antenna check is not applicable because the kit has no antenna rules, and
 the LVS check traced metal and vias to the cells' pins without extracting
 devices, since ASAP7 has no LVS deck; both are the tool's own notes.
