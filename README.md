@@ -11,7 +11,7 @@ double-buffered input arrays, runs a leaky integrate-and-fire update over its
 controller per lane picks one of three performance levels from the FIFO fill.
 The top (`npe_tile`) holds all 13 SRAM macros.
 
-![Routed tile](doc/layout_tile.png)
+![Placed tile](doc/layout_tile.png)
 
 The picture is the placed tile of run tile-11, drawn from its database by
 `scripts/layout_picture.py` (`make picture` draws the routed tile once it
