@@ -122,6 +122,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # ==============================================================================
 
 export MIN_CLK_ROUTING_LAYER  = M4
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_FLOW)/npe_tile/global_route.tcl
 
 # The lane is merged from its own GDS; the SRAMs have none
 export ADDITIONAL_GDS         = $(LANE_VIEWS)/../results/asap7/npe_lane/base/6_final.gds
