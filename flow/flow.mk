@@ -24,18 +24,18 @@ LANE_LIBS    = $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$
 TILE_LIBS    = $(LANE_LIBS) $(LANE_VIEWS)/npe_lane_slow.lib \
                $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_128x64,$(ASAP7_LIB)/$(macro).lib)
 
-# ORFS for one level: $(call orfs,level,targets)
+# ORFS for one level: $(call orfs,level,targets), or $(call orfs,level,targets,variant)
 orfs = mkdir -p $(FLOW_BUILD)/$(1) && cd $(FLOW_BUILD)/$(1) && \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
-    WORK_HOME=$(FLOW_BUILD)/$(1) FLOW_VARIANT=base \
+    WORK_HOME=$(FLOW_BUILD)/$(1) FLOW_VARIANT=$(if $(3),$(3),base) \
     NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
     LANE_VIEWS=$(LANE_VIEWS) $(2)
 
 .PHONY: lane-synth lane-floorplan lane-gp lane-gpl lane-place lane-cts lane-grt lane-route \
         lane-final lane-abstract \
         lane-check lane-flow-check tile-synth tile-floorplan tile-gp tile-place \
-        tile-cts tile-grt tile-route tile-final \
+        tile-cts tile-grt tile-route tile-final tile-eco power-sources \
         tile-check tile-flow-check floorplan-check floorplan-check-bad flow-ci
 
 # ==============================================================================
@@ -134,6 +134,34 @@ tile-route: lane-abstract
 
 tile-final: lane-abstract
 	$(call orfs,npe_tile,finish)
+
+# Feed points of signoff's IR check, from the tile's floorplan; the result
+# is committed as signoff/npe_tile.sources.toml
+power-sources: tile-floorplan
+	SOURCES_DB=$(TILE_RESULTS)/2_floorplan.odb SOURCES_OUT=$(FLOW_ROOT)/signoff/npe_tile.sources.toml \
+	  $(OPENROAD) -exit -no_splash -threads 1 $(FLOW_ROOT)/scripts/power_sources.tcl
+
+# Transmit link ECO on the routed tile: the link report of the routed
+# database, one sta session a corner, sets the delay cells and the forwarded
+# clock's padding; the edited database is routed again and finished as the
+# variant eco, which sign-off and the own checks read.
+TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/npe_tile/eco
+TILE_ECO_LINK    = $(TILE_WORK)/eco_link
+
+tile-eco: tile-final
+	mkdir -p $(TILE_ECO_LINK)
+	for corner in slow fast; do \
+	  LINK_CORNER=$$corner LINK_DIR=$(TILE_ECO_LINK) \
+	  TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+	  LINK_LANE_LIB=$(LANE_VIEWS)/npe_lane_$$corner.lib FLOW_HOME=$(FLOW_HOME) \
+	    sta -no_splash -threads 2 -exit $(FLOW_ROOT)/scripts/link_report.tcl \
+	    > $(TILE_ECO_LINK)/link_$$corner.log 2>&1 || exit 1; \
+	done
+	rm -f $(TILE_ECO_RESULTS)/5_route.odb
+	export ECO_SOURCE_DB=$(TILE_RESULTS)/5_route.odb ECO_LINK_DIR=$(TILE_ECO_LINK); \
+	  $(call orfs,npe_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/npe_tile/eco_link.tcl RUN_LOG_NAME_STEM=5_4_eco_link,eco)
+	test -s $(TILE_ECO_RESULTS)/5_route.odb
+	$(call orfs,npe_tile,do-finish do-gds,eco)
 
 tile-check: tile-gp
 	CHECK_LEVEL=tile CHECK_DB=$(TILE_RESULTS)/3_3_place_gp.odb \

@@ -2,7 +2,7 @@
 # npe_tile.toml : sign-off configuration of the tile top level
 # ============================================================================
 
-include = "signoff/npe_tile.limits.toml"
+include = ["signoff/npe_tile.limits.toml", "signoff/npe_tile.sources.toml"]
 design  = "design.json"
 patience = 4
 
