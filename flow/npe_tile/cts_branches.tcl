@@ -274,42 +274,11 @@ $forward_input connect [$block findNet $tx_leaf]
 utl::info FLW 966 "cts_branches: forwarding cell on $tx_leaf, which clocks [dict get $leaf_count $tx_leaf] of the transmit data flops"
 branch_update
 
-# The falling edge that makes tx_clk crosses the tree faster than the rising
-# edge that launches the data, so a chain after the inverter delays tx_clk
-# until its rising edge at the pin comes as late after the falling edge of
-# core_clk as the data comes after the rising one. The data's delay from its
-# flops' clock pin to the pins, 183 ps at SS, is the figure of run tile-10.
-set tx_flop ""
-foreach iterm [[$block findNet $tx_leaf] getITerms] {
-  if { [string match u_transmit.tx_data* [[$iterm getInst] getName]] } {
-    set tx_flop [get_pins "[[$iterm getInst] getName]/CLK"]
-    break
-  }
-}
-set forward_output [[[$forward_input getInst] findITerm Y] getNet]
-set forward_sinks {}
-foreach iterm [$forward_output getITerms] {
-  if { [$iterm isInputSignal] } {
-    lappend forward_sinks $iterm
-  }
-}
-# The port itself is where tx_clk is defined, so the input of the cell that
-# drives the port stands in for it, one output buffer short
-set tx_port_driver ""
-foreach iterm [[[$block findBTerm tx_clk] getNet] getITerms] {
-  if { [$iterm isOutputSignal] } {
-    set tx_port_driver [$iterm getInst]
-  }
-}
-set tx_port_pin [get_pins "[$tx_port_driver getName]/A"]
-if { [catch {
-  set data_latency [expr { [branch_arrival $tx_flop] + 183.0 }]
-  lassign [branch_center $forward_input] inverter_x inverter_y
-  branch_padded tx_clk_pad $forward_output $forward_sinks $tx_port_pin $data_latency \
-    $inverter_x [expr { $inverter_y + 1 }] $inverter_x [expr { $inverter_y + 6 }] core_clk
-} message] } {
-  utl::warn FLW 969 "cts_branches: tx_clk left unpadded: $message"
-}
+# The forwarded clock is centred on its data after routing, by the link ECO
+# (eco_link.tcl), which reads both corners one at a time. Timed here, with
+# both corners loaded, the falling edge seemed to cross the tree 292 ps faster
+# than the rising one (tile-10), and a padding chain built on that figure put
+# tx_clk about 100 ps late at each corner alone (tile-11).
 
 # ------------------------------------------------------------------------------
 # core_clk padded at its root
@@ -335,8 +304,14 @@ foreach iterm [$core_net getITerms] {
 }
 lassign [branch_port_center $core_port] port_x port_y
 set probe_target [expr { $target_ps + [branch_arrival $probe] - $core_mean }]
-branch_padded core_clk_pad $core_net $core_sinks $probe $probe_target \
-  $port_x [expr { $port_y - 8 }] $port_x [expr { $port_y - 20 }]
+
+# A tree already at the target or beyond it gets no padding
+if { $core_mean < $target_ps } {
+  branch_padded core_clk_pad $core_net $core_sinks $probe $probe_target \
+    $port_x [expr { $port_y - 8 }] $port_x [expr { $port_y - 20 }]
+} else {
+  utl::info FLW 970 [format "cts_branches: core_clk mean register insertion %.1f ps, no padding" $core_mean]
+}
 
 # ------------------------------------------------------------------------------
 # pe_clk branches

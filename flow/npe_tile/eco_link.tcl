@@ -5,8 +5,10 @@
 # Reads the link report of the routed tile (one sta session a corner) and
 # edits the routed database: delay cells ahead of the early transmit wires'
 # port buffers, so that every wire's data sits within the spread limit of
-# the latest one, and then stages taken off or added to the forwarded
-# clock's padding chain, to centre the window at the worse corner.
+# the latest one, and then a clock shift that centres the window at the
+# worse corner. A later clock takes padding stages ahead of the tx_clk port
+# buffer. An earlier one takes off padding stages, and where none are left,
+# delays every data wire instead.
 set source_db $::env(ECO_SOURCE_DB)
 set link_dir  $::env(ECO_LINK_DIR)
 
@@ -75,17 +77,32 @@ dict for {wire corners} $margins {
     set worst_hold  [expr { min($worst_hold,  [corner_value $margins $wire $corner 1] + $added) }]
   }
 }
-set shift_ps   [expr { ($worst_hold - $worst_setup) / 2.0 }]
+set shift_ps [expr { ($worst_hold - $worst_setup) / 2.0 }]
+
+read_db $source_db
+set block  [ord::get_db_block]
+
+set pads {}
+for {set stage 0} {[$block findInst tx_clk_pad_$stage] != "NULL"} {incr stage} {
+  lappend pads [$block findInst tx_clk_pad_$stage]
+}
 set pad_change [expr { int(round($shift_ps / $pad_stage_ps)) }]
-utl::info FLW 982 [format "eco_link: worst setup %.1f ps and hold %.1f ps after delay cells, clock shift %.1f ps, %+d padding stages" \
-  $worst_setup $worst_hold $shift_ps $pad_change]
+set data_extra 0
+if { $pad_change < -[llength $pads] } {
+  set left_ps [expr { -$shift_ps - [llength $pads] * $pad_stage_ps }]
+  set data_extra [expr { int(round($left_ps / $delay_stage_ps)) }]
+  set pad_change [expr { -[llength $pads] }]
+  dict for {wire count} $stages {
+    dict set stages $wire [expr { $count + $data_extra }]
+  }
+}
+utl::info FLW 982 [format "eco_link: worst setup %.1f ps and hold %.1f ps after delay cells, clock shift %.1f ps: %+d padding stages, %d more delay cells a wire" \
+  $worst_setup $worst_hold $shift_ps $pad_change $data_extra]
 
 # ------------------------------------------------------------------------------
 # Edits
 # ------------------------------------------------------------------------------
 
-read_db $source_db
-set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set pad_master   [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
@@ -144,17 +161,10 @@ dict for {wire count} $stages {
 }
 utl::info FLW 984 "eco_link: $added delay cells on [llength $touched] transmit wires"
 
-# Forwarded clock padding: the chain tx_clk_pad_0 .. _n-1 from the inverter
-set pads {}
-for {set stage 0} {[$block findInst tx_clk_pad_$stage] != "NULL"} {incr stage} {
-  lappend pads [$block findInst tx_clk_pad_$stage]
-}
-if { [llength $pads] == 0 } {
-  utl::error FLW 985 "eco_link: no tx_clk padding chain"
-}
+# Forwarded clock padding, tx_clk_pad_0 .. _n-1 after the inverter where the
+# tree step built it, and new stages ahead of the tx_clk port buffer
 if { $pad_change < 0 } {
-  set remove [expr { min(-$pad_change, [llength $pads]) }]
-  for {set stage 0} {$stage < $remove} {incr stage} {
+  for {set stage 0} {$stage < -$pad_change} {incr stage} {
     set last [lindex $pads end]
     set pads [lrange $pads 0 end-1]
     set input_net [[$last findITerm A] getNet]
@@ -173,16 +183,10 @@ if { $pad_change < 0 } {
     odb::dbNet_destroy $output_net
     lappend touched $input_net
   }
-  utl::info FLW 986 "eco_link: $remove tx_clk padding stages removed"
+  utl::info FLW 986 "eco_link: [expr { -$pad_change }] tx_clk padding stages removed"
 } elseif { $pad_change > 0 } {
-  set last [lindex $pads end]
-  set output_net [[$last findITerm Y] getNet]
-  foreach iterm [$output_net getITerms] {
-    if { [$iterm getInst] != $last } {
-      set sink_inst [$iterm getInst]
-    }
-  }
-  lappend touched [chain_ahead $sink_inst $pad_master $pad_change eco_tx_clk_pad]
+  set clock_driver [driver_of [[$block findBTerm tx_clk] getNet]]
+  lappend touched [chain_ahead [$clock_driver getInst] $pad_master $pad_change eco_tx_clk_pad]
   utl::info FLW 986 "eco_link: $pad_change tx_clk padding stages added"
 }
 

@@ -129,8 +129,12 @@ foreach {index orient side step} [list \
 }
 
 # ------------------------------------------------------------------------------
-# Population table east of the banks, pins west
+# Population table east of the banks, pins east
 # ------------------------------------------------------------------------------
+
+# The table's pins face its lookup logic and the FIFO band. Facing west, into
+# the 8 um gap behind bank 3, six of its nets found no detailed route
+# (DRT-0255, run tile-12).
 
 set tables [tile_instances fakeram_256x64 {(u_pop)}]
 if { [dict size $tables] != 1 } {
@@ -138,9 +142,9 @@ if { [dict size $tables] != 1 } {
 }
 set table [dict get $tables u_pop]
 set table_height [expr { double([[$table getMaster] getHeight]) / $dbu }]
-tile_place $table $x [expr { $core_y1 - $tile_macro_halo - $table_height }] R0 $tile_macro_halo
+tile_place $table $x [expr { $core_y1 - $tile_macro_halo - $table_height }] MY $tile_macro_halo
 if { $first_pass } {
-  tile_pin_blockage $table west $tile_macro_halo $tile_pin_keepout
+  tile_pin_blockage $table east $tile_macro_halo $tile_pin_keepout
 }
 
 utl::info FLW 944 "tile macros: 8 lanes, 8 FIFO macros, 4 banks and the table placed"
