@@ -181,13 +181,15 @@ None of them breaks a requirement that has been checked, but each is open.
           the bench.
    W5     The FIFO macro's write clock inverted is invisible to a       open; needs a timed simulation
           zero-delay simulation.
-   W6     ``tx_clk`` is made from the falling edge of ``core_clk``,     open; found at the tile's first tree
-          and the tree's buffers pass a falling edge faster than a      (run tile-10); the forwarding inverter
-          rising one (470 against 762 ps at SS). The forwarded edge     needs its own branch, in which the edge
-          then sits 47 ps after the transmit data changes, not in the   that makes ``tx_clk`` rises through as
-          middle of the window. The plan allowed 20 ps for this. The    many buffers as the data's clock
-          flow also removed the wrapper's three delay cells before
-          the tree, leaving the inverter and the port buffer.
+   W6     ``tx_clk`` is made from the falling edge of ``core_clk``.     open; the tree step no longer pads
+          Timed with both corners in one session, as the flow does,     ``tx_clk``, and the link ECO centres
+          the falling edge seemed to cross the tree 292 ps faster       it on the routed tile from the link
+          than the rising one (tile-10), and the padding chain built    report, one corner a session
+          on that figure put ``tx_clk`` about 100 ps late. Timed
+          with the slow corner alone on the tile-11 tree, with
+          placement parasitics, the two edges reach the forwarding
+          inverter and the transmit flops 26 ps apart, and the
+          transmit wires spread by 103 ps.
    W7     The tree builder's ``core_clk`` tree averages 648 ps before   open; found at the tile's first tree
           padding, above the 600 ps target, and its skew across the     (run tile-10)
           die costs paths from the engine to the lanes' staging logic

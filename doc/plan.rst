@@ -290,7 +290,9 @@ The engine fills the west end. It holds the receive and transmit logic, the
 decode, the table, the banks, the streamer and the register block. The link
 flops lie in a strip against the west pins, and the register block at the
 engine's south end under the ``reg_`` pins. The four banks stand in a row as
-two pairs, each pair facing one logic channel. A strip about 6 um tall along
+two pairs, each pair facing one logic channel. The table stands east of the
+banks, mirrored so that its pins face east, toward its lookup logic and the
+FIFO band. A strip about 6 um tall along
 the south edge holds the port buffers, the ``ref_clk`` trunk and the
 ``pe_clk`` entry buffers.
 
@@ -411,12 +413,21 @@ the layer they are routed on. Then each SRAM clock pin joins the leaf net of
 its own clock whose driver stands nearest, the forwarding cell's inverter
 moves to the leaf that clocks most of the transmit data flops, and
 ``core_clk`` gets a buffer chain at its root that brings the mean register
-insertion to 600 ps, or no more than one buffer where the tree alone is
-longer. Last, each ``pe_clk`` gets two buffer chains from its pin: one to the
+insertion to 600 ps, or none where the tree alone reaches 600 ps. Last, each ``pe_clk`` gets two buffer chains from its pin: one to the
 lane's pin, whose length is set so that the arrival there plus the lane's
 mean insertion is 600 ps, and one along the channel west of the lane to the
 FIFO macro's read clock, set to 600 ps. Each chain is built, timed at the
 slow corner, and then lengthened or shortened to the nearest stage.
+
+The forwarded ``tx_clk`` is centred on its data after routing, by the link
+ECO (``make tile-eco``). The flow times both corners in one session, and a
+generated clock's latency then mixes them, so the tree step leaves the
+forwarded clock unpadded. The ECO reads the link report of the routed tile,
+one sta session a corner. It puts delay cells ahead of the port buffers of
+the transmit wires that run more than 20 ps ahead of the latest one. It then
+shifts the clock so that the worst setup and hold margins over both corners
+are equal, by padding stages ahead of the ``tx_clk`` port buffer, or, for an
+earlier clock, by taking padding off or delaying every data wire.
 
 The lane writes its mean insertion behind each clock pin into a file beside
 its views, from the routed database at the slow corner, and the top reads it
@@ -466,8 +477,10 @@ RVT first, with LVT and SLVT for timing repair. SLVT cells stay at or below
 The tile has one supply. Each lane routes its grid on M1 to M5, and its M5
 straps are its supply pins. At the top, M6 straps cross the lanes and connect
 to their M5 straps, and M7 straps run over the whole tile as its supply pins.
-For IR analysis the M7 straps are fed where the chip's M8 straps cross them,
-every 40 um.
+For IR analysis the M7 straps are fed where the chip's M8 straps cross them.
+A VDD and VSS pair of M8 straps is taken every 40 um, at 20 and 22 um from
+the south edge and every 40 um above, which gives 641 feed points
+(``signoff/npe_tile.sources.toml``, written by ``make power-sources``).
 
 The static IR drop is limited to 3% per rail. Because the drops of the two
 levels add, the limit is shared out as given below.
