@@ -10,8 +10,8 @@ patience = 4
 
 [files]
 synth = "build/flow/npe_tile/results/asap7/npe_tile/base/1_2_yosys.v"
-odb   = "build/flow/npe_tile/results/asap7/npe_tile/base/6_final.odb"
-gds   = "build/flow/npe_tile/results/asap7/npe_tile/base/6_final.gds"
+odb   = "build/flow/npe_tile/results/asap7/npe_tile/eco/6_final.odb"
+gds   = "build/flow/npe_tile/results/asap7/npe_tile/eco/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 
