@@ -8,10 +8,15 @@ patience = 4
 
 # ---------------------------------------------------------------- files
 
+# The routed tile after its link ECO; -D variant=base reads the routed tile
+# before it
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/npe_tile/results/asap7/npe_tile/base/1_2_yosys.v"
-odb   = "build/flow/npe_tile/results/asap7/npe_tile/eco/6_final.odb"
-gds   = "build/flow/npe_tile/results/asap7/npe_tile/eco/6_final.gds"
+odb   = "build/flow/npe_tile/results/asap7/npe_tile/$variant/6_final.odb"
+gds   = "build/flow/npe_tile/results/asap7/npe_tile/$variant/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 
