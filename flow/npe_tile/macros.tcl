@@ -25,15 +25,24 @@ proc tile_instances { master_name pattern } {
 # Place on the site and row grid, fixed, with a halo. A lane's pins stand on
 # its own M3 tracks, so a lane also steps by whole M3 pitches (0.108 um is a
 # multiple of both): half a pitch off, the router found no access point.
-proc tile_place { inst x y orient halo } {
-  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+# An SRAM's pins are 24 nm squares on M4 at its west edge, and off the M4
+# tracks the detailed router found no path from some of them (DRT-0255, runs
+# tile-12 and tile-13), so an SRAM moves by whole rows, up or down, until its
+# pins stand on the tracks.
+proc tile_place { inst x y orient halo { step down } } {
+  set block [ord::get_db_block]
+  set dbu  [$block getDbUnitsPerMicron]
+  set master [$inst getMaster]
   set site [expr { round(0.054 * $dbu) }]
-  if { [[$inst getMaster] getName] == "npe_lane" } {
+  if { [$master getName] == "npe_lane" } {
     set site [expr { round(0.108 * $dbu) }]
   }
   set row  [expr { round(0.27 * $dbu) }]
   set x [expr { $site * round($x * $dbu / $site) }]
   set y [expr { $row * round($y * $dbu / $row) }]
+  if { [string match fake* [$master getName]] } {
+    set y [tile_track_y $master $y $row [expr { $step == "up" ? 1 : -1 }]]
+  }
   $inst setOrient $orient
   $inst setLocation $x $y
   if { [$inst getHalo] == "NULL" } {
@@ -41,6 +50,41 @@ proc tile_place { inst x y orient halo } {
     odb::dbBox_create $inst $margin $margin $margin $margin
   }
   $inst setPlacementStatus FIRM
+}
+
+# Nearest y from the given one, in whole rows in the given direction, at
+# which the master's M4 signal pins are centred on the M4 tracks
+proc tile_track_y { master y row direction } {
+  set tech [ord::get_db_tech]
+  set grid [[ord::get_db_block] findTrackGrid [$tech findLayer M4]]
+  if { $grid == "NULL" } {
+    utl::error FLW 945 "tile macros: no M4 tracks"
+  }
+  lassign [$grid getGridPatternY 0] origin count pitch
+  set offsets {}
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if { [$box getTechLayer] != "NULL" && [[$box getTechLayer] getName] == "M4" } {
+          lappend offsets [expr { ([$box yMin] + [$box yMax]) / 2 }]
+        }
+      }
+    }
+  }
+  set phases [lsort -unique [lmap offset $offsets { expr { $offset % $pitch } }]]
+  if { [llength $phases] != 1 } {
+    utl::error FLW 946 "tile macros: [$master getName] has M4 pins at [llength $phases] track phases"
+  }
+  for {set move 0} {$move < 16} {incr move} {
+    set candidate [expr { $y + $direction * $move * $row }]
+    if { ($candidate + [lindex $phases 0] - $origin) % $pitch == 0 } {
+      return $candidate
+    }
+  }
+  utl::error FLW 947 "tile macros: no row puts [$master getName]'s pins on the M4 tracks"
 }
 
 # Soft blockage beside a macro's pin edge: global placement keeps logic out,
@@ -94,7 +138,7 @@ dict for {index fifo} $fifos {
   set lane_box [[dict get $lanes $index] getBBox]
   set x [expr { double([$lane_box xMin]) / $dbu + $tile_fifo_inset }]
   set y [expr { double([$lane_box yMax]) / $dbu + $tile_fifo_gap }]
-  tile_place $fifo $x $y R0 $tile_macro_halo
+  tile_place $fifo $x $y R0 $tile_macro_halo up
   if { $first_pass } {
     tile_pin_blockage $fifo west $tile_macro_halo $tile_pin_keepout
   }
