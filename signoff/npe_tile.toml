@@ -51,11 +51,13 @@ output_ns = [0.0, 0.4]
 name     = ["rx_data*", "rx_valid", "rx_credit"]
 modes    = ["shift"]
 input_ns = [0.175, 0.825]
+against  = "pin"
 
 [[timing.port]]
 name      = ["tx_data*", "tx_valid", "tx_credit"]
 modes     = ["shift"]
 output_ns = [-0.325, 0.325]
+against   = "pin"
 
 [[timing.port]]
 name      = "reg_*"
