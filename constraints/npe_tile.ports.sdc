@@ -77,12 +77,17 @@ scan_delays 21 $register_clock $ref_outside
 
 # A lane's pe_clk reaches no register of the top, so its chain ports count
 # from the clock's arrival at the lane's pin once the tree is built. The
-# lane's own insertion behind that pin is in its timing view.
+# lane's own insertion behind that pin is in its timing view. The reference
+# is the output of the cell that drives the lane's pin, a leaf pin whether
+# the lane is read as a cell or linked flat, where sta crashed on the lane's
+# own pin.
 for {set lane 0} {$lane < 8} {incr lane} {
   set bit [expr {2 * $lane}]
   set lane_clock [list -clock pe_clk$lane]
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    lappend lane_clock -reference_pin [get_pins u_lane$lane/pe_clk]
+    set lane_net [get_nets -of_objects [get_pins u_lane$lane/pe_clk]]
+    set lane_driver [get_pins -of_objects $lane_net -filter "direction == output"]
+    lappend lane_clock -reference_pin $lane_driver
   }
   scan_delays $bit $lane_clock $fast_outside
   scan_delays [expr {$bit + 1}] $register_clock $ref_outside
