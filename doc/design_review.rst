@@ -190,8 +190,10 @@ None of them breaks a requirement that has been checked, but each is open.
           placement parasitics, the two edges reach the forwarding
           inverter and the transmit flops 26 ps apart, and the
           transmit wires spread by 103 ps.
-   W7     The tree builder's ``core_clk`` tree averages 648 ps before   open; found at the tile's first tree
-          padding, above the 600 ps target, and its skew across the     (run tile-10)
-          die costs paths from the engine to the lanes' staging logic
-          up to 161 ps.
+   W7     The tree builder's ``core_clk`` leaf nets span up to 154 um,  open; found at the tile's first tree
+          and the SRAM clock pins hung on them after the tree reach     (run tile-10), measured on the routed
+          64 um from their drivers. On the routed tile the sinks lie    tile (tile-14)
+          588 to 712 ps from the pin (skew 124.3 ps). Skew costs the
+          worst setup path at sign-off 77 ps; its data path alone,
+          from the line ring to a lane's write data, takes 1,066 ps.
    =====  ============================================================  ===========================================

@@ -13,21 +13,21 @@ The top (`npe_tile`) holds all 13 SRAM macros.
 
 ![Placed tile](doc/layout_tile.png)
 
-The picture is the placed tile of run tile-11, drawn from its database by
-`scripts/layout_picture.py` (`make picture` draws the routed tile once it
-exists): the eight lanes in green along the south edge, their FIFO macros
-north of them and the table and bank macros at the west end in dark blue, the
-top's flops in red and its other cells in grey. The dense cluster above lanes
-2 and 3 is where global routing overflowed.
+The picture is the routed tile of run tile-14, drawn from its database by
+`scripts/layout_picture.py` (`make picture`): the eight lanes in green along
+the south edge, their FIFO macros north of them and the table and bank macros
+at the west end in dark blue, the top's flops in red and its other cells in
+grey. Wires are not drawn.
 
 **Status: not signed off.** The lane partition gives SIGNOFF PASS in a whole
-run on its routed database (signoff-lane-02). The top is placed with its scan
-chains stitched and has its clock trees (tile-11), but its global routing
-ended with 21 overflowing gcells in the FIFO band above lane 2, and it has no
-routed database, GDS or whole sign-off run yet. The items still open are
-listed at the end and in `signoff/pending`. The RTL is frozen at commit
-858ff4f (see below). The figures below come from the commits named in the
-run records, the last of them 57861a6.
+run on its routed database (signoff-lane-02). The top is routed to GDS with
+no routing violation (tile-14), and its first whole sign-off run
+(signoff-tile-01, on tile-14 before the link ECO) lists the misses below and
+in `signoff/pending`: setup at the slow corner by 184.7 ps, hold by up to
+23.7 ps, slew, clock slew, the final-netlist simulation of one test, and the
+top's IR drop. The RTL is frozen at commit 858ff4f (see below). The figures
+below come from the runs named in the table; the last flow commit they rest
+on is 48e9b7a.
 
 ## Targets and results
 
@@ -45,14 +45,14 @@ typical-only views, derated by 10%, and is an estimate.
 | Lane outline | rectangle, aspect at most 1.5, 54% start, M1 to M5 | die 76.518 x 106.380 um, core 74.358 x 104.220 um, aspect 1.40, 53.9% at floorplan, 57% routed | lane-04 |
 | Lane cells (plan 25,000) | at most 50,000 | 30,300 synthesized (signoff synth_cells) | signoff-lane-02 |
 | Lane mean insertion behind its pin | top pads to 600 ps | `pe_clk` 254.9 ps, `ref_clk` 136.1 ps (SS) | lane-04 |
-| Top at 1.0 GHz | setup and hold slack not negative | not routed; after the tree with placement parasitics: worst setup -262.0 ps, worst hold -389.4 ps | tile-11 |
-| Top global routing | no overflow | 21 gcells over (18 on M6), in the FIFO band above lane 2 by the report after 20 passes | tile-11 |
-| Insertion from the tile pin, `core_clk` and `pe_clk` | 550 to 650 ps at SS | `core_clk` mean 661.8 ps; `pe_clk` 614.9 ps at the FIFO read clocks, 333.8 + 254.9 ps at the lane registers (placement parasitics, as the flow measured them) | tile-11 |
-| Link windows and spread | every lane inside, spread at most 40 ps | not run on a routed tile; `tx_data` 308.2 ps outside at SS after the first tree | tile-10 |
-| Tile outline and channels | channels at most 12 um, M1 to M7 | die 862.650 x 155.790 um, channels 9.99 to 10.10 um | tile-11 |
-| SLVT share | at most 25% | lane 13.97% routed, top 8.0% placed | lane-04, tile-11 |
-| Scan chains | within one domain, as planned | lane 4,992 + 420 flops; top 4 x 661 to 662 `core_clk`, 613 `rx_clk`, 499 `ref_clk` | lane-04, tile-09 |
-| Scan shift simulation | every chain shifts | lane routed: 2 chains pass; top placed with routed lanes: 22 chains pass | `make scan-shift-lane`, `make scan-shift-tile` |
+| Top at 1.0 GHz, SS and FF, both modes | setup and hold slack not negative | setup -184.7 ps (func SS), hold -23.7 ps (FF) (signoff, extracted) | signoff-tile-01 |
+| Top routing | no overflow, clean detailed route | no overflow; 0 violations after 5 detailed-route passes; signoff routing passes | tile-14, signoff-tile-01 |
+| Insertion from the tile pin, `core_clk` and `pe_clk`, with skew | 550 to 650 ps at SS, skew at most 100 ps | `core_clk` 588.1 to 712.4 ps (skew 124.3); `pe_clk0..7` 554.6 to 607.5 ps (skew 36.5 to 51.9); 157.8 ps across all (`make clock-insertion`, extracted) | tile-14 |
+| Link windows and spread | every lane inside, spread at most 40 ps | every wire inside at SS and FF: worst receive +143.2 / +69.6 ps, transmit +74.0 / +87.9 ps (setup / hold, SS); spread receive 19.9 and 11.5 ps, transmit 62.5 and 41.7 ps (SS, FF) (`make link-report`, extracted) | tile-14 |
+| Tile outline and channels | channels at most 12 um, M1 to M7 | die 862.650 x 155.790 um, channels 9.99 to 10.10 um, routed on M2 to M7 | tile-14 |
+| SLVT share | at most 25% | lane 13.97%, top 7.52% (routed) | lane-04, tile-14 |
+| Scan chains | within one domain, as planned | lane 4,992 + 420 flops; top 4 x 661 to 662 `core_clk`, 613 `rx_clk`, 499 `ref_clk` | lane-04, tile-14 |
+| Scan shift simulation | every chain shifts | lane routed: 2 chains pass; routed top with routed lanes: 22 chains pass (Verilator) | `make scan-shift-lane`, `make scan-shift-tile` on tile-14 |
 | Four-state simulation | no control output unknown after reset | tile and lane pass, 21 outputs | `make fourstate` |
 | Events into lane FIFOs per `core_clk` cycle | at least 3.8 | 3.999 | CI |
 | Lane events per `pe_clk` cycle, one neuron back to back | at least 0.98 | 1.000 | CI |
@@ -60,7 +60,9 @@ typical-only views, derated by 10%, and is an estimate.
 | Coverage, lines and branches | at least 90% | tile 99.80% and 99.79%, lane 99.55% and 99.57% | CI |
 | Mutants caught | 85% of 30, 70% of 20 | tile 90%, 95%; lane 90%, 100% | CI |
 | Cells at the top (plan 18,000) | at most 54,000 synthesized | 32,336 instances at floorplan, macros included, before taps | tile-09 |
-| IR drop, DRC, LVS of the top | the specification's limits | not run: no routed top | |
+| Flat timing, both netlists and SPEF | setup and hold not negative | func SS setup `core_clk` -184.7 ps, `pe_clk` -32.1 ps; hold -23.7 ps (FF) (`make flat-timing`) | tile-14, lane-04 |
+| Top IR drop | at most 2% (the top's share) | VDD 2.53%, VSS 2.34% at `u_evf0`, fed at the M8 crossings | signoff-tile-01 |
+| Top DRC and LVS | clean | LVS passes; DRC DRCRESULT | signoff-tile-01 |
 
 ## RTL freeze
 
@@ -96,13 +98,17 @@ chain checks, and signoff's early runs on the placed lane and the synthesized
 tile. It ends with a line `ci: N passed, N failed`.
 
 `make signoff` builds both levels from the checkout to GDS (lane first, then
-its views, then the top), runs signoff whole on each level, runs the own
-checks and sums up the verdicts. It takes about three hours on eight threads.
+its views, then the top and its link ECO), runs signoff whole on each level,
+runs the own checks and sums up the verdicts. It takes about five hours on
+eight threads (tile-14 took 2.1 hours from floorplan to GDS, and a whole
+sign-off run of the top about an hour).
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make lane-final`, `make tile-final` | one level through routing, fill, final report and GDS |
+| `make tile-eco` | the transmit link ECO on the routed tile, then its fill, final report and GDS (variant `eco`) |
+| `make power-sources` | the feed points of the tile's IR check, `signoff/npe_tile.sources.toml` |
 | `make lane-abstract` | the lane's LEF and Liberty, one corner a session, and its clock insertion |
 | `make own-checks` | four-state simulation, scan shift at both levels, SLVT share, clock insertion, link report, flat timing |
 | `make fourstate-bad`, `make scan-shift-bad`, `make link-report-bad` and the other `-bad` targets | each own check failing on its case in `tests/cases` |
@@ -122,24 +128,23 @@ The project needs these tools, all installed on the build machine:
 
 ## Open items
 
-- The top's routing, GDS and whole sign-off run in both modes. Its global
-  routing overflows in the FIFO band above lane 2, where the shared line
-  buffer and the staging logic gather (tile-11); that logic needs spreading
-  along the band.
-- The forwarded `tx_clk` edge (design review W6): made from the falling edge
-  of `core_clk`, it crosses the tree 292 ps faster than the rising edge that
-  launches the data, and the flow removed the wrapper's delay cells. A
-  padding chain after the inverter is in the flow, but the arrival it reads
-  has not been checked against a full path report. The inverter needs its own
-  branch.
-- The `core_clk` tree (W7): 662 to 681 ps mean insertion against 550 to
-  650 ps, and up to 161 ps lost to skew on engine-to-lane paths. The tile
-  therefore repairs hold alone after its tree and skips repair at global
-  route.
-- The own checks on the routed top: flat timing, clock insertion and skew,
-  link report, SLVT share and the scan shift simulation, each listed in
-  `signoff/pending`. The link report, clock insertion and flat timing
-  scripts have run only on their bad cases and on development databases.
+- The top's sign-off (signoff-tile-01). Setup at SS misses by 184.7 ps on
+  paths from the line ring to the lanes' write and staging logic. On the worst
+  one the data path alone takes 1,066 ps, and clock skew adds 77 ps (design
+  review W7), so the path needs another register stage or shorter wires as
+  well as a better tree. Hold misses by up to 23.7 ps at FF; 31 pins
+  exceed the slew limit and the transmit flops' leaf the clock slew limit;
+  `scan_in[20]` has no port buffer; the top's IR drop is 2.53% against its 2%
+  share; and the final netlist fails the `levels` test after signoff's reset
+  (the synthesized netlist passes). Each is listed in `signoff/pending`.
+- The `core_clk` tree (W7): leaf nets span up to 154 um, and the SRAM clock
+  pins hung on them arrive up to 712 ps after the pin.
+- The transmit wires spread by 62.5 ps at SS against 40 ps. The link ECO
+  (`make tile-eco`) is written to close it; its first run on tile-14 had not
+  finished its detailed route when these figures were taken, and no sign-off
+  run has read its result.
+- `make signoff` has not been run from a clean checkout from end to end.
+  Each of its stages ran on its own.
 - The top has 32,336 instances at floorplan against the planned 18,000
   cells, and the lane 30,300 synthesized cells against 25,000; the causes are
   not yet analysed.
