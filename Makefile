@@ -59,9 +59,9 @@ PICTURE_LEFS = $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_22012
                $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_128x64,$(PLATFORM_LEF)/$(macro).lef) \
                $(LANE_VIEWS)/npe_lane.lef
 
-picture: tile-eco
+picture: tile-final
 	mkdir -p build/picture
-	PICTURE_DB=$(TILE_ECO_RESULTS)/6_final.odb PICTURE_DEF=build/picture/npe_tile.def \
+	PICTURE_DB=$(TILE_RESULTS)/6_final.odb PICTURE_DEF=build/picture/npe_tile.def \
 	  $(OPENROAD) -exit -no_splash -threads 1 scripts/write_def.tcl > build/picture/write_def.log 2>&1
 	$(PYTHON_EXE) scripts/layout_picture.py build/picture/npe_tile.def doc/layout_tile.png 1200 $(PICTURE_LEFS)
 
@@ -73,7 +73,7 @@ picture: tile-eco
 signoff:
 	$(MAKE) lane-final
 	-$(SIGNOFF) run signoff/npe_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/npe_lane
-	$(MAKE) tile-eco
+	$(MAKE) tile-final
 	-$(SIGNOFF) run signoff/npe_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/npe_tile
 	-$(MAKE) own-checks
 	bash scripts/signoff_summary.sh

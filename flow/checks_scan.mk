@@ -6,13 +6,12 @@ SCAN_BAD = build/scan_sim/bad
 
 .PHONY: scan-shift-lane scan-shift-tile scan-shift-bad
 
-# Each level runs on its routed netlist, or on its newest stitched database;
-# the tile on its database after the link ECO where that exists
+# Each level runs on its routed netlist, or on its newest stitched database
 scan-shift-lane:
 	scripts/scan_shift_sim.sh lane
 
 scan-shift-tile:
-	SCAN_TILE_DB=$(wildcard $(TILE_ECO_RESULTS)/6_final.odb) scripts/scan_shift_sim.sh tile
+	scripts/scan_shift_sim.sh tile
 
 # A bypassed flop must fail chain 0 alone in simulation, and a chain list one
 # flop short must be refused before it

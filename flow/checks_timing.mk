@@ -7,14 +7,14 @@ TIMING_THREADS ?= 2
 CHECKS_DIR     ?= $(FLOW_ROOT)/build/checks
 CASES          := $(FLOW_ROOT)/tests/cases
 
-# Routed results by default, the tile's after its link ECO; any of them can
-# be pointed elsewhere
+# Routed results by default; any of them can be pointed elsewhere, such as
+# the tile after its link ECO ($(TILE_ECO_RESULTS))
 LANE_DB        ?= $(LANE_RESULTS)/6_final.odb
-TILE_DB        ?= $(TILE_ECO_RESULTS)/6_final.odb
+TILE_DB        ?= $(TILE_RESULTS)/6_final.odb
 LANE_NETLIST   ?= $(LANE_RESULTS)/6_final.v
-TILE_NETLIST   ?= $(TILE_ECO_RESULTS)/6_final.v
+TILE_NETLIST   ?= $(TILE_RESULTS)/6_final.v
 LANE_SPEF      ?= $(LANE_RESULTS)/6_final.spef
-TILE_SPEF      ?= $(TILE_ECO_RESULTS)/6_final.spef
+TILE_SPEF      ?= $(TILE_RESULTS)/6_final.spef
 
 # Netlist and estimated SPEF of a placed or clock-tree database, for use
 # before routing: make timing-estimates ESTIMATE_STAGE=4_cts, then point the

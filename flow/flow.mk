@@ -144,7 +144,8 @@ power-sources: tile-floorplan
 # Transmit link ECO on the routed tile: the link report of the routed
 # database, one sta session a corner, sets the delay cells and the forwarded
 # clock's padding; the edited database is routed again and finished as the
-# variant eco, which sign-off and the own checks read.
+# variant eco. Its detailed route still sweeps the whole die (run eco-01),
+# so sign-off and the own checks read the tile before it.
 TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/npe_tile/eco
 TILE_ECO_LINK    = $(TILE_WORK)/eco_link
 

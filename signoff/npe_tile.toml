@@ -8,10 +8,9 @@ patience = 4
 
 # ---------------------------------------------------------------- files
 
-# The routed tile after its link ECO; -D variant=base reads the routed tile
-# before it
+# The routed tile; -D variant=eco reads it after the link ECO
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/npe_tile/results/asap7/npe_tile/base/1_2_yosys.v"

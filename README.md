@@ -98,8 +98,8 @@ chain checks, and signoff's early runs on the placed lane and the synthesized
 tile. It ends with a line `ci: N passed, N failed`.
 
 `make signoff` builds both levels from the checkout to GDS (lane first, then
-its views, then the top and its link ECO), runs signoff whole on each level,
-runs the own checks and sums up the verdicts. It takes about five hours on
+its views, then the top), runs signoff whole on each level, runs the own
+checks and sums up the verdicts. It takes about four and a half hours on
 eight threads (tile-14 took 2.1 hours from floorplan to GDS, and a whole
 sign-off run of the top about an hour).
 Other targets:
@@ -107,7 +107,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make lane-final`, `make tile-final` | one level through routing, fill, final report and GDS |
-| `make tile-eco` | the transmit link ECO on the routed tile, then its fill, final report and GDS (variant `eco`) |
+| `make tile-eco` | the transmit link ECO on the routed tile, then its fill, final report and GDS (variant `eco`; not yet run through, eco-01) |
 | `make power-sources` | the feed points of the tile's IR check, `signoff/npe_tile.sources.toml` |
 | `make lane-abstract` | the lane's LEF and Liberty, one corner a session, and its clock insertion |
 | `make own-checks` | four-state simulation, scan shift at both levels, SLVT share, clock insertion, link report, flat timing |
@@ -140,9 +140,10 @@ The project needs these tools, all installed on the build machine:
 - The `core_clk` tree (W7): leaf nets span up to 154 um, and the SRAM clock
   pins hung on them arrive up to 712 ps after the pin.
 - The transmit wires spread by 62.5 ps at SS against 40 ps. The link ECO
-  (`make tile-eco`) is written to close it; its first run on tile-14 had not
-  finished its detailed route when these figures were taken, and no sign-off
-  run has read its result.
+  (`make tile-eco`) is written to close it, but its detailed route swept the
+  whole die (34 minutes for the first pass) and was stopped (eco-01); it has
+  to be confined to the link strip. Until it is, `make signoff`, the own
+  checks and the figures above read the tile without the ECO.
 - `make signoff` has not been run from a clean checkout from end to end.
   Each of its stages ran on its own.
 - The top has 32,336 instances at floorplan against the planned 18,000
