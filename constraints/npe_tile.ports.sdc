@@ -85,8 +85,11 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set bit [expr {2 * $lane}]
   set lane_clock [list -clock pe_clk$lane]
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set lane_net [get_nets -of_objects [get_pins u_lane$lane/pe_clk]]
-    set lane_driver [get_pins -of_objects $lane_net -filter "direction == output"]
+    set lane_pin [get_pins u_lane$lane/pe_clk]
+    set lane_driver [get_pins -quiet -of_objects [get_nets -of_objects $lane_pin] -filter "direction == output"]
+    if {[llength $lane_driver] == 0} {
+      set lane_driver $lane_pin
+    }
     lappend lane_clock -reference_pin $lane_driver
   }
   scan_delays $bit $lane_clock $fast_outside
