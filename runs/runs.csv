@@ -18,4 +18,6 @@ signoff-lane-02,npe_lane,whole sign-off: PASS,all,23.4,,12.6,,0,4416,30300,"rout
 tile-11,npe_tile,global route (failed GRT-0116),all,-262.0,,-389.4,21 gcells,not run,4270,33678,"lanes on the M3 tracks; placement -15.2 ps core_clk; figures after the tree with placement parasitics"
 tile-12,npe_tile,detailed route (failed DRT-0255 at u_pop),all,-276.7,-96349,,0,not run,,,"tree of tile-11; global-route reserve 10% on M6 and M7; figures at global route with both corners in one session"
 tile-13,npe_tile,detailed route (failed DRT-0255 at u_evf4 and u_evf5),core_clk,-182.7,,20.2,0,not run,,33806,"table mirrored; no tx_clk padding; figures after the tree at the slow corner alone with placement parasitics"
+signoff-tile-01,npe_tile,whole sign-off: FAIL (gatesim ir slack clocks electrical sdc),all,-184.7,,-23.7,,0,4636,32315,"routed tile of tile-14 without the link ECO"
+tile-14,npe_tile,GDS,core_clk,-184.7,,-23.7,0,0,4636,33773,"SRAM pins on the M4 tracks; slack from signoff-tile-01, extracted"
 eco-01,npe_tile,ECO detailed route (stopped in its second pass),tx_clk,,,,,62 after first pass,,,"tile-14 routed; 41 delay cells and 1 tx_clk padding stage"

@@ -62,7 +62,7 @@ typical-only views, derated by 10%, and is an estimate.
 | Cells at the top (plan 18,000) | at most 54,000 synthesized | 32,336 instances at floorplan, macros included, before taps | tile-09 |
 | Flat timing, both netlists and SPEF | setup and hold not negative | func SS setup `core_clk` -184.7 ps, `pe_clk` -32.1 ps; hold -23.7 ps (FF) (`make flat-timing`) | tile-14, lane-04 |
 | Top IR drop | at most 2% (the top's share) | VDD 2.53%, VSS 2.34% at `u_evf0`, fed at the M8 crossings | signoff-tile-01 |
-| Top DRC and LVS | clean | LVS passes; DRC DRCRESULT | signoff-tile-01 |
+| Top DRC and LVS | clean | drc 3 of 3 and lvs 7 of 7 items pass | signoff-tile-01 |
 
 ## RTL freeze
 
