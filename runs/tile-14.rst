@@ -76,14 +76,14 @@ SDC from before that change.
 
 .. table:: Flat timing, both routed netlists with their SPEF (ps)
 
-   ======  ======  ====================  ====================
-   Mode    Corner  Worst setup           Worst hold
-   ======  ======  ====================  ====================
-   func    SS      -184.7 (``core_clk``)  -12.2 (``rx_clk``)
-   func    FF      +96.5 (``tx_clk``)     -23.7 (``core_clk``)
-   shift   SS      +3,425.3 (``ref_clk``)  -12.2 (``rx_clk``)
-   shift   FF      +3,880.4 (``ref_clk``)  -23.7 (``core_clk``)
-   ======  ======  ====================  ====================
+   ======  ======  ========================  ========================
+   Mode    Corner  Worst setup               Worst hold
+   ======  ======  ========================  ========================
+   func    SS      -184.7 (``core_clk``)     -12.2 (``rx_clk``)
+   func    FF      +96.5 (``tx_clk``)        -23.7 (``core_clk``)
+   shift   SS      +3,425.3 (``ref_clk``)    -12.2 (``rx_clk``)
+   shift   FF      +3,880.4 (``ref_clk``)    -23.7 (``core_clk``)
+   ======  ======  ========================  ========================
 
 Each ``pe_clk`` misses setup by 31.0 to 32.1 ps at SS in the flat run, where
 the lane alone met it by 23.4 ps. In shift mode 30,721 endpoints are left
