@@ -11,7 +11,7 @@ double-buffered input arrays, runs a leaky integrate-and-fire update over its
 controller per lane picks one of three performance levels from the FIFO fill.
 The top (`npe_tile`) holds all 13 SRAM macros.
 
-![Placed tile](doc/layout_tile.png)
+![Routed tile](doc/layout_tile.png)
 
 The picture is the routed tile of run tile-14, drawn from its database by
 `scripts/layout_picture.py` (`make picture`): the eight lanes in green along
@@ -26,8 +26,9 @@ no routing violation (tile-14), and its first whole sign-off run
 in `signoff/pending`: setup at the slow corner by 184.7 ps, hold by up to
 23.7 ps, slew, clock slew, the final-netlist simulation of one test, and the
 top's IR drop. The RTL is frozen at commit 858ff4f (see below). The figures
-below come from the runs named in the table; the last flow commit they rest
-on is 48e9b7a.
+below come from the runs named in the table. The routed tile comes from the
+flow of commit 48e9b7a, and its flat timing figures from the constraints of
+commit 95a043c.
 
 ## Targets and results
 
@@ -45,6 +46,7 @@ typical-only views, derated by 10%, and is an estimate.
 | Lane outline | rectangle, aspect at most 1.5, 54% start, M1 to M5 | die 76.518 x 106.380 um, core 74.358 x 104.220 um, aspect 1.40, 53.9% at floorplan, 57% routed | lane-04 |
 | Lane cells (plan 25,000) | at most 50,000 | 30,300 synthesized (signoff synth_cells) | signoff-lane-02 |
 | Lane mean insertion behind its pin | top pads to 600 ps | `pe_clk` 254.9 ps, `ref_clk` 136.1 ps (SS) | lane-04 |
+| Top sign-off | SIGNOFF PASS | FAIL: 23 checks pass; gatesim, ir, slack, clocks, electrical and sdc fail | signoff-tile-01 |
 | Top at 1.0 GHz, SS and FF, both modes | setup and hold slack not negative | setup -184.7 ps (func SS), hold -23.7 ps (FF) (signoff, extracted) | signoff-tile-01 |
 | Top routing | no overflow, clean detailed route | no overflow; 0 violations after 5 detailed-route passes; signoff routing passes | tile-14, signoff-tile-01 |
 | Insertion from the tile pin, `core_clk` and `pe_clk`, with skew | 550 to 650 ps at SS, skew at most 100 ps | `core_clk` 588.1 to 712.4 ps (skew 124.3); `pe_clk0..7` 554.6 to 607.5 ps (skew 36.5 to 51.9); 157.8 ps across all (`make clock-insertion`, extracted) | tile-14 |
@@ -59,7 +61,7 @@ typical-only views, derated by 10%, and is an estimate.
 | Receive pins to first FIFO word, uncontended | at most 16 cycles | 12 | CI |
 | Coverage, lines and branches | at least 90% | tile 99.80% and 99.79%, lane 99.55% and 99.57% | CI |
 | Mutants caught | 85% of 30, 70% of 20 | tile 90%, 95%; lane 90%, 100% | CI |
-| Cells at the top (plan 18,000) | at most 54,000 synthesized | 32,336 instances at floorplan, macros included, before taps | tile-09 |
+| Cells at the top (plan 18,000) | at most 36,000 synthesized | 32,315 synthesized (signoff synth_cells) | signoff-tile-01 |
 | Flat timing, both netlists and SPEF | setup and hold not negative | func SS setup `core_clk` -184.7 ps, `pe_clk` -32.1 ps; hold -23.7 ps (FF) (`make flat-timing`) | tile-14, lane-04 |
 | Top IR drop | at most 2% (the top's share) | VDD 2.53%, VSS 2.34% at `u_evf0`, fed at the M8 crossings | signoff-tile-01 |
 | Top DRC and LVS | clean | drc 3 of 3 and lvs 7 of 7 items pass | signoff-tile-01 |
