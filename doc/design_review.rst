@@ -63,19 +63,19 @@ that covers them. A bench run is named by its ``+test`` argument.
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
 | 6   | In shift the power controller's output flops   | high     | While ``scan_en`` is 1, ``pmc_clk_en`` is      | ``+test=levels`` for the       | forcing passed,  |
 |     | carry scan data, so ``pmc_clk_en`` stopped     |          | forced to 1 and rail and frequency to 2 and 0. | forcing. The scan shift        | tile-bench-01;   |
-|     | ``pe_clk`` at every 0 and the lane chains lost |          | The shift constraints hold them by case        | simulation through every       | chain flush not  |
-|     | shift edges.                                   |          | analysis.                                      | chain, with a PLL model that   | run              |
-|     |                                                |          |                                                | honours ``pmc_clk_en``, is not |                  |
-|     |                                                |          |                                                | written yet.                   |                  |
+|     | ``pe_clk`` at every 0 and the lane chains lost |          | The shift constraints hold them by case        | simulation through every       | 22 chains pass,  |
+|     | shift edges.                                   |          | analysis.                                      | chain, with a PLL model that   | tile-14          |
+|     |                                                |          |                                                | honours ``pmc_clk_en``         |                  |
+|     |                                                |          |                                                |                                |                  |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
 | 7   | Back-to-back packets with one-line rows in     | medium   | After 4 cycles of waiting the access takes the | ``+test=memory``, that traffic | passed,          |
 |     | bank 0 read ``u_pop`` and ``u_bank0`` in every |          | next cycle, and the lookup or the streamer     | with writes to both memories,  | tile-bench-01    |
 |     | cycle, so a write to 0x1001 or 0x4003 never    |          | stalls for that cycle.                         | checking the bound on          |                  |
 |     | found a free cycle and the register port hung. |          |                                                | ``reg_ack``                    |                  |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
-| 8   | At SS the transmit data sat 91 ps after the    | high     | Delay cells matched to the launch flop's       | Link report from the routed    | open, not run    |
-|     | centre of the inverted clock against 85 ps     |          | clock-to-output delay on the ``tx_clk`` path,  | database at SS and FF, and the |                  |
-|     | allowed (96 ps clock-to-output against a 15 ps |          | a 20 ps duty-cycle term, and receive bounds of | port budgets in sign-off       |                  |
+| 8   | At SS the transmit data sat 91 ps after the    | high     | Delay cells matched to the launch flop's       | Link report from the routed    | windows met;     |
+|     | centre of the inverted clock against 85 ps     |          | clock-to-output delay on the ``tx_clk`` path,  | database at SS and FF, and the | spread 62.5 ps   |
+|     | allowed (96 ps clock-to-output against a 15 ps |          | a 20 ps duty-cycle term, and receive bounds of | port budgets in sign-off       | fails, tile-14   |
 |     | inverter, 60 ps of derate on the shared tree,  |          | -111 to +159 ps less derate.                   |                                |                  |
 |     | 30 ps of uncertainty) and moved 47 ps against  |          |                                                |                                |                  |
 |     | the clock between SS and FF. The receive bound |          |                                                |                                |                  |
@@ -143,10 +143,10 @@ that covers them. A bench run is named by its ``+test`` argument.
 =========
 
 Every bench run named above passes in signoff's bench check of the tile (run
-tile-bench-01), and the lane floorplan check passes on run lane-03. Two checks
-have not been run. The scan shift simulation through every chain is later
-work, so fault 6 is covered for the forcing of the power outputs only. The
-link report of fault 8 needs a routed top.
+tile-bench-01), and the lane floorplan check passes on run lane-03. The scan
+shift simulation flushes all 22 chains of the routed tile (tile-14). The link
+report of fault 8 on the routed tile puts every wire inside its window at SS
+and FF, but the transmit wires spread by 62.5 ps at SS against 40 ps.
 
 Fault 15 was found after the review, by measuring the bench, and changed the
 plan's clock gating. So did the shared line buffer that replaced the per-lane
