@@ -479,7 +479,7 @@ straps are its supply pins. At the top, M6 straps cross the lanes and connect
 to their M5 straps, and M7 straps run over the whole tile as its supply pins.
 For IR analysis the M7 straps are fed where the chip's M8 straps cross them.
 A VDD and VSS pair of M8 straps is taken every 40 um, at 20 and 22 um from
-the south edge and every 40 um above, which gives 641 feed points
+the south edge and every 40 um above, which gives 320 feed points on each net
 (``signoff/npe_tile.sources.toml``, written by ``make power-sources``).
 
 The static IR drop is limited to 3% per rail. Because the drops of the two
