@@ -9,12 +9,20 @@ source /opt/signoff/sdc.tcl
 # ------------------------------------------------------------------------------
 
 # Data is valid at the pins from 175 ps before to 175 ps after each rx_clk
-# rise. The delays count from the clock pin, since the rx_clk branch is built
-# to track the data paths.
+# rise. In the functional mode the delays count from the clock pin, since the
+# rx_clk branch is built to track the data paths. Scan shift carries no link
+# traffic; the shift mode sets receive_reference to "mean", and the same
+# budget then counts from the mean rx_clk arrival at the capture registers.
 set receive_ports [get_ports {rx_data* rx_valid rx_credit}]
 
-set_input_delay -clock rx_clk -max 825 $receive_ports
-set_input_delay -clock rx_clk -min 175 $receive_ports
+if {[info exists receive_reference] && $receive_reference eq "mean"} {
+  set receive_clock [at_mean_arrival rx_clk]
+} else {
+  set receive_clock [list -clock rx_clk]
+}
+
+set_input_delay {*}$receive_clock -max 825 $receive_ports
+set_input_delay {*}$receive_clock -min 175 $receive_ports
 
 # ------------------------------------------------------------------------------
 # Transmit link (tx_clk)

@@ -21,4 +21,7 @@ set_case_analysis 1 [get_ports scan_en]
 # Every reset stays released while the chains shift
 set_case_analysis 1 [get_ports {rst_core_n rst_rx_n rst_ref_n rst_pe_n*}]
 
+# The receive budget counts from the mean rx_clk arrival in this mode
+set receive_reference mean
+
 source [file join $constraints_dir npe_tile.ports.sdc]

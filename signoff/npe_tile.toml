@@ -45,18 +45,17 @@ name      = "scan_*"
 input_ns  = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
-# shift mode keeps the functional port budgets
+# shift mode keeps the functional port budgets, counted from the mean clock
+# arrival (the default), since the link carries no traffic in shift
 [[timing.port]]
 name     = ["rx_data*", "rx_valid", "rx_credit"]
 modes    = ["shift"]
 input_ns = [0.175, 0.825]
-against  = "pin"
 
 [[timing.port]]
 name      = ["tx_data*", "tx_valid", "tx_credit"]
 modes     = ["shift"]
 output_ns = [-0.325, 0.325]
-against   = "pin"
 
 [[timing.port]]
 name      = "reg_*"
