@@ -527,6 +527,11 @@ While ``scan_en`` is 1, ``pmc_clk_en`` is 1, ``pmc_rail_sel`` is 2 and
 ``pmc_freq_sel`` is 0 at every lane, so shifting never stops a ``pe_clk``
 or moves a rail.
 
+Every other output, ``reg_ack``, ``reg_rdata``, ``tx_valid``, ``tx_data``
+and ``tx_credit`` among them, carries chain contents while ``scan_en`` is 1
+and must be ignored. The tile must be reset after shifting, with ``scan_en``
+at 0 for the whole reset, before the link or the register port is used.
+
 9. Throughput and latency
 =========================
 

@@ -333,10 +333,11 @@ module npe_tile_tb;
     reg_read(lane_address(lane, offset), data);
   endtask
 
-  // Port rules that hold in every cycle
+  // Port rules that hold in every cycle. A netlist's reg_ack and reg_rdata
+  // carry chain contents while it shifts, so they are not judged then.
   always @(posedge ref_clk) begin
     #0.001;
-    if (checks_on && rst_ref_n) begin
+    if (checks_on && rst_ref_n && !scan_shifting) begin
       if (reg_ack === 1'b1 && !reg_outstanding) begin
         fail("reg_ack without a request");
       end
@@ -453,7 +454,8 @@ module npe_tile_tb;
   // Sample at the rising edge of the forwarded clock
   always @(posedge tx_clk) begin
     if (checks_on) begin
-      if (tx_credit === 1'b1) begin
+      // A shifted credit flop pulses tx_credit, which the router must not count
+      if (tx_credit === 1'b1 && !scan_shifting) begin
         if (router_reset) begin
           fail("tx_credit while the router is in reset: the credit is lost");
         end else begin
@@ -2282,7 +2284,7 @@ module npe_tile_tb;
     ref_cycles(4);
     scan_en = 1'b0;
     pmc_checks = 1'b1;
-    ref_cycles(4);
+    ref_cycles(8);
     scan_shifting = 1'b0;
     if (pmc_clk_en !== 8'h00 || pmc_rail_sel !== 16'hAAAA || pmc_freq_sel !== 16'h0000) begin
       fail("power outputs after scan with rst_ref_n asserted");
