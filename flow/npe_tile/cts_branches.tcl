@@ -143,6 +143,59 @@ proc branch_port_center { bterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
 }
 
+# A leaf buffer of its own at (x, y) in microns, fed from the parent net
+proc branch_leaf { name master parent sinks x y } {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set cell  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $cell setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $parent
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$cell findITerm Y] connect $net
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $net
+  }
+  return $net
+}
+
+# The flop behind an output port, through buffers and inverters
+proc branch_port_flop { bterm } {
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" } {
+      return ""
+    }
+    if { [$driver findITerm CLK] != "NULL" } {
+      return $driver
+    }
+    set input [$driver findITerm A]
+    if { $input == "NULL" || [$input getNet] == "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# The net that feeds a leaf's driver
+proc branch_parent { leaf } {
+  foreach iterm [$leaf getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  utl::error FLW 971 "cts_branches: leaf [$leaf getName] has no driver"
+}
+
 set_propagated_clock [all_clocks]
 branch_update
 
@@ -150,8 +203,11 @@ branch_update
 # SRAM clocks on the register tree
 # ------------------------------------------------------------------------------
 
-# Each SRAM clock pin joins the leaf net of its own clock whose driver stands
-# nearest, so the macro is clocked with the registers around it.
+# Each SRAM clock pin gets a leaf buffer of its own beside the pin, fed from
+# the net that feeds the nearest leaf driver of its clock, so the macro is
+# clocked about with the registers around it. Hung on that leaf itself, the
+# banks' clocks came up to 90 ps after their registers and u_bank1's ended a
+# 64 um leaf (tile-14).
 proc branch_root_port { net } {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -224,28 +280,48 @@ foreach held $::tile_held_pins {
   if { $best == "" } {
     utl::error FLW 963 "cts_branches: no $port leaf net for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  utl::info FLW 964 [format "cts_branches: %s/%s on %s, %.1f um from its driver" \
+  set sram_name [string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+  branch_leaf ${sram_name}_leaf BUFx12f_ASAP7_75t_R [branch_parent $best] [list $iterm] $pin_x $pin_y
+  utl::info FLW 964 [format "cts_branches: %s/%s on a leaf of its own, fed from the parent of %s, %.1f um away" \
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_distance]
 }
 branch_update
 
 # ------------------------------------------------------------------------------
-# Forwarded transmit clock from the transmit flops' leaf
+# Transmit leaf and forwarded clock
 # ------------------------------------------------------------------------------
 
-# The forwarding cell must see the clock edge that launches tx_data, so its
-# inverter moves from wherever the tree left it to that leaf net.
+# The flops behind the transmit ports and the forwarding cell get one leaf
+# buffer of their own in the link strip, fed from the parent of the leaf
+# that held most of them. The tree builder spread them over six leaves, one
+# driven from 125 um away, which gave the transmit wires 62.5 ps of spread
+# and the far flop 110 ps of clock slew (tile-14).
+set transmit_clocks {}
 set leaf_count [dict create]
-foreach inst [$block getInsts] {
-  if { [string match u_transmit.tx_data* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]] } {
-    dict incr leaf_count [[[$inst findITerm CLK] getNet] getName]
+set sum_x 0.0
+set sum_y 0.0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if { ![string match tx_* $port] || $port == "tx_clk" } {
+    continue
   }
+  set flop [branch_port_flop $bterm]
+  if { $flop == "" } {
+    continue
+  }
+  set clock_pin [$flop findITerm CLK]
+  dict incr leaf_count [[$clock_pin getNet] getName]
+  lappend transmit_clocks $clock_pin
+  lassign [branch_center $clock_pin] x y
+  set sum_x [expr { $sum_x + $x }]
+  set sum_y [expr { $sum_y + $y }]
 }
-if { [dict size $leaf_count] == 0 } {
+if { [llength $transmit_clocks] == 0 } {
   utl::error FLW 965 "cts_branches: no transmit data flops found"
 }
 set tx_leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_count] 0]
+set tx_parent [branch_parent [$block findNet $tx_leaf]]
+
 # The inverter is found from the port back through the delay cells, since
 # the tree builder's inverter repair may have renamed it
 set net [[$block findBTerm tx_clk] getNet]
@@ -269,9 +345,21 @@ for {set depth 0} {$depth < 16 && $forward_input == ""} {incr depth} {
 if { $forward_input == "" } {
   utl::error FLW 967 "cts_branches: no inverter found behind the tx_clk port"
 }
-$forward_input disconnect
-$forward_input connect [$block findNet $tx_leaf]
-utl::info FLW 966 "cts_branches: forwarding cell on $tx_leaf, which clocks [dict get $leaf_count $tx_leaf] of the transmit data flops"
+
+set count [llength $transmit_clocks]
+branch_leaf tx_leaf_buffer BUFx24_ASAP7_75t_R $tx_parent [concat $transmit_clocks [list $forward_input]] \
+  [expr { $sum_x / $count }] [expr { $sum_y / $count }]
+utl::info FLW 966 [format "cts_branches: %d transmit flops and the forwarding cell on their own leaf, fed from the parent of %s (%d of them)" \
+  $count $tx_leaf [dict get $leaf_count $tx_leaf]]
+
+# Leaves that held only transmit flops are gone
+foreach leaf_name [dict keys $leaf_count] {
+  set leaf [$block findNet $leaf_name]
+  if { [llength [$leaf getITerms]] == 1 } {
+    odb::dbInst_destroy [[lindex [$leaf getITerms] 0] getInst]
+    odb::dbNet_destroy $leaf
+  }
+}
 branch_update
 
 # The forwarded clock is centred on its data after routing, by the link ECO
