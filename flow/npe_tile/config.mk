@@ -102,20 +102,28 @@ export POST_DETAIL_PLACE_TCL  = $(PROJECT_FLOW)/scripts/place_report.tcl
 # The SRAM and lane clock pins are held out of the tree builder and joined
 # afterwards: SRAMs on the register tree, each pe_clk by its own padded
 # branches. Timing repair then runs on the built tree.
+# Smaller leaf clusters and buffers every 60 um along the branches. With the
+# stock settings the far leaves of the 860 um core_clk tree hung on long
+# wires: 86 ps of skew across its registers after the tree at SS with
+# placement parasitics, 124 ps once routed (tile-14); these gave 59 ps on the
+# same placement.
+export CTS_CLUSTER_DIAMETER   = 30
+export CTS_CLUSTER_SIZE       = 12
+export CTS_BUF_DISTANCE       = 60
+
 export PRE_CTS_TCL            = $(PROJECT_FLOW)/npe_tile/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_FLOW)/npe_tile/clock_tree.tcl
 
-# The setup misses after the tree come from its skew across the die and from
-# the forwarded clock's edge, which sizing can't mend: setup repair ran for
-# over 20 minutes and moved the worst path from -308 to -281 ps. Hold is
-# repaired after the tree, and nothing more before routing.
-export CTS_REPAIR_SETUP       = 0
-
 # The forwarded clock's edge sits 47 ps after the transmit data changes, so
 # hold buffers on those outputs would only push the data out of the window
 export CTS_HOLD_SKIP_PORTS    = tx_data* tx_valid tx_credit
-export SKIP_INCREMENTAL_REPAIR = 1
+
+# With both corners loaded the forwarded clock's latency mixes them, and the
+# transmit outputs seemed to miss setup by 288 ps, which held setup repair on
+# them alone. Their window is judged one corner at a time, by sign-off and the
+# link report.
+export CTS_SETUP_SKIP_PORTS   = tx_data* tx_valid tx_credit
 
 # ==============================================================================
 # Routing and finish
@@ -123,6 +131,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 export MIN_CLK_ROUTING_LAYER  = M4
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_FLOW)/npe_tile/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_FLOW)/npe_tile/global_route_done.tcl
+
+# Design and timing repair on the global routes. Without it the routed tile
+# kept 31 slew misses on long nets and 23.7 ps of hold at the FIFO macros'
+# write data (tile-14).
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # The lane is merged from its own GDS; the SRAMs have none
 export ADDITIONAL_GDS         = $(LANE_VIEWS)/../results/asap7/npe_lane/base/6_final.gds

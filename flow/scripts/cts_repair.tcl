@@ -17,6 +17,15 @@ if { [info exists ::env(CTS_HOLD_SKIP_PORTS)] } {
   set_false_path -hold -to $skipped
 }
 
+# Ports named in CTS_SETUP_SKIP_PORTS are left out of setup repair, where
+# their window is timed against a forwarded clock whose latency mixes the
+# corners that are loaded together
+set setup_skipped {}
+if { [info exists ::env(CTS_SETUP_SKIP_PORTS)] } {
+  set setup_skipped [get_ports $::env(CTS_SETUP_SKIP_PORTS)]
+  set_false_path -setup -to $setup_skipped
+}
+
 # A level whose setup misses after the tree come from the tree itself sets
 # CTS_REPAIR_SETUP to 0 and repairs hold alone
 if { [info exists ::env(CTS_REPAIR_SETUP)] && !$::env(CTS_REPAIR_SETUP) } {
@@ -27,6 +36,9 @@ if { [info exists ::env(CTS_REPAIR_SETUP)] && !$::env(CTS_REPAIR_SETUP) } {
 
 if { [llength $skipped] > 0 } {
   unset_path_exceptions -hold -to $skipped
+}
+if { [llength $setup_skipped] > 0 } {
+  unset_path_exceptions -setup -to $setup_skipped
 }
 
 detailed_placement
