@@ -203,11 +203,12 @@ branch_update
 # SRAM clocks on the register tree
 # ------------------------------------------------------------------------------
 
-# Each SRAM clock pin gets a leaf buffer of its own beside the pin, fed from
-# the net that feeds the nearest leaf driver of its clock, so the macro is
-# clocked about with the registers around it. Hung on that leaf itself, the
-# banks' clocks came up to 90 ps after their registers and u_bank1's ended a
-# 64 um leaf (tile-14).
+# Each SRAM clock pin gets a leaf buffer of its own, beside the driver of the
+# nearest parent net of its clock, so the macro is clocked about with the
+# registers around it. Hung on the nearest leaf, the banks' clocks came up to
+# 90 ps after their registers and u_bank1's ended a 64 um leaf (tile-14).
+# Placed at the pin instead, the buffer lengthened its parent net by up to
+# 130 um and came 30 to 110 ps late (tile-15).
 proc branch_root_port { net } {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -254,6 +255,37 @@ foreach net [$block getNets] {
   }
 }
 
+# The nets that feed leaf drivers, with their own drivers' places
+set parents [dict create]
+foreach leaf $leaves {
+  lassign $leaf net port
+  set parent [branch_parent $net]
+  foreach iterm [$parent getITerms] {
+    if { [$iterm isOutputSignal] } {
+      dict set parents [$parent getName] [list $parent $port {*}[branch_center $iterm]]
+    }
+  }
+}
+
+# The parent net of the given clock whose driver stands nearest to (x, y),
+# with that driver's place and distance
+proc branch_nearest_parent { parents port x y } {
+  set best {}
+  set best_distance 1e12
+  dict for {name parent} $parents {
+    lassign $parent net parent_port parent_x parent_y
+    if { $parent_port != $port } {
+      continue
+    }
+    set distance [expr { abs($parent_x - $x) + abs($parent_y - $y) }]
+    if { $distance < $best_distance } {
+      set best [list $net $parent_x $parent_y $distance]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 set pe_sinks [dict create]
 foreach held $::tile_held_pins {
   lassign $held iterm net_name
@@ -264,26 +296,15 @@ foreach held $::tile_held_pins {
   }
 
   lassign [branch_center $iterm] pin_x pin_y
-  set best ""
-  set best_distance 1e12
-  foreach leaf $leaves {
-    lassign $leaf net leaf_port x y
-    if { $leaf_port != $port } {
-      continue
-    }
-    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-    if { $distance < $best_distance } {
-      set best $net
-      set best_distance $distance
-    }
+  set nearest [branch_nearest_parent $parents $port $pin_x $pin_y]
+  if { $nearest == {} } {
+    utl::error FLW 963 "cts_branches: no $port parent net for [[$iterm getInst] getName]"
   }
-  if { $best == "" } {
-    utl::error FLW 963 "cts_branches: no $port leaf net for [[$iterm getInst] getName]"
-  }
+  lassign $nearest parent parent_x parent_y distance
   set sram_name [string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
-  branch_leaf ${sram_name}_leaf BUFx12f_ASAP7_75t_R [branch_parent $best] [list $iterm] $pin_x $pin_y
-  utl::info FLW 964 [format "cts_branches: %s/%s on a leaf of its own, fed from the parent of %s, %.1f um away" \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_distance]
+  branch_leaf ${sram_name}_leaf BUFx12f_ASAP7_75t_R $parent [list $iterm] $parent_x $parent_y
+  utl::info FLW 964 [format "cts_branches: %s/%s on a leaf of its own beside the driver of %s, %.1f um away" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$parent getName] $distance]
 }
 branch_update
 
@@ -292,10 +313,10 @@ branch_update
 # ------------------------------------------------------------------------------
 
 # The flops behind the transmit ports and the forwarding cell get one leaf
-# buffer of their own in the link strip, fed from the parent of the leaf
-# that held most of them. The tree builder spread them over six leaves, one
-# driven from 125 um away, which gave the transmit wires 62.5 ps of spread
-# and the far flop 110 ps of clock slew (tile-14).
+# buffer of their own in the link strip, fed from the parent net whose driver
+# stands nearest. The tree builder spread them over six leaves, one driven
+# from 125 um away, which gave the transmit wires 62.5 ps of spread and the
+# far flop 110 ps of clock slew (tile-14).
 set transmit_clocks {}
 set leaf_count [dict create]
 set sum_x 0.0
@@ -319,8 +340,10 @@ foreach bterm [$block getBTerms] {
 if { [llength $transmit_clocks] == 0 } {
   utl::error FLW 965 "cts_branches: no transmit data flops found"
 }
-set tx_leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_count] 0]
-set tx_parent [branch_parent [$block findNet $tx_leaf]]
+set count [llength $transmit_clocks]
+set tx_x [expr { $sum_x / $count }]
+set tx_y [expr { $sum_y / $count }]
+lassign [branch_nearest_parent $parents core_clk $tx_x $tx_y] tx_parent parent_x parent_y tx_distance
 
 # The inverter is found from the port back through the delay cells, since
 # the tree builder's inverter repair may have renamed it
@@ -346,11 +369,9 @@ if { $forward_input == "" } {
   utl::error FLW 967 "cts_branches: no inverter found behind the tx_clk port"
 }
 
-set count [llength $transmit_clocks]
-branch_leaf tx_leaf_buffer BUFx24_ASAP7_75t_R $tx_parent [concat $transmit_clocks [list $forward_input]] \
-  [expr { $sum_x / $count }] [expr { $sum_y / $count }]
-utl::info FLW 966 [format "cts_branches: %d transmit flops and the forwarding cell on their own leaf, fed from the parent of %s (%d of them)" \
-  $count $tx_leaf [dict get $leaf_count $tx_leaf]]
+branch_leaf tx_leaf_buffer BUFx24_ASAP7_75t_R $tx_parent [concat $transmit_clocks [list $forward_input]] $tx_x $tx_y
+utl::info FLW 966 [format "cts_branches: %d transmit flops and the forwarding cell on their own leaf, fed from %s, whose driver stands %.1f um away" \
+  $count [$tx_parent getName] $tx_distance]
 
 # Leaves that held only transmit flops are gone
 foreach leaf_name [dict keys $leaf_count] {
