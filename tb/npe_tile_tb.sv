@@ -371,6 +371,7 @@ module npe_tile_tb;
   int          grant_manual       = 0;
   bit          send_hold          = 1'b0;
   bit          force_no_credit    = 1'b0;
+  bit          launch_late        = 1'b0;
   bit          check_key_base     = 1'b1;
   logic [39:0] send_queue [$];
   bit          send_decode [$];
@@ -406,10 +407,15 @@ module npe_tile_tb;
     end
   end
 
-  // Launch at the falling edge, in the middle of the receive window
+  // Launch at the falling edge, in the middle of the receive window. A late
+  // launch comes at 80% of the period, still inside the window, so that at
+  // some phases a packet sent on a credit is written a cycle sooner.
   initial begin
     forever begin
       @(negedge rx_clk);
+      if (launch_late) begin
+        #(0.3 * rx_period_ns);
+      end
       rx_valid  = 1'b0;
       rx_credit = 1'b0;
       rx_data   = '0;
@@ -438,7 +444,7 @@ module npe_tile_tb;
           end
           rx_valid      = 1'b1;
           rx_data       = packet;
-          last_pin_time = $realtime + 0.5 * rx_period_ns;
+          last_pin_time = $realtime + (launch_late ? 0.2 : 0.5) * rx_period_ns;
           packets_sent++;
           if (decode) begin
             model.receive(packet);
@@ -2658,6 +2664,41 @@ module npe_tile_tb;
   // Test: credits
   // ==========================================================================
 
+  // Wait for rx_clk to lead core_clk by a part of the period
+  task automatic wait_rx_lead(real lead);
+    realtime rx_rise;
+    real     last;
+    real     now;
+    last = 1.0;
+    forever begin
+      @(posedge rx_clk);
+      rx_rise = $realtime;
+      @(posedge core_clk);
+      now = ($realtime - rx_rise) / period_ns;
+      if (last < lead && now >= lead) begin
+        break;
+      end
+      last = now;
+    end
+  endtask
+
+  // Link reset with 48 rows of no lines waiting at the router
+  task automatic reset_link_under_grant();
+    #(0.23 * period_ns);
+    rst_rx_n = 1'b0;
+    core_cycles(2);
+    for (int p = 0; p < 48; p++) begin
+      send(make_packet(2'd0, make_key(TAG, 8'h91, 8'(p))));
+    end
+    core_cycles(18);
+    #(0.4 * period_ns);
+    rst_rx_n = 1'b1;
+    drain(100, 4000);
+    if (credits_since_release != 16 + 48) begin
+      fail($sformatf("%0d receive credits after the link reset and 48 packets, expected 64", credits_since_release));
+    end
+  endtask
+
   task automatic test_credits();
     note("credits: router released 32 cycles late, 255 transmit credits, full-rate short rows");
     grant_window = 255;
@@ -2701,19 +2742,17 @@ module npe_tile_tb;
     // entries are freed while the grant is still being issued.
     router_lag = 31;
     grant_window = 32;
-    #(0.23 * period_ns);
-    rst_rx_n = 1'b0;
-    core_cycles(2);
-    for (int p = 0; p < 48; p++) begin
-      send(make_packet(2'd0, make_key(TAG, 8'h91, 8'(p))));
+    reset_link_under_grant();
+
+    // Again with the late launch at six phases of rx_clk against core_clk.
+    // At some of them eight entries are freed before the grant ends, the
+    // most receive credits that the tile can owe the router.
+    launch_late = 1'b1;
+    for (int phase = 0; phase < 6; phase++) begin
+      wait_rx_lead((phase + 0.5) / 6.0);
+      reset_link_under_grant();
     end
-    core_cycles(18);
-    #(0.4 * period_ns);
-    rst_rx_n = 1'b1;
-    drain();
-    if (credits_since_release != 16 + 48) begin
-      fail($sformatf("%0d receive credits after the link reset and 48 packets, expected 64", credits_since_release));
-    end
+    launch_late = 1'b0;
     for (int p = 0; p < 200; p++) begin
       send(make_packet(2'd0, make_key(TAG, 8'h90, 8'(random.next(8)))));
     end
