@@ -176,9 +176,10 @@ None of them breaks a requirement that has been checked, but each is open.
    W3     Synthesis removes the capture flops of the reserved receive   open; the link report will list them
           bits ``rx_data[37:32]``, and ``tx_data[39:32]`` is constant,
           so these lanes of the link have no timed path.
-   W4     The 4-cycle delay before a credit is returned cannot be seen  open; a surviving mutant of the credit
-          at the ports, and the credit-return count never reaches 8 in  return count stays uncaught
-          the bench.
+   W4     The 4-cycle delay before a credit is returned cannot be seen  the count reaches 8 since
+          at the ports, and the credit-return count never reaches 8 in  ``+test=credits`` also launches late in
+          the bench.                                                    the receive window; that mutant is
+                                                                        caught (commit b80699f)
    W5     The FIFO macro's write clock inverted is invisible to a       open; needs a timed simulation
           zero-delay simulation.
    W6     ``tx_clk`` is made from the falling edge of ``core_clk``.     open; the tree step no longer pads
