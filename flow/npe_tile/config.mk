@@ -131,12 +131,14 @@ export CTS_SETUP_SKIP_PORTS   = tx_data* tx_valid tx_credit
 
 export MIN_CLK_ROUTING_LAYER  = M4
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_FLOW)/npe_tile/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_FLOW)/npe_tile/global_route_done.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_FLOW)/npe_tile/global_route_repair.tcl
 
-# Design and timing repair on the global routes. Without it the routed tile
-# kept 31 slew misses on long nets and 23.7 ps of hold at the FIFO macros'
-# write data (tile-14).
-export SKIP_INCREMENTAL_REPAIR = 0
+# The platform's repair on the global routes also repairs setup, which ran for
+# 30 minutes without converging (tile-15). global_route_repair.tcl repairs
+# design rules and hold there instead: without them the routed tile kept 31
+# slew misses on long nets and 23.7 ps of hold at the FIFO macros' write data
+# (tile-14).
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # The lane is merged from its own GDS; the SRAMs have none
 export ADDITIONAL_GDS         = $(LANE_VIEWS)/../results/asap7/npe_lane/base/6_final.gds

@@ -1,0 +1,36 @@
+# ==============================================================================
+# global_route_repair.tcl : design and hold repair on the global routes
+# ==============================================================================
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+# ------------------------------------------------------------------------------
+# Slew and capacitance
+# ------------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Hold
+# ------------------------------------------------------------------------------
+
+# The transmit outputs stay out of hold repair, as after the tree
+# (CTS_HOLD_SKIP_PORTS)
+estimate_parasitics -global_routing
+set skipped [get_ports $::env(CTS_HOLD_SKIP_PORTS)]
+set_false_path -hold -to $skipped
+
+global_route -start_incremental
+repair_timing_helper -hold
+detailed_placement
+global_route -end_incremental
+
+unset_path_exceptions -hold -to $skipped
+global_connect
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
