@@ -182,19 +182,19 @@ None of them breaks a requirement that has been checked, but each is open.
                                                                         caught (commit b80699f)
    W5     The FIFO macro's write clock inverted is invisible to a       open; needs a timed simulation
           zero-delay simulation.
-   W6     ``tx_clk`` is made from the falling edge of ``core_clk``.     open; the tree step no longer pads
-          Timed with both corners in one session, as the flow does,     ``tx_clk``, and the link ECO centres
-          the falling edge seemed to cross the tree 292 ps faster       it on the routed tile from the link
-          than the rising one (tile-10), and the padding chain built    report, one corner a session
-          on that figure put ``tx_clk`` about 100 ps late. Timed
+   W6     ``tx_clk`` is made from the falling edge of ``core_clk``.     the transmit flops and the forwarding
+          Timed with both corners in one session, as the flow does,     inverter share one leaf; the wires
+          the falling edge seemed to cross the tree 292 ps faster       spread by 35.0 ps at SS and 23.1 ps
+          than the rising one (tile-10), and the padding chain built    at FF, every one inside its window
+          on that figure put ``tx_clk`` about 100 ps late. Timed        (tile-15)
           with the slow corner alone on the tile-11 tree, with
           placement parasitics, the two edges reach the forwarding
           inverter and the transmit flops 26 ps apart, and the
           transmit wires spread by 103 ps.
-   W7     The tree builder's ``core_clk`` leaf nets span up to 154 um,  open; found at the tile's first tree
-          and the SRAM clock pins hung on them after the tree reach     (run tile-10), measured on the routed
-          64 um from their drivers. On the routed tile the sinks lie    tile (tile-14)
-          588 to 712 ps from the pin (skew 124.3 ps). Skew costs the
-          worst setup path at sign-off 77 ps; its data path alone,
-          from the line ring to a lane's write data, takes 1,066 ps.
+   W7     The tree builder's ``core_clk`` leaf nets span up to 154 um,  open; smaller leaves, branch buffers
+          and the SRAM clock pins hung on them after the tree reach     and own SRAM leaf buffers gave 569.8
+          64 um from their drivers. On the routed tile the sinks lie    to 669.0 ps (skew 99.2 ps, tile-15),
+          588 to 712 ps from the pin (skew 124.3 ps). Skew costs the    but the far SRAMs still come late and
+          worst setup path at sign-off 77 ps; its data path alone,      the worst setup path, -161.3 ps,
+          from the line ring to a lane's write data, takes 1,066 ps.    spans the tree's two halves
    =====  ============================================================  ===========================================

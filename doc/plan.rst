@@ -409,18 +409,23 @@ The flow builds the trees in three steps. First the tree builder runs on the
 registers alone, with the SRAM clock pins and the lanes' ``pe_clk`` pins held
 out of it, because it would otherwise put all macros on one tree apart from
 the registers. Its clock wires are estimated with M5's resistance, which is
-the layer they are routed on. Then each SRAM clock pin joins the leaf net of
-its own clock whose driver stands nearest, the forwarding cell's inverter
-moves to the leaf that clocks most of the transmit data flops, and
-``core_clk`` gets a buffer chain at its root that brings the mean register
-insertion to 600 ps, or none where the tree alone reaches 600 ps. Last, each ``pe_clk`` gets two buffer chains from its pin: one to the
+the layer they are routed on. Its leaves hold at most 12 sinks within 30 um,
+and its branches get a buffer every 60 um. Then each SRAM clock pin gets a
+leaf buffer of its own beside the driver of the nearest net that feeds leaf
+buffers of its clock. The transmit flops and the forwarding cell's inverter
+share one leaf buffer in the link strip, fed from the nearest such net.
+``core_clk`` then gets a buffer chain at its root that brings the mean
+register insertion to 600 ps, or none where the tree alone reaches 600 ps.
+Last, each ``pe_clk`` gets two buffer chains from its pin: one to the
 lane's pin, whose length is set so that the arrival there plus the lane's
 mean insertion is 600 ps, and one along the channel west of the lane to the
 FIFO macro's read clock, set to 600 ps. Each chain is built, timed at the
 slow corner, and then lengthened or shortened to the nearest stage.
 
-The forwarded ``tx_clk`` is centred on its data after routing, by the link
-ECO (``make tile-eco``). The flow times both corners in one session, and a
+With the transmit flops on one leaf, the transmit wires spread by 35.0 ps at
+SS on the routed tile (tile-15), inside the 40 ps allowed. The forwarded
+``tx_clk`` can also be centred on its data after routing, by the link ECO
+(``make tile-eco``). The flow times both corners in one session, and a
 generated clock's latency then mixes them, so the tree step leaves the
 forwarded clock unpadded. The ECO reads the link report of the routed tile,
 one sta session a corner. It puts delay cells ahead of the port buffers of
@@ -477,6 +482,9 @@ RVT first, with LVT and SLVT for timing repair. SLVT cells stay at or below
 The tile has one supply. Each lane routes its grid on M1 to M5, and its M5
 straps are its supply pins. At the top, M6 straps cross the lanes and connect
 to their M5 straps, and M7 straps run over the whole tile as its supply pins.
+The tile's M5 straps, 5.4 um apart, cross the banks and the table and reach
+their M4 supply pins. An event FIFO is only 8.36 um wide, so it gets M5
+straps of its own, 1.08 um apart, in place of the tile's over it.
 For IR analysis the M7 straps are fed where the chip's M8 straps cross them.
 A VDD and VSS pair of M8 straps is taken every 40 um, at 20 and 22 um from
 the south edge and every 40 um above, which gives 320 feed points on each net

@@ -21,3 +21,5 @@ tile-13,npe_tile,detailed route (failed DRT-0255 at u_evf4 and u_evf5),core_clk,
 signoff-tile-01,npe_tile,whole sign-off: FAIL (gatesim ir slack clocks electrical sdc),all,-184.7,,-23.7,,0,4636,32315,"routed tile of tile-14 without the link ECO"
 tile-14,npe_tile,GDS,core_clk,-184.7,,-23.7,0,0,4636,33773,"SRAM pins on the M4 tracks; slack from signoff-tile-01, extracted"
 eco-01,npe_tile,ECO detailed route (stopped in its second pass),tx_clk,,,,,62 after first pass,,,"tile-14 routed; 41 delay cells and 1 tx_clk padding stage"
+tile-15,npe_tile,GDS,core_clk,-161.3,,-10.6,0,0,4677,,"FIFO M5 straps; scan input buffers; tree of 12-sink leaves and 60 um buffers; own transmit and SRAM leaves; setup repair after the tree; design and hold repair on the global routes; slack from signoff-tile-02, extracted"
+signoff-tile-02,npe_tile,sign-off without drc: FAIL (gatesim ir goals on stale rows and a partial run) and open (slack clocks electrical),all,-161.3,,-10.6,,not run,4677,32315,"routed tile of tile-15"

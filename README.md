@@ -13,7 +13,7 @@ The top (`npe_tile`) holds all 13 SRAM macros.
 
 ![Routed tile](doc/layout_tile.png)
 
-The picture is the routed tile of run tile-14, drawn from its database by
+The picture is the routed tile of run tile-15, drawn from its database by
 `scripts/layout_picture.py` (`make picture`): the eight lanes in green along
 the south edge, their FIFO macros north of them and the table and bank macros
 at the west end in dark blue, the top's flops in red and its other cells in
@@ -21,14 +21,12 @@ grey. Wires are not drawn.
 
 **Status: not signed off.** The lane partition gives SIGNOFF PASS in a whole
 run on its routed database (signoff-lane-02). The top is routed to GDS with
-no routing violation (tile-14), and its first whole sign-off run
-(signoff-tile-01, on tile-14 before the link ECO) lists the misses below and
-in `signoff/pending`: setup at the slow corner by 184.7 ps, hold by up to
-23.7 ps, slew, clock slew, the final-netlist simulation of one test, and the
-top's IR drop. The RTL is frozen at commit 858ff4f (see below). The figures
-below come from the runs named in the table. The routed tile comes from the
-flow of commit 48e9b7a, and its flat timing figures from the constraints of
-commit 95a043c.
+no routing violation (tile-15, flow of commit d25f0b2). Its sign-off run
+without drc (signoff-tile-02) leaves setup at the slow corner short by
+161.3 ps, hold short by 10.6 ps at FF and 5 pins over the slew limit, as
+listed below and in `signoff/pending`. The last whole sign-off run of the
+top, drc included, is signoff-tile-01 on tile-14. The RTL is frozen at commit
+858ff4f (see below).
 
 ## Targets and results
 
@@ -46,25 +44,25 @@ typical-only views, derated by 10%, and is an estimate.
 | Lane outline | rectangle, aspect at most 1.5, 54% start, M1 to M5 | die 76.518 x 106.380 um, core 74.358 x 104.220 um, aspect 1.40, 53.9% at floorplan, 57% routed | lane-04 |
 | Lane cells (plan 25,000) | at most 50,000 | 30,300 synthesized (signoff synth_cells) | signoff-lane-02 |
 | Lane mean insertion behind its pin | top pads to 600 ps | `pe_clk` 254.9 ps, `ref_clk` 136.1 ps (SS) | lane-04 |
-| Top sign-off | SIGNOFF PASS | FAIL: 23 checks pass; gatesim, ir, slack, clocks, electrical and sdc fail | signoff-tile-01 |
-| Top at 1.0 GHz, SS and FF, both modes | setup and hold slack not negative | setup -184.7 ps (func SS), hold -23.7 ps (FF) (signoff, extracted) | signoff-tile-01 |
-| Top routing | no overflow, clean detailed route | no overflow; 0 violations after 5 detailed-route passes; signoff routing passes | tile-14, signoff-tile-01 |
-| Insertion from the tile pin, `core_clk` and `pe_clk`, with skew | 550 to 650 ps at SS, skew at most 100 ps | `core_clk` 588.1 to 712.4 ps (skew 124.3); `pe_clk0..7` 554.6 to 607.5 ps (skew 36.5 to 51.9); 157.8 ps across all (`make clock-insertion`, extracted) | tile-14 |
-| Link windows and spread | every lane inside, spread at most 40 ps | every wire inside at SS and FF: worst receive +143.2 / +69.6 ps, transmit +74.0 / +87.9 ps (setup / hold, SS); spread receive 19.9 and 11.5 ps, transmit 62.5 and 41.7 ps (SS, FF) (`make link-report`, extracted) | tile-14 |
-| Tile outline and channels | channels at most 12 um, M1 to M7 | die 862.650 x 155.790 um, channels 9.99 to 10.10 um, routed on M2 to M7 | tile-14 |
-| SLVT share | at most 25% | lane 13.97%, top 7.52% (routed) | lane-04, tile-14 |
-| Scan chains | within one domain, as planned | lane 4,992 + 420 flops; top 4 x 661 to 662 `core_clk`, 613 `rx_clk`, 499 `ref_clk` | lane-04, tile-14 |
+| Top sign-off | SIGNOFF PASS | not signed off: without drc, slack, clocks and electrical stay open, while gatesim, ir, lvs and 16 other checks pass; the last whole run, on tile-14, failed on six checks, drc and lvs passing | signoff-tile-02, signoff-tile-01 |
+| Top at 1.0 GHz, SS and FF, both modes | setup and hold slack not negative | setup -161.3 ps (func SS, 700 endpoints), hold -10.6 ps (FF, 16 endpoints) (signoff, extracted) | signoff-tile-02 on tile-15 |
+| Top routing | no overflow, clean detailed route | no overflow; 0 violations after 5 detailed-route passes | tile-15 |
+| Insertion from the tile pin, `core_clk` and `pe_clk`, with skew | 550 to 650 ps at SS, skew at most 100 ps | `core_clk` 569.8 to 669.0 ps (skew 99.2, latest `u_bank0`'s clock); `pe_clk0..7` 554.5 to 607.4 ps (skew 35.5 to 52.0); 114.4 ps across all (`make clock-insertion`, extracted) | tile-15 |
+| Link windows and spread | every lane inside, spread at most 40 ps | every wire inside at SS and FF: worst receive +132.7 / +80.3 ps, transmit +73.6 / +160.1 ps (setup / hold, SS); spread receive 17.1 and 8.9 ps, transmit 35.0 and 23.1 ps (SS, FF) (`make link-report`, extracted) | tile-15 |
+| Tile outline and channels | channels at most 12 um, M1 to M7 | die 862.650 x 155.790 um, channels 9.99 to 10.10 um, routed on M2 to M7 | tile-15 |
+| SLVT share | at most 25% | lane 13.97%, top 8.67% (routed) | lane-04, tile-15 |
+| Scan chains | within one domain, as planned | lane 4,992 + 420 flops; top 4 x 661 to 662 `core_clk`, 613 `rx_clk`, 499 `ref_clk` | lane-04, tile-15 |
 | Scan shift simulation | every chain shifts | lane routed: 2 chains pass; routed top with routed lanes: 22 chains pass (Verilator) | `make scan-shift-lane`, `make scan-shift-tile` on tile-14 |
 | Four-state simulation | no control output unknown after reset | tile and lane pass, 21 outputs | `make fourstate` |
 | Events into lane FIFOs per `core_clk` cycle | at least 3.8 | 3.999 | CI |
 | Lane events per `pe_clk` cycle, one neuron back to back | at least 0.98 | 1.000 | CI |
 | Receive pins to first FIFO word, uncontended | at most 16 cycles | 12 | CI |
 | Coverage, lines and branches | at least 90% | tile 99.80% and 99.79%, lane 99.55% and 99.57% | CI |
-| Mutants caught | 85% of 30, 70% of 20 | tile 90%, 95%; lane 90%, 100% | CI |
+| Mutants caught | 85% of 30, 70% of 20 | tile 93.3%, 95.0%; lane 90%, 100% | CI |
 | Cells at the top (plan 18,000) | at most 36,000 synthesized | 32,315 synthesized (signoff synth_cells) | signoff-tile-01 |
-| Flat timing, both netlists and SPEF | setup and hold not negative | func SS setup `core_clk` -184.7 ps, `pe_clk` -32.1 ps; hold -23.7 ps (FF) (`make flat-timing`) | tile-14, lane-04 |
-| Top IR drop | at most 2% (the top's share) | VDD 2.53%, VSS 2.34% at `u_evf0`, fed at the M8 crossings | signoff-tile-01 |
-| Top DRC and LVS | clean | drc 3 of 3 and lvs 7 of 7 items pass | signoff-tile-01 |
+| Flat timing, both netlists and SPEF | setup and hold not negative | func SS setup `core_clk` -161.3 ps, the register read bound -31.1 ps, `pe_clk` -15.7 ps; hold -10.9 ps (FF) (`make flat-timing`) | tile-15, lane-04 |
+| Top IR drop | at most 2% (the top's share) | VDD 1.61%, VSS 1.43% at `u_evf2`, fed at the M8 crossings | signoff-tile-02 |
+| Top DRC and LVS | clean | drc 3 of 3 and lvs 7 of 7 items pass on tile-14; lvs 7 of 7 pass on tile-15, whose drc has not run | signoff-tile-01, signoff-tile-02 |
 
 ## RTL freeze
 
@@ -130,27 +128,45 @@ The project needs these tools, all installed on the build machine:
 
 ## Open items
 
-- The top's sign-off (signoff-tile-01). Setup at SS misses by 184.7 ps on
-  paths from the line ring to the lanes' write and staging logic. On the worst
-  one the data path alone takes 1,066 ps, and clock skew adds 77 ps (design
-  review W7), so the path needs another register stage or shorter wires as
-  well as a better tree. Hold misses by up to 23.7 ps at FF; 31 pins
-  exceed the slew limit and the transmit flops' leaf the clock slew limit;
-  `scan_in[20]` has no port buffer; the top's IR drop is 2.53% against its 2%
-  share; and the final netlist fails the `levels` test after signoff's reset
-  (the synthesized netlist passes). Each is listed in `signoff/pending`.
-- The `core_clk` tree (W7): leaf nets span up to 154 um, and the SRAM clock
-  pins hung on them arrive up to 712 ps after the pin.
-- The transmit wires spread by 62.5 ps at SS against 40 ps. The link ECO
-  (`make tile-eco`) is written to close it, but its detailed route swept the
-  whole die (34 minutes for the first pass) and was stopped (eco-01); it has
-  to be confined to the link strip. Until it is, `make signoff`, the own
-  checks and the figures above read the tile without the ECO.
+- Setup at the slow corner (signoff-tile-02 on tile-15): -161.3 ps on 700
+  endpoints, all from the line ring to the lanes' staging and write logic.
+  On the worst path the data take 1,004 ps, a third of it in a chain of three
+  placement buffers that carries one select line to about 100 loads, and the
+  launch clock comes 118.9 ps after the capture clock. The two leaves stand
+  6 um apart but hang on different halves of the `core_clk` tree, whose
+  halves are not balanced against each other once routed. The tree step
+  should balance its first division, and the select lines need buffering
+  along the FIFO band. If that does not close it, the ring's broadcast needs
+  another register stage (design review W7). Setup repair on the global
+  routes ran 30 minutes without converging and was dropped (tile-15).
+- Hold at FF misses by 10.6 ps on 16 scan inputs of the chains' first
+  flops, and 5 pins exceed the slew limit (worst 0.410 ns at a hold buffer
+  placed on the global routes). Both are meant for a scripted ECO on the
+  routed tile, which is not written yet.
+- `core_clk` insertion reaches 669.0 ps at `u_bank0`'s clock pin, above the
+  650 ps allowed: the far SRAMs' leaf buffers stand beside their parent
+  nets' drivers and drive up to 130 um of wire to the pins.
+- Clock slew reaches 103.1 ps at TT on 7 pins of the leaf that clocks
+  `u_transmit.pick_lane_q`, against 60 ps; the cause is not yet analysed.
+- Signoff's drc check has not run on tile-15. Its whole sign-off run is
+  still to come.
 - `make signoff` has not been run from a clean checkout from end to end.
   Each of its stages ran on its own.
+- The link ECO (`make tile-eco`) was written for tile-14, whose transmit
+  wires spread by 62.5 ps. On tile-15 the spread is 35.0 ps at SS without
+  it, so it is not part of the flow; its detailed route swept the whole die
+  (eco-01).
+- Three mutants of the tile survive and cannot be seen at the ports. Lane 6's
+  FIFO write register bit 60 stuck at 1 only acts on its hold path, which the
+  macro never writes, and the bit is reserved. The inverted write clock of
+  `u_evf0` stores each word half a cycle early from the same register
+  outputs, which only a timed simulation could show (W5). Without its
+  asynchronous clear, lane 5's `pe_clk` reset synchronizer enters reset one
+  `pe_clk` edge late, inside the 8 reset cycles, while the lane's other
+  synchronizers hold its outputs at their reset values.
 - The top has 32,336 instances at floorplan against the planned 18,000
   cells, and the lane 30,300 synthesized cells against 25,000; the causes are
   not yet analysed.
 - Two changes to the plan (grouped clock gates, the shared line buffer)
   await a review by reviewers outside the design work (doc/design_review.rst).
-- The weaknesses W1 to W5 of the design review.
+- The weaknesses W1 to W3 and W5 to W7 of the design review.
