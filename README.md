@@ -100,8 +100,8 @@ tile. It ends with a line `ci: N passed, N failed`.
 `make signoff` builds both levels from the checkout to GDS (lane first, then
 its views, then the top), runs signoff whole on each level, runs the own
 checks and sums up the verdicts. It takes about four and a half hours on
-eight threads (tile-14 took 2.1 hours from floorplan to GDS, and a whole
-sign-off run of the top about an hour).
+eight threads (tile-15 took 2.7 hours from floorplan to GDS, detailed
+routing on 14 threads, and a whole sign-off run of the top about an hour).
 Other targets:
 
 | Target | What it does |
