@@ -133,6 +133,9 @@ the pin.
    transmit slow  spread   35.0 ps (d-c 14.8 to 49.8), at most 40  PASS
    transmit fast  spread   23.1 ps (d-c 12.1 to 35.1), at most 40  PASS
 
+The scan shift simulation of the routed tile with the routed lanes linked in
+(Verilator) shifted all 22 chains without a mismatch.
+
 5. Not done
 ===========
 

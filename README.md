@@ -52,7 +52,7 @@ typical-only views, derated by 10%, and is an estimate.
 | Tile outline and channels | channels at most 12 um, M1 to M7 | die 862.650 x 155.790 um, channels 9.99 to 10.10 um, routed on M2 to M7 | tile-15 |
 | SLVT share | at most 25% | lane 13.97%, top 8.67% (routed) | lane-04, tile-15 |
 | Scan chains | within one domain, as planned | lane 4,992 + 420 flops; top 4 x 661 to 662 `core_clk`, 613 `rx_clk`, 499 `ref_clk` | lane-04, tile-15 |
-| Scan shift simulation | every chain shifts | lane routed: 2 chains pass; routed top with routed lanes: 22 chains pass (Verilator) | `make scan-shift-lane`, `make scan-shift-tile` on tile-14 |
+| Scan shift simulation | every chain shifts | lane routed: 2 chains pass; routed top with routed lanes: 22 chains pass (Verilator) | `make scan-shift-lane` on lane-04, `SCAN_SIM=verilator make scan-shift-tile` on tile-15 |
 | Four-state simulation | no control output unknown after reset | tile and lane pass, 21 outputs | `make fourstate` |
 | Events into lane FIFOs per `core_clk` cycle | at least 3.8 | 3.999 | CI |
 | Lane events per `pe_clk` cycle, one neuron back to back | at least 0.98 | 1.000 | CI |
