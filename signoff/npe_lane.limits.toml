@@ -40,3 +40,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_lane_events_per_cycle"
 min    = 0.98
+
+# lane outline at 54% starting utilization with 64 neurons: die 70.848 x 98.550 um, 1% for row rounding
+[[goal]]
+figure = "die_area_um2"
+max    = 7050

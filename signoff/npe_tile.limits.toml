@@ -83,3 +83,8 @@ min    = 3.8
 [[goal]]
 figure = "bench_rx_latency_cycles"
 max    = 16
+
+# tile outline: eight lanes at 54% starting utilization, channels at their 12 um limit, the planned engine width
+[[goal]]
+figure = "die_area_um2"
+max    = 123000
