@@ -3,7 +3,7 @@
 // ============================================================================
 
 module npe_lane #(
-  parameter int NEURONS = 80
+  parameter int NEURONS = 64
 ) (
   input  logic        pe_clk,
   input  logic        ref_clk,

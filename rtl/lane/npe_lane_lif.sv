@@ -3,7 +3,7 @@
 // ============================================================================
 
 module npe_lane_lif #(
-  parameter  int NEURONS     = 80,
+  parameter  int NEURONS     = 64,
   localparam int INDEX_WIDTH = $clog2(NEURONS)
 ) (
   input  logic                   clk,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module npe_reg_block #(
-  parameter int NEURONS = 80
+  parameter int NEURONS = 64
 ) (
   input  logic             clk,
   input  logic             rst,

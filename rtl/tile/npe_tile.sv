@@ -3,7 +3,7 @@
 // ============================================================================
 
 module npe_tile #(
-  parameter int NEURONS = 80
+  parameter int NEURONS = 64
 ) (
   input  logic        rx_clk,
   input  logic [39:0] rx_data,
