@@ -62,8 +62,16 @@ module npe_evf_write (
     .q   (rptr_sync)
   );
 
-  assign full      = wptr_gray_q == {~rptr_sync[7:6], rptr_sync[5:0]};
-  assign empty     = wptr_gray_q == rptr_sync;
+  // The word on its way in counts already, because staging decides a cycle
+  // ahead of the write
+  logic [7:0] wptr_next_gray;
+  logic [7:0] full_gray;
+
+  assign wptr_next_gray = wptr_next ^ (wptr_next >> 1);
+  assign full_gray      = {~rptr_sync[7:6], rptr_sync[5:0]};
+
+  assign full      = write ? wptr_next_gray == full_gray : wptr_gray_q == full_gray;
+  assign empty     = ~write & (wptr_gray_q == rptr_sync);
   assign wptr_gray = wptr_out_q;
 
   // ==========================================================================

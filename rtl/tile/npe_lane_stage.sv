@@ -2,16 +2,19 @@
 // npe_lane_stage.sv : lane event pairing from the line buffer
 // ============================================================================
 
-module npe_lane_stage (
+module npe_lane_stage #(
+  parameter  int LINES      = 6,
+  localparam int SLOT_WIDTH = $clog2(LINES)
+) (
   input  logic                  clk,
   input  logic                  rst,
 
-  input  logic [1:0]            head,
-  input  logic [3:0]            marker,
-  input  logic [3:0][3:0][23:0] event_word,
-  input  logic [3:0][3:0]       pending,
-  output logic [1:0]            take_slot,
-  output logic [3:0]            take_mask,
+  input  logic [SLOT_WIDTH-1:0]       head,
+  input  logic [LINES-1:0]            marker,
+  input  logic [LINES-1:0][3:0][23:0] event_word,
+  input  logic [LINES-1:0][3:0]       pending,
+  output logic [SLOT_WIDTH-1:0]       take_slot,
+  output logic [3:0]                  take_mask,
 
   input  logic                  accept,
   input  logic                  fifo_full,
@@ -26,18 +29,21 @@ module npe_lane_stage (
   // Oldest line with work for this lane
   // ==========================================================================
 
-  logic       found;
-  logic [1:0] slot;
-  logic [3:0] mask;
+  logic                  found;
+  logic [SLOT_WIDTH-1:0] slot;
+  logic [SLOT_WIDTH-1:0] age_slot;
+  logic [3:0]            mask;
 
   always_comb begin
-    found = 1'b0;
-    slot  = head;
-    for (int age = 0; age < 4; age++) begin
-      if (!found && pending[2'(head + 2'(age))] != 4'd0) begin
+    found    = 1'b0;
+    slot     = head;
+    age_slot = head;
+    for (int age = 0; age < LINES; age++) begin
+      if (!found && pending[age_slot] != 4'd0) begin
         found = 1'b1;
-        slot  = 2'(head + 2'(age));
+        slot  = age_slot;
       end
+      age_slot = age_slot == SLOT_WIDTH'(LINES - 1) ? '0 : age_slot + 1'b1;
     end
   end
 
@@ -54,10 +60,6 @@ module npe_lane_stage (
   logic [1:0]       second_index;
   logic [1:0]       third_index;
   logic             line_marker;
-  logic [3:0][23:0] line_events;
-  logic [23:0]      first_event;
-  logic [23:0]      second_event;
-  logic [23:0]      third_event;
 
   always_comb begin
     first_found  = 1'b0;
@@ -82,81 +84,78 @@ module npe_lane_stage (
     end
   end
 
-  assign line_marker  = marker[slot];
-  assign line_events  = event_word[slot];
-  assign first_event  = line_events[first_index];
-  assign second_event = line_events[second_index];
-  assign third_event  = line_events[third_index];
+  assign line_marker = marker[slot];
 
   // ==========================================================================
-  // Pairing
+  // Pairing decision
   // ==========================================================================
 
   // A lone event moves to the held register, so its line can leave the
   // buffer. It goes out with the next event or marker, or alone into an
   // empty-looking FIFO once it has waited two cycles. The event after a
   // written pair is held in the same cycle, so a line with three events
-  // for one lane leaves in one cycle.
-  logic        held_q;
-  logic [23:0] held_event_q;
-  logic [1:0]  wait_q;
-  logic        hold_first;
-  logic        hold_second;
-  logic        hold_third;
-  logic        hold_any;
-  logic        send_held;
-  logic [2:0]  discarded;
-  logic [31:0] first_slot;
-  logic [31:0] second_slot;
-  logic [31:0] held_slot;
-
-  assign first_slot  = {1'b1, line_marker, 6'd0, line_marker ? 24'd0 : first_event};
-  assign second_slot = {2'b10, 6'd0, second_event};
-  assign held_slot   = {2'b10, 6'd0, held_event_q};
+  // for one lane leaves in one cycle. Only the decision is made here; the
+  // events are read from the buffer in the next cycle.
+  logic       write_decision;
+  logic       held_q;
+  logic [1:0] wait_q;
+  logic       hold_first;
+  logic       hold_second;
+  logic       hold_third;
+  logic       hold_any;
+  logic       send_held;
+  logic [2:0] discarded;
+  logic       low_held;
+  logic       high_valid;
+  logic       high_first;
 
   always_comb begin
-    write       = 1'b0;
-    word        = {32'd0, first_slot};
-    take_mask   = 4'd0;
-    hold_first  = 1'b0;
-    hold_second = 1'b0;
-    hold_third  = 1'b0;
-    send_held   = 1'b0;
-    discarded   = 3'd0;
+    write_decision = 1'b0;
+    take_mask      = 4'd0;
+    hold_first     = 1'b0;
+    hold_second    = 1'b0;
+    hold_third     = 1'b0;
+    send_held      = 1'b0;
+    discarded      = 3'd0;
+    low_held       = 1'b0;
+    high_valid     = 1'b0;
+    high_first     = 1'b0;
     if (!accept) begin
       take_mask = mask;
       send_held = held_q;
       discarded = (line_marker ? 3'd0 : 3'(mask[0]) + 3'(mask[1]) + 3'(mask[2]) + 3'(mask[3])) + 3'(held_q);
     end else if (!fifo_full) begin
       if (held_q && first_found) begin
-        write       = 1'b1;
-        word        = {first_slot, held_slot};
-        send_held   = 1'b1;
-        hold_second = second_found;
+        write_decision         = 1'b1;
+        low_held               = 1'b1;
+        high_valid             = 1'b1;
+        high_first             = 1'b1;
+        send_held              = 1'b1;
+        hold_second            = second_found;
         take_mask[first_index] = 1'b1;
         if (second_found) begin
           take_mask[second_index] = 1'b1;
         end
       end else if (held_q) begin
         if (fifo_empty && wait_q == 2'd2) begin
-          write     = 1'b1;
-          word      = {32'd0, held_slot};
-          send_held = 1'b1;
+          write_decision = 1'b1;
+          low_held       = 1'b1;
+          send_held      = 1'b1;
         end
       end else if (first_found && line_marker) begin
-        write = 1'b1;
+        write_decision         = 1'b1;
         take_mask[first_index] = 1'b1;
       end else if (second_found) begin
-        write      = 1'b1;
-        word       = {second_slot, first_slot};
-        hold_third = third_found;
+        write_decision          = 1'b1;
+        high_valid              = 1'b1;
+        hold_third              = third_found;
         take_mask[first_index]  = 1'b1;
         take_mask[second_index] = 1'b1;
         if (third_found) begin
           take_mask[third_index] = 1'b1;
         end
       end else if (first_found) begin
-        hold_first = 1'b1;
+        hold_first             = 1'b1;
         take_mask[first_index] = 1'b1;
       end
     end
@@ -180,17 +179,143 @@ module npe_lane_stage (
     end
   end
 
+  // ==========================================================================
+  // Select register
+  // ==========================================================================
+
+  // One-hot selects over the buffered events, one set per use, so
+  // that no select line fans out across the whole data path. A slot's
+  // events stay in the buffer through the next cycle, because a line
+  // leaves at the earliest in the cycle of its last take and its place is
+  // written again one cycle later at the earliest.
+  localparam int EVENTS = 4 * LINES;
+
+  logic [EVENTS-1:0] first_select;
+  logic [EVENTS-1:0] second_select;
+  logic [EVENTS-1:0] hold_select;
+  logic [1:0]        hold_index;
+
+  always_comb begin
+    hold_index = third_index;
+    if (hold_first) begin
+      hold_index = first_index;
+    end else if (hold_second) begin
+      hold_index = second_index;
+    end
+  end
+
+  always_comb begin
+    first_select  = '0;
+    second_select = '0;
+    hold_select   = '0;
+    first_select[{slot, first_index}]   = ~line_marker;
+    second_select[{slot, second_index}] = 1'b1;
+    hold_select[{slot, hold_index}]     = hold_any;
+  end
+
+  logic              write_q;
+  logic              low_held_q;
+  logic              low_marker_q;
+  logic              high_valid_q;
+  logic              high_first_q;
+  logic              hold_q;
+  logic [EVENTS-1:0] first_select_q;
+  logic [EVENTS-1:0] second_select_q;
+  logic [EVENTS-1:0] hold_select_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_q      <= 1'b0;
+      low_held_q   <= 1'b0;
+      low_marker_q <= 1'b0;
+      high_valid_q <= 1'b0;
+      high_first_q <= 1'b0;
+      hold_q       <= 1'b0;
+    end else begin
+      write_q      <= write_decision;
+      low_held_q   <= low_held;
+      low_marker_q <= line_marker & ~low_held;
+      high_valid_q <= high_valid;
+      high_first_q <= high_first;
+      hold_q       <= hold_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_select_q  <= '0;
+      second_select_q <= '0;
+      hold_select_q   <= '0;
+    end else begin
+      first_select_q  <= first_select;
+      second_select_q <= second_select;
+      hold_select_q   <= hold_select;
+    end
+  end
+
+  // ==========================================================================
+  // Event read and FIFO word
+  // ==========================================================================
+
+  logic [EVENTS-1:0][23:0] events;
+  logic [23:0]       first_event;
+  logic [23:0]       second_event;
+  logic [23:0]       hold_event;
+  logic [23:0]       held_event_q;
+  logic              high_marker;
+  logic [31:0]       low_slot;
+  logic [31:0]       high_slot;
+
+  assign events = event_word;
+
+  always_comb begin
+    first_event  = 24'd0;
+    second_event = 24'd0;
+    hold_event   = 24'd0;
+    for (int index = 0; index < EVENTS; index++) begin
+      first_event  = first_event  | (events[index] & {24{first_select_q[index]}});
+      second_event = second_event | (events[index] & {24{second_select_q[index]}});
+      hold_event   = hold_event   | (events[index] & {24{hold_select_q[index]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       held_event_q <= 24'd0;
-    end else if (hold_first) begin
-      held_event_q <= first_event;
-    end else if (hold_second) begin
-      held_event_q <= second_event;
-    end else if (hold_third) begin
-      held_event_q <= third_event;
+    end else if (hold_q) begin
+      held_event_q <= hold_event;
     end
   end
+
+  // A marker behind a held event goes in the upper slot, with no event
+  assign high_marker = high_first_q & ~(|first_select_q);
+
+  always_comb begin
+    if (low_held_q) begin
+      low_slot = {2'b10, 6'd0, held_event_q};
+    end else begin
+      low_slot = {1'b1, low_marker_q, 6'd0, first_event};
+    end
+    if (!high_valid_q) begin
+      high_slot = 32'd0;
+    end else if (high_first_q) begin
+      high_slot = {1'b1, high_marker, 6'd0, first_event};
+    end else begin
+      high_slot = {2'b10, 6'd0, second_event};
+    end
+  end
+
+  assign write     = write_q;
+  assign word      = {high_slot, low_slot};
+
+  // An in-flight word that the reset of its lane stops is counted as well
+  logic       low_event;
+  logic       high_event;
+  logic [1:0] stopped;
+
+  assign low_event  = ~low_marker_q;
+  assign high_event = high_valid_q & ~high_marker;
+  assign stopped    = (write_q & ~accept) ? 2'(low_event) + 2'(high_event) : 2'd0;
 
   // ==========================================================================
   // LANE_DISCARD
@@ -202,7 +327,7 @@ module npe_lane_stage (
     if (rst) begin
       discard_q <= 32'd0;
     end else begin
-      discard_q <= discard_q + 32'(discarded);
+      discard_q <= discard_q + 32'(discarded) + 32'(stopped);
     end
   end
 

@@ -1,8 +1,11 @@
 // ============================================================================
-// npe_line_ring.sv : four-line buffer between the banks and staging
+// npe_line_ring.sv : line buffer between the banks and staging
 // ============================================================================
 
-module npe_line_ring (
+module npe_line_ring #(
+  parameter  int LINES      = 6,
+  localparam int SLOT_WIDTH = $clog2(LINES)
+) (
   input  logic                  clk,
   input  logic                  rst,
 
@@ -11,14 +14,14 @@ module npe_line_ring (
   input  logic [1:0]            issue_bank,
   input  logic [3:0][127:0]     bank_rdata,
 
-  output logic [2:0]            count,
-  output logic [1:0]            head,
-  output logic [3:0]            marker,
-  output logic [3:0][3:0][23:0] event_word,
-  output logic [3:0][7:0][3:0]  pending,
+  output logic [SLOT_WIDTH:0]              count,
+  output logic [SLOT_WIDTH-1:0]            head,
+  output logic [LINES-1:0]                 marker,
+  output logic [LINES-1:0][3:0][23:0]      event_word,
+  output logic [LINES-1:0][7:0][3:0]       pending,
 
-  input  logic [7:0][1:0]       take_slot,
-  input  logic [7:0][3:0]       take_mask
+  input  logic [7:0][SLOT_WIDTH-1:0]       take_slot,
+  input  logic [7:0][3:0]                  take_mask
 );
 
   // ==========================================================================
@@ -27,7 +30,9 @@ module npe_line_ring (
 
   // A line holds four events, each lane keeps a mask of the words it has
   // still to take, and the line leaves once every mask is clear. A marker
-  // line gives every lane one slot, word 0.
+  // line gives every lane one slot, word 0. Six lines let two lanes each
+  // work through a row's lines at one word a cycle while the next lines
+  // arrive, since a line's release reaches the streamer a cycle late.
   logic [127:0]      line;
   logic [7:0][3:0]   line_pending;
   logic [3:0][23:0]  line_word;
@@ -50,24 +55,33 @@ module npe_line_ring (
   // Slots
   // ==========================================================================
 
-  logic [3:0]            marker_q;
-  logic [3:0][3:0][23:0] word_q;
-  logic [3:0][7:0][3:0]  pending_q;
-  logic [3:0][7:0][3:0]  pending_next;
-  logic [1:0]            head_q;
-  logic [1:0]            tail;
-  logic [2:0]            count_q;
-  logic                  retire;
+  logic [LINES-1:0]                marker_q;
+  logic [LINES-1:0][3:0][23:0]     word_q;
+  logic [LINES-1:0][7:0][3:0]      pending_q;
+  logic [LINES-1:0][7:0][3:0]      pending_next;
+  logic [SLOT_WIDTH-1:0]           head_q;
+  logic [SLOT_WIDTH-1:0]           head_next;
+  logic [SLOT_WIDTH-1:0]           tail;
+  logic [SLOT_WIDTH:0]             count_q;
+  logic                            retire;
 
-  assign tail = head_q + count_q[1:0];
-
-  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
-    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-      assign pending_next[slot][lane] = take_slot[lane] == 2'(slot) ? pending_q[slot][lane] & ~take_mask[lane] : pending_q[slot][lane];
+  // Slot numbers wrap at LINES, which need not be a power of two
+  always_comb begin
+    tail = SLOT_WIDTH'(head_q + SLOT_WIDTH'(count_q));
+    if ({1'b0, head_q} + count_q >= (SLOT_WIDTH + 1)'(LINES)) begin
+      tail = SLOT_WIDTH'({1'b0, head_q} + count_q - (SLOT_WIDTH + 1)'(LINES));
     end
   end
 
-  assign retire = (count_q != 3'd0) & (pending_next[head_q] == '0);
+  assign head_next = head_q == SLOT_WIDTH'(LINES - 1) ? '0 : head_q + 1'b1;
+
+  for (genvar slot = 0; slot < LINES; slot++) begin : g_slot
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+      assign pending_next[slot][lane] = take_slot[lane] == SLOT_WIDTH'(slot) ? pending_q[slot][lane] & ~take_mask[lane] : pending_q[slot][lane];
+    end
+  end
+
+  assign retire = (count_q != '0) & (pending_next[head_q] == '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -92,11 +106,13 @@ module npe_line_ring (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_q  <= 2'd0;
-      count_q <= 3'd0;
+      head_q  <= '0;
+      count_q <= '0;
     end else begin
-      head_q  <= head_q + 2'(retire);
-      count_q <= count_q + 3'(issue_valid) - 3'(retire);
+      if (retire) begin
+        head_q <= head_next;
+      end
+      count_q <= count_q + (SLOT_WIDTH + 1)'(issue_valid) - (SLOT_WIDTH + 1)'(retire);
     end
   end
 

@@ -2,7 +2,9 @@
 // npe_row_streamer.sv : synaptic row streamer over four banks
 // ============================================================================
 
-module npe_row_streamer (
+module npe_row_streamer #(
+  parameter int LINES = 6
+) (
   input  logic       clk,
   input  logic       rst,
 
@@ -20,19 +22,19 @@ module npe_row_streamer (
   output logic       issue_marker,
   output logic [1:0] issue_bank,
 
-  input  logic [2:0] ring_count
+  input  logic [3:0] ring_count
 );
 
   // ==========================================================================
   // Line buffer space
   // ==========================================================================
 
-  // A line read now reaches the four-line buffer at the next edge, so the
-  // line still in flight is counted with those already held
+  // A line read now reaches the line buffer at the next edge, so the line
+  // still in flight is counted with those already held
   logic issue_valid_q;
   logic ring_space;
 
-  assign ring_space = ({1'b0, ring_count} + 4'(issue_valid_q)) < 4'd4;
+  assign ring_space = (ring_count + 4'(issue_valid_q)) < 4'(LINES);
 
   // ==========================================================================
   // Line selection

@@ -192,19 +192,25 @@ module npe_tile #(
   // Row streamer and banks
   // ==========================================================================
 
+  // Six lines in the buffer between the banks and staging
+  localparam int RING_LINES = 6;
+  localparam int RING_SLOT  = $clog2(RING_LINES);
+
   logic [3:0]            bank_read;
   logic [7:0]            bank_addr;
   logic                  issue_valid;
   logic                  issue_marker;
   logic [1:0]            issue_bank;
-  logic [2:0]            ring_count;
+  logic [RING_SLOT:0]    ring_count;
   logic [3:0]            bank_ce;
   logic [3:0]            bank_we;
   logic [3:0][7:0]       bank_macro_addr;
   logic [127:0]          bank_wdata;
   logic [3:0][127:0]     bank_rdata;
 
-  npe_row_streamer u_streamer (
+  npe_row_streamer #(
+    .LINES (RING_LINES)
+  ) u_streamer (
     .clk           (core_clk),
     .rst           (core_rst),
     .row_valid     (row_valid),
@@ -261,12 +267,12 @@ module npe_tile #(
   // Line buffer, staging and FIFO write sides
   // ==========================================================================
 
-  logic [1:0]            ring_head;
-  logic [3:0]            ring_marker;
-  logic [3:0][3:0][23:0] ring_event;
-  logic [3:0][7:0][3:0]  ring_pending;
-  logic [7:0][1:0]       take_slot;
-  logic [7:0][3:0]       take_mask;
+  logic [RING_SLOT-1:0]             ring_head;
+  logic [RING_LINES-1:0]            ring_marker;
+  logic [RING_LINES-1:0][3:0][23:0] ring_event;
+  logic [RING_LINES-1:0][7:0][3:0]  ring_pending;
+  logic [7:0][RING_SLOT-1:0]        take_slot;
+  logic [7:0][3:0]                  take_mask;
   logic [7:0][31:0]      lane_discard;
   logic [7:0]            evf_wen;
   logic [7:0][6:0]       evf_waddr;
@@ -278,7 +284,9 @@ module npe_tile #(
   logic [7:0][6:0]       evf_raddr;
   logic [7:0][63:0]      evf_rdata;
 
-  npe_line_ring u_ring (
+  npe_line_ring #(
+    .LINES (RING_LINES)
+  ) u_ring (
     .clk          (core_clk),
     .rst          (core_rst),
     .issue_valid  (issue_valid),
@@ -300,13 +308,15 @@ module npe_tile #(
     logic            accept;
     logic            full;
     logic            empty;
-    logic [3:0][3:0] pending;
+    logic [RING_LINES-1:0][3:0] pending;
 
-    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    for (genvar slot = 0; slot < RING_LINES; slot++) begin : g_slot
       assign pending[slot] = ring_pending[slot][lane];
     end
 
-    npe_lane_stage u_stage (
+    npe_lane_stage #(
+      .LINES (RING_LINES)
+    ) u_stage (
       .clk           (core_clk),
       .rst           (core_rst),
       .head          (ring_head),
