@@ -120,9 +120,31 @@ module npe_mem_access (
   logic [31:0]  bank_word;
   logic         finish;
 
-  assign table_word = request_addr[0] ? pop_rdata[63:32] : pop_rdata[31:0];
-  assign bank_line  = bank_rdata[bank];
-  assign bank_word  = bank_line[32 * request_addr[1:0] +: 32];
+  // The read selects are taken into core_clk when the request is seen, so
+  // the wide read mux sits behind core registers and not behind the held
+  // ref_clk address, whose crossing bound it missed by 31 ps (signoff-tile-02)
+  logic       read_table_q;
+  logic       read_half_q;
+  logic [1:0] read_bank_q;
+  logic [1:0] read_word_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_table_q <= 1'b0;
+      read_half_q  <= 1'b0;
+      read_bank_q  <= 2'd0;
+      read_word_q  <= 2'd0;
+    end else if (start) begin
+      read_table_q <= to_table;
+      read_half_q  <= request_addr[0];
+      read_bank_q  <= bank;
+      read_word_q  <= request_addr[1:0];
+    end
+  end
+
+  assign table_word = read_half_q ? pop_rdata[63:32] : pop_rdata[31:0];
+  assign bank_line  = bank_rdata[read_bank_q];
+  assign bank_word  = bank_line[32 * read_word_q +: 32];
   assign finish     = capture_q | (granted & request_we) | (start & ~to_table & ~to_bank);
 
   always_ff @(posedge clk) begin
@@ -155,7 +177,7 @@ module npe_mem_access (
       if (start && !to_table && !to_bank) begin
         read_data_q <= counter[request_addr[3:0]];
       end else if (capture_q) begin
-        read_data_q <= to_table ? table_word : bank_word;
+        read_data_q <= read_table_q ? table_word : bank_word;
       end
     end
   end
