@@ -159,7 +159,9 @@ module npe_lane_regs (
   // ==========================================================================
 
   // A tick that finds the previous snapshot still open takes none, and the
-  // open one completes when pe_clk runs again.
+  // open one completes when pe_clk runs again. A handshake still open when
+  // either reset arrives is dropped: the pe_clk end clears its held data at
+  // once, so the ref_clk end must not load it in the reset's first cycle.
   logic         snap_ack_sync;
   logic         snap_req_q;
   logic         snap_seen_q;
@@ -192,7 +194,7 @@ module npe_lane_regs (
   always_ff @(posedge clk) begin
     if (rst) begin
       snapshot_q <= 160'd0;
-    end else if (snap_done) begin
+    end else if (snap_done && !handshake_rst) begin
       snapshot_q <= snap_data;
     end
   end
