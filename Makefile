@@ -7,7 +7,8 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 PYTHON_EXE   ?= python3
 
-.PHONY: all ci bench lane-bench tile-bench lane-early tile-early mutants picture signoff own-checks clean
+.PHONY: all ci bench lane-bench tile-bench lane-early tile-early mutants picture signoff own-checks clean \
+        handoff link-sheet
 
 all: tile-final
 
@@ -15,6 +16,7 @@ include flow/flow.mk
 include flow/checks_timing.mk
 include flow/checks_scan.mk
 include flow/checks_fourstate.mk
+include flow/handoff.mk
 
 # ==============================================================================
 # Function

@@ -21,7 +21,9 @@ The tile is described in the documents below.
    :doc:`interface`            ports, formats, register map, resets and link protocol
    :doc:`integration`          clocks, resets, link timing, supply and hand-off views for chip
                                integration
+   :doc:`link_timing`          window margins of every link wire at SS and FF, generated
    :doc:`design_review`        faults found in the plan, their fixes and covering runs
+   :doc:`release_1.0`          contents and sign-off state of release 1.0
    ==========================  ================================================================
 
 .. toctree::
@@ -30,4 +32,6 @@ The tile is described in the documents below.
    plan
    interface
    integration
+   link_timing
    design_review
+   release_1.0

@@ -5,32 +5,89 @@ Kakisa-NPE tile: integration notes
 1. Tile
 =======
 
-``npe_tile`` is a hard block of about 790 x 146 um (estimate, see
-*Kakisa-NPE tile: specification*, section 5.3). It contains eight copies of
-the hardened lane ``npe_lane`` and 13 SRAM macros, and the chip carries 24
-tiles. The tile has one supply. Its ports, formats and registers are
-specified in *Kakisa-NPE tile: interface*. This document gives what the chip
-must provide and what it receives.
+``npe_tile`` is a hard block of 862.650 x 155.790 um (tile-15). It contains
+eight copies of the hardened lane ``npe_lane`` and 13 SRAM macros, and the
+chip carries 24 tiles. The tile has one supply and routes on M1 to M7. Its
+ports, formats and registers are specified in *Kakisa-NPE tile: interface*.
+This document gives what the chip must provide and what it receives. Every
+figure names the run it comes from. Figures of the lane come from lane-04 and
+its sign-off run signoff-lane-02, figures of the top from tile-15 and its
+sign-off run signoff-tile-02. They will change with the final run.
 
-The interfaces are placed on the edges below.
+The SRAM macros are the platform's fake SRAMs. They have a typical timing
+view only and no layout, so every figure that rests on a macro is marked as
+an estimate, and the chip must merge the macros' layouts into the GDS
+(section 12).
 
-.. table:: Port edges
+2. Pins
+=======
 
-   =====================================  ======  ====================================
-   Ports                                  Edge    Placement
-   =====================================  ======  ====================================
-   ``rx_``, ``tx_``, ``rst_rx_n``         west    link flops in a strip at the pins
-   ``core_clk``, ``rst_core_n``           north
-   top scan chains (bits 16 to 21)        north
-   ``ref_clk``, ``rst_ref_n``             south
-   ``reg_``                               south   under the engine, at the west end
-   ``pe_clk[i]``, ``rst_pe_n[i]``         south   under lane i
-   ``pmc_`` bits of lane i                south   under lane i
-   lane i scan chains (bits 2i, 2i+1)     south   under lane i
-   =====================================  ======  ====================================
+2.1 Pin map
+-----------
 
-2. Clocks
+Every signal pin lies on the die edge, 0.270 um deep. West pins are M4
+shapes of 0.270 x 0.024 um on the M4 track grid, north and south pins M3
+shapes of 0.018 x 0.270 um. The pins are grouped below by interface, with the
+span along the edge measured from the die's south-west corner (tile-15,
+``npe_tile_pins.txt`` of ``make handoff``).
+
+.. table:: Pin map of the tile (tile-15)
+
+   =======================================  =====  =====  ====  =====================  ==================================
+   Pins                                     Edge   Layer  Pins  Span along the edge    Order
+   =======================================  =====  =====  ====  =====================  ==================================
+   ``rx_data``, ``rx_clk``, ``rx_valid``,   west   M4     43    y 12.012 to 57.372     from the south ``rx_data[0]`` to
+   ``rx_credit``                                                                       ``[19]``, ``rx_clk`` at y 33.612,
+                                                                                       ``rx_data[20]`` to ``[39]``,
+                                                                                       ``rx_valid``, ``rx_credit``
+   ``rst_rx_n``                             west   M4     1     y 60.588
+   ``tx_data``, ``tx_clk``, ``tx_valid``,   west   M4     43    y 64.908 to 110.268    as receive, ``tx_clk`` at y 86.508
+   ``tx_credit``
+   ``rst_core_n``, ``core_clk``,            north  M3     3     x 171.117 to 172.269   in that order, ``core_clk`` at
+   ``scan_en``                                                                         x 171.693
+   ``scan_in[21:16]``                       north  M3     6     x 172.845 to 175.725
+   ``scan_out[21:16]``                      north  M3     6     x 176.301 to 179.181
+   ``reg_req``, ``reg_we``, ``reg_addr``,   south  M3     83    x 15.993 to 75.033     in that order
+   ``reg_wdata``, ``reg_ack``,
+   ``reg_rdata``
+   ``rst_ref_n``, ``ref_clk``               south  M3     2     x 167.121, 169.137
+   lane 0: ``pe_clk[0]``, ``rst_pe_n[0]``,  south  M3     11    x 209.673 to 217.737   under lane 0, each pin under
+   ``pmc_`` bits, ``scan_in`` and                                                      the lane's own pin
+   ``scan_out`` bits 1 and 0
+   lane i, i = 1 to 7                       south  M3     11    as lane 0, 86.508 or
+                                                                86.616 um further a
+                                                                lane, to x 815.553 to
+                                                                823.617 for lane 7
+   =======================================  =====  =====  ====  =====================  ==================================
+
+The link pins stand about 1.08 um apart, the north pins 0.576 um and the
+register pins 0.72 um. Each forwarded clock sits in the middle of its 42
+wires. The full list with every pin's centre is ``npe_tile_pins.txt``.
+
+2.2 Lane pins
+-------------
+
+The lane's pins are given below for reference, from its abstract (lane-04,
+``npe_lane_pins.txt``). All are M3 pins on the lane's north and south edges.
+
+.. table:: Pin map of the lane (lane-04)
+
+   ==============================================  =====  ====  ==================
+   Pins                                            Edge   Pins  Span along the edge
+   ==============================================  =====  ====  ==================
+   ``evf_raddr``, ``evf_ren``, ``evf_rdata``       north  72    x 1.989 to 13.653
+   ``evf_rptr_gray``, ``evf_wptr_gray``,           north  25    x 15.237 to 18.693
+   ``evf_wevt_gray``
+   ``spk_req``, ``spk_neuron``, ``spk_ack``        north  10    x 20.277 to 21.573
+   ``tick``, ``lreg_``                             north  76    x 23.157 to 35.397
+   clocks, resets, ``pmc_``, scan                  south  15    x 36.549 to 44.613
+   ==============================================  =====  ====  ==================
+
+3. Clocks
 =========
+
+3.1 Sources
+-----------
 
 The tile takes the clocks below. Every pair is asynchronous except
 ``tx_clk``, which the tile makes from ``core_clk``.
@@ -44,25 +101,81 @@ The tile takes the clocks below. Every pair is asynchronous except
    ``pe_clk[i]``    local PLL of lane i, south          1.0 GHz,      stop and start on ``pmc_clk_en[i]``
                                                         500 MHz or    without glitches
                                                         250 MHz
-   ``rx_clk``       router, forwarded with the data     1.0 GHz       window of section 4.1
+   ``rx_clk``       router, forwarded with the data     1.0 GHz       window of section 5.1
    ``tx_clk``       tile output, ``core_clk`` inverted  1.0 GHz       forwarded with the data to the router
    ``ref_clk``      chip reference                      100 MHz
    ===============  ==================================  ============  =======================================
 
-The insertion of ``core_clk`` and of each ``pe_clk`` is 550 to 650 ps from the
-tile pin at the slow corner, which matches the 600 ps of the neighbouring
-tiles, with at most 100 ps of skew across the hierarchy. In scan shift every
-clock, including each ``pe_clk``, must run at 10 ns.
+3.2 Insertion
+-------------
 
-3. Resets
+The insertion of ``core_clk`` and of each ``pe_clk`` is specified as 550 to
+650 ps from the tile pin at the slow corner, which matches the 600 ps of the
+neighbouring tiles, with at most 100 ps of skew across the hierarchy. The
+figures of the routed tile are given below, at SS and FF, with the lane
+netlists linked in. Each sink is taken midway between its early and late
+arrival, with the SDC's port driving cell (tile-15 with lane-04,
+``make clock-insertion`` at SS and the same script with FF views). The
+latest ``core_clk`` sink is ``u_bank0``'s clock pin and the earliest
+``pe_clk`` sinks are the FIFO macros' read clocks, so the ends of these
+ranges rest on the macros' typical views and are estimates.
+
+.. table:: Clock insertion from the tile pin (tile-15 with lane-04, ps)
+
+   ===========================  ======  =====  ==============  =====  ==============
+   Clock                        Corner  Min    Mean            Max    Skew
+   ===========================  ======  =====  ==============  =====  ==============
+   ``core_clk``                 SS      569.8  607.8           669.0  99.2
+   ``pe_clk0`` to ``pe_clk7``   SS      554.5  585.5 to 586.7  607.4  35.5 to 52.0
+   all of them                  SS      554.5  \-              669.0  114.4
+   ``core_clk``                 FF      355.2  384.9           436.0  80.9
+   ``pe_clk0`` to ``pe_clk7``   FF      285.9  314.1 to 314.8  331.5  37.8 to 45.0
+   all of them                  FF      285.9  \-              436.0  150.2
+   ===========================  ======  =====  ==============  =====  ==============
+
+At SS ``core_clk`` exceeds 650 ps at ``u_bank0`` and the skew across the
+hierarchy exceeds 100 ps; both are open items. The chip's own trees must
+deliver ``core_clk`` and each ``pe_clk`` to every tile pin with the tile's
+mean insertion counted in: 607.8 ps for ``core_clk`` and 585.5 to 586.7 ps
+for ``pe_clk`` at SS, 384.9 ps and 314.1 to 314.8 ps at FF. Tiles built from
+the same database match each other by construction.
+
+3.3 Reference points of the port budgets
+----------------------------------------
+
+The register port, the power-controller outputs and the top's scan ports are
+budgeted from the mean register arrival of their clock, which the
+constraints take from the routed tree. The means at SS are given below
+(tile-15, ``make handoff``); the standalone SDC of the hand-off names the
+register taken as the reference.
+
+.. table:: Mean register arrival at SS (tile-15)
+
+   ============  ========  ===========================================
+   Clock         Mean      Ports budgeted from it
+   ============  ========  ===========================================
+   ``core_clk``  607.8 ps  ``scan_in`` and ``scan_out`` bits 16 to 19
+   ``rx_clk``    180.7 ps  ``scan_in[20]``, ``scan_out[20]``
+   ``ref_clk``   518.3 ps  ``reg_``, ``pmc_``, ``scan`` bits 21 and 2i+1
+   ============  ========  ===========================================
+
+The receive link is budgeted from the ``rx_clk`` pin itself (section 5.1),
+and each lane's ``pe_clk`` scan bits from the arrival at the lane's clock
+pin. In scan shift every clock, including each ``pe_clk``, must run at 10 ns.
+
+4. Resets
 =========
+
+4.1 Rules
+---------
 
 Each domain has an active-low reset port. A reset may be asserted at any time
 without regard to its clock and is released through a synchronizer inside the
 tile. The chip must keep each clock running for at least 8 of its cycles while
 that clock's reset is asserted. A ``pe_clk`` stopped by its power controller
 is the exception. The lane holds the reset until the clock restarts and then
-completes it.
+completes it. In ``func`` each reset pin is bounded by 1 ns from the pin to
+its synchronizers, with hold cut; ``shift`` holds every reset inactive.
 
 Asserting ``rst_ref_n`` lowers every ``pmc_clk_en`` in its first ``ref_clk``
 cycle, so every ``pe_clk`` stops. At power-on the lanes therefore complete
@@ -70,22 +183,55 @@ their reset when their power controllers restart ``pe_clk`` at PL3 after
 ``rst_ref_n`` is released. Each reset alone has a specified effect, so the
 resets can be released in any order.
 
-``rst_rx_n`` is the link reset and the router takes it for its end of both
-directions. The router must meet these rules:
+4.2 What each reset does at the ports
+-------------------------------------
 
-* It must leave reset within 32 cycles of the tile's release of ``rst_rx_n``.
-* It must wait at least 64 cycles after its own release before it grants its
-  first transmit credit on ``rx_credit``.
-* It must not reset its end of the link on any other reset of the tile,
-  because a core reset keeps the link's credit state.
+The effect of each reset alone at the tile's ports is given below, from
+*Kakisa-NPE tile: interface*, section 2.2.
 
-The tile waits 64 ``core_clk`` cycles after its receive side's release
-before it grants its first receive credit on ``tx_credit``.
+.. table:: Each reset alone at the ports
 
-4. Link
+   =================  ==============================================================
+   Reset              At the ports
+   =================  ==============================================================
+   ``rst_rx_n``       No packet on ``rx_data`` is taken, and ``tx_credit`` grants
+                      nothing. A transmit packet already started is completed, then
+                      ``tx_valid`` waits for new credits on ``rx_credit``.
+   ``rst_core_n``     ``tx_valid`` stays low. Packets keep arriving into the receive
+                      FIFO under the credits already granted and are taken after
+                      release, so no packet or credit is lost.
+   ``rst_ref_n``      ``reg_ack`` stays low. Every ``pmc_clk_en`` falls in the first
+                      ``ref_clk`` cycle, and the next cycle selects rail 2 and
+                      frequency code 0. After release each lane moves to PL3 and
+                      raises ``pmc_clk_en`` last.
+   ``rst_pe_n[i]``    Events for lane i are discarded and counted, and lane i sends
+                      no spike; the other lanes and the link keep running.
+   =================  ==============================================================
+
+4.3 Link reset
+--------------
+
+``rst_rx_n`` is the link reset, and the router takes it for its end of both
+directions. The rules across the link are given below.
+
+.. table:: Reset rules across the link
+
+   ====================================  ==========================================================
+   Rule                                  Value
+   ====================================  ==========================================================
+   Router's release after the tile's     within 32 cycles of the tile's release of ``rst_rx_n``
+   Tile's first receive credit           64 ``core_clk`` cycles after its receive side's release,
+                                         then 16 credits on ``tx_credit``, one per cycle
+   Router's first transmit credit        at least 64 cycles after the router's own release
+   Other tile resets                     the router must not reset its end of the link on them,
+                                         because a core reset keeps the link's credit state
+   Credits held after reset              none at either end
+   ====================================  ==========================================================
+
+5. Link
 =======
 
-4.1 Timing windows
+5.1 Timing windows
 ------------------
 
 Each direction has 42 wires timed together: 40 data lanes, the valid lane and
@@ -109,7 +255,20 @@ channel skew. The spread is the data-to-clock spread across one direction's
 wires. The tile's budgets for both windows are derived in *Kakisa-NPE tile:
 specification*, section 10.
 
-4.2 Credits
+The margin of every wire against its window at SS and FF, its data-to-clock
+offset and each direction's spread are listed in *Kakisa-NPE tile: link
+timing sheet*, generated from the routed tile by ``make link-sheet``. On
+tile-15 every timed wire is inside its window at both corners. The worst
+margins are +132.7 ps setup and +80.3 ps hold on receive and +73.6 ps and
++160.1 ps on transmit at SS, and the spread is 17.1 ps on receive and
+35.0 ps on transmit at SS. No link path passes a macro, so none of these
+figures is an estimate.
+
+The reserved bits ``rx_data[37:32]`` have no capture flop, and
+``tx_data[39:32]`` are driven by tie-low cells. These 14 wires have no timed
+path; the sheet lists them.
+
+5.2 Credits
 -----------
 
 The credit protocol is specified in *Kakisa-NPE tile: interface*, section 4.2.
@@ -128,16 +287,17 @@ takes at most 5 cycles from the credit at the tile's pins to the next packet
 at the tile's pins. This figure is an estimate from the planned pipeline and
 has not been measured.
 
-5. Register port
+6. Register port
 ================
 
 The register port (``reg_``) runs on ``ref_clk`` and is timed with 5.0 ns of
-input and output delay. Its protocol and address map are specified in
-*Kakisa-NPE tile: interface*, section 6. An access to a memory or to a
-``core_clk`` counter crosses to ``core_clk``, so it waits for its
-acknowledge as long as ``core_clk`` is stopped or held in reset.
+input and output delay from the mean ``ref_clk`` register arrival (section
+3.3). Its protocol and address map are specified in *Kakisa-NPE tile:
+interface*, section 6. An access to a memory or to a ``core_clk`` counter
+crosses to ``core_clk``, so it waits for its acknowledge as long as
+``core_clk`` is stopped or held in reset.
 
-6. Power-controller outputs
+7. Power-controller outputs
 ===========================
 
 Each lane drives three outputs on ``ref_clk``, placed on the south edge under
@@ -170,72 +330,204 @@ In the first ``ref_clk`` cycle of ``rst_ref_n`` every lane lowers
 (250 MHz), which are safe together. While ``scan_en`` is 1, every lane drives
 ``pmc_clk_en`` to 1, ``pmc_rail_sel`` to 2 and ``pmc_freq_sel`` to 0.
 
-7. Scan
+8. Scan
 =======
 
 The tile has one scan enable, ``scan_en``, and 22 chains on ``scan_in[21:0]``
-and ``scan_out[21:0]``. Each chain stays within one clock domain. The chain
-numbering is given in *Kakisa-NPE tile: specification*, section 7. The lane
-chains leave on the south edge under each lane and the top's chains on the
-north edge.
+and ``scan_out[21:0]``. Each chain stays within one clock domain. The chains
+are given below with their lengths in the routed tile (tile-15 with lane-04,
+shifted through in the scan shift simulation of ``make scan-shift-tile``).
+
+.. table:: Scan chains (tile-15 with lane-04)
+
+   ==================  =================  ======  ======  ===========
+   ``scan_in`` bits    Shift clock        Length  Edge    Inverts
+   ==================  =================  ======  ======  ===========
+   ``2i``, i = 0..7    ``pe_clk[i]``      4,992   south   no
+   ``2i+1``            ``ref_clk``        420     south   no
+   16, 17, 18          ``core_clk``       662     north   no
+   19                  ``core_clk``       661     north   yes
+   20                  ``rx_clk``         613     north   yes
+   21                  ``ref_clk``        499     north   yes
+   ==================  =================  ======  ======  ===========
+
+The platform's scan flop has only an inverted output, so a chain of odd
+length delivers its data inverted (*Kakisa-NPE tile: specification*,
+section 7). Lane chains leave on the south edge under each lane, the top's
+chains on the north edge.
 
 Two modes are timed. In ``func`` every clock runs at its highest rate and
 ``scan_en`` is 0, which also times the capture cycle. In ``shift`` every clock
 runs at 10 ns, ``scan_en`` is 1 and every reset is held inactive. The reset
 synchronizers are not on any chain. The scan ports are timed with 40% of the
-clock period outside the tile on each side, which is 4 ns in ``shift``.
+clock period outside the tile on each side, which is 4 ns in ``shift``. While
+``scan_en`` is 1 the power-controller outputs hold ``pe_clk`` running, and
+every other output carries chain contents. The tile must be reset with
+``scan_en`` at 0 after shifting, before the link or the register port is
+used.
 
-8. Supply
+9. Supply
 =========
 
-The tile's supply pins are its M7 straps, which run over the whole tile. For
-IR analysis they are fed where the chip's M8 straps cross them, every 40 um,
-and the chip's M8 straps must keep that pitch. The static drop inside the tile is
-limited to 3% per rail, shared as 2% at the top and 1% in a lane. The drop in
-the chip's own grid above M8 is not part of this figure.
+9.1 Grid
+--------
+
+The tile has one supply, VDD and VSS. Its supply pins are its M7 straps,
+which run over the whole height of the tile. The grid's layers are given
+below (tile-15 and lane-04, from their floorplans).
+
+.. table:: Power grid layers
+
+   ========  ==============  =====================================================
+   Layer     Level           Straps
+   ========  ==============  =====================================================
+   M1, M2    top and lane    rails on every row, 0.018 um wide, 0.54 um pitch
+   M5        lane            straps 0.12 um wide at 5.4 um pitch, the lane's
+                             supply pins
+   M5        top             straps 0.12 um wide at 5.4 um pitch over the banks
+                             and the table, at 1.08 um over each FIFO macro
+   M6        top             straps 0.288 um wide at 5.4 um pitch, crossing the
+                             lanes' M5 pins
+   M7        top             straps 0.544 um wide, VSS and VDD 0.64 um apart,
+                             a pair every 10.8 um, the tile's supply pins
+   ========  ==============  =====================================================
+
+9.2 Chip straps and IR drop
+---------------------------
+
+For IR analysis the M7 straps are fed where the chip's M8 straps cross them.
+The analysis takes a VDD and VSS pair of M8 straps every 40 um: VDD at y = 20,
+60, 100 and 140 um and VSS at y = 22, 62, 102 and 142 um from the tile's
+south edge. With 80 M7 straps of each net that gives 320 feed points a net.
+The chip's M8 straps must keep that pitch and cross every M7 strap. The
+static drop inside the tile is limited to 3% per rail, shared as 2% at the top
+and 1% in a lane. The drop in the chip's own grid above M8 is not part of
+this figure.
+
+.. table:: Static IR drop
+
+   =======  ===========================  ======  ================
+   Level    Drop                         Limit   Run
+   =======  ===========================  ======  ================
+   Lane     0.29%                        1%      signoff-lane-02
+   Top      1.61% VDD, 1.43% VSS, at     2%      signoff-tile-02
+            ``u_evf2``
+   =======  ===========================  ======  ================
 
 The macro powers used for the analysis are estimates: 3 mW for each
 ``fakeregfile_128x64``, 6 mW for each ``fakeram_256x128`` and 4 mW for the
 ``fakeram_256x64``, 52 mW in all.
 
-9. Hand-off views
+10. Lane abstract
 =================
 
-The hand-off views are built by the Makefile from the routed database of
-each level. They are listed below with the files that hold them under
-``build/flow``.
+10.1 Abstract
+-------------
+
+The lane's abstract is a BLOCK of 76.518 x 106.380 um with 198 signal pins on
+M3 and its VDD and VSS pins on M5. It obstructs M1 to M5 over its whole
+area, so the top routes over a lane on M6 and M7 only. Each lane stands
+with a 1 um halo (lane-04, ``make lane-abstract``).
+
+10.2 Timing views
+-----------------
+
+The lane has a Liberty view at SS, TT and FF, each written from the routed
+lane and its SPEF in its own session. The arcs are given below by port
+group, each the worst over the group's bits, with the clock-to-output delay
+at 10 fF (lane-04, ``npe_lane_timing.txt`` of ``make handoff``). The lane
+holds no macro, so no arc of its views is an estimate. A negative setup is a
+path from the pin that is shorter than the clock's insertion behind it.
+
+.. table:: Lane timing views by port group (lane-04, ps)
+
+   ============================  =======  ===============  ======  ======  ======
+   Ports                         Clock    Figure           SS      TT      FF
+   ============================  =======  ===============  ======  ======  ======
+   ``evf_raddr``, ``evf_ren``    pe_clk   clock to output  446.9   319.4   246.6
+   ``evf_rdata``                 pe_clk   setup            -165.8  -130.0  -105.5
+   ``evf_rdata``                 pe_clk   hold             244.2   187.5   152.5
+   ``evf_rptr_gray``             pe_clk   clock to output  507.2   366.7   286.5
+   ``spk_req``, ``spk_neuron``   pe_clk   clock to output  494.0   355.6   277.1
+   ``lreg_`` inputs, ``tick``    ref_clk  setup            602.5   424.0   331.9
+   ``lreg_`` inputs, ``tick``    ref_clk  hold             62.4    55.7    50.9
+   ``lreg_ack``, ``lreg_rdata``  ref_clk  clock to output  318.3   226.7   173.1
+   ``pmc_`` outputs              ref_clk  clock to output  434.4   306.0   232.2
+   ``pe_clk`` pin                \-       insertion, min   231.5   168.8   132.8
+   ``pe_clk`` pin                \-       insertion, max   323.1   228.5   177.6
+   ``ref_clk`` pin               \-       insertion, min   125.7   95.4    77.3
+   ``ref_clk`` pin               \-       insertion, max   161.7   120.1   96.9
+   ============================  =======  ===============  ======  ======  ======
+
+The lane's mean register insertion behind its pins, written beside the views
+for the top's clock tree, is 254.9 ps for ``pe_clk`` and 136.1 ps for
+``ref_clk`` at SS (lane-04), taken without a driving cell at the pin. The
+crossing inputs (``evf_wptr_gray``, ``evf_wevt_gray``, ``spk_ack``) and the
+resets are bounded by ``set_max_delay`` in the lane's constraints, not by
+the setup arcs. The FIFO read across the lane boundary depends on the FIFO
+macro's typical view: the lane keeps 350 ps of the 1 ns cycle on each side,
+and the top's 650 ps, which covers the macro's derated 240 ps access, is an
+estimate (*Kakisa-NPE tile: specification*, section 10.3). At sign-off the
+lane meets setup by +23.4 ps and hold by +12.6 ps (signoff-lane-02).
+
+11. Keep-outs and blockages
+===========================
+
+The chip must treat the tile as blocked on M1 to M7 over its whole outline:
+the tile's signal wires use M2 to M7 and its M7 straps cover it. The chip may
+route over the tile on M8 and above only, and its M8 straps must follow
+section 9.2. The pins reach the die edge, and the chip's wires
+must meet them on the pin's layer at the edge. Inside the tile, each lane has
+a 1 um halo and each SRAM a 2 um halo, and a soft placement blockage of 4 um
+runs along each SRAM's pin edge (tile-15). These are internal to the tile and
+need nothing from the chip.
+
+12. Hand-off views
+==================
+
+``make handoff`` copies or writes the views below into ``build/handoff``
+from the final databases, lists each file with its size, md5 and source in
+``build/handoff/MANIFEST.txt`` and reads every view back: the LEF in
+OpenROAD, the GDS in KLayout, the Liberty views in OpenROAD and OpenSTA, the
+netlists, SPEF and SDC in OpenSTA.
+It rebuilds no database. The views are listed below.
 
 .. table:: Hand-off views
 
    ========================  ======================================  ======================================
-   View                      ``npe_lane``                            ``npe_tile``
+   View                      ``npe_lane/``                           ``npe_tile/``
    ========================  ======================================  ======================================
-   GDS                       ``results/.../6_final.gds``             ``results/.../6_final.gds``
-   LEF abstract              ``npe_lane/views/npe_lane.lef``         not written
-   Liberty timing model      ``npe_lane/views/npe_lane_{slow,        not written
-                             typical,fast}.lib``
-   Mean clock insertion      ``npe_lane/views/npe_lane_latency.txt``  \-
-   Netlist                   ``results/.../6_final.v``               ``results/.../6_final.v``
-   SPEF                      ``results/.../6_final.spef``            ``results/.../6_final.spef``
-   SDC, ``func`` and         ``constraints/``                        ``constraints/``
+   GDS                       ``npe_lane.gds``                        ``npe_tile.gds``, lanes merged in
+   LEF abstract              ``npe_lane.lef``                        not written
+   Liberty timing model      ``npe_lane_{slow,typical,fast}.lib``    not written
+   Mean clock insertion      ``npe_lane_latency.txt``                \-
+   Netlist                   ``npe_lane.v``                          ``npe_tile.v``
+   SPEF, SS, TT and FF       ``npe_lane_{SS,TT,FF}.spef``            ``npe_tile_{SS,TT,FF}.spef``
+   SDC, ``func`` and         ``npe_lane.{func,shift}.sdc``           ``npe_tile.{func,shift}.sdc``
    ``shift``
-   Link timing sheet         \-                                      ``build/checks/link/link_report.txt``
+   Pin map                   ``npe_lane_pins.txt``                   ``npe_tile_pins.txt``
+   Timing by port group      ``npe_lane_timing.txt``                 \-
+   Link timing sheet         \-                                      *Kakisa-NPE tile: link timing sheet*
    ========================  ======================================  ======================================
 
 ``make lane-abstract`` writes the lane's LEF and each timing view from the
 routed database and its SPEF, one corner a session, because a session with
 several corners gives the fast view the slow clock-to-output delay. The views
 are written from functional constraints without port driving cells, since
-``write_timing_model`` would count a driving cell into every arc. The slow
-session also writes the lane's mean register insertion behind each clock pin,
-which the top's ``pe_clk`` branches subtract from their 600 ps target. CI
-writes the same views from the placed lane (``LANE_VIEW_STAGE=3_place``) for
-the top's synthesis only.
+``write_timing_model`` would count a driving cell into every arc. ``make
+handoff`` refuses lane views that were not written from the lane database it
+hands off.
 
-The link timing sheet gives the window margin of each link wire at SS and at
-FF, each corner from its own session, from the routed top and its SPEF.
+The SPEF of each level is the sign-off run's extraction when that run read
+the same database, and otherwise an extraction of the database by ``make
+handoff``. The platform's extraction rules hold one process corner, so the
+SS, TT and FF files are one extraction. Each SDC is the project's
+constraints of that level and mode with the sourced files and the port
+references resolved on the routed database, as one plain file. On tile-15
+and lane-04 each gives the same worst slack at SS as the project's
+constraints.
 
-The SRAM macros have only a typical timing view, so every timing figure that
-rests on a macro (the table and bank paths and the FIFO read across the lane
-boundary) is an estimate. Such figures carry a 10% derate on the macro's
-access time and are marked as estimates in the views and the timing sheet.
+The top GDS holds the lanes' layout and empty cells for the SRAM macros
+(``fakeram_256x64``, ``fakeram_256x128``, ``fakeregfile_128x64``), which
+have no layout in the platform. The chip must merge the macros' layouts
+before its own checks.
