@@ -22,23 +22,80 @@ macros. ``npe_lane`` is a hardened partition, placed eight times as
 its own index, so the top adds the index to outgoing keys.
 
 The size of the design follows from the parameter ``NEURONS``, the number of
-neurons per lane. It is set at the first synthesis to the value that comes
-nearest to 25,000 cells per lane within the accepted range of 48 to 80. The
-first synthesis gave 17,256 cells a lane at 64 neurons and 19,922 at 80, about
-167 cells a neuron, so 80 is built (run lane-01 and its sizing note in the run
-records). The planned and built sizes are given below.
+neurons per lane. It is set to the value whose synthesized lane comes nearest
+to 25,000 cells within the accepted range of 48 to 80. With the input arrays
+and potentials built as flops with a load enable on each word (section 3.2),
+the lane synthesizes to 25,782 cells at 64 neurons, 28,043 at 72 and 30,300
+at 80, about 282 cells a neuron, so 64 is built (run synth-lane-01). The first
+synthesis, with a clock gate on every word, gave 17,256 cells at 64 neurons
+and 19,922 at 80 (run lane-01), and 80 was built until the lane was
+synthesized again. The sizes are given below, beside the specification's
+estimates. They are standard cells from synthesis with the flow's settings,
+flat, with the lanes and macros not counted at the top.
 
-.. table:: Planned and built sizes
+.. table:: Sizes
 
    ==========================  ==================  =====================
-   Item                        Plan                Built
+   Item                        Estimate            Plan, synthesized
    ==========================  ==================  =====================
-   ``NEURONS``                 64 (48 to 80)       80
-   Cells per lane              25,000              see the run records
-   Cells at the top            18,000              see the run records
-   Cells in the tile           218,000             see the run records
+   ``NEURONS``                 48 to 80            64
+   Cells per lane              25,000              25,782
+   Cells at the top            18,000              31,879
+   Cells in the tile           218,000             238,135
    SRAM macros                 13, all at the top  13, all at the top
    ==========================  ==================  =====================
+
+The top's cells by unit are given below, from a synthesis that keeps every
+module (run synth-tile-01). Kept apart, the units come to 35,290 cells, 3,411
+more than the flat synthesis. Most of the difference is inverters (1,853) and
+buffers (561) at the module edges, which the flat synthesis merges, and 96
+flops that hold the reserved bits of the FIFO write registers, which it
+removes as constant.
+
+.. table:: Cells at the top by unit, hierarchy kept
+
+   ==============================  ===========  =========  ====================================================
+   Unit                            Cells        Flops      Content
+   ==============================  ===========  =========  ====================================================
+   Staging, ``g_lane[i].u_stage``  8 x 1,536    8 x 59     selects of the whole line buffer in each unit: the
+                                                           oldest line with work (96 event bits, 4 to 1), its
+                                                           first three events (24 bits, 4 to 1, three times)
+                                                           and the 64-bit word; the held event and the 32-bit
+                                                           discard count
+   FIFO write sides,               8 x 747      8 x 138    64-bit write register with its address, word
+   ``g_lane[i].u_write``                                   pointer in binary and Gray with its output
+                                                           register, read pointer synchronizer, event counts
+   Receive link, ``u_rx``          3,933        676        16 x 34-bit receive FIFO (544 flops) with its write
+                                                           enables and 16 to 1 read select, 36 capture flops,
+                                                           pointers, synchronizers, 32-bit drop count
+   Line buffer, ``u_ring``         3,852        521        4 x 4 x 24 event bits, 4 x 8 x 4 pending bits,
+                                                           markers, head and count; the bank select of each
+                                                           line, the lane decode of its masks, the masks'
+                                                           clear from eight lanes, and 644 buffers that carry
+                                                           each bit to the eight staging units
+   Register block, ``u_reg``       2,820        440        register decode and read select, lane request (49
+                                                           flops), the words of a memory write (128 flops) and
+                                                           the 128-bit access register held for the crossing
+   Memory access,                  2,452        42         read selects of a bank word and of the 16 counters
+   ``u_mem_access``                                        (512 bits to 32 each), macro address selects
+   Transmit, ``u_transmit``        1,208        222        eight request synchronizers and neurons, round
+                                                           robin, packet build, 32-bit packet count
+   Other units                     2,761        406        table lookup 889, decode 718, tick 571, streamer
+                                                           194, credits 277, resets 93, top level and
+                                                           wrappers 19
+   Total                           35,290       3,883      flat synthesis: 31,879 cells, 3,787 flops
+   ==============================  ===========  =========  ====================================================
+
+The staging units and the line buffer together take 16,140 cells, against
+about 29,000 for the per-lane queues that they replaced (section 3.1). Judged
+by each unit's flops and the selects that its RTL implies, the cells serve
+their units' functions, with two exceptions. The reserved bits of
+the FIFO words are constant, and the flat synthesis already removes their
+flops. The register block's access register copies 96 bits of the line or
+table words, which cannot change until the access ends, so only the last word
+needs to be held; about 96 flops and their selects could go. The receive link
+has six capture flops fewer than planned, because synthesis removes those of
+the reserved bits (design review, W3).
 
 What is seen at the ports and registers, the formats and the behaviour under
 reset are specified in *Kakisa-NPE tile: interface*. This document specifies
@@ -132,10 +189,17 @@ The streamer stalls while the buffer is full.
 
 The plan first had a 16-event queue per lane behind a crossbar. In the first
 synthesis these queues alone took about 29,000 cells of the 47,600 at the top,
-so the shared buffer replaced them. What the ports see is unchanged. The
-staging units and FIFO write sides stand at the west end beside the buffer,
-and each FIFO's 64-bit write data and address leave them from flops with a
-full cycle for the wire along the FIFO band.
+so the shared buffer replaced them. What the ports see is unchanged.
+
+Staging takes two cycles. In the first, each staging unit decides from the
+buffer's masks which events it takes, and clears their mask bits in the
+buffer in the same cycle. In the second, it selects those events from the
+buffer into the 64-bit word, which travels along the FIFO band to the write
+register beside the lane's FIFO macro (section 5.1). A line's events stay in
+the buffer for the cycle after its masks clear, because a new line can be
+written into its slot only at the end of that cycle. The selects of the
+second cycle come from copies of the decision register, one for each group
+of word bits, so that they need no buffer tree.
 
 Staging writes a lone event only when the lane's FIFO looks empty to the write
 side and the event has waited 2 cycles for a partner. Otherwise the event
@@ -283,8 +347,20 @@ because ``pe_clk``, the power-controller outputs and the lane scan ports leave
 there. Each lane's FIFO macro stands directly north of it in R0 with its pins
 facing west. The read data pins are at the macro's lower end, just above the
 lane's north edge, and the read address, enable and clock are at its upper
-end, where the ``pe_clk`` branch ends. The top's FIFO write logic for the lane
-lies beside the macro in the same band.
+end, where the ``pe_clk`` branch ends.
+
+The line buffer (``u_ring``), all eight staging units
+(``g_lane[i].u_stage``) and all eight FIFO write sides
+(``g_lane[i].u_write``) have their registers in one placement region at the
+west end of the FIFO band, beside the table and the banks' read data, on
+both sides of ``u_evf0``. The staging decision, which updates the line buffer
+in its own cycle, and the full and empty flags that it reads therefore stay
+inside the region. Only the write registers' outputs cross the band, as wire
+and repeaters to each macro's write pins (section 10.6). The region holds
+about 1,700 um2 of cells (run synth-tile-01), about 3,100 um2 at the tile's
+placement density of 0.55, so it reaches from the table's east side past
+``u_evf0`` to the pin keep-out of ``u_evf1``. The floorplan script builds it
+from the placed macros and reports its area.
 
 The engine fills the west end. It holds the receive and transmit logic, the
 decode, the table, the banks, the streamer and the register block. The link
@@ -292,83 +368,91 @@ flops lie in a strip against the west pins, and the register block at the
 engine's south end under the ``reg_`` pins. The four banks stand in a row as
 two pairs, each pair facing one logic channel. The table stands east of the
 banks, mirrored so that its pins face east, toward its lookup logic and the
-FIFO band. A strip about 6 um tall along
-the south edge holds the port buffers, the ``ref_clk`` trunk and the
-``pe_clk`` entry buffers.
+FIFO band. A strip 5.13 um tall along the south edge holds the port buffers,
+the ``ref_clk`` trunk and the ``pe_clk`` entry buffers.
 
 5.2 Lane outline
 ----------------
 
 A lane is a rectangle on the site grid (0.054 um sites, 0.27 um rows) with
-an aspect of at most 1.5 and a starting utilization of 54%. The outline is
-derived below from the estimated cell area. The figures are estimates, to be
-replaced by the cell area of the first synthesis.
+an aspect of at most 1.5 and a starting utilization of 54%. The flow's
+floorplan script sets the outline from the cell area of the scan netlist. The
+derivation below is that of the lane at 64 neurons (run synth-lane-01 and the
+lane's floorplan).
 
-.. table:: Lane outline derivation (estimate)
+.. table:: Lane outline derivation
 
-   ===========================================  ===================================
-   Step                                         Value
-   ===========================================  ===================================
-   Flops, about 4,000 scan flops of 0.3645 um2  1,460 um2
-   Other cells, about 21,000                    1,740 um2 (0.083 um2 on average)
-   Cell area                                    3,200 um2
-   Core area needed at 54%                      5,926 um2
-   Core width, 1,205 sites                      65.07 um
-   Core height, 337 rows                        90.99 um
-   Core area                                    5,921 um2
-   Utilization                                  54.05%
-   Aspect (height over width)                   1.40
-   Margin around the core, 4 rows               1.08 um on each side
-   Lane outline                                 67.23 x 93.15 um
-   ===========================================  ===================================
+   ================================================  ===================================
+   Step                                              Value
+   ================================================  ===================================
+   Cells after synthesis, 4,627 of them flops        25,782
+   Cell area after synthesis                         3,228.8 um2
+   Cell area with 4,617 scan flops (0.0729 um2 more  3,565.4 um2
+   each)
+   Core area needed at 54%                           6,602.6 um2
+   Core width, 1,272 sites                           68.688 um
+   Core height, 357 rows                             96.390 um
+   Core area                                         6,620.8 um2
+   Utilization                                       53.9%
+   Aspect (height over width)                        1.403
+   Margin around the core, 4 rows                    1.08 um on each side
+   Lane outline                                      70.848 x 98.550 um, 6,982 um2
+   ================================================  ===================================
 
-Of the 4,000 flops, the two input arrays take 2,048 (2 x 64 neurons x 16
-bits) and the neuron potentials 1,024, which leaves about 900 for the
-pipeline, registers, counters and power controller. The lane is taller than
-wide because the lanes stand side by side and a narrow lane shortens the
-tile. An aspect of 1.40 leaves room for the height to grow by 7% at a fixed
-width before the limit of 1.5 is reached. The 337 rows above give a
-utilization just over 54%. The floorplan rounds the height up instead, which
-gives 338 rows (91.26 um) and 53.9% for the same cell area. The lane routes on
-M1 to M5.
+The outline's 6,982 um2 stays under the limit of 7,050 um2 for a lane. The
+width is rounded to whole sites, and rows are added until the core holds the
+cell area at 54%. Of the 4,627 flops, the two input arrays take 2,048 (2 x 64
+neurons x 16 bits) and the neuron potentials 1,024, which leaves 1,555 for
+the pipeline, registers, counters and power controller. The ten flops of the
+reset synchronizers stay plain flops. The lane is taller than wide because
+the lanes stand side by side and a narrow lane shortens the tile. An aspect
+of 1.40 leaves room for the height to grow by 7% at a fixed width before the
+limit of 1.5 is reached. The lane routes on M1 to M5.
+
+The plan's earlier outline of 67.23 x 93.15 um came from an estimate of
+3,200 um2 of cells before synthesis. The lane at 80 neurons synthesized to
+30,300 cells and was laid out at 76.518 x 106.380 um (run lane-04).
 
 The lane has 183 signal pins on its north edge and 15 on its south edge. At a
 pitch of 0.144 um (four M3 tracks) the north pins take about 26 um of the
-65 um edge, which leaves room to group them by function.
+69 um edge, which leaves room to group them by function.
 
 5.3 Tile outline
 ----------------
 
 The tile's width and height follow from the lane row and the bands above and
-below it. Channels between partitions are 10 um, under the limit of 12 um.
-The derivation is given below.
+below it, as the floorplan script sets them from the lane's abstract.
+Channels between lanes are 10.044 um, under the limit of 12 um. The
+derivation for the lane at 64 neurons is given below.
 
-.. table:: Tile outline derivation (estimate)
+.. table:: Tile outline derivation
 
-   ==================================================  ============
+   ==================================================  ===============================
    Item                                                Size
-   ==================================================  ============
-   Engine width                                        170 um
-   Channel between engine and lane 0                   10 um
-   Eight lanes of 67.23 um                             537.84 um
-   Seven channels between lanes                        70 um
-   Tile width                                          787.84 um
-   South strip                                         6 um
-   Lane height                                         93.15 um
-   FIFO band (33.6 um macro with keep-out and trunk)   42 um
-   Sum of the bands                                    141.15 um
-   Tile height, with margin at the north edge          about 146 um
-   ==================================================  ============
+   ==================================================  ===============================
+   Engine width, up to lane 0                          172 um
+   Eight lanes of 70.848 um                            566.784 um
+   Seven channels between lanes of 10.044 um           70.308 um
+   East margin                                         6 um
+   Core width, 15,095 sites                            815.130 um
+   South strip                                         5.13 um
+   Lane height                                         98.550 um
+   FIFO band (33.6 um macro with keep-out and trunk)   42.12 um
+   Core height, 540 rows                               145.800 um
+   Margin around the core                              1.08 um on each side
+   Tile outline                                        817.290 x 147.960 um, 120,926 um2
+   ==================================================  ===============================
 
-An earlier estimate of about 770 x 146 um counted the lanes without their
-margin. With it, the tile is about 790 um wide.
+The outline's 120,926 um2 stays under the limit of 123,000 um2 for the tile.
+With the lane at 80 neurons the same derivation gave 862.650 x 155.790 um
+(134,392 um2, run tile-15).
 
 The 13 macros cover 8,570 um2. The engine holds the table (16.72 x 42 um) and
 the four banks (16.72 x 84 um each), 6,320 um2 in all. The banks in a row take
-66.88 um of the engine's 170 um width, and the table 16.72 um, which leaves
-about 86 um for the link strip, the two bank channels and the logic. The eight
-FIFO macros (8.36 x 33.6 um) take 2,247 um2 in the FIFO band. The top routes
-on M1 to M7.
+66.88 um of the engine's 172 um width, and the table 16.72 um, which leaves
+about 88 um for the link strip, the two bank channels, the logic and the
+staging region's part (section 5.1). The eight FIFO macros (8.36 x 33.6 um)
+take 2,247 um2 in the FIFO band. The top routes on M1 to M7.
 
 6. Clock trees
 ==============
@@ -621,7 +705,7 @@ lane's clock, both of which lie in the window of section 6.
 
 A packet must reach its first word in a lane FIFO at most 16 ``core_clk``
 cycles after it is at the receive pins, without contention, because the chip's
-tick barrier assumes it. The planned pipeline takes 12 cycles, as derived
+tick barrier assumes it. The planned pipeline takes 13 cycles, as derived
 below. The ``rx_clk`` cycles count as ``core_clk`` cycles, since both run at
 1.0 GHz.
 
@@ -637,20 +721,22 @@ below. The ``rx_clk`` cycles count as ``core_clk`` cycles, since both run at
    Row address (multiply and add)                1
    Bank read                                     1
    Line buffer write and lane masks              1
-   Pairing into the write register               1
+   Staging decision                              1
+   Event select and wire to the write register   1
    FIFO write                                    1
-   Total                                         12
+   Total                                         13
    ============================================  ======
 
-The built pipeline has one stage fewer than the plan's first version, which
-had a separate distribution stage, and gives 10 cycles for a pair of events.
-A lone event that waits its 2 cycles for a partner takes 12. The bench's
-latency run measured 12 cycles at most (``rx_latency_cycles`` in signoff's
-bench check of the tile, run tile-bench-01 in the run records), against the
-limit of 16. The figure assumes an empty lane FIFO. Into a FIFO
-that holds events, a lone event is written when a partner or a marker
-arrives, or as soon as the FIFO looks empty after the lane has read the
-earlier events.
+The pipeline has one stage fewer than the plan's first version, which had a
+separate distribution stage. Without the staging register of section 3.1 it
+gives 10 cycles for a pair of events, and 12 for a lone event that waits its
+2 cycles for a partner. The bench's latency run measured 12 cycles at most on
+that RTL (``rx_latency_cycles`` in signoff's bench check of the tile, run
+tile-bench-01 in the run records). The staging register adds one cycle, which
+gives 11 and 13 cycles, against the limit of 16. The figure assumes an empty
+lane FIFO. Into a FIFO that holds events, a lone event is written when a
+partner or a marker arrives, or as soon as the FIFO looks empty after the lane
+has read the earlier events.
 
 10.5 Throughput
 ---------------
@@ -673,3 +759,41 @@ The streamer can deliver four events per cycle. One idle cycle between rows of
 16 lines would give 4 x 16 / 17 = 3.76 events per cycle, under the limit, so
 the streamer must start the next row in the cycle after the last line of the
 previous one. The workload run does not print the latency.
+
+10.6 Line buffer and FIFO band
+------------------------------
+
+Two paths leave the staging region. A bank's read data reach the line
+buffer from the banks' channels across the engine, about 200 um from the
+farthest bank pins. A write register's outputs run along the FIFO band to
+the write pins of its macro, about 600 um for lane 7. Both are budgeted
+below for one ``core_clk`` cycle at SS.
+
+.. table:: Line buffer and FIFO band at SS (ps)
+
+   ==============================================  ===============  ===============
+   Term                                            Bank to buffer   Write register
+                                                                    to lane 7
+   ==============================================  ===============  ===============
+   Clock period                                    1,000            1,000
+   Setup uncertainty                               30               30
+   Capture setup: ``SDFHx1``; macro write pins     43               50
+   (typical view, estimate)
+   Bank clock to output, 218 ps typical with 10%   240              \-
+   derate (estimate)
+   Write register clock to output                  \-               99
+   Bank select of the line                         147              \-
+   Wire at 0.74 ns/mm: 200 um, 600 um              148              444
+   Lane masks and slot write                       130              \-
+   Left for clock skew                             262              377
+   ==============================================  ===============  ===============
+
+The setup, clock-to-output and logic terms were measured on the routed tile
+of run tile-15 with extracted parasitics at SS and the constraints' 5%
+derate. The wire figure was measured on the same tile from the write
+registers' outputs to the data pins of lane 7's FIFO macro, about 365 um
+with a 3x to 10x buffer about every 110 um: 0.64 to 0.90 ns/mm over 18
+bits, 0.74 at the median. At 0.90 ns/mm the band leg still keeps 281 ps.
+The event select, which on tile-15 took 270 ps behind a buffer tree that
+carried one select to about 100 loads, now has a cycle of its own inside the
+region, driven by one-hot select registers of which each bit has 24 loads.
