@@ -49,10 +49,10 @@ proc branch_update {} {
 
 # A chain of buffers from the net source to the given sink pins, placed
 # evenly from (x0, y0) to (x1, y1) in microns. Returns the chain's cells.
-proc branch_chain { name source sinks count x0 y0 x1 y1 } {
+proc branch_chain { name source sinks count x0 y0 x1 y1 {master_name BUFx4_ASAP7_75t_R} } {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set master [[ord::get_db] findMaster $master_name]
   set cells {}
   set net $source
   for {set stage 0} {$stage < $count} {incr stage} {
@@ -203,12 +203,13 @@ branch_update
 # SRAM clocks on the register tree
 # ------------------------------------------------------------------------------
 
-# Each SRAM clock pin gets a leaf buffer of its own, beside the driver of the
-# nearest parent net of its clock, so the macro is clocked about with the
-# registers around it. Hung on the nearest leaf, the banks' clocks came up to
-# 90 ps after their registers and u_bank1's ended a 64 um leaf (tile-14).
-# Placed at the pin instead, the buffer lengthened its parent net by up to
-# 130 um and came 30 to 110 ps late (tile-15).
+# A core_clk SRAM clock pin hangs on the trunk tap of its column by a chain
+# of its own, spread from the tap to the pin and padded to the mean arrival
+# of the tap's registers, so the tap's padding later moves both alike. Other
+# SRAM clock pins get a leaf buffer of their own beside the driver of the
+# nearest parent net of their clock. Hung on leaves of the builder's tree,
+# the banks' clocks came 30 to 110 ps after their registers (tile-14 and
+# tile-15), at the end of up to 130 um of wire.
 proc branch_root_port { net } {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -286,7 +287,67 @@ proc branch_nearest_parent { parents port x y } {
   return $best
 }
 
+# A tap's registers, found by walking its tree down through the clock buffers
+proc tap_register_pins { net } {
+  set pins {}
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match BUF* $master] } {
+        set output [[$inst findITerm Y] getNet]
+        if { $output != "NULL" } {
+          lappend nets $output
+        }
+      } elseif { [[$inst getMaster] isSequential] || [string match fake* $master] } {
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
+
+proc tap_mean { net } {
+  set arrivals [lmap pin [tap_register_pins $net] { branch_arrival $pin core_clk }]
+  if { [llength $arrivals] == 0 } {
+    return ""
+  }
+  return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+}
+
+# The nearest tap with registers, and their mean arrival before padding
+proc tap_nearest { x means } {
+  set best ""
+  foreach tap $::core_clk_taps {
+    lassign $tap net tap_x
+    if { ![dict exists $means [$net getName]] } {
+      continue
+    }
+    if { $best == "" || abs($tap_x - $x) < abs([lindex $best 1] - $x) } {
+      set best [list $net $tap_x [dict get $means [$net getName]]]
+    }
+  }
+  return $best
+}
+
+branch_update
+set tap_means_before [dict create]
+foreach tap $::core_clk_taps {
+  lassign $tap net x
+  set mean [tap_mean $net]
+  if { $mean != "" } {
+    dict set tap_means_before [$net getName] $mean
+  }
+}
+
 set pe_sinks [dict create]
+set sram_chains {}
 foreach held $::tile_held_pins {
   lassign $held iterm net_name
   set port [branch_root_port [$block findNet $net_name]]
@@ -296,17 +357,36 @@ foreach held $::tile_held_pins {
   }
 
   lassign [branch_center $iterm] pin_x pin_y
+  set sram_name [string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+  if { $port == "core_clk" } {
+    lassign [tap_nearest $pin_x $tap_means_before] tap_net tap_x tap_target
+    set tap_y [expr { $::core_clk_trunk_y - 4.0 }]
+    set count [expr { max(1, round((abs($pin_x - $tap_x) + abs($pin_y - $tap_y)) / 60.0)) }]
+    set cells [branch_chain ${sram_name}_clock $tap_net [list $iterm] $count $tap_x $tap_y $pin_x $pin_y \
+      BUFx16f_ASAP7_75t_R]
+    lappend sram_chains [list $sram_name $iterm $cells $tap_target $pin_x $pin_y]
+    continue
+  }
   set nearest [branch_nearest_parent $parents $port $pin_x $pin_y]
   if { $nearest == {} } {
     utl::error FLW 963 "cts_branches: no $port parent net for [[$iterm getInst] getName]"
   }
   lassign $nearest parent parent_x parent_y distance
-  set sram_name [string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
   branch_leaf ${sram_name}_leaf BUFx12f_ASAP7_75t_R $parent [list $iterm] $parent_x $parent_y
   utl::info FLW 964 [format "cts_branches: %s/%s on a leaf of its own beside the driver of %s, %.1f um away" \
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$parent getName] $distance]
 }
 branch_update
+
+foreach chain $sram_chains {
+  lassign $chain sram_name iterm cells target pin_x pin_y
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  utl::info FLW 959 [format "cts_branches: %s on %d stages from its tap at %.1f ps, its tap's registers at %.1f" \
+    $sram_name [llength $cells] [branch_arrival $pin core_clk] $target]
+}
+if { [llength $sram_chains] == 0 } {
+  utl::error FLW 952 "cts_branches: no core_clk SRAM clock pins held out"
+}
 
 # ------------------------------------------------------------------------------
 # Transmit leaf and forwarded clock
@@ -388,6 +468,103 @@ branch_update
 # both corners loaded, the falling edge seemed to cross the tree 292 ps faster
 # than the rising one (tile-10), and a padding chain built on that figure put
 # tx_clk about 100 ps late at each corner alone (tile-11).
+
+# ------------------------------------------------------------------------------
+# core_clk taps padded to one insertion
+# ------------------------------------------------------------------------------
+
+# Each tap's tree is as deep as its registers need, so every tap is padded up
+# to the latest tap's mean register arrival
+branch_update
+set tap_means [dict create]
+set tap_probes [dict create]
+foreach tap $::core_clk_taps {
+  lassign $tap net x
+  set pins [tap_register_pins $net]
+  if { [llength $pins] == 0 } {
+    continue
+  }
+  set arrivals [lmap pin $pins { branch_arrival $pin core_clk }]
+  set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+  set probe [lindex $pins 0]
+  foreach pin $pins arrival $arrivals {
+    if { abs($arrival - $mean) < abs([branch_arrival $probe core_clk] - $mean) } {
+      set probe $pin
+    }
+  }
+  dict set tap_means [$net getName] $mean
+  dict set tap_probes [$net getName] [list $net $x $probe]
+}
+set tap_latest [tcl::mathfunc::max {*}[dict values $tap_means]]
+
+# The delay of one padding stage, from four stages on the earliest tap
+set earliest ""
+dict for {name mean} $tap_means {
+  if { $earliest == "" || $mean < [dict get $tap_means $earliest] } {
+    set earliest $name
+  }
+}
+lassign [dict get $tap_probes $earliest] net x probe
+set loads {}
+foreach iterm [$net getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend loads $iterm
+  }
+}
+set trial [branch_chain ${earliest}_trial $net $loads 4 $x [expr { $::core_clk_trunk_y - 3.0 }] $x [expr { $::core_clk_trunk_y - 9.0 }]]
+branch_update
+set stage_ps [expr { max(5.0, ([tap_mean $net] - [dict get $tap_means $earliest]) / 4.0) }]
+branch_trim $trial 4
+utl::info FLW 953 [format "cts_branches: %.1f ps a padding stage" $stage_ps]
+
+set tap_chains {}
+dict for {name mean} $tap_means {
+  lassign [dict get $tap_probes $name] net x probe
+  set shortfall [expr { $tap_latest - $mean }]
+  set count [expr { round($shortfall / $stage_ps) }]
+  utl::info FLW 957 [format "cts_branches: %s mean register insertion %.1f ps, %.1f short of the latest, %d stages" \
+    $name $mean $shortfall $count]
+  if { $count < 1 } {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  set y0 [expr { $::core_clk_trunk_y - 3.0 }]
+  set y1 [expr { $::core_clk_trunk_y - 9.0 }]
+  lappend tap_chains [list $name [branch_chain ${name}_pad $net $loads $count $x $y0 $x $y1] $x $y1]
+}
+
+# One correction of each tap by whole stages
+branch_update
+foreach chain $tap_chains {
+  lassign $chain name cells x y
+  lassign [dict get $tap_probes $name] net tap_x probe
+  set mean [tap_mean $net]
+  set correction [expr { round(($tap_latest - $mean) / $stage_ps) }]
+  if { $correction > 0 } {
+    set last [[[lindex $cells end] findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$last getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    branch_chain ${name}_pad_extra $last $loads $correction $x $y $x [expr { $y - 3.0 }]
+  } elseif { $correction < 0 } {
+    branch_trim $cells [expr { min(-$correction, [llength $cells] - 1) }]
+  }
+}
+branch_update
+dict for {name mean} $tap_means {
+  lassign [dict get $tap_probes $name] net x probe
+  set arrivals [lmap pin [tap_register_pins $net] { branch_arrival $pin core_clk }]
+  utl::info FLW 958 [format "cts_branches: %s registers %.1f to %.1f ps after padding" $name \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
 
 # ------------------------------------------------------------------------------
 # core_clk padded at its root

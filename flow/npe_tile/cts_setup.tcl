@@ -28,3 +28,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 951 "cts_setup: [llength $::tile_held_pins] macro clock pins held out of the tree"
+
+source $::env(PROJECT_FLOW)/npe_tile/clock_trunk.tcl
