@@ -204,8 +204,8 @@ branch_update
 # ------------------------------------------------------------------------------
 
 # A core_clk SRAM clock pin hangs on the trunk tap of its column by a chain
-# of its own, spread from the tap to the pin and padded to the mean arrival
-# of the tap's registers, so the tap's padding later moves both alike. Other
+# of its own, a strong buffer every 60 um from the tap to the pin, so the
+# tap's padding later moves the macro and the tap's registers alike. Other
 # SRAM clock pins get a leaf buffer of their own beside the driver of the
 # nearest parent net of their clock. Hung on leaves of the builder's tree,
 # the banks' clocks came 30 to 110 ps after their registers (tile-14 and
