@@ -218,6 +218,7 @@ module npe_lane_stage #(
   logic              low_marker_q;
   logic              high_valid_q;
   logic              high_first_q;
+  logic              high_marker_q;
   logic              hold_q;
   logic [EVENTS-1:0] first_select_q;
   logic [EVENTS-1:0] second_select_q;
@@ -225,19 +226,21 @@ module npe_lane_stage #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_q      <= 1'b0;
-      low_held_q   <= 1'b0;
-      low_marker_q <= 1'b0;
-      high_valid_q <= 1'b0;
-      high_first_q <= 1'b0;
-      hold_q       <= 1'b0;
+      write_q       <= 1'b0;
+      low_held_q    <= 1'b0;
+      low_marker_q  <= 1'b0;
+      high_valid_q  <= 1'b0;
+      high_first_q  <= 1'b0;
+      high_marker_q <= 1'b0;
+      hold_q        <= 1'b0;
     end else begin
-      write_q      <= write_decision;
-      low_held_q   <= low_held;
-      low_marker_q <= line_marker & ~low_held;
-      high_valid_q <= high_valid;
-      high_first_q <= high_first;
-      hold_q       <= hold_any;
+      write_q       <= write_decision;
+      low_held_q    <= low_held;
+      low_marker_q  <= line_marker & ~low_held;
+      high_valid_q  <= high_valid;
+      high_first_q  <= high_first;
+      high_marker_q <= high_first & line_marker;
+      hold_q        <= hold_any;
     end
   end
 
@@ -262,7 +265,6 @@ module npe_lane_stage #(
   logic [23:0]       second_event;
   logic [23:0]       hold_event;
   logic [23:0]       held_event_q;
-  logic              high_marker;
   logic [31:0]       low_slot;
   logic [31:0]       high_slot;
 
@@ -287,9 +289,6 @@ module npe_lane_stage #(
     end
   end
 
-  // A marker behind a held event goes in the upper slot, with no event
-  assign high_marker = high_first_q & ~(|first_select_q);
-
   always_comb begin
     if (low_held_q) begin
       low_slot = {2'b10, 6'd0, held_event_q};
@@ -299,7 +298,7 @@ module npe_lane_stage #(
     if (!high_valid_q) begin
       high_slot = 32'd0;
     end else if (high_first_q) begin
-      high_slot = {1'b1, high_marker, 6'd0, first_event};
+      high_slot = {1'b1, high_marker_q, 6'd0, first_event};
     end else begin
       high_slot = {2'b10, 6'd0, second_event};
     end
@@ -314,20 +313,27 @@ module npe_lane_stage #(
   logic [1:0] stopped;
 
   assign low_event  = ~low_marker_q;
-  assign high_event = high_valid_q & ~high_marker;
+  assign high_event = high_valid_q & ~high_marker_q;
   assign stopped    = (write_q & ~accept) ? 2'(low_event) + 2'(high_event) : 2'd0;
 
   // ==========================================================================
   // LANE_DISCARD
   // ==========================================================================
 
+  // The count adds a cycle late, out of the staging decision's path
   logic [31:0] discard_q;
+  logic [2:0]  discarded_q;
+  logic [1:0]  stopped_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      discard_q <= 32'd0;
+      discard_q   <= 32'd0;
+      discarded_q <= 3'd0;
+      stopped_q   <= 2'd0;
     end else begin
-      discard_q <= discard_q + 32'(discarded) + 32'(stopped);
+      discarded_q <= discarded;
+      stopped_q   <= stopped;
+      discard_q   <= discard_q + 32'(discarded_q) + 32'(stopped_q);
     end
   end
 

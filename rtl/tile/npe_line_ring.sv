@@ -61,19 +61,15 @@ module npe_line_ring #(
   logic [LINES-1:0][7:0][3:0]      pending_next;
   logic [SLOT_WIDTH-1:0]           head_q;
   logic [SLOT_WIDTH-1:0]           head_next;
-  logic [SLOT_WIDTH-1:0]           tail;
+  logic [SLOT_WIDTH-1:0]           tail_q;
+  logic [SLOT_WIDTH-1:0]           tail_next;
   logic [SLOT_WIDTH:0]             count_q;
   logic                            retire;
 
-  // Slot numbers wrap at LINES, which need not be a power of two
-  always_comb begin
-    tail = SLOT_WIDTH'(head_q + SLOT_WIDTH'(count_q));
-    if ({1'b0, head_q} + count_q >= (SLOT_WIDTH + 1)'(LINES)) begin
-      tail = SLOT_WIDTH'({1'b0, head_q} + count_q - (SLOT_WIDTH + 1)'(LINES));
-    end
-  end
-
+  // Slot numbers wrap at LINES, which need not be a power of two. The tail
+  // is a register of its own, so the slot write enables come from flops.
   assign head_next = head_q == SLOT_WIDTH'(LINES - 1) ? '0 : head_q + 1'b1;
+  assign tail_next = tail_q == SLOT_WIDTH'(LINES - 1) ? '0 : tail_q + 1'b1;
 
   for (genvar slot = 0; slot < LINES; slot++) begin : g_slot
     for (genvar lane = 0; lane < 8; lane++) begin : g_lane
@@ -89,7 +85,7 @@ module npe_line_ring #(
     end else begin
       pending_q <= pending_next;
       if (issue_valid) begin
-        pending_q[tail] <= line_pending;
+        pending_q[tail_q] <= line_pending;
       end
     end
   end
@@ -99,18 +95,22 @@ module npe_line_ring #(
       marker_q <= '0;
       word_q   <= '0;
     end else if (issue_valid) begin
-      marker_q[tail] <= issue_marker;
-      word_q[tail]   <= line_word;
+      marker_q[tail_q] <= issue_marker;
+      word_q[tail_q]   <= line_word;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_q  <= '0;
+      tail_q  <= '0;
       count_q <= '0;
     end else begin
       if (retire) begin
         head_q <= head_next;
+      end
+      if (issue_valid) begin
+        tail_q <= tail_next;
       end
       count_q <= count_q + (SLOT_WIDTH + 1)'(issue_valid) - (SLOT_WIDTH + 1)'(retire);
     end
