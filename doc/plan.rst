@@ -377,29 +377,29 @@ the ``ref_clk`` trunk and the ``pe_clk`` entry buffers.
 A lane is a rectangle on the site grid (0.054 um sites, 0.27 um rows) with
 an aspect of at most 1.5 and a starting utilization of 54%. The flow's
 floorplan script sets the outline from the cell area of the scan netlist. The
-derivation below is that of the lane at 64 neurons (run synth-lane-01 and the
-lane's floorplan).
+derivation below is that of the lane at 64 neurons (run lane-06, whose RTL
+adds the snapshot fix to that of run synth-lane-01).
 
 .. table:: Lane outline derivation
 
    ================================================  ===================================
    Step                                              Value
    ================================================  ===================================
-   Cells after synthesis, 4,627 of them flops        25,782
-   Cell area after synthesis                         3,228.8 um2
-   Cell area with 4,617 scan flops (0.0729 um2 more  3,565.4 um2
+   Cells after synthesis, 4,627 of them flops        25,896
+   Cell area after synthesis                         3,239.8 um2
+   Cell area with the scan flops (0.0729 um2 more    3,576.4 um2
    each)
-   Core area needed at 54%                           6,602.6 um2
-   Core width, 1,272 sites                           68.688 um
+   Core area needed at 54%                           6,622.9 um2
+   Core width, 1,274 sites                           68.796 um
    Core height, 357 rows                             96.390 um
-   Core area                                         6,620.8 um2
+   Core area                                         6,631.2 um2
    Utilization                                       53.9%
-   Aspect (height over width)                        1.403
+   Aspect (height over width)                        1.401
    Margin around the core, 4 rows                    1.08 um on each side
-   Lane outline                                      70.848 x 98.550 um, 6,982 um2
+   Lane outline                                      70.956 x 98.550 um, 6,993 um2
    ================================================  ===================================
 
-The outline's 6,982 um2 stays under the limit of 7,050 um2 for a lane. The
+The outline's 6,993 um2 stays under the limit of 7,050 um2 for a lane. The
 width is rounded to whole sites, and rows are added until the core holds the
 cell area at 54%. Of the 4,627 flops, the two input arrays take 2,048 (2 x 64
 neurons x 16 bits) and the neuron potentials 1,024, which leaves 1,555 for
@@ -431,19 +431,20 @@ derivation for the lane at 64 neurons is given below.
    Item                                                Size
    ==================================================  ===============================
    Engine width, up to lane 0                          172 um
-   Eight lanes of 70.848 um                            566.784 um
+   Eight lanes of 70.956 um                            567.648 um
    Seven channels between lanes of 10.044 um           70.308 um
    East margin                                         6 um
-   Core width, 15,095 sites                            815.130 um
+   Core width, 15,111 sites                            815.994 um
    South strip                                         5.13 um
    Lane height                                         98.550 um
    FIFO band (33.6 um macro with keep-out and trunk)   42.12 um
    Core height, 540 rows                               145.800 um
    Margin around the core                              1.08 um on each side
-   Tile outline                                        817.290 x 147.960 um, 120,926 um2
+   Tile outline                                        818.154 x 147.960 um, 121,054 um2
    ==================================================  ===============================
 
-The outline's 120,926 um2 stays under the limit of 123,000 um2 for the tile.
+The outline's 121,054 um2 stays under the limit of 123,000 um2 for the tile
+(run tile-16).
 With the lane at 80 neurons the same derivation gave 862.650 x 155.790 um
 (134,392 um2, run tile-15).
 
