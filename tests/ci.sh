@@ -63,11 +63,15 @@ flow_job=$!
 # ---------------------------------------------------------------- function
 # lock, design.json, the bench, mutants and coverage on both levels
 
-step lane-function signoff_step signoff/npe_lane.toml --only lock,design,bench,mutants,coverage -j 8 \
-    --out build/signoff/npe_lane.function
-step tile-function signoff_step signoff/npe_tile.toml --only lock,design,bench,mutants,coverage -j 8 \
+# Both levels side by side: run one after the other they were the longer
+# of the two chains (about 18 minutes)
+step lane-function signoff_step signoff/npe_lane.toml --only lock,design,bench,mutants,coverage -j 5 \
+    --out build/signoff/npe_lane.function &
+lane_job=$!
+step tile-function signoff_step signoff/npe_tile.toml --only lock,design,bench,mutants,coverage -j 5 \
     --out build/signoff/npe_tile.function
 
+wait "${lane_job}"
 wait "${flow_job}"
 
 # ---------------------------------------------------------------- verdict
