@@ -11,8 +11,9 @@ concrete cases through it (area and pin counts against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans and the
 design's own hazards), recomputed its budgets and reported nine faults, each
 with a failing case. A second reading of the corrected plan found five more
-(faults 10 to 14), and a measurement of the bench one more (fault 15). The
-specification carries every fix.
+(faults 10 to 14), and a measurement of the bench one more (fault 15). A
+review of the plan's change to one shared four-line buffer found three more
+(faults 16 to 18). The specification carries every fix.
 
 2. Faults
 =========
@@ -66,7 +67,6 @@ that covers them. A bench run is named by its ``+test`` argument.
 |     | ``pe_clk`` at every 0 and the lane chains lost |          | The shift constraints hold them by case        | simulation through every       | 22 chains pass,  |
 |     | shift edges.                                   |          | analysis.                                      | chain, with a PLL model that   | tile-14          |
 |     |                                                |          |                                                | honours ``pmc_clk_en``         |                  |
-|     |                                                |          |                                                |                                |                  |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
 | 7   | Back-to-back packets with one-line rows in     | medium   | After 4 cycles of waiting the access takes the | ``+test=memory``, that traffic | passed,          |
 |     | bank 0 read ``u_pop`` and ``u_bank0`` in every |          | next cycle, and the lookup or the streamer     | with writes to both memories,  | tile-bench-01    |
@@ -138,19 +138,52 @@ that covers them. A bench run is named by its ``+test`` argument.
 |     | their budget of 40 s, which the netlist and    |          |                                                |                                |                  |
 |     | mutant checks repeat many times.               |          |                                                |                                |                  |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
+| 16  | Rows stored lane by lane, lines 2k and 2k+1    | high     | Six lines in the line buffer, so that two      | ``+test=workload``, sustained  | passed, 4.000    |
+|     | holding the eight words of lane k. A lane      |          | lanes can each work through their two lines    | lane-sorted rows of 16 lines   | events a cycle,  |
+|     | writes one word a cycle, so each line stays    |          | while the next lines arrive (commit e00a2e7).  | after the spread ones, at      | 3.429 on a copy  |
+|     | two cycles in the four-line buffer, two lanes  |          |                                                | least 3.8 events a cycle;      | with four lines; |
+|     | work at once and three lines wait at the       |          |                                                | ``+test=fifo_full``, lane 6    | fifo_full passed |
+|     | peaks. With the line read from the banks       |          |                                                | stopped with a word in every   |                  |
+|     | counted against the four places and a line's   |          |                                                | line until its FIFO and the    |                  |
+|     | release seen a cycle late, the buffer passes   |          |                                                | buffer are full, every event   |                  |
+|     | about six lines in seven or eight cycles, 3.0  |          |                                                | accounted for once it runs     |                  |
+|     | to 3.4 events a cycle against the 3.8          |          |                                                |                                |                  |
+|     | required. Nothing showed it, because the       |          |                                                |                                |                  |
+|     | workload's rows spread every line over four    |          |                                                |                                |                  |
+|     | lanes.                                         |          |                                                |                                |                  |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
+| 17  | A lone event for a lane whose FIFO is not      | medium   | The 16-cycle bound holds without contention,   | ``+test=latency``, after its   | passed, waited   |
+|     | empty waits for a partner or a marker, 147     |          | now defined: the FIFO of each lane that the    | uncontended figure: a lone     | 147 cycles;      |
+|     | cycles in the bench and without bound in       |          | row reaches is empty as its write side sees    | event held behind a stopped    | fails on a copy  |
+|     | general, while the interface promised 16       |          | it, and the streamer is idle, with no other    | lane's FIFO until a tick       | whose marker     |
+|     | cycles from the receive pins to the first FIFO |          | row streaming, waiting or still in the line    | marker takes it along; its     | goes first       |
+|     | word.                                          |          | buffer. A marker takes a waiting lone event    | spike comes at that tick       |                  |
+|     |                                                |          | along ahead of itself.                         |                                |                  |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
+| 18  | The written-event count crosses to ``ref_clk`` | medium   | The write side publishes a count that follows  | An assertion in                | passed; fires on |
+|     | in Gray code, but a word can add two events,   |          | the true one by one step a cycle, as built.    | ``npe_evf_write``, every       | a copy that      |
+|     | which would move two Gray bits at once and let |          | The interface states the one-step rule. The    | ``core_clk`` cycle of every    | publishes the    |
+|     | the power controller read a count that was     |          | lane's read count moves one slot a cycle and   | bench run: the published count | true count's     |
+|     | never written.                                 |          | has no such hazard.                            | moves at most one Gray bit     | Gray code        |
+|     |                                                |          |                                                | outside reset                  |                  |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
 
 3. Status
 =========
 
-Every bench run named above passes in signoff's bench check of the tile (run
-tile-bench-01), and the lane floorplan check passes on run lane-03. The scan
-shift simulation flushes all 22 chains of the routed tile (tile-14). The link
-report of fault 8 on the routed tile puts every wire inside its window at SS
-and FF, but the transmit wires spread by 62.5 ps at SS against 40 ps.
+Every bench run named above for faults 1 to 15 passes in signoff's bench check
+of the tile (run tile-bench-01), and the lane floorplan check passes on run
+lane-03. The checks for faults 16 to 18 pass in the same twelve runs with the
+six-line buffer, the workload run at 4.000 lane-sorted events per cycle; a copy
+with the four-line buffer gives 3.429 and fails. The scan shift simulation
+flushes all 22 chains of the routed tile (tile-14). The link report of fault 8 on the routed tile puts every wire
+inside its window at SS and FF, but the transmit wires spread by 62.5 ps at SS
+against 40 ps.
 
 Fault 15 was found after the review, by measuring the bench, and changed the
-plan's clock gating. So did the shared line buffer that replaced the per-lane
-staging queues (the plan, section 3). Neither change has yet had a review by
+plan's clock gating. The shared line buffer that replaced the per-lane staging
+queues (the plan, section 3) was a second change to the plan, and its review
+gave faults 16 to 18. The grouped clock gates have not yet had a review by
 reviewers outside the design work, which the plan's changes need; that review
 is open.
 

@@ -15,7 +15,7 @@ transmit link. A power controller in each lane picks one of three performance
 levels at every tick from the lane's FIFO fill.
 
 The lane size parameter is ``NEURONS`` (neurons per lane, accepted 48 to
-80). The design is built with 80, which ``TILE_CONFIG`` reports.
+80). The design is built with 64, which ``TILE_CONFIG`` reports.
 
 2. Clocks and resets
 ====================
@@ -302,6 +302,14 @@ word pointers are 8 bits (7 address bits and a wrap bit) and cross in Gray
 code. The event counts are 9 bits and cross in Gray code. They count valid
 slots, so a marker counts as one event in the fill.
 
+A published count moves by at most one, and so by one Gray bit, in each
+cycle of its clock. A word can add two events, so the written-event count
+that the write side publishes follows the count of events written by one
+step a ``core_clk`` cycle: it falls one step further behind with each word
+of two events and catches up one step in each cycle without a write. The
+read count moves one step a ``pe_clk`` cycle at most, since the lane reads
+one slot a cycle. A reset of either side clears both counts at once.
+
 .. table:: FIFO slot
 
    ============  ==========================================================
@@ -322,7 +330,12 @@ Staging pairs a lane's events into full words. A lone event is held until a
 second event for the lane arrives, a marker follows it, or the lane's FIFO
 looks empty to the write side and the event has waited 2 cycles. With these
 rules the FIFO holds 256 events whenever events arrive faster than the lane
-reads them, however they are spaced.
+reads them, however they are spaced. While the FIFO is not empty a lone
+event waits without bound, so the latency bound of section 9 does not hold
+for it.
+
+A marker takes a waiting lone event along in slot 0 of its own word, ahead
+of itself, so the lane adds the event into the tick that the marker closes.
 
 6. Register port
 ================
@@ -540,3 +553,47 @@ four events per ``core_clk`` cycle into the lane FIFOs, one 64-bit word per
 lane per cycle. A lane accumulates one event per ``pe_clk`` cycle. A packet
 reaches its first word in a lane FIFO at most 16 ``core_clk`` cycles after it
 is at the receive pins, without contention.
+
+The built pipeline takes the cycles below, from the ``rx_clk`` edge that
+captures the packet to the ``core_clk`` edge that writes the first word into
+the lane FIFO. ``rx_clk`` cycles count as ``core_clk`` cycles, since both run
+at 1.0 GHz, and the first synchronizer stage counts as a whole cycle, which
+the phase between the clocks can shorten.
+
+.. table:: Receive latency
+
+   ============================================  ======
+   Step                                          Cycles
+   ============================================  ======
+   Receive FIFO write (``rx_clk``)               1
+   Pointer synchronizer into ``core_clk``        2
+   FIFO read and table read                      1
+   Tag compare                                   1
+   Row address (multiply and add)                1
+   Bank read                                     1
+   Line buffer write and lane masks              1
+   Staging decision, which updates the buffer    1
+   Wait of a lone event for a partner            2
+   Event select into the write register          1
+   FIFO write                                    1
+   Total                                         13
+   ============================================  ======
+
+Staging takes two cycles: the decision, which takes the lane's events from
+the line buffer, then the event select into the FIFO write register. A pair
+of events skips the wait and takes 11 cycles. The bench's latency run, which
+sends lone events into empty FIFOs, measures 13 cycles at most
+(``rx_latency_cycles``).
+
+Without contention means that, from the moment the packet is at the receive
+pins until its first word is written, both of the following hold:
+
+* the FIFO of each lane that the packet's row reaches is empty as its write
+  side sees it, that is, the lane's read pointer synchronized into
+  ``core_clk`` equals the write pointer;
+* the streamer is idle: no earlier packet waits in the receive FIFO or the
+  lookup, and no other row is being streamed or still has lines in the line
+  buffer.
+
+With contention the bound does not apply. A lone event for a lane whose FIFO
+is not empty waits for a second event or a marker (section 5.3).

@@ -1147,13 +1147,31 @@ module npe_tile_tb;
   // Test: workload
   // ==========================================================================
 
-  task automatic test_workload();
+  // Events into the lane FIFOs per core_clk cycle, over a window of the
+  // queued traffic given in its events
+  task automatic measure_events_per_cycle(string traffic, longint first_event, longint last_event,
+                                          output real events_per_cycle);
     longint  start_events;
     longint  window_start;
-    longint  window_end;
     realtime time_start;
-    realtime time_end;
+    start_events = total_events;
+    while (total_events - start_events < first_event) begin
+      @(posedge core_clk);
+    end
+    window_start = total_events;
+    time_start   = $realtime;
+    while (total_events - start_events < last_event) begin
+      @(posedge core_clk);
+    end
+    if (send_queue.size() == 0) begin
+      fail($sformatf("%s window was not sustained: the router ran out of packets", traffic));
+    end
+    events_per_cycle = real'(total_events - window_start) / (($realtime - time_start) / period_ns);
+  endtask
+
+  task automatic test_workload();
     real     events_per_cycle;
+    real     sorted_events_per_cycle;
     real     lane_events_per_cycle;
     logic [31:0] snapshot_first;
     logic [31:0] snapshot_second;
@@ -1161,7 +1179,7 @@ module npe_tile_tb;
     longint  edges_second;
     logic [31:0] words [4];
 
-    note("workload: sustained rows of 16 lines over every lane, then back-to-back events to one neuron");
+    note("workload: sustained rows of 16 lines over every lane, then sorted by lane, then back-to-back events to one neuron");
     start_tile(5, 1'b0);
     program_key_base(32'h3C5A_9800);
     all_lanes_full_speed();
@@ -1177,26 +1195,30 @@ module npe_tile_tb;
     end
     write_entry(8'h13, make_entry(1'b1, TAG, 32, 4, 1));
 
+    // Lines 2k and 2k+1 hold the eight words of lane k. A lane writes one
+    // word a cycle, so each line stays two cycles in the line buffer and
+    // only two lanes write at a time.
+    for (int l = 900; l < 916; l++) begin
+      for (int w = 0; w < 4; w++) begin
+        words[w] = make_synapse(1'b1, (l - 900) / 2, random.next(neurons), random.between(-30, 30));
+      end
+      write_line(l, words);
+    end
+    write_entry(8'hB0, make_entry(1'b1, TAG, 900, 16, 1));
+
     // spread traffic
     for (int p = 0; p < 230; p++) begin
       send(make_packet(2'd0, make_key(TAG, 8'h10, 8'd0)));
     end
-    start_events = total_events;
-    while (total_events - start_events < 1600) begin
-      @(posedge core_clk);
+    measure_events_per_cycle("workload", 1600, 9600, events_per_cycle);
+
+    // lane-sorted traffic, measured after the first ten rows
+    drain(20);
+    for (int p = 0; p < 96; p++) begin
+      send(make_packet(2'd0, make_key(TAG, 8'hB0, 8'd0)));
     end
-    window_start = total_events;
-    time_start   = $realtime;
-    while (total_events - start_events < 9600) begin
-      @(posedge core_clk);
-    end
-    window_end = total_events;
-    time_end   = $realtime;
-    if (send_queue.size() == 0) begin
-      fail("workload window was not sustained: the router ran out of packets");
-    end
-    events_per_cycle = real'(window_end - window_start) / ((time_end - time_start) / period_ns);
-    settle_and_check("spread traffic");
+    measure_events_per_cycle("lane-sorted", 640, 4480, sorted_events_per_cycle);
+    settle_and_check("spread and lane-sorted traffic");
 
     // back-to-back events to one neuron, lane 0 FIFO kept full
     for (int p = 0; p < 280; p++) begin
@@ -1219,9 +1241,13 @@ module npe_tile_tb;
     settle_and_check("one hot neuron");
 
     $display("FIGURE events_per_cycle %0.3f", events_per_cycle);
+    $display("FIGURE sorted_events_per_cycle %0.3f", sorted_events_per_cycle);
     $display("FIGURE lane_events_per_cycle %0.3f", lane_events_per_cycle);
     if (events_per_cycle < 3.8) begin
       fail($sformatf("events_per_cycle %0.3f below 3.8", events_per_cycle));
+    end
+    if (sorted_events_per_cycle < 3.8) begin
+      fail($sformatf("sorted_events_per_cycle %0.3f below 3.8", sorted_events_per_cycle));
     end
     if (lane_events_per_cycle < 0.98) begin
       fail($sformatf("lane_events_per_cycle %0.3f below 0.98", lane_events_per_cycle));
@@ -1235,7 +1261,7 @@ module npe_tile_tb;
   task automatic test_latency();
     logic [31:0] words [4];
     int          worst;
-    note("latency: single packets on an idle tile, receive pins to first FIFO word");
+    note("latency: single packets on an idle tile, receive pins to first FIFO word, then a lone event held until a marker");
     start_tile(3, 1'b0);
     program_key_base(32'h0000_F800);
     all_lanes_full_speed();
@@ -1275,7 +1301,8 @@ module npe_tile_tb;
       fail($sformatf("receive pins to lane FIFO took %0d cycles, more than 16", worst));
     end
     check_pairing();
-    settle_and_check("latency");
+    check_lone_event_at_marker();
+    settle_and_check("latency and lone event");
   endtask
 
   // Rows whose lines follow each other give a lane two events one or two
@@ -1329,6 +1356,74 @@ module npe_tile_tb;
         end
       end
     end
+  endtask
+
+  // With the FIFO not empty, a lone event waits for a partner beyond the
+  // latency bound. A tick marker must take it along ahead of itself, so the
+  // lane adds it into the tick that the marker closes.
+  task automatic check_lone_event_at_marker();
+    logic [31:0] words [4];
+    longint      events_before;
+    longint      words_before;
+    int          lane;
+    int          neuron;
+    int          waited;
+    lane   = 1;
+    neuron = 9;
+
+    // line 140 gives the lane a pair, line 141 one event that makes its neuron spike
+    words    = '{default: 32'h0};
+    words[0] = make_synapse(1'b1, lane, neuron + 1, 5);
+    words[2] = make_synapse(1'b1, lane, neuron + 2, 5);
+    write_line(140, words);
+    words    = '{default: 32'h0};
+    words[1] = make_synapse(1'b1, lane, neuron, 3000);
+    write_line(141, words);
+    write_entry(8'h26, make_entry(1'b1, TAG, 140, 1, 2));
+
+    // earlier events closed by a tick, so that only this neuron spikes
+    tick_and_wait();
+    wait_update();
+    wait_spikes();
+
+    // the pair stays in the FIFO of the stopped lane
+    pll_hold[lane] = 1'b1;
+    ref_cycles(1);
+    words_before = longint'(evf_words[lane]);
+    send(make_packet(2'd0, make_key(TAG, 8'h26, 8'd0)));
+    drain(40);
+    if (longint'(evf_words[lane]) - words_before != 1) begin
+      fail($sformatf("lane %0d took %0d words for a pair, expected 1", lane, longint'(evf_words[lane]) - words_before));
+    end
+
+    // the lone event is held while the FIFO is not empty
+    events_before = longint'(evf_events[lane]);
+    send(make_packet(2'd0, make_key(TAG, 8'h26, 8'd1)));
+    drain(100);
+    if (longint'(evf_events[lane]) != events_before || model.lanes[lane].stream.size() != 1) begin
+      fail($sformatf("lone event written into a FIFO that was not empty (%0d events written, %0d predicted)",
+                     longint'(evf_events[lane]) - events_before, model.lanes[lane].stream.size()));
+    end
+
+    // the marker takes the event along, ahead of itself
+    tick_and_wait(8'(1 << lane));
+    waited = int'((marker_time[lane] - last_pin_time) / period_ns);
+    if (model.lanes[lane].stream.size() != 0) begin
+      fail("the marker reached the FIFO ahead of the lone event");
+    end
+    if (longint'(evf_events[lane]) - events_before != 1) begin
+      fail($sformatf("lane %0d took %0d events with the marker, expected 1", lane,
+                     longint'(evf_events[lane]) - events_before));
+    end
+    $display("FIGURE lone_event_wait_cycles %0d", waited);
+
+    // the spike of that tick shows the event in the tick's input
+    if (spikes_pending() != 1) begin
+      fail($sformatf("model expects %0d spikes at the marker, expected 1", spikes_pending()));
+    end
+    pll_hold[lane] = 1'b0;
+    wait_update();
+    wait_spikes(1000);
   endtask
 
   // ==========================================================================
@@ -2409,14 +2504,29 @@ module npe_tile_tb;
   // Test: FIFO full and back-pressure
   // ==========================================================================
 
-  // FIFO pairing and fill: 256 events under spread traffic, 250 spaced ones
+  // Wait until no FIFO has taken a word for the given number of cycles
+  task automatic wait_writes_quiet(int quiet_cycles);
+    int     quiet;
+    longint last;
+    quiet = 0;
+    last  = -1;
+    while (quiet < quiet_cycles) begin
+      @(posedge core_clk);
+      quiet = (total_words == last) ? quiet + 1 : 0;
+      last  = total_words;
+    end
+  endtask
+
+  // FIFO pairing and fill: 256 events under spread traffic, 250 spaced
+  // ones, and a stopped lane with a word in every line
   task automatic test_fifo_full();
     logic [31:0] words [4];
     longint      written_before;
     int          lane;
     int          spaced;
+    int          stopped;
     lane = 3;
-    note("fifo_full: a stopped lane fills its FIFO to 256 events, then holds 250 spaced events");
+    note("fifo_full: a stopped lane fills its FIFO to 256 events, then holds 250 spaced events, then fills the line buffer");
     start_tile(5, 1'b0);
     program_key_base(32'h7777_0000);
     all_lanes_full_speed();
@@ -2430,17 +2540,7 @@ module npe_tile_tb;
     for (int p = 0; p < 90; p++) begin
       send(common_packet());
     end
-    begin
-      int     quiet;
-      longint last;
-      quiet = 0;
-      last  = -1;
-      while (quiet < 300) begin
-        @(posedge core_clk);
-        quiet = (total_words == last) ? quiet + 1 : 0;
-        last  = total_words;
-      end
-    end
+    wait_writes_quiet(300);
     if (longint'(evf_events[lane]) - written_before != 256) begin
       fail($sformatf("stopped lane FIFO holds %0d events, expected 256", longint'(evf_events[lane]) - written_before));
     end
@@ -2495,6 +2595,39 @@ module npe_tile_tb;
     pll_hold[lane] = 1'b0;
     #((256 * 2 + neurons * 2 + 200) * period_ns);
     settle_and_check("250 spaced events");
+
+    // one word for lane 6 in every line, at a random place
+    stopped = 6;
+    for (int l = 0; l < 4; l++) begin
+      int place;
+      place = random.next(4);
+      for (int w = 0; w < 4; w++) begin
+        int other;
+        other    = (stopped + 1 + (l + w) % 7) % LANES;
+        words[w] = make_synapse(1'b1, (w == place) ? stopped : other, random.next(neurons), random.between(-40, 60));
+      end
+      write_line(610 + l, words);
+    end
+    write_entry(8'h51, make_entry(1'b1, TAG, 610, 4, 1));
+
+    // Once the stopped lane's FIFO is full, the line buffer holds lines that
+    // it cannot release and the streamer stalls with packets behind it.
+    // Nothing may be lost when the lane runs again.
+    pll_hold[stopped] = 1'b1;
+    written_before    = longint'(evf_events[stopped]);
+    for (int p = 0; p < 96; p++) begin
+      send(make_packet(2'd0, make_key(TAG, 8'h51, 8'd0)));
+    end
+    wait_writes_quiet(300);
+    if (longint'(evf_events[stopped]) - written_before != 256) begin
+      fail($sformatf("stopped lane FIFO holds %0d events, expected 256", longint'(evf_events[stopped]) - written_before));
+    end
+    if (send_queue.size() == 0) begin
+      fail("the streamer did not stall behind the stopped lane");
+    end
+    $display("FIGURE stopped_lane_fifo_events %0d", longint'(evf_events[stopped]) - written_before);
+    pll_hold[stopped] = 1'b0;
+    settle_and_check("stopped lane with a word in every line");
   endtask
 
   // ==========================================================================

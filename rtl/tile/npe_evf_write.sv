@@ -144,4 +144,7 @@ module npe_evf_write (
 
   assign wevt_gray = shown_gray_q;
 
+  // One Gray bit a cycle, outside reset
+  assert property (@(posedge clk) disable iff (rst) !$past(rst) |-> $countones(wevt_gray ^ $past(wevt_gray)) <= 1);
+
 endmodule
