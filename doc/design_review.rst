@@ -12,8 +12,10 @@ budgets across boundaries and corners, the clock and power plans and the
 design's own hazards), recomputed its budgets and reported nine faults, each
 with a failing case. A second reading of the corrected plan found five more
 (faults 10 to 14), and a measurement of the bench one more (fault 15). A
-review of the plan's change to one shared four-line buffer found three more
-(faults 16 to 18). The specification carries every fix.
+review of the plan's changes found five more (faults 16 to 20), and a review
+of the later staging and clock changes nine more (faults 21 to 29, section
+3). The specification carries every fix; the faults that remain open or
+wait for a run are marked in the tables.
 
 2. Faults
 =========
@@ -21,7 +23,7 @@ review of the plan's change to one shared four-line buffer found three more
 The faults are listed below with their severity, the fix and the test or run
 that covers them. A bench run is named by its ``+test`` argument.
 
-.. The table is printed by scripts/review_table.py.
+.. The table is printed by scripts/review_table.py 2.
 
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
 | No. | Failing case                                   | Severity | Fix                                            | Covered by                     | Result           |
@@ -167,8 +169,105 @@ that covers them. A bench run is named by its ``+test`` argument.
 |     | never written.                                 |          | has no such hazard.                            | moves at most one Gray bit     | Gray code        |
 |     |                                                |          |                                                | outside reset                  |                  |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
+| 19  | The plan's lane outline, a core of 65.07 x     | medium   | The outline is derived from the built cell     | The lane floorplan and its     | fixed            |
+|     | 90.99 um, came from a cell area estimated      |          | area at 54% and an aspect of 1.40. At 64       | check (lane-06), the tile      |                  |
+|     | before synthesis. The lane at 80 neurons       |          | neurons the lane is 70.956 x 98.550 um (6,993  | floorplan (tile-16)            |                  |
+|     | synthesized to 30,300 cells and was laid out   |          | of 7,050 um2) and the tile 818.154 x 147.960   |                                |                  |
+|     | at 76.518 x 106.380 um, so the plan's tile did |          | um (121,054 of 123,000 um2).                   |                                |                  |
+|     | not match the built one of 862.65 x 155.79 um. |          |                                                |                                |                  |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
+| 20  | The documents disagreed on where the staging   | high     | One placement region for the line buffer,      | Placement and sign-off timing  | to be measured   |
+|     | units and FIFO write sides stand. The routed   |          | staging and the write registers at the band's  | of tile-16                     | on tile-16       |
+|     | tile-15 placed them near x = 380 um, and its   |          | west end. Staging gets a select stage. Both    |                                |                  |
+|     | worst setup path, -161.3 ps at SS, ran from    |          | legs out of the region are budgeted at SS.     |                                |                  |
+|     | the line buffer through a lane's pairing to    |          |                                                |                                |                  |
+|     | its write data, with a select tree of three    |          |                                                |                                |                  |
+|     | buffers and the launch clock 118.9 ps late.    |          |                                                |                                |                  |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
 
-3. Status
+3. Review of the staging and clock changes
+==========================================
+
+The six-line buffer with two-stage staging, and the staging region with the
+``core_clk`` spine, were reviewed by one reviewer who had no part in the
+design and who was given only the requirements, the plan and the interface.
+The reviewer worked cases through both changes and reported nine faults. They
+are listed below with their severity, the fix or the reason for none, and the
+run that covers them; "documents" marks a fix in the documents alone.
+
+.. The table is printed by scripts/review_table.py 3.
+
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
+| No. | Failing case                                   | Severity | Fix or reason for none                         | Covered by                     | Result           |
++=====+================================================+==========+================================================+================================+==================+
+| 21  | The plan still gave four lines in the line     | medium   | The plan gives six lines throughout, the       | documents; ``+test=workload``  | fixed in the     |
+|     | buffer, in its data flow, its units and its    |          | streamer's check (lines held and the line in   | for lane-sorted rows (fault    | documents        |
+|     | cell table, and took the staging region's area |          | flight below six, a release seen a cycle       | 16)                            |                  |
+|     | from a synthesis made before both changes.     |          | late), the cell table as a record of the       |                                |                  |
+|     | Rows stored lane by lane then pass six lines   |          | earlier synthesis, and the region from the     |                                |                  |
+|     | every seven cycles, 3.43 events a cycle        |          | tile-16 floorplan: 4,151 um2 with 2,885        |                                |                  |
+|     | against 3.8, since a line's place is freed a   |          | registers.                                     |                                |                  |
+|     | cycle after the banks must be addressed.       |          |                                                |                                |                  |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
+| 22  | Lane 0's FIFO is empty and the tile idle. Two  | medium   | None. The case lies outside the bound's        | ``+test=latency``, a lone      | accepted:        |
+|     | packets 3 cycles apart each give lane 0 one    |          | conditions, which the interface defines: the   | event held behind a stopped    | outside the      |
+|     | event. The second finds the first's word on    |          | lane's FIFO is not empty as its write side     | lane's FIFO until a tick       | bound's          |
+|     | its way in, so the FIFO looks not empty and    |          | sees it. The interface states that such an     | marker takes it along (fault   | conditions, and  |
+|     | the event waits for the pointers' round trip   |          | event waits until the FIFO is empty or a       | 17)                            | the tick barrier |
+|     | through ``pe_clk``: its first word comes after |          | partner or marker arrives.                     |                                | holds because a  |
+|     | 21 to 23 cycles at PL3 and over 30 at PL1,     |          |                                                |                                | marker takes a   |
+|     | against 16.                                    |          |                                                |                                | held event ahead |
+|     |                                                |          |                                                |                                | of itself        |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
+| 23  | Lane 3's write side enters reset in cycle r    | medium   | As built: staging discards the lane's events   | ``+test=reset_pe``, which      | fixed in the     |
+|     | with word A in the write register, word B in   |          | in the buffer and the held event and counts    | checks ``LANE_DISCARD``        | documents; an    |
+|     | the select stage and event H held. The macro   |          | them in ``LANE_DISCARD``, stops and counts the | against the events lost within | exact count with |
+|     | writes A at the old address as the pointers    |          | word in the select stage, and the word in the  | 8 events                       | the reset at     |
+|     | clear, and B and H are cleared, so up to 5     |          | write register is written and dropped with the |                                | r-1, r and r+1   |
+|     | events are neither accumulated nor counted,    |          | FIFO, not counted. The interface gives the     |                                | is open          |
+|     | and the interface said nothing of them.        |          | rule.                                          |                                |                  |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
+| 24  | The full flag counts the word in flight only   | medium   | As built: the pointer advances when the write  | ``+test=fifo_full``, a stopped | fixed in the     |
+|     | if the pointer advances when the write         |          | register loads, and its Gray copy goes out one | lane filled to 256 events with | documents        |
+|     | register loads. Had it advanced at the macro   |          | cycle later, at the macro's write edge. The    | none lost                      |                  |
+|     | write, three decisions could each see 127      |          | flags count the word in the select stage, so   |                                |                  |
+|     | words and commit 129.                          |          | one word can be in flight and the full flag is |                                |                  |
+|     |                                                |          | exact. The interface states the rule.          |                                |                  |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
+| 25  | A lone event is written into an empty FIFO,    | low      | The documents give 128 words of two slots: a   | documents                      | fixed in the     |
+|     | ``pe_clk`` stops before it is read, and 127    |          | word with a lone event or a lone marker leaves |                                | documents; a     |
+|     | pair words follow: the FIFO is full at 255     |          | a slot unused and a marker takes a slot, so    |                                | bench case       |
+|     | events, while the documents promised 256.      |          | the FIFO holds 256 events only when every word |                                | behind a lone    |
+|     |                                                |          | holds a pair.                                  |                                | word is open     |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
+| 26  | The plan's latency table summed to 13 cycles   | low      | Both documents derive the pair, 11 cycles, and | ``+test=latency``, lone events | fixed in the     |
+|     | with no row for the 2-cycle wait, so by the    |          | the lone event into an empty FIFO, 13, from    | into empty FIFOs over every    | documents; 13    |
+|     | table a pair took 13 and a lone event 15,      |          | one table of the built pipeline. The measured  | ``rx_clk`` phase,              | cycles measured  |
+|     | while its text gave 11 and 13.                 |          | figure is the lone case.                       | ``rx_latency_cycles``          |                  |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
+| 27  | The plan put the write register beside each    | low      | One statement in the plan's data flow,         | documents                      | fixed in the     |
+|     | FIFO macro in its data flow, but in the west   |          | floorplan and budgets: the write register      |                                | documents        |
+|     | staging region in its floorplan and budgets.   |          | stands in the staging region, and its outputs  |                                |                  |
+|     |                                                |          | run along the band to the macro's write pins.  |                                |                  |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
+| 28  | The plan did not describe the ``core_clk``     | medium   | The plan describes the built tree: the spine   | tile-16 sign-off (clocks) and  | to be measured   |
+|     | spine or place the ``core_clk`` pin, and gave  |          | from the pin at the engine's east end, a       | ``make clock-insertion``       | on tile-16       |
+|     | each SRAM clock pin a leaf buffer beside the   |          | ``BUFx16f`` every 80 um at most, eight padded  |                                |                  |
+|     | nearest leaf driver. East of the region there  |          | taps, a chain of its own from its tap to each  |                                |                  |
+|     | is no ``core_clk`` register near the band, so  |          | ``core_clk`` SRAM clock pin with a ``BUFx16f`` |                                |                  |
+|     | one buffer would drive 80 to 600 um of wire to |          | every 60 um, and the root padded to a mean     |                                |                  |
+|     | ``u_evf1`` to ``u_evf7``, unpadded.            |          | register insertion of 600 ps at SS where the   |                                |                  |
+|     |                                                |          | tree alone stays below it.                     |                                |                  |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
+| 29  | Hold at the ``u_evf0`` write pins was not      | medium   | A row in the plan's band budget, marked as an  | tile-16 sign-off (hold at FF   | to be measured   |
+|     | budgeted. With a write register's leaf at 560  |          | estimate: on tile-15's placement the FIFO      | and setup at SS on the write   | on tile-16       |
+|     | ps and the macro's tap at 640 ps, the short    |          | write clocks came 6 to 72 ps before their      | pins)                          |                  |
+|     | data path fails hold at FF by about 40 ps plus |          | taps' registers, so capture comes early, hold  |                                |                  |
+|     | the macro's hold time on about 60 pins.        |          | gains that offset and setup on the band leg    |                                |                  |
+|     |                                                |          | loses it.                                      |                                |                  |
++-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
+
+4. Status
 =========
 
 Every bench run named above for faults 1 to 15 passes in signoff's bench check
@@ -182,16 +281,24 @@ against 40 ps.
 
 Fault 15 was found after the review, by measuring the bench, and changed the
 plan's clock gating. The shared line buffer that replaced the per-lane staging
-queues (the plan, section 3) was a second change to the plan, and its review
-gave faults 16 to 18. The grouped clock gates have not yet had a review by
-reviewers outside the design work, which the plan's changes need; that review
-is open.
+queues (the plan, section 3) was a second change to the plan. The plan's
+changes have now had their review by reviewers outside the design work,
+which gave faults 16 to 20. Fault 19 is fixed in the floorplans of lane-06
+and tile-16. Fault 20's region and select stage are built, and its timing
+waits for the sign-off run of tile-16.
 
-4. Weaknesses
+The later changes, the six-line buffer with two-stage staging and the staging
+region with the ``core_clk`` spine, have had their review too (section 3,
+faults 21 to 29). Faults 21, 24, 26 and 27 are fixed in the documents. Fault
+22 is accepted. Faults 23 and 25 are fixed in the documents, and each leaves
+a bench case open. Faults 28 and 29 wait for the routed tile-16.
+
+5. Weaknesses
 =============
 
 The weaknesses below were found while the design and its bench were written.
-None of them breaks a requirement that has been checked, but each is open.
+None of them breaks a requirement that has been checked. Their states are
+given below.
 
 .. table:: Weaknesses
 
@@ -206,7 +313,7 @@ None of them breaks a requirement that has been checked, but each is open.
           packet arrives. With 16 credits the link carries one packet
           per cycle only if the router's part of the loop is at most
           about 5 cycles.
-   W3     Synthesis removes the capture flops of the reserved receive   open; the link report will list them
+   W3     Synthesis removes the capture flops of the reserved receive   listed in the link timing sheet
           bits ``rx_data[37:32]``, and ``tx_data[39:32]`` is constant,
           so these lanes of the link have no timed path.
    W4     The 4-cycle delay before a credit is returned cannot be seen  the count reaches 8 since
@@ -224,10 +331,10 @@ None of them breaks a requirement that has been checked, but each is open.
           placement parasitics, the two edges reach the forwarding
           inverter and the transmit flops 26 ps apart, and the
           transmit wires spread by 103 ps.
-   W7     The tree builder's ``core_clk`` leaf nets span up to 154 um,  open; smaller leaves, branch buffers
-          and the SRAM clock pins hung on them after the tree reach     and own SRAM leaf buffers gave 569.8
-          64 um from their drivers. On the routed tile the sinks lie    to 669.0 ps (skew 99.2 ps, tile-15),
-          588 to 712 ps from the pin (skew 124.3 ps). Skew costs the    but the far SRAMs still come late and
-          worst setup path at sign-off 77 ps; its data path alone,      the worst setup path, -161.3 ps,
-          from the line ring to a lane's write data, takes 1,066 ps.    spans the tree's two halves
+   W7     The tree builder's ``core_clk`` leaf nets span up to 154 um,  the builder's tree was replaced by the
+          and the SRAM clock pins hung on them after the tree reach     ``core_clk`` spine with padded taps;
+          64 um from their drivers. On the routed tile the sinks lie    routed figures in tile-16
+          588 to 712 ps from the pin (skew 124.3 ps). Skew costs the
+          worst setup path at sign-off 77 ps; its data path alone,
+          from the line ring to a lane's write data, takes 1,066 ps.
    =====  ============================================================  ===========================================

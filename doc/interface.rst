@@ -94,9 +94,9 @@ in the receive FIFO are lost. A packet that the transmit side has started is
 completed, and the transmit side then waits for new credits.
 
 ``rst_core_n`` stops the packet pipeline, the streamer, the crossbar and the
-transmit side, empties the staging queues and all eight lane FIFOs, and clears
-the core-side counters other than those of the link. Packets wait in the
-receive FIFO and are taken after release, so no packet or credit is lost.
+transmit side, empties the line buffer, staging and all eight lane FIFOs, and
+clears the core-side counters other than those of the link. Packets wait in
+the receive FIFO and are taken after release, so no packet or credit is lost.
 Events already in lane FIFOs are dropped. A memory access that has reached the
 ``core_clk`` side is dropped there, and the register block sends it again
 after release. The key base is sent again from ``ref_clk`` after release, and
@@ -109,10 +109,31 @@ controllers follow the reset sequence of section 8.3.
 
 ``rst_pe_n[i]`` resets lane i: its FIFO read side, the top's write side for
 its FIFO, its event counts, its spike channel at both ends, its neuron state
-and input arrays and its ``pe_clk`` counters. Events addressed to lane i while
-its write side is in reset are discarded and counted in ``LANE_DISCARD[i]``;
-the other lanes keep running. After release the lane's registers send every
-parameter again before the lane runs an LIF update.
+and input arrays and its ``pe_clk`` counters. The other lanes keep running.
+After release the lane's registers send every parameter again before the
+lane runs an LIF update.
+
+From the first ``core_clk`` cycle of the write side's reset to the first
+cycle after its release, staging takes no word for lane i. What happens to
+the lane's events on the way in is given below.
+
+.. table:: Lane events in a lane reset
+
+   ==============================================  ==========================================================
+   Where the event is                              What happens
+   ==============================================  ==========================================================
+   in the line buffer, or arriving there           discarded by the staging decision, one line a cycle,
+                                                   oldest first, and counted in ``LANE_DISCARD[i]``
+   held in staging for a partner                   discarded and counted
+   in a word in staging's select stage             stopped before the write register and counted
+   in a word in the write register                 written into the FIFO macro, then dropped with the
+                                                   FIFO's contents when the pointers clear; not counted
+   in the FIFO                                     dropped; not counted
+   ==============================================  ==========================================================
+
+A marker for the lane is dropped in the same way and never counted.
+``LANE_DISCARD[i]`` adds each discard one cycle after the staging decision,
+because the counter registers its addends.
 
 No port accepts a transfer while the logic behind it is in reset. The tile
 sends no packet while ``rst_core_n`` is asserted. ``reg_ack`` stays low while
@@ -297,10 +318,20 @@ bits ``[32w+31:32w]``.
 --------------
 
 Each lane's FIFO is one ``fakeregfile_128x64`` macro of 128 words, two
-events a word, written on ``core_clk`` and read on the lane's ``pe_clk``. The
+slots a word, written on ``core_clk`` and read on the lane's ``pe_clk``. The
 word pointers are 8 bits (7 address bits and a wrap bit) and cross in Gray
 code. The event counts are 9 bits and cross in Gray code. They count valid
 slots, so a marker counts as one event in the fill.
+
+The write side advances its word pointer when a word enters its write
+register. The Gray copy of the pointer loads at the same edge and goes out
+on ``evf_wptr_gray`` one cycle later, at the edge at which the macro stores
+the word, so the lane never sees a word before it is stored. The full and
+empty flags that staging reads count a word in staging's select stage as
+already written. Exactly one word can be in flight between the staging
+decision and the pointer, and the flags count it, so the full flag is exact:
+staging decides a word only when the FIFO has a free word for it, seen
+through the read pointer's synchronizer.
 
 A published count moves by at most one, and so by one Gray bit, in each
 cycle of its clock. A word can add two events, so the written-event count
@@ -328,11 +359,18 @@ has valid 0.
 
 Staging pairs a lane's events into full words. A lone event is held until a
 second event for the lane arrives, a marker follows it, or the lane's FIFO
-looks empty to the write side and the event has waited 2 cycles. With these
-rules the FIFO holds 256 events whenever events arrive faster than the lane
-reads them, however they are spaced. While the FIFO is not empty a lone
-event waits without bound, so the latency bound of section 9 does not hold
-for it.
+looks empty to the write side and the event has waited 2 cycles. A lone
+event that finds the FIFO not empty therefore waits until it is empty or a
+partner or marker arrives, without bound, and the latency bound of section 9
+does not hold for it. The FIFO looks not empty while a word of the lane is
+still on its way in, so this includes a lone event that follows the lane's
+previous word within a few cycles; it waits for that word to be read and
+for the pointers to cross back, 8 to 10 ``core_clk`` cycles at PL3 and more
+at the lower levels.
+
+The FIFO holds 128 words of two slots. A word with a lone event or a lone
+marker leaves its second slot unused, and a marker takes a slot, so the FIFO
+holds 256 events only when every word holds a pair of events.
 
 A marker takes a waiting lone event along in slot 0 of its own word, ahead
 of itself, so the lane adds the event into the tick that the marker closes.
@@ -562,38 +600,46 @@ the phase between the clocks can shorten.
 
 .. table:: Receive latency
 
-   ============================================  ======
-   Step                                          Cycles
-   ============================================  ======
-   Receive FIFO write (``rx_clk``)               1
-   Pointer synchronizer into ``core_clk``        2
-   FIFO read and table read                      1
-   Tag compare                                   1
-   Row address (multiply and add)                1
-   Bank read                                     1
-   Line buffer write and lane masks              1
-   Staging decision, which updates the buffer    1
-   Wait of a lone event for a partner            2
-   Event select into the write register          1
-   FIFO write                                    1
-   Total                                         13
-   ============================================  ======
+   ============================================  ==========  ===========
+   Step                                          Pair        Lone event
+   ============================================  ==========  ===========
+   Receive FIFO write (``rx_clk``)               1           1
+   Pointer synchronizer into ``core_clk``        2           2
+   FIFO read and table read                      1           1
+   Tag compare                                   1           1
+   Row address (multiply and add)                1           1
+   Bank read                                     1           1
+   Line buffer write and lane masks              1           1
+   Staging decision, which updates the buffer    1           1
+   Wait of a lone event for a partner            \-          2
+   Event select into the write register          1           1
+   FIFO write                                    1           1
+   Total                                         11          13
+   ============================================  ==========  ===========
 
 Staging takes two cycles: the decision, which takes the lane's events from
 the line buffer, then the event select into the FIFO write register. A pair
-of events skips the wait and takes 11 cycles. The bench's latency run, which
-sends lone events into empty FIFOs, measures 13 cycles at most
-(``rx_latency_cycles``).
+of events skips the wait and takes 11 cycles, and a lone event into an empty
+FIFO takes 13. The bench's latency run gives each lane at most one event a
+packet, so it sends lone events into empty FIFOs, over every phase between
+``rx_clk`` and ``core_clk``, and measures 13 cycles at most
+(``rx_latency_cycles``). The pair figure is derived from the table.
 
 Without contention means that, from the moment the packet is at the receive
 pins until its first word is written, both of the following hold:
 
 * the FIFO of each lane that the packet's row reaches is empty as its write
   side sees it, that is, the lane's read pointer synchronized into
-  ``core_clk`` equals the write pointer;
+  ``core_clk`` equals the write pointer and no word for the lane is in
+  staging's select stage;
 * the streamer is idle: no earlier packet waits in the receive FIFO or the
   lookup, and no other row is being streamed or still has lines in the line
   buffer.
 
-With contention the bound does not apply. A lone event for a lane whose FIFO
-is not empty waits for a second event or a marker (section 5.3).
+With contention the bound does not apply. A lone event that finds the FIFO
+not empty, as its write side sees it, waits until the FIFO is empty or a
+partner or marker arrives (section 5.3). This includes a lone event that
+follows the previous packet's word to the lane while that word is still on
+its way in. The chip's tick barrier holds all the same, because a marker
+takes a held event into the FIFO ahead of itself, so the event counts in the
+tick that the marker closes.

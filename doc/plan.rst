@@ -29,28 +29,39 @@ the lane synthesizes to 25,782 cells at 64 neurons, 28,043 at 72 and 30,300
 at 80, about 282 cells a neuron, so 64 is built (run synth-lane-01). The first
 synthesis, with a clock gate on every word, gave 17,256 cells at 64 neurons
 and 19,922 at 80 (run lane-01), and 80 was built until the lane was
-synthesized again. The sizes are given below, beside the specification's
-estimates. They are standard cells from synthesis with the flow's settings,
-flat, with the lanes and macros not counted at the top.
+synthesized again. The built lane, with the snapshot fix, synthesizes to
+25,896 cells (run lane-06) and the built top to 40,084 (run tile-16). The
+sizes are given below, beside the specification's estimates. They are
+standard cells from synthesis with the flow's settings, flat, with the lanes
+and macros not counted at the top.
 
 .. table:: Sizes
 
    ==========================  ==================  =====================
-   Item                        Estimate            Plan, synthesized
+   Item                        Estimate            Built, synthesized
    ==========================  ==================  =====================
    ``NEURONS``                 48 to 80            64
-   Cells per lane              25,000              25,782
-   Cells at the top            18,000              31,879
-   Cells in the tile           218,000             238,135
+   Cells per lane              25,000              25,896
+   Cells at the top            18,000              40,084
+   Cells in the tile           218,000             247,252
    SRAM macros                 13, all at the top  13, all at the top
    ==========================  ==================  =====================
 
+The top exceeds the specification's bound of 36,000 cells, twice the planned
+18,000. It synthesized to 31,879 cells before the line buffer grew to six
+lines and staging got its select stage (run synth-tile-01). The six-line
+buffer and the one-hot event selects, three 24-way selects of 24 bits in each
+lane, account for most of the growth. A two-level select, first the line and
+then the event, would save an estimated 2,400 cells. It is not yet built, and
+the excess is open.
+
 The top's cells by unit are given below, from a synthesis that keeps every
-module (run synth-tile-01). Kept apart, the units come to 35,290 cells, 3,411
-more than the flat synthesis. Most of the difference is inverters (1,853) and
-buffers (561) at the module edges, which the flat synthesis merges, and 96
-flops that hold the reserved bits of the FIFO write registers, which it
-removes as constant.
+module (run synth-tile-01). It predates both changes above, so its line buffer
+holds four lines and its staging units select in the decision cycle. Kept
+apart, the units come to 35,290 cells, 3,411 more than the flat synthesis.
+Most of the difference is inverters (1,853) and buffers (561) at the module
+edges, which the flat synthesis merges, and 96 flops that hold the reserved
+bits of the FIFO write registers, which it removes as constant.
 
 .. table:: Cells at the top by unit, hierarchy kept
 
@@ -86,16 +97,16 @@ removes as constant.
    Total                           35,290       3,883      flat synthesis: 31,879 cells, 3,787 flops
    ==============================  ===========  =========  ====================================================
 
-The staging units and the line buffer together take 16,140 cells, against
-about 29,000 for the per-lane queues that they replaced (section 3.1). Judged
-by each unit's flops and the selects that its RTL implies, the cells serve
-their units' functions, with two exceptions. The reserved bits of
-the FIFO words are constant, and the flat synthesis already removes their
-flops. The register block's access register copies 96 bits of the line or
-table words, which cannot change until the access ends, so only the last word
-needs to be held; about 96 flops and their selects could go. The receive link
-has six capture flops fewer than planned, because synthesis removes those of
-the reserved bits (design review, W3).
+In that synthesis the staging units and the line buffer together take 16,140
+cells, against about 29,000 for the per-lane queues that they replaced
+(section 3.1). Judged by each unit's flops and the selects that its RTL
+implies, the cells serve their units' functions, with two exceptions. The
+reserved bits of the FIFO words are constant, and the flat synthesis already
+removes their flops. The register block's access register copies 96 bits of
+the line or table words, which cannot change until the access ends, so only
+the last word needs to be held; about 96 flops and their selects could go. The
+receive link has six capture flops fewer than planned, because synthesis
+removes those of the reserved bits (design review, W3).
 
 What is seen at the ports and registers, the formats and the behaviour under
 reset are specified in *Kakisa-NPE tile: interface*. This document specifies
@@ -180,32 +191,49 @@ decode checks the type and forms the table index from key ``[15:8]``. The
 lookup reads the population table, compares the tag and computes the row's
 first line as ``base + neuron * lines_per_row``. The streamer then reads one
 128-bit line per cycle from the four banks and looks up the next packet while
-a row streams. Each line enters a buffer of four lines that all lanes share.
+a row streams. Each line enters a buffer of six lines that all lanes share.
 A line carries one mask per lane of the words that the lane still has to
 take, and leaves the buffer once every mask is clear. Each lane's staging unit
 takes its events from the oldest line that holds any, pairs them into one
 64-bit FIFO word per cycle and keeps at most one event waiting for a partner.
-The streamer stalls while the buffer is full.
+
+The streamer reads a line from the banks only while the lines held and the
+line in flight from the banks leave a place, that is while their sum is
+below six, and stalls otherwise. The buffer's count takes a line's release
+one cycle late, so the streamer sees a freed place in the cycle after the
+line leaves. The buffer's tail is a register of its own. Six lines let two
+lanes each work through two lines of a row stored lane by lane while the
+next lines arrive; with four, such rows pass about 3.4 events a cycle against
+the 3.8 required.
 
 The plan first had a 16-event queue per lane behind a crossbar. In the first
 synthesis these queues alone took about 29,000 cells of the 47,600 at the top,
 so the shared buffer replaced them. What the ports see is unchanged.
 
-Staging takes two cycles. In the first, each staging unit decides from the
-buffer's masks which events it takes, and clears their mask bits in the
-buffer in the same cycle. In the second, it selects those events from the
-buffer into the 64-bit word, which travels along the FIFO band to the write
-register beside the lane's FIFO macro (section 5.1). A line's events stay in
-the buffer for the cycle after its masks clear, because a new line can be
-written into its slot only at the end of that cycle. The selects of the
-second cycle come from copies of the decision register, one for each group
-of word bits, so that they need no buffer tree.
+Staging takes two cycles, the decision and the select. In the decision
+cycle, each staging unit finds the oldest line with work for its lane,
+decides which events it takes, and clears their mask bits in the buffer in
+the same cycle. In the select cycle, registered one-hot selects read those
+events from the buffer into the lane's 64-bit write register, and an event
+kept for a partner is copied into the held register. A line's place is
+written again at the earliest one cycle after the line leaves, so the select
+still reads its events. Each lane has three one-hot selects over the
+buffer's 24 events, one for each use (first event, second event, held
+event), and each select bit drives the 24 bits of one event, so no select
+line needs a buffer tree.
+
+The write register (``npe_evf_write``) stands in the staging region with the
+line buffer and the staging units (section 5.1). Its outputs run along the
+FIFO band to the write pins of the lane's FIFO macro, which stores the word
+in the next cycle (section 10.6).
 
 Staging writes a lone event only when the lane's FIFO looks empty to the write
 side and the event has waited 2 cycles for a partner. Otherwise the event
-waits for a second event or a marker. A lane FIFO therefore holds 256 events
-whenever events arrive faster than the lane reads them, however they are
-spaced.
+waits for a second event or a marker, so a lone event that finds the FIFO
+not empty waits until it is empty or a partner or marker arrives. A lane FIFO
+holds 128 words of two slots. A word with a lone event or a lone marker
+leaves its second slot unused, and a marker takes a slot, so the FIFO holds
+256 events only when every word holds a pair of events.
 
 Each lane reads its FIFO on its ``pe_clk``, one slot per cycle, and adds
 each weight into the input array of the current epoch. Spikes from the LIF
@@ -231,10 +259,11 @@ Each unit is one module. The modules, their level and clock are given below.
    ``npe_pop_lookup``            top    ``core_clk``               tag compare, first line of the row, row queue
    ``npe_row_streamer``          top    ``core_clk``               one line per cycle from four banks, next lookup
                                                                    during a row
-   ``npe_line_ring``             top    ``core_clk``               four-line buffer shared by the lanes, lane masks
-   ``npe_lane_stage``            top    ``core_clk``               event pairing and discards, one per lane
-   ``npe_evf_write``             top    ``core_clk``               word and event write counts, full flag, Gray
-                                                                   counts, one per lane
+   ``npe_line_ring``             top    ``core_clk``               six-line buffer shared by the lanes, lane masks
+   ``npe_lane_stage``            top    ``core_clk``               staging decision and select, event pairing and
+                                                                   discards, one per lane
+   ``npe_evf_write``             top    ``core_clk``               write register, word and event write counts,
+                                                                   full and empty flags, Gray counts, one per lane
    ``npe_transmit``              top    ``core_clk``               spike channels round robin, packet build; each
                                                                    request and neuron is registered beside the
                                                                    round robin, and grant and pick are
@@ -351,16 +380,17 @@ end, where the ``pe_clk`` branch ends.
 
 The line buffer (``u_ring``), all eight staging units
 (``g_lane[i].u_stage``) and all eight FIFO write sides
-(``g_lane[i].u_write``) have their registers in one placement region at the
-west end of the FIFO band, beside the table and the banks' read data, on
-both sides of ``u_evf0``. The staging decision, which updates the line buffer
-in its own cycle, and the full and empty flags that it reads therefore stay
-inside the region. Only the write registers' outputs cross the band, as wire
-and repeaters to each macro's write pins (section 10.6). The region holds
-about 1,700 um2 of cells (run synth-tile-01), about 3,100 um2 at the tile's
-placement density of 0.55, so it reaches from the table's east side past
-``u_evf0`` to the pin keep-out of ``u_evf1``. The floorplan script builds it
-from the placed macros and reports its area.
+(``g_lane[i].u_write``), the write registers among them, have their
+registers in one inclusive placement region at the west end of the FIFO
+band, beside the table and the banks' read data, on both sides of
+``u_evf0``. The staging decision, which updates the line buffer in its own
+cycle, the select stage and the full and empty flags therefore stay inside
+the region. Only the write registers' outputs cross the band, as wire and
+repeaters to each macro's write pins (section 10.6). The region reaches from
+the table's east side past ``u_evf0`` to the pin keep-out of ``u_evf1``.
+The floorplan script builds it from the placed macros and reports its area
+and registers: 4,151 um2 with 2,885 registers on the floorplan of run
+tile-16 (FLW-0949).
 
 The engine fills the west end. It holds the receive and transmit logic, the
 decode, the table, the banks, the streamer and the register block. The link
@@ -468,8 +498,8 @@ described below.
    ===============  =========================================================================
    Clock            Structure
    ===============  =========================================================================
-   ``core_clk``     enters on the north edge, runs in a trunk along the FIFO band and into
-                    the engine
+   ``core_clk``     enters on the north edge at the engine's east end, drops to the middle
+                    of the FIFO band and runs along it both ways as a spine with eight taps
    ``pe_clk[i]``    enters under lane i, feeds the lane's clock pin and, by a padded top
                     branch, the read clock of its FIFO macro
    ``rx_clk``       a short branch to the 42 capture flops, built to track the data paths,
@@ -490,22 +520,48 @@ clock, which puts the rising edge of ``tx_clk`` at the centre of the data
 launched on the rising edge of ``core_clk``. Its delay cells match the
 clock-to-output delay of the launch flops at both corners (section 10.2).
 
-The flow builds the trees in three steps. First the tree builder runs on the
-registers alone, with the SRAM clock pins and the lanes' ``pe_clk`` pins held
-out of it, because it would otherwise put all macros on one tree apart from
-the registers. Its clock wires are estimated with M5's resistance, which is
-the layer they are routed on. Its leaves hold at most 12 sinks within 30 um,
-and its branches get a buffer every 60 um. Then each SRAM clock pin gets a
-leaf buffer of its own beside the driver of the nearest net that feeds leaf
-buffers of its clock. The transmit flops and the forwarding cell's inverter
-share one leaf buffer in the link strip, fed from the nearest such net.
-``core_clk`` then gets a buffer chain at its root that brings the mean
-register insertion to 600 ps, or none where the tree alone reaches 600 ps.
-Last, each ``pe_clk`` gets two buffer chains from its pin: one to the
-lane's pin, whose length is set so that the arrival there plus the lane's
-mean insertion is 600 ps, and one along the channel west of the lane to the
-FIFO macro's read clock, set to 600 ps. Each chain is built, timed at the
-slow corner, and then lengthened or shortened to the nearest stage.
+The ``core_clk`` pin stands on the north edge at the engine's east end.
+From it, a spine of ``BUFx16f`` repeaters, one every 80 um at most, drops to
+the middle of the FIFO band and runs along the band both ways to the ends of
+the core. Eight taps stand on the spine, one in the middle of each eighth of
+the tile's width, and each ``core_clk`` register hangs on the tap of its
+column. The tree builder's own tree split the tile into two halves that
+differed by 100 ps once routed (tile-15), and the worst setup path spanned
+both halves, so the spine replaces the builder's upper levels.
+
+The flow then builds the trees in these steps:
+
+* The tree builder builds under the ``core_clk`` taps only, and under the
+  pins of the other clocks. The SRAM clock pins and the lanes' ``pe_clk``
+  pins are held out of it, because it would otherwise put all macros on one
+  tree apart from the registers. Its clock wires are estimated with M5's
+  resistance, which is the layer they are routed on. Its leaves hold at most
+  12 sinks within 30 um, and its branches get a buffer every 60 um.
+* Each ``core_clk`` SRAM clock pin (the banks, the table and the FIFO write
+  clocks) hangs on the tap of its column by a chain of its own, a
+  ``BUFx16f`` about every 60 um, so that the tap's padding moves the macro
+  and the tap's registers alike. The FIFO read clocks are on ``pe_clk``
+  (below).
+* The transmit flops and the forwarding cell's inverter share one leaf
+  buffer in the link strip, fed from the nearest net that feeds leaf
+  buffers of ``core_clk``.
+* Every tap is padded by a chain of buffers to the latest tap's mean
+  register arrival.
+* ``core_clk`` gets a buffer chain at its root that brings the mean register
+  insertion to 600 ps at SS, or none where the tree alone reaches 600 ps.
+* Each ``pe_clk`` gets two buffer chains from its pin: one to the lane's pin,
+  whose length is set so that the arrival there plus the lane's mean
+  insertion is 600 ps, and one along the channel west of the lane to the
+  FIFO macro's read clock, set to 600 ps.
+
+Each chain is built, timed at the slow corner, and then lengthened or
+shortened to the nearest stage. On the placement of run tile-15 with
+estimated parasitics, the tree step measured a mean register insertion
+just under 600 ps at the slow corner and added one root stage (31 ps). A
+later report of the late arrivals with the constraints' derate put the
+``core_clk`` registers at 644 to 667 ps (5th to 95th percentile) and all
+``core_clk`` sinks at 615 to 730 ps, the latest an SRAM clock pin. The
+routed figures come from run tile-16.
 
 With the transmit flops on one leaf, the transmit wires spread by 35.0 ps at
 SS on the routed tile (tile-15), inside the 40 ps allowed. The forwarded
@@ -706,38 +762,48 @@ lane's clock, both of which lie in the window of section 6.
 
 A packet must reach its first word in a lane FIFO at most 16 ``core_clk``
 cycles after it is at the receive pins, without contention, because the chip's
-tick barrier assumes it. The planned pipeline takes 13 cycles, as derived
-below. The ``rx_clk`` cycles count as ``core_clk`` cycles, since both run at
-1.0 GHz.
+tick barrier assumes it. Without contention is defined in *Kakisa-NPE tile:
+interface*, section 9: the lane FIFO is empty as its write side sees it, and
+the streamer is idle. The built pipeline takes the cycles below, from the
+``rx_clk`` edge that captures the packet to the ``core_clk`` edge at which
+the macro stores the first word. The ``rx_clk`` cycles count as ``core_clk``
+cycles, since both run at 1.0 GHz, and the first synchronizer stage counts as
+a whole cycle, which the phase between the clocks can shorten.
 
 .. table:: Receive latency
 
-   ============================================  ======
-   Step                                          Cycles
-   ============================================  ======
-   Capture and receive FIFO write (``rx_clk``)   2
-   Pointer synchronizer and phase                3
-   FIFO read and table address                   1
-   Table read and tag compare                    1
-   Row address (multiply and add)                1
-   Bank read                                     1
-   Line buffer write and lane masks              1
-   Staging decision                              1
-   Event select and wire to the write register   1
-   FIFO write                                    1
-   Total                                         13
-   ============================================  ======
+   ============================================  ==========  ===========
+   Step                                          Pair        Lone event
+   ============================================  ==========  ===========
+   Receive FIFO write (``rx_clk``)               1           1
+   Pointer synchronizer into ``core_clk``        2           2
+   FIFO read and table read                      1           1
+   Tag compare                                   1           1
+   Row address (multiply and add)                1           1
+   Bank read                                     1           1
+   Line buffer write and lane masks              1           1
+   Staging decision, which updates the buffer    1           1
+   Wait of a lone event for a partner            \-          2
+   Event select into the write register          1           1
+   FIFO write                                    1           1
+   Total                                         11          13
+   ============================================  ==========  ===========
 
-The pipeline has one stage fewer than the plan's first version, which had a
-separate distribution stage. Without the staging register of section 3.1 it
-gives 10 cycles for a pair of events, and 12 for a lone event that waits its
-2 cycles for a partner. The bench's latency run measured 12 cycles at most on
-that RTL (``rx_latency_cycles`` in signoff's bench check of the tile, run
-tile-bench-01 in the run records). The staging register adds one cycle, which
-gives 11 and 13 cycles, against the limit of 16. The figure assumes an empty
-lane FIFO. Into a FIFO that holds events, a lone event is written when a
-partner or a marker arrives, or as soon as the FIFO looks empty after the lane
-has read the earlier events.
+A pair of events for one lane is decided in its first staging cycle and
+takes 11 cycles. A lone event into an empty FIFO waits 2 cycles for a partner
+and is then written alone, which takes 13 cycles. The FIFO write cycle
+carries the word from the write register in the staging region along the
+band to the macro (section 3.1). The bench's latency run
+(``+test=latency``, ``rx_latency_cycles``) sends packets whose rows give each
+lane at most one event, so it measures lone events into empty FIFOs. Its
+receive clock runs 0.3% faster than ``core_clk``, so its 48 packets meet
+every phase between the clocks, and it measures 13 cycles at most, against
+the limit of 16. The pair figure is derived, not measured.
+
+A lone event that finds the FIFO not empty waits until it is empty or a
+partner or marker arrives. This is outside the bound's conditions, and the
+tick barrier still holds, because a marker takes a held event into the FIFO
+ahead of itself.
 
 10.5 Throughput
 ---------------
@@ -786,15 +852,28 @@ below for one ``core_clk`` cycle at SS.
    Bank select of the line                         147              \-
    Wire at 0.74 ns/mm: 200 um, 600 um              148              444
    Lane masks and slot write                       130              \-
-   Left for clock skew                             262              377
+   FIFO write clock early: lost by setup, gained   \-               6 to 72
+   by hold (tile-15 placement, estimate)
+   Left for clock skew                             262              305 to 371
    ==============================================  ===============  ===============
 
-The setup, clock-to-output and logic terms were measured on the routed tile
-of run tile-15 with extracted parasitics at SS and the constraints' 5%
-derate. The wire figure was measured on the same tile from the write
-registers' outputs to the data pins of lane 7's FIFO macro, about 365 um
-with a 3x to 10x buffer about every 110 um: 0.64 to 0.90 ns/mm over 18
-bits, 0.74 at the median. At 0.90 ns/mm the band leg still keeps 281 ps.
-The event select, which on tile-15 took 270 ps behind a buffer tree that
-carried one select to about 100 loads, now has a cycle of its own inside the
-region, driven by one-hot select registers of which each bit has 24 loads.
+The setup, clock-to-output and logic terms were measured on the routed tile of
+run tile-15 with extracted parasitics at SS and the constraints' 5% derate.
+The wire figure was measured on the same tile from the write registers'
+outputs to the data pins of lane 7's FIFO macro, about 365 um with a 3x to 10x
+buffer about every 110 um: 0.64 to 0.90 ns/mm over 18 bits, 0.74 at the
+median. At 0.90 ns/mm the band leg still keeps 209 to 275 ps. The event
+select, which on tile-15 took 270 ps behind a buffer tree that carried one
+select to about 100 loads, now has a cycle of its own inside the region,
+driven by one-hot select registers of which each bit has 24 loads.
+
+The FIFO write clocks hang on their taps by chains of their own (section 6).
+On the placement of run tile-15 with estimated parasitics they came 6 to 72
+ps before the registers of their taps, and the taps are padded to one mean
+register arrival. Capture at a macro's write pins therefore comes early
+against the write register's launch. Hold at the write pins, worst at
+``u_evf0`` with the shortest wire, gains that offset on top of the write
+register's clock-to-output delay, against the macro's hold time and 8 ps of
+uncertainty. Setup on the band leg loses the same offset, as the row above
+takes. These figures are estimates from placement; the sign-off run decides
+both checks.

@@ -1,9 +1,11 @@
 # ==============================================================================
-# review_table.py : the fault table of the design review
+# review_table.py : the fault tables of the design review
 # ==============================================================================
 
-# Prints the grid table that doc/design_review.rst holds in its section 2.
+# Prints the grid table that doc/design_review.rst holds in the section given
+# as the argument: 2 (the default) or 3.
 
+import sys
 import textwrap
 
 rows = [
@@ -115,6 +117,76 @@ rows = [
  "The write side publishes a count that follows the true one by one step a cycle, as built. The interface states the one-step rule. The lane's read count moves one slot a cycle and has no such hazard.",
  "An assertion in ``npe_evf_write``, every ``core_clk`` cycle of every bench run: the published count moves at most one Gray bit outside reset",
  "passed; fires on a copy that publishes the true count's Gray code"),
+("19",
+ "The plan's lane outline, a core of 65.07 x 90.99 um, came from a cell area estimated before synthesis. The lane at 80 neurons synthesized to 30,300 cells and was laid out at 76.518 x 106.380 um, so the plan's tile did not match the built one of 862.65 x 155.79 um.",
+ "medium",
+ "The outline is derived from the built cell area at 54% and an aspect of 1.40. At 64 neurons the lane is 70.956 x 98.550 um (6,993 of 7,050 um2) and the tile 818.154 x 147.960 um (121,054 of 123,000 um2).",
+ "The lane floorplan and its check (lane-06), the tile floorplan (tile-16)",
+ "fixed"),
+("20",
+ "The documents disagreed on where the staging units and FIFO write sides stand. The routed tile-15 placed them near x = 380 um, and its worst setup path, -161.3 ps at SS, ran from the line buffer through a lane's pairing to its write data, with a select tree of three buffers and the launch clock 118.9 ps late.",
+ "high",
+ "One placement region for the line buffer, staging and the write registers at the band's west end. Staging gets a select stage. Both legs out of the region are budgeted at SS.",
+ "Placement and sign-off timing of tile-16",
+ "to be measured on tile-16"),
+]
+
+# Review of the staging and clock changes
+later_rows = [
+("21",
+ "The plan still gave four lines in the line buffer, in its data flow, its units and its cell table, and took the staging region's area from a synthesis made before both changes. Rows stored lane by lane then pass six lines every seven cycles, 3.43 events a cycle against 3.8, since a line's place is freed a cycle after the banks must be addressed.",
+ "medium",
+ "The plan gives six lines throughout, the streamer's check (lines held and the line in flight below six, a release seen a cycle late), the cell table as a record of the earlier synthesis, and the region from the tile-16 floorplan: 4,151 um2 with 2,885 registers.",
+ "documents; ``+test=workload`` for lane-sorted rows (fault 16)",
+ "fixed in the documents"),
+("22",
+ "Lane 0's FIFO is empty and the tile idle. Two packets 3 cycles apart each give lane 0 one event. The second finds the first's word on its way in, so the FIFO looks not empty and the event waits for the pointers' round trip through ``pe_clk``: its first word comes after 21 to 23 cycles at PL3 and over 30 at PL1, against 16.",
+ "medium",
+ "None. The case lies outside the bound's conditions, which the interface defines: the lane's FIFO is not empty as its write side sees it. The interface states that such an event waits until the FIFO is empty or a partner or marker arrives.",
+ "``+test=latency``, a lone event held behind a stopped lane's FIFO until a tick marker takes it along (fault 17)",
+ "accepted: outside the bound's conditions, and the tick barrier holds because a marker takes a held event ahead of itself"),
+("23",
+ "Lane 3's write side enters reset in cycle r with word A in the write register, word B in the select stage and event H held. The macro writes A at the old address as the pointers clear, and B and H are cleared, so up to 5 events are neither accumulated nor counted, and the interface said nothing of them.",
+ "medium",
+ "As built: staging discards the lane's events in the buffer and the held event and counts them in ``LANE_DISCARD``, stops and counts the word in the select stage, and the word in the write register is written and dropped with the FIFO, not counted. The interface gives the rule.",
+ "``+test=reset_pe``, which checks ``LANE_DISCARD`` against the events lost within 8 events",
+ "fixed in the documents; an exact count with the reset at r-1, r and r+1 is open"),
+("24",
+ "The full flag counts the word in flight only if the pointer advances when the write register loads. Had it advanced at the macro write, three decisions could each see 127 words and commit 129.",
+ "medium",
+ "As built: the pointer advances when the write register loads, and its Gray copy goes out one cycle later, at the macro's write edge. The flags count the word in the select stage, so one word can be in flight and the full flag is exact. The interface states the rule.",
+ "``+test=fifo_full``, a stopped lane filled to 256 events with none lost",
+ "fixed in the documents"),
+("25",
+ "A lone event is written into an empty FIFO, ``pe_clk`` stops before it is read, and 127 pair words follow: the FIFO is full at 255 events, while the documents promised 256.",
+ "low",
+ "The documents give 128 words of two slots: a word with a lone event or a lone marker leaves a slot unused and a marker takes a slot, so the FIFO holds 256 events only when every word holds a pair.",
+ "documents",
+ "fixed in the documents; a bench case behind a lone word is open"),
+("26",
+ "The plan's latency table summed to 13 cycles with no row for the 2-cycle wait, so by the table a pair took 13 and a lone event 15, while its text gave 11 and 13.",
+ "low",
+ "Both documents derive the pair, 11 cycles, and the lone event into an empty FIFO, 13, from one table of the built pipeline. The measured figure is the lone case.",
+ "``+test=latency``, lone events into empty FIFOs over every ``rx_clk`` phase, ``rx_latency_cycles``",
+ "fixed in the documents; 13 cycles measured"),
+("27",
+ "The plan put the write register beside each FIFO macro in its data flow, but in the west staging region in its floorplan and budgets.",
+ "low",
+ "One statement in the plan's data flow, floorplan and budgets: the write register stands in the staging region, and its outputs run along the band to the macro's write pins.",
+ "documents",
+ "fixed in the documents"),
+("28",
+ "The plan did not describe the ``core_clk`` spine or place the ``core_clk`` pin, and gave each SRAM clock pin a leaf buffer beside the nearest leaf driver. East of the region there is no ``core_clk`` register near the band, so one buffer would drive 80 to 600 um of wire to ``u_evf1`` to ``u_evf7``, unpadded.",
+ "medium",
+ "The plan describes the built tree: the spine from the pin at the engine's east end, a ``BUFx16f`` every 80 um at most, eight padded taps, a chain of its own from its tap to each ``core_clk`` SRAM clock pin with a ``BUFx16f`` every 60 um, and the root padded to a mean register insertion of 600 ps at SS where the tree alone stays below it.",
+ "tile-16 sign-off (clocks) and ``make clock-insertion``",
+ "to be measured on tile-16"),
+("29",
+ "Hold at the ``u_evf0`` write pins was not budgeted. With a write register's leaf at 560 ps and the macro's tap at 640 ps, the short data path fails hold at FF by about 40 ps plus the macro's hold time on about 60 pins.",
+ "medium",
+ "A row in the plan's band budget, marked as an estimate: on tile-15's placement the FIFO write clocks came 6 to 72 ps before their taps' registers, so capture comes early, hold gains that offset and setup on the band leg loses it.",
+ "tile-16 sign-off (hold at FF and setup at SS on the write pins)",
+ "to be measured on tile-16"),
 ]
 
 head = ("No.", "Failing case", "Severity", "Fix", "Covered by", "Result")
@@ -138,8 +210,18 @@ def row(cells):
         out.append("|" + "|".join(parts) + "|")
     return out
 
+# Fault table of the section given
+section = sys.argv[1] if len(sys.argv) > 1 else "2"
+if section == "2":
+    table = rows
+elif section == "3":
+    table = later_rows
+    head = ("No.", "Failing case", "Severity", "Fix or reason for none", "Covered by", "Result")
+else:
+    sys.exit("review_table.py: section 2 or 3")
+
 lines = [rule("-")] + row(head) + [rule("=")]
-for r in rows:
+for r in table:
     lines += row(r)
     lines.append(rule("-"))
 for l in lines:
