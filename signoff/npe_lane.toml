@@ -148,8 +148,8 @@ reason = "parameters held on ref_clk until the synchronized load request takes t
 
 [[allow]]
 what   = "constant_output"
-names  = ["spk_neuron[7]"]
-reason = "with 80 neurons a lane's neuron index stays below 128"
+names  = ["spk_neuron[6]", "spk_neuron[7]"]
+reason = "with 64 neurons a lane's neuron index stays below 64"
 
 [[allow]]
 what   = "unread_input"
