@@ -2,6 +2,18 @@
 # global_place.tcl : after global placement of the tile
 # ==============================================================================
 
+# The staging region has steered global placement and is removed now. The
+# placer pulls the staging logic's unnamed gates into the region with its
+# registers, and kept as a fence the region barred them and every repair
+# buffer from it: detailed placement failed on 655 such cells (tile-16).
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 # The link flops move first, so that the chains follow them
 source $::env(PROJECT_FLOW)/npe_tile/link_strip.tcl
 source $::env(PROJECT_FLOW)/scripts/scan_stitch.tcl
@@ -12,7 +24,6 @@ source $::env(PROJECT_FLOW)/scripts/scan_stitch.tcl
 
 # The placer buffered the ports while the chain inputs were still unloaded,
 # so each scan_in port gets its buffer here, beside its pin
-set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach bterm [$block getBTerms] {
   if { ![string match scan_in* [$bterm getName]] } {
