@@ -32,7 +32,7 @@ if { [info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) != "" } {
   set sdc          [input_files $session FLAT_SDC $project/constraints/npe_tile.$mode.sdc]
   set libs         [input_files $session FLAT_LIBS [corner_libs $corner]]
 
-  read_libs $libs
+  read_libs [mend_clock_gates $libs $flat_dir/liberty]
   set parasitics [read_flat_design $tile_netlist $lane_netlist $tile_spef $lane_spef]
 
   # The top SDC applies flat. With the tree built, its port budgets count

@@ -76,6 +76,38 @@ proc read_libs { files } {
   }
 }
 
+# The kit's clock gates put the condition ENA + !ENA * SE on their falling
+# CLK to GCLK arc. With scan_en held at 1 the condition is always true, so the
+# timer disables the gate's unconditioned arc, the only one with the rising
+# edge, and no flop behind a gate is timed in shift. Read a copy without the
+# condition, as sign-off does. Returns the files to read.
+proc mend_clock_gates { files folder } {
+  set pattern {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+  set mended {}
+  foreach file $files {
+    set channel [open $file]
+    if { [file extension $file] == ".gz" } {
+      zlib push gunzip $channel
+    }
+    set text [read $channel]
+    close $channel
+    if { [regsub -all $pattern $text {\1} text] == 0 } {
+      lappend mended $file
+      continue
+    }
+
+    # Sessions may run side by side, so each writes its own file first
+    file mkdir $folder
+    set copy [file join $folder [regsub {\.gz$} [file tail $file] {}]]
+    set channel [open $copy.[pid] w]
+    puts -nonewline $channel $text
+    close $channel
+    file rename -force $copy.[pid] $copy
+    lappend mended $copy
+  }
+  return $mended
+}
+
 # ==============================================================================
 # Flat design
 # ==============================================================================
