@@ -137,10 +137,37 @@ foreach sink $sinks {
   dict incr tap_loads [$nearest getName]
 }
 
+# A tap left without sinks is taken out again
+set kept {}
 foreach tap $::core_clk_taps {
   lassign $tap net x
   set loads [expr { [dict exists $tap_loads [$net getName]] ? [dict get $tap_loads [$net getName]] : 0 }]
   utl::info FLW 955 [format "clock_trunk: %s at x = %.1f um, %d sinks" [$net getName] $x $loads]
+  if { $loads == 0 } {
+    set cell [$block findInst [$net getName]]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+  } else {
+    lappend kept $tap
+  }
+}
+set ::core_clk_taps $kept
+
+# Spine repeaters beyond the outermost taps drive nothing, and go too
+set trimmed 1
+while { $trimmed } {
+  set trimmed 0
+  foreach cell [$block getInsts] {
+    if { ![string match {core_clk_[we][ea]st_*} [$cell getName]] } {
+      continue
+    }
+    set output [[$cell findITerm Y] getNet]
+    if { [llength [$output getITerms]] == 1 } {
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output
+      set trimmed 1
+    }
+  }
 }
 
 # ------------------------------------------------------------------------------
