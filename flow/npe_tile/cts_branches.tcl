@@ -517,6 +517,50 @@ set stage_ps [expr { max(5.0, ([tap_mean $net] - [dict get $tap_means $earliest]
 branch_trim $trial 4
 utl::info FLW 953 [format "cts_branches: %.1f ps a padding stage" $stage_ps]
 
+# An SRAM clock that comes more than half a stage before its tap's registers
+# gets stages at its pin: first by the padding stage, then once more by the
+# delay that the first ones gave. A bank's single strong stage came up to
+# 113 ps early under a tap of 1,500 registers (tile-16).
+proc sram_shortfall { chain } {
+  lassign $chain sram_name iterm cells target
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [expr { $target - [branch_arrival $pin core_clk] }]
+}
+
+set sram_extra {}
+foreach chain $sram_chains {
+  lassign $chain sram_name iterm cells target pin_x pin_y
+  set shortfall [sram_shortfall $chain]
+  set count [expr { round($shortfall / $stage_ps) }]
+  if { $count < 1 } {
+    continue
+  }
+  set last [[[lindex $cells end] findITerm Y] getNet]
+  branch_chain ${sram_name}_clock_extra $last [list $iterm] $count $pin_x [expr { $pin_y + 2.0 }] $pin_x [expr { $pin_y + 2.0 }]
+  lappend sram_extra [list $chain $shortfall $count]
+}
+branch_update
+foreach extra $sram_extra {
+  lassign $extra chain before count
+  lassign $chain sram_name iterm cells target pin_x pin_y
+  set after [sram_shortfall $chain]
+  set more [expr { round($after / max(5.0, ($before - $after) / $count)) }]
+  if { $more >= 1 } {
+    set last [[$iterm getNet] getName]
+    branch_chain ${sram_name}_clock_more [$block findNet $last] [list $iterm] $more $pin_x [expr { $pin_y + 3.0 }] $pin_x [expr { $pin_y + 3.0 }]
+  }
+  utl::info FLW 954 [format "cts_branches: %s %.1f ps before its tap's registers, %d and %d stages added" \
+    $sram_name $before $count [expr { max(0, $more) }]]
+}
+
+# The taps' means again, with the SRAM chains settled
+branch_update
+dict for {name mean} $tap_means {
+  lassign [dict get $tap_probes $name] net x probe
+  dict set tap_means $name [tap_mean $net]
+}
+set tap_latest [tcl::mathfunc::max {*}[dict values $tap_means]]
+
 set tap_chains {}
 dict for {name mean} $tap_means {
   lassign [dict get $tap_probes $name] net x probe
