@@ -71,13 +71,17 @@ picture: tile-final
 # Sign-off: every level from a clean checkout to GDS, then the whole runs
 # ==============================================================================
 
-# A failing run does not stop the next one; the verdicts are summed up last
+# A failing run does not stop the next one; the verdicts are summed up last,
+# after the hand-off views are written from the final databases
+SIGNOFF_RUN ?= make-signoff
+
 signoff:
 	$(MAKE) lane-final
 	-$(SIGNOFF) run signoff/npe_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/npe_lane
 	$(MAKE) tile-final
 	-$(SIGNOFF) run signoff/npe_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/npe_tile
 	-$(MAKE) own-checks
+	-$(MAKE) handoff LANE_RUN=$(SIGNOFF_RUN) TILE_RUN=$(SIGNOFF_RUN)
 	bash scripts/signoff_summary.sh
 
 # ==============================================================================
