@@ -1,20 +1,23 @@
 name,figure,value
-npe_lane,bench_events_per_cycle,3.999
+npe_lane,bench_events_per_cycle,4
 npe_lane,bench_lane_events_per_cycle,1
-npe_lane,bench_rx_latency_cycles,12
-npe_lane,cell_area_um2,4416.02
-npe_lane,core_area_um2,7749.59
-npe_lane,die_area_um2,8139.98
-npe_lane,excepted_endpoints,1036
+npe_lane,bench_lone_event_wait_cycles,147
+npe_lane,bench_rx_latency_cycles,13
+npe_lane,bench_sorted_events_per_cycle,4
+npe_lane,bench_stopped_lane_fifo_events,256
+npe_lane,cell_area_um2,3750.47
+npe_lane,core_area_um2,6631.25
+npe_lane,die_area_um2,6992.71
+npe_lane,excepted_endpoints,1032
 npe_lane,exceptions,13
-npe_lane,hold_slack_ns,0.012623
+npe_lane,hold_slack_ns,0.011834
 npe_lane,max_delays_ns,15.4
 npe_lane,period_ns,1
-npe_lane,power_mw,3.5525
-npe_lane,setup_slack_ns,0.023353
-npe_lane,synth_cells,30300
-npe_lane,timed_endpoints,21851
-npe_lane,wire_length_um,117253
+npe_lane,power_mw,3.37674
+npe_lane,setup_slack_ns,0.023548
+npe_lane,synth_cells,25896
+npe_lane,timed_endpoints,18657
+npe_lane,wire_length_um,98520.9
 npe_tile,bench_events_per_cycle,3.999
 npe_tile,bench_lane_events_per_cycle,1
 npe_tile,bench_rx_latency_cycles,12

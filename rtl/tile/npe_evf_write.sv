@@ -144,7 +144,17 @@ module npe_evf_write (
 
   assign wevt_gray = shown_gray_q;
 
-  // One Gray bit a cycle, outside reset
-  assert property (@(posedge clk) disable iff (rst) !$past(rst) |-> $countones(wevt_gray ^ $past(wevt_gray)) <= 1);
+  // One Gray bit a cycle, from the end of the first reset on. The flag has
+  // no load but the assertion, so synthesis removes it; its initial value
+  // keeps a simulation that starts from random state quiet until reset.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) reset_seen && !$past(rst) |-> $countones(wevt_gray ^ $past(wevt_gray)) <= 1);
 
 endmodule
