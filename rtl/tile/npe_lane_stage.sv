@@ -9,11 +9,11 @@ module npe_lane_stage #(
   input  logic                  clk,
   input  logic                  rst,
 
-  input  logic [SLOT_WIDTH-1:0]       head,
+  input  logic [LINES-1:0]            head_mask,
   input  logic [LINES-1:0]            marker,
   input  logic [LINES-1:0][3:0][23:0] event_word,
   input  logic [LINES-1:0][3:0]       pending,
-  output logic [SLOT_WIDTH-1:0]       take_slot,
+  output logic [LINES-1:0]            take_slot,
   output logic [3:0]                  take_mask,
 
   input  logic                  accept,
@@ -29,25 +29,44 @@ module npe_lane_stage #(
   // Oldest line with work for this lane
   // ==========================================================================
 
-  logic                  found;
-  logic [SLOT_WIDTH-1:0] slot;
-  logic [SLOT_WIDTH-1:0] age_slot;
-  logic [3:0]            mask;
+  // Places at or above the head hold older lines than those below it, so
+  // the oldest line with work is the lowest such place above the head, or
+  // else the lowest below it
+  logic [LINES-1:0] has_work;
+  logic [LINES-1:0] upper_work;
+  logic [LINES-1:0] slot;
+  logic             found;
+  logic [3:0]       mask;
+
+  for (genvar place = 0; place < LINES; place++) begin : g_work
+    assign has_work[place] = pending[place] != 4'd0;
+  end
+
+  assign upper_work = has_work & head_mask;
 
   always_comb begin
-    found    = 1'b0;
-    slot     = head;
-    age_slot = head;
-    for (int age = 0; age < LINES; age++) begin
-      if (!found && pending[age_slot] != 4'd0) begin
-        found = 1'b1;
-        slot  = age_slot;
+    slot  = '0;
+    found = 1'b0;
+    for (int place = 0; place < LINES; place++) begin
+      if (!found && upper_work[place]) begin
+        slot[place] = 1'b1;
+        found       = 1'b1;
       end
-      age_slot = age_slot == SLOT_WIDTH'(LINES - 1) ? '0 : age_slot + 1'b1;
+    end
+    for (int place = 0; place < LINES; place++) begin
+      if (!found && has_work[place]) begin
+        slot[place] = 1'b1;
+        found       = 1'b1;
+      end
     end
   end
 
-  assign mask = pending[slot];
+  always_comb begin
+    mask = 4'd0;
+    for (int place = 0; place < LINES; place++) begin
+      mask = mask | (pending[place] & {4{slot[place]}});
+    end
+  end
 
   // ==========================================================================
   // First three events of that line
@@ -84,7 +103,7 @@ module npe_lane_stage #(
     end
   end
 
-  assign line_marker = marker[slot];
+  assign line_marker = |(marker & slot);
 
   // ==========================================================================
   // Pairing decision
@@ -205,12 +224,13 @@ module npe_lane_stage #(
   end
 
   always_comb begin
-    first_select  = '0;
-    second_select = '0;
-    hold_select   = '0;
-    first_select[{slot, first_index}]   = ~line_marker;
-    second_select[{slot, second_index}] = 1'b1;
-    hold_select[{slot, hold_index}]     = hold_any;
+    for (int place = 0; place < LINES; place++) begin
+      for (int index = 0; index < 4; index++) begin
+        first_select[4 * place + index]  = slot[place] & (first_index == 2'(index)) & ~line_marker;
+        second_select[4 * place + index] = slot[place] & (second_index == 2'(index));
+        hold_select[4 * place + index]   = slot[place] & (hold_index == 2'(index)) & hold_any;
+      end
+    end
   end
 
   logic              write_q;

@@ -15,12 +15,12 @@ module npe_line_ring #(
   input  logic [3:0][127:0]     bank_rdata,
 
   output logic [SLOT_WIDTH:0]              count,
-  output logic [SLOT_WIDTH-1:0]            head,
+  output logic [LINES-1:0]                 head_mask,
   output logic [LINES-1:0]                 marker,
   output logic [LINES-1:0][3:0][23:0]      event_word,
   output logic [LINES-1:0][7:0][3:0]       pending,
 
-  input  logic [7:0][SLOT_WIDTH-1:0]       take_slot,
+  input  logic [7:0][LINES-1:0]            take_slot,
   input  logic [7:0][3:0]                  take_mask
 );
 
@@ -61,6 +61,7 @@ module npe_line_ring #(
   logic [LINES-1:0][7:0][3:0]      pending_next;
   logic [SLOT_WIDTH-1:0]           head_q;
   logic [SLOT_WIDTH-1:0]           head_next;
+  logic [LINES-1:0]                head_mask_q;
   logic [SLOT_WIDTH-1:0]           tail_q;
   logic [SLOT_WIDTH-1:0]           tail_next;
   logic [SLOT_WIDTH:0]             count_q;
@@ -73,11 +74,13 @@ module npe_line_ring #(
 
   for (genvar slot = 0; slot < LINES; slot++) begin : g_slot
     for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-      assign pending_next[slot][lane] = take_slot[lane] == SLOT_WIDTH'(slot) ? pending_q[slot][lane] & ~take_mask[lane] : pending_q[slot][lane];
+      assign pending_next[slot][lane] = take_slot[lane][slot] ? pending_q[slot][lane] & ~take_mask[lane] : pending_q[slot][lane];
     end
   end
 
-  assign retire = (count_q != '0) & (pending_next[head_q] == '0);
+  // A line leaves in the cycle after its last take, from registered state,
+  // so the takes of the staging decision stay out of the head and count
+  assign retire = (count_q != '0) & (pending_q[head_q] == '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -102,12 +105,14 @@ module npe_line_ring #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_q  <= '0;
-      tail_q  <= '0;
-      count_q <= '0;
+      head_q      <= '0;
+      head_mask_q <= '1;
+      tail_q      <= '0;
+      count_q     <= '0;
     end else begin
       if (retire) begin
-        head_q <= head_next;
+        head_q      <= head_next;
+        head_mask_q <= head_q == SLOT_WIDTH'(LINES - 1) ? '1 : {head_mask_q[LINES-2:0], 1'b0};
       end
       if (issue_valid) begin
         tail_q <= tail_next;
@@ -117,7 +122,7 @@ module npe_line_ring #(
   end
 
   assign count      = count_q;
-  assign head       = head_q;
+  assign head_mask  = head_mask_q;
   assign marker     = marker_q;
   assign event_word = word_q;
   assign pending    = pending_q;

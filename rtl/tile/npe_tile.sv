@@ -267,11 +267,11 @@ module npe_tile #(
   // Line buffer, staging and FIFO write sides
   // ==========================================================================
 
-  logic [RING_SLOT-1:0]             ring_head;
+  logic [RING_LINES-1:0]            ring_head_mask;
   logic [RING_LINES-1:0]            ring_marker;
   logic [RING_LINES-1:0][3:0][23:0] ring_event;
   logic [RING_LINES-1:0][7:0][3:0]  ring_pending;
-  logic [7:0][RING_SLOT-1:0]        take_slot;
+  logic [7:0][RING_LINES-1:0]       take_slot;
   logic [7:0][3:0]                  take_mask;
   logic [7:0][31:0]      lane_discard;
   logic [7:0]            evf_wen;
@@ -294,7 +294,7 @@ module npe_tile #(
     .issue_bank   (issue_bank),
     .bank_rdata   (bank_rdata),
     .count        (ring_count),
-    .head         (ring_head),
+    .head_mask    (ring_head_mask),
     .marker       (ring_marker),
     .event_word   (ring_event),
     .pending      (ring_pending),
@@ -319,7 +319,7 @@ module npe_tile #(
     ) u_stage (
       .clk           (core_clk),
       .rst           (core_rst),
-      .head          (ring_head),
+      .head_mask     (ring_head_mask),
       .marker        (ring_marker),
       .event_word    (ring_event),
       .pending       (pending),
