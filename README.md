@@ -7,7 +7,7 @@ population table, streams the key's synaptic row from four SRAM banks and
 writes the row's events into eight lane FIFOs. Each lane (`npe_lane`, a
 hardened partition placed eight times) accumulates its events into
 double-buffered input arrays, runs a leaky integrate-and-fire update over its
-80 neurons at every tick and returns spikes to the transmit link. A power
+64 neurons at every tick and returns spikes to the transmit link. A power
 controller per lane picks one of three performance levels from the FIFO fill.
 The top (`npe_tile`) holds all 13 SRAM macros.
 
@@ -66,10 +66,18 @@ typical-only views, derated by 10%, and is an estimate.
 
 ## RTL freeze
 
-The RTL (`rtl/`, `models/`) is frozen at commit 858ff4f, "Compile the tile in
-Icarus and add the four-state reset check", the last commit that changed it.
-Coverage is in CI since then. Every later RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit.
+The RTL (`rtl/`, `models/`) was frozen at commit 858ff4f. Each later change
+names its reason in its commit, as listed below.
+
+| Commit | Change | Reason |
+|---|---|---|
+| 7c0a37a | `NEURONS` back to 64 | lane synthesis at 64, 72 and 80 neurons (synth-lane-01): 64 comes nearest 25,000 cells |
+| e00a2e7 | staging select stage, line buffer of six lines | worst setup path of signoff-tile-02 (-161.3 ps); design review finding 16 |
+| f3ce2c2 | memory read selects registered in `core_clk` | register read bound missed by 31.1 ps (signoff-tile-02) |
+| 141108d | lane snapshot dropped at a handshake reset | `+test=reset_pe` failed at 64 neurons |
+| 90bba25 | buffer tail, upper marker flag and discard addends registered | global placement of tile-16 |
+| 4b999ff, e40ea44 | assertion on the published written-event count | design review finding 18 |
+| baa06da | line retired from registered state, oldest line found by a head mask | placement of tile-16 (-131.2 ps on the staging loop) |
 
 ## Layout of the repository
 
@@ -93,9 +101,11 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs signoff's lock, design, bench, coverage and mutant checks on both
-levels, the lane's flow through global placement with its flow, floorplan and
-chain checks, and signoff's early runs on the placed lane and the synthesized
-tile. It ends with a line `ci: N passed, N failed`.
+levels side by side, the lane's flow through global placement with its flow,
+floorplan and chain checks, and signoff's early runs on the placed lane and
+the synthesized tile. It ends with a line `ci: N passed, N failed`. A clean
+clone of commit baa06da ran it in 21.2 minutes with `env -i` and an empty
+HOME (10 passed), while a tile run shared the machine.
 
 `make signoff` builds both levels from the checkout to GDS (lane first, then
 its views, then the top), runs signoff whole on each level, runs the own
@@ -113,6 +123,8 @@ Other targets:
 | `make own-checks` | four-state simulation, scan shift at both levels, SLVT share, clock insertion, link report, flat timing |
 | `make fourstate-bad`, `make scan-shift-bad`, `make link-report-bad` and the other `-bad` targets | each own check failing on its case in `tests/cases` |
 | `make bench`, `make mutants`, `make picture` | signoff's bench, its mutants, the layout picture |
+| `make handoff` | the hand-off views of both levels in `build/handoff`, with a manifest and a read-back check; the last step of `make signoff` |
+| `make link-sheet LINK_RUN=NAME` | the link timing sheet, `doc/link_timing.rst`, generated from the link report |
 
 All results go to `build/`.
 
