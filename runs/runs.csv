@@ -23,3 +23,9 @@ tile-14,npe_tile,GDS,core_clk,-184.7,,-23.7,0,0,4636,33773,"SRAM pins on the M4 
 eco-01,npe_tile,ECO detailed route (stopped in its second pass),tx_clk,,,,,62 after first pass,,,"tile-14 routed; 41 delay cells and 1 tx_clk padding stage"
 tile-15,npe_tile,GDS,core_clk,-161.3,,-10.6,0,0,4677,,"FIFO M5 straps; scan input buffers; tree of 12-sink leaves and 60 um buffers; own transmit and SRAM leaves; setup repair after the tree; design and hold repair on the global routes; slack from signoff-tile-02, extracted"
 signoff-tile-02,npe_tile,sign-off without drc: FAIL (gatesim ir goals on stale rows and a partial run) and open (slack clocks electrical),all,-161.3,,-10.6,,not run,4677,32315,"routed tile of tile-15"
+synth-lane-01,npe_lane,synthesis at 64 72 80 neurons,,,,,,,3228.8,25782,"NEURONS 64; 72 gives 28,043 and 80 gives 30,300 cells"
+synth-tile-01,npe_tile,hierarchical synthesis,,,,,,,,31879,"RTL before the staging select stage; cells by unit"
+lane-05,npe_lane,GDS (superseded by lane-06),pe_clk,48.2,0,,0,0,6982,25782,"NEURONS 64; final report slack"
+lane-06,npe_lane,GDS,pe_clk,23.6,0,,0,0,6993,25896,"NEURONS 64 with the snapshot fix; final report slack"
+signoff-lane-03,npe_lane,sign-off: PASS,all,23.5,,11.8,,0,6993,25896,"routed lane of lane-06"
+tile-16,npe_tile,tree step repair (stopped),core_clk,-174.5,,,,,,40084,"staging select stage and six-line buffer; spine; placement -131.2 ps"
