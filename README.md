@@ -13,20 +13,32 @@ The top (`npe_tile`) holds all 13 SRAM macros.
 
 ![Routed tile](doc/layout_tile.png)
 
-The picture is the routed tile of run tile-15, drawn from its database by
+The picture is the routed tile of run tile-15 (80 neurons a lane, the RTL
+before the staging changes), drawn from its database by
 `scripts/layout_picture.py` (`make picture`): the eight lanes in green along
 the south edge, their FIFO macros north of them and the table and bank macros
 at the west end in dark blue, the top's flops in red and its other cells in
-grey. Wires are not drawn.
+grey. Wires are not drawn. No tile of the current RTL has been routed yet.
 
-**Status: not signed off.** The lane partition gives SIGNOFF PASS in a whole
-run on its routed database (signoff-lane-02). The top is routed to GDS with
-no routing violation (tile-15, flow of commit d25f0b2). Its sign-off run
-without drc (signoff-tile-02) leaves setup at the slow corner short by
-161.3 ps, hold short by 10.6 ps at FF and 5 pins over the slew limit, as
-listed below and in `signoff/pending`. The last whole sign-off run of the
-top, drc included, is signoff-tile-01 on tile-14. The RTL is frozen at commit
-858ff4f (see below).
+**Status: not signed off.** The figures below come from the commits and runs
+named in each row; the RTL and flow of the current commit are those of
+commit baa06da and later flow commits, listed under each run record.
+
+- Closed: the lane at 64 neurons gives SIGNOFF PASS in one whole run on its
+  routed database (signoff-lane-03, lane-06, commit e40ea44). The outlines
+  meet the specification's goals: lane 70.956 x 98.550 um (6,993 um2 of
+  7,050), tile 818.154 x 147.960 um (121,054 um2 of 123,000). The staging
+  loop of tile-15's worst path is cut, and on tile-17, with the current RTL,
+  setup after the tree step is -3.6 ps at SS with placement parasitics (own
+  analysis), against -161.3 ps signed off on tile-15. The plan's changes had
+  their review (design review findings 16 to 29), each entered with its test
+  or run. Flat timing no longer leaves the gated lane flops untimed in shift
+  mode.
+- Open: tile-17 was in global routing when this commit was made, so the top
+  of the current RTL has no routed database, no sign-off run, no drc and no
+  own checks yet. The top synthesizes to 38,327 cells against the bound of
+  36,000. The last routed and signed-off top is tile-15 (signoff-tile-02),
+  whose figures the rows below name where no later run exists.
 
 ## Targets and results
 
@@ -38,31 +50,31 @@ typical-only views, derated by 10%, and is an estimate.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS, 27 checks passed | signoff-lane-02 |
-| Lane at 1.0 GHz, SS and FF, both modes | setup and hold slack not negative | setup +23.4 ps, hold +12.6 ps (signoff, extracted) | signoff-lane-02 |
-| Lane routing, DRC, LVS, IR | clean, 1% drop | 0 violations after 5 detailed-route passes; drc, lvs, grid, ir pass | lane-04, signoff-lane-02 |
-| Lane outline | rectangle, aspect at most 1.5, 54% start, M1 to M5 | die 76.518 x 106.380 um, core 74.358 x 104.220 um, aspect 1.40, 53.9% at floorplan, 57% routed | lane-04 |
-| Lane cells (plan 25,000) | at most 50,000 | 30,300 synthesized (signoff synth_cells) | signoff-lane-02 |
-| Lane mean insertion behind its pin | top pads to 600 ps | `pe_clk` 254.9 ps, `ref_clk` 136.1 ps (SS) | lane-04 |
-| Top sign-off | SIGNOFF PASS | not signed off: without drc, slack, clocks and electrical stay open, while gatesim, ir, lvs and 16 other checks pass; the last whole run, on tile-14, failed on six checks, drc and lvs passing | signoff-tile-02, signoff-tile-01 |
-| Top at 1.0 GHz, SS and FF, both modes | setup and hold slack not negative | setup -161.3 ps (func SS, 700 endpoints), hold -10.6 ps (FF, 16 endpoints) (signoff, extracted) | signoff-tile-02 on tile-15 |
-| Top routing | no overflow, clean detailed route | no overflow; 0 violations after 5 detailed-route passes | tile-15 |
-| Insertion from the tile pin, `core_clk` and `pe_clk`, with skew | 550 to 650 ps at SS, skew at most 100 ps | `core_clk` 569.8 to 669.0 ps (skew 99.2, latest `u_bank0`'s clock); `pe_clk0..7` 554.5 to 607.4 ps (skew 35.5 to 52.0); 114.4 ps across all (`make clock-insertion`, extracted) | tile-15 |
-| Link windows and spread | every lane inside, spread at most 40 ps | every wire inside at SS and FF: worst receive +132.7 / +80.3 ps, transmit +73.6 / +160.1 ps (setup / hold, SS); spread receive 17.1 and 8.9 ps, transmit 35.0 and 23.1 ps (SS, FF) (`make link-report`, extracted) | tile-15 |
-| Tile outline and channels | channels at most 12 um, M1 to M7 | die 862.650 x 155.790 um, channels 9.99 to 10.10 um, routed on M2 to M7 | tile-15 |
+| Lane sign-off | SIGNOFF PASS | PASS, 27 checks passed | signoff-lane-03 |
+| Lane at 1.0 GHz, SS and FF, both modes | setup and hold slack not negative | setup +23.5 ps (SS), hold +11.8 ps (FF) | signoff-lane-03 |
+| Lane routing, DRC, LVS, IR | clean, 1% drop | 0 violations after 5 detailed-route passes; drc, lvs, grid pass; IR 0.24% | lane-06, signoff-lane-03 |
+| Lane outline | rectangle, aspect at most 1.5, 54% start, M1 to M5, at most 7,050 um2 | die 70.956 x 98.550 um (6,993 um2), core aspect 1.40, 53.9% at floorplan | lane-06 |
+| Lane cells (plan 25,000) | at most 50,000 | 25,896 synthesized | signoff-lane-03 |
+| Lane mean insertion behind its pin | top pads to 600 ps | `pe_clk` 243.3 ps, `ref_clk` 133.7 ps (SS) | lane-06 |
+| Top sign-off | SIGNOFF PASS | not run on the current RTL; tile-15's run without drc left slack, clocks and electrical open | signoff-tile-02 |
+| Top at 1.0 GHz, SS and FF, both modes | setup and hold slack not negative | current RTL: setup -3.6 ps (SS, 2 paths), hold +3.0 ps (SS) and +12.1 ps (FF) after the tree step, placement parasitics, own analysis; tile-15: setup -161.3 ps, hold -10.6 ps (signoff, extracted) | tile-17; signoff-tile-02 |
+| Top routing | no overflow, clean detailed route | tile-17 not routed; tile-15: no overflow, 0 violations after 5 passes | tile-15 |
+| Insertion from the tile pin, `core_clk` and `pe_clk`, with skew | 550 to 650 ps at SS, skew at most 100 ps | current RTL after the tree step (late arrival, placement parasitics): `core_clk` sinks 566.8 to 710.4 ps, 634.1 to 696.6 ps between the 5th and 95th percentile; `pe_clk` branches at 608.1 ps (FIFO read clock) and 362.6 ps to the lane pin, plus the lane's 243.3 ps | tile-17 |
+| Link windows and spread | every lane inside, spread at most 40 ps | tile-15: every wire inside at SS and FF; spread receive 17.1 and 8.9 ps, transmit 35.0 and 23.1 ps (SS, FF); `doc/link_timing.rst` | tile-15 |
+| Tile outline and channels | at most 123,000 um2, channels at most 12 um, M1 to M7 | die 818.154 x 147.960 um (121,054 um2), channels 10.044 um | tile-17 floorplan |
 | SLVT share | at most 25% | lane 13.97%, top 8.67% (routed) | lane-04, tile-15 |
-| Scan chains | within one domain, as planned | lane 4,992 + 420 flops; top 4 x 661 to 662 `core_clk`, 613 `rx_clk`, 499 `ref_clk` | lane-04, tile-15 |
-| Scan shift simulation | every chain shifts | lane routed: 2 chains pass; routed top with routed lanes: 22 chains pass (Verilator) | `make scan-shift-lane` on lane-04, `SCAN_SIM=verilator make scan-shift-tile` on tile-15 |
+| Scan chains | within one domain, as planned | lane 2 chains; top 4 `core_clk`, 1 `rx_clk`, 1 `ref_clk` | lane-06, tile-17 |
+| Scan shift simulation | every chain shifts | 22 chains pass on tile-15 with lane-04; not run on tile-17 | tile-15 |
 | Four-state simulation | no control output unknown after reset | tile and lane pass, 21 outputs | `make fourstate` |
-| Events into lane FIFOs per `core_clk` cycle | at least 3.8 | 3.999 | CI |
+| Events into lane FIFOs per `core_clk` cycle | at least 3.8 | 4.000 spread over all lanes; 4.000 with lane-sorted rows | CI, signoff-lane-03 |
 | Lane events per `pe_clk` cycle, one neuron back to back | at least 0.98 | 1.000 | CI |
-| Receive pins to first FIFO word, uncontended | at most 16 cycles | 12 | CI |
-| Coverage, lines and branches | at least 90% | tile 99.80% and 99.79%, lane 99.55% and 99.57% | CI |
+| Receive pins to first FIFO word, uncontended | at most 16 cycles | 13 | CI |
+| Coverage, lines and branches | at least 90% | tile 99.82% and 99.80%, lane 99.55% and 99.57% | CI |
 | Mutants caught | 85% of 30, 70% of 20 | tile 93.3%, 95.0%; lane 90%, 100% | CI |
-| Cells at the top (plan 18,000) | at most 36,000 synthesized | 32,315 synthesized (signoff synth_cells) | signoff-tile-01 |
-| Flat timing, both netlists and SPEF | setup and hold not negative | func SS setup `core_clk` -161.3 ps, the register read bound -31.1 ps, `pe_clk` -15.7 ps; hold -10.9 ps (FF) (`make flat-timing`) | tile-15, lane-04 |
-| Top IR drop | at most 2% (the top's share) | VDD 1.61%, VSS 1.43% at `u_evf2`, fed at the M8 crossings | signoff-tile-02 |
-| Top DRC and LVS | clean | drc 3 of 3 and lvs 7 of 7 items pass on tile-14; lvs 7 of 7 pass on tile-15, whose drc has not run | signoff-tile-01, signoff-tile-02 |
+| Cells at the top (plan 18,000) | at most 36,000 synthesized | 38,327 synthesized | tile-17 |
+| Flat timing, both netlists and SPEF | setup and hold not negative | tile-15 with lane-04: setup -161.3 ps, hold -10.9 ps (FF); 1 unconstrained endpoint (the `tx_clk` port) in each session | tile-15, lane-04 |
+| Top IR drop | at most 2% (the top's share) | VDD 1.61%, VSS 1.43% | signoff-tile-02 |
+| Top DRC and LVS | clean | tile-15: lvs 7 of 7 pass, drc not run; tile-14: both pass | signoff-tile-02, signoff-tile-01 |
 
 ## RTL freeze
 
@@ -109,9 +121,11 @@ HOME (10 passed), while a tile run shared the machine.
 
 `make signoff` builds both levels from the checkout to GDS (lane first, then
 its views, then the top), runs signoff whole on each level, runs the own
-checks and sums up the verdicts. It takes about four and a half hours on
-eight threads (tile-15 took 2.7 hours from floorplan to GDS, detailed
-routing on 14 threads, and a whole sign-off run of the top about an hour).
+checks, writes the hand-off views and sums up the verdicts. It has not yet
+run from a clean checkout end to end; its stages ran one at a time. A lane
+took 72 to 79 minutes to GDS (lane-05, lane-06) and its whole sign-off run
+47 minutes; tile-15 took 2.7 hours from floorplan to GDS, with detailed
+routing on 14 threads.
 Other targets:
 
 | Target | What it does |
@@ -140,45 +154,43 @@ The project needs these tools, all installed on the build machine:
 
 ## Open items
 
-- Setup at the slow corner (signoff-tile-02 on tile-15): -161.3 ps on 700
-  endpoints, all from the line ring to the lanes' staging and write logic.
-  On the worst path the data take 1,004 ps, a third of it in a chain of three
-  placement buffers that carries one select line to about 100 loads, and the
-  launch clock comes 118.9 ps after the capture clock. The two leaves stand
-  6 um apart but hang on different halves of the `core_clk` tree, whose
-  halves are not balanced against each other once routed. The tree step
-  should balance its first division, and the select lines need buffering
-  along the FIFO band. If that does not close it, the ring's broadcast needs
-  another register stage (design review W7). Setup repair on the global
-  routes ran 30 minutes without converging and was dropped (tile-15).
-- Hold at FF misses by 10.6 ps on 16 scan inputs of the chains' first
-  flops, and 5 pins exceed the slew limit (worst 0.410 ns at a hold buffer
-  placed on the global routes). Both are meant for a scripted ECO on the
-  routed tile, which is not written yet.
-- `core_clk` insertion reaches 669.0 ps at `u_bank0`'s clock pin, above the
-  650 ps allowed: the far SRAMs' leaf buffers stand beside their parent
-  nets' drivers and drive up to 130 um of wire to the pins.
-- Clock slew reaches 103.1 ps at TT on 7 pins of the leaf that clocks
-  `u_transmit.pick_lane_q`, against 60 ps; the cause is not yet analysed.
-- Signoff's drc check has not run on tile-15. Its whole sign-off run is
-  still to come.
-- `make signoff` has not been run from a clean checkout from end to end.
-  Each of its stages ran on its own.
-- The link ECO (`make tile-eco`) was written for tile-14, whose transmit
-  wires spread by 62.5 ps. On tile-15 the spread is 35.0 ps at SS without
-  it, so it is not part of the flow; its detailed route swept the whole die
-  (eco-01).
-- Three mutants of the tile survive and cannot be seen at the ports. Lane 6's
+- The top of the current RTL (commit baa06da) is not routed. Tile-17 was in
+  global routing, removing overflow in its extra iterations at about four
+  minutes each, when this commit was made; detailed routing, GDS, a whole
+  sign-off run with drc, and the own checks (clock insertion, link report,
+  flat timing, scan shift) are still to run on it. The likely cause of the
+  slow global route, the density of the staging gates at the band's west
+  end, has not been checked on the congestion map.
+- After the tree step of tile-17, setup misses by 3.6 ps on 2 paths at SS
+  (placement parasitics, own analysis), and the `core_clk` sinks spread from
+  566.8 to 710.4 ps (late arrivals, 5% derate included): over the window of
+  550 to 650 ps at the late end, and over 100 ps of skew. The two largest
+  taps hold 1,703 and 1,692 sinks and their own trees spread by up to 90 ps;
+  the SRAM clocks of `u_bank0` and `u_bank2` are the earliest sinks.
+- The top synthesizes to 38,327 cells against the bound of 36,000 (twice the
+  plan's 18,000). The six-line buffer and the one-hot event selects of the
+  staging units are the growth since synth-tile-01 (31,879). A select of the
+  line first and then of the event is estimated to save about 1,750 cells,
+  not enough alone; it is not built.
+- Hold at FF and the slew limit: on tile-15 hold missed by 10.6 ps on 16
+  scan-input paths and 5 pins exceeded the slew limit. The scripted ECO stage
+  on the routed database that `make signoff` should run after routing is not
+  written.
+- The transmit link ECO (`make tile-eco`) was written for tile-14 and is not
+  part of the flow (eco-01).
+- Three mutants of the tile survive and cannot be seen at the ports: lane 6's
   FIFO write register bit 60 stuck at 1 only acts on its hold path, which the
-  macro never writes, and the bit is reserved. The inverted write clock of
+  macro never writes, and the bit is reserved; the inverted write clock of
   `u_evf0` stores each word half a cycle early from the same register
-  outputs, which only a timed simulation could show (W5). Without its
+  outputs, which only a timed simulation could show (W5); without its
   asynchronous clear, lane 5's `pe_clk` reset synchronizer enters reset one
-  `pe_clk` edge late, inside the 8 reset cycles, while the lane's other
-  synchronizers hold its outputs at their reset values.
-- The top has 32,336 instances at floorplan against the planned 18,000
-  cells, and the lane 30,300 synthesized cells against 25,000; the causes are
-  not yet analysed.
-- Two changes to the plan (grouped clock gates, the shared line buffer)
-  await a review by reviewers outside the design work (doc/design_review.rst).
-- The weaknesses W1 to W3 and W5 to W7 of the design review.
+  `pe_clk` edge late, inside the 8 reset cycles. Lane mutant 24 (the
+  parameter copy repeating) shows only as the time a written parameter takes
+  to reach `pe_clk`, which the interface does not bound.
+- Design review findings still open: 22 (the 16-cycle bound holds only with
+  the lane FIFO empty, accepted), 28 and 29 (the `core_clk` spine's SRAM
+  clocks and hold at the FIFO write pins, to be measured on a routed tile),
+  and the weaknesses W1, W2, W5 and W6.
+- The hand-off views, the link timing sheet and the release note were built
+  and checked on tile-15 and lane-04 (handoff-01); they are to be rebuilt
+  from the final databases.
