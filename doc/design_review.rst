@@ -177,7 +177,7 @@ that covers them. A bench run is named by its ``+test`` argument.
 |     | not match the built one of 862.65 x 155.79 um. |          |                                                |                                |                  |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
 | 20  | The documents disagreed on where the staging   | high     | One placement region for the line buffer,      | Placement and sign-off timing  | to be measured   |
-|     | units and FIFO write sides stand. The routed   |          | staging and the write registers at the band's  | of tile-16                     | on tile-16       |
+|     | units and FIFO write sides stand. The routed   |          | staging and the write registers at the band's  | of tile-17                     | on tile-17       |
 |     | tile-15 placed them near x = 380 um, and its   |          | west end. Staging gets a select stage. Both    |                                |                  |
 |     | worst setup path, -161.3 ps at SS, ran from    |          | legs out of the region are budgeted at SS.     |                                |                  |
 |     | the line buffer through a lane's pairing to    |          |                                                |                                |                  |
@@ -250,8 +250,8 @@ run that covers them; "documents" marks a fix in the documents alone.
 |     | staging region in its floorplan and budgets.   |          | stands in the staging region, and its outputs  |                                |                  |
 |     |                                                |          | run along the band to the macro's write pins.  |                                |                  |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
-| 28  | The plan did not describe the ``core_clk``     | medium   | The plan describes the built tree: the spine   | tile-16 sign-off (clocks) and  | to be measured   |
-|     | spine or place the ``core_clk`` pin, and gave  |          | from the pin at the engine's east end, a       | ``make clock-insertion``       | on tile-16       |
+| 28  | The plan did not describe the ``core_clk``     | medium   | The plan describes the built tree: the spine   | tile-17 sign-off (clocks) and  | to be measured   |
+|     | spine or place the ``core_clk`` pin, and gave  |          | from the pin at the engine's east end, a       | ``make clock-insertion``       | on tile-17       |
 |     | each SRAM clock pin a leaf buffer beside the   |          | ``BUFx16f`` every 80 um at most, eight padded  |                                |                  |
 |     | nearest leaf driver. East of the region there  |          | taps, a chain of its own from its tap to each  |                                |                  |
 |     | is no ``core_clk`` register near the band, so  |          | ``core_clk`` SRAM clock pin with a ``BUFx16f`` |                                |                  |
@@ -259,8 +259,8 @@ run that covers them; "documents" marks a fix in the documents alone.
 |     | ``u_evf1`` to ``u_evf7``, unpadded.            |          | register insertion of 600 ps at SS where the   |                                |                  |
 |     |                                                |          | tree alone stays below it.                     |                                |                  |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
-| 29  | Hold at the ``u_evf0`` write pins was not      | medium   | A row in the plan's band budget, marked as an  | tile-16 sign-off (hold at FF   | to be measured   |
-|     | budgeted. With a write register's leaf at 560  |          | estimate: on tile-15's placement the FIFO      | and setup at SS on the write   | on tile-16       |
+| 29  | Hold at the ``u_evf0`` write pins was not      | medium   | A row in the plan's band budget, marked as an  | tile-17 sign-off (hold at FF   | to be measured   |
+|     | budgeted. With a write register's leaf at 560  |          | estimate: on tile-15's placement the FIFO      | and setup at SS on the write   | on tile-17       |
 |     | ps and the macro's tap at 640 ps, the short    |          | write clocks came 6 to 72 ps before their      | pins)                          |                  |
 |     | data path fails hold at FF by about 40 ps plus |          | taps' registers, so capture comes early, hold  |                                |                  |
 |     | the macro's hold time on about 60 pins.        |          | gains that offset and setup on the band leg    |                                |                  |
@@ -284,14 +284,14 @@ plan's clock gating. The shared line buffer that replaced the per-lane staging
 queues (the plan, section 3) was a second change to the plan. The plan's
 changes have now had their review by reviewers outside the design work,
 which gave faults 16 to 20. Fault 19 is fixed in the floorplans of lane-06
-and tile-16. Fault 20's region and select stage are built, and its timing
-waits for the sign-off run of tile-16.
+and tile-17. Fault 20's region and select stage are built, and its timing
+waits for the sign-off run of tile-17.
 
 The later changes, the six-line buffer with two-stage staging and the staging
 region with the ``core_clk`` spine, have had their review too (section 3,
 faults 21 to 29). Faults 21, 24, 26 and 27 are fixed in the documents. Fault
 22 is accepted. Faults 23 and 25 are fixed in the documents, and each leaves
-a bench case open. Faults 28 and 29 wait for the routed tile-16.
+a bench case open. Faults 28 and 29 wait for the routed tile-17.
 
 5. Weaknesses
 =============
@@ -333,7 +333,7 @@ given below.
           transmit wires spread by 103 ps.
    W7     The tree builder's ``core_clk`` leaf nets span up to 154 um,  the builder's tree was replaced by the
           and the SRAM clock pins hung on them after the tree reach     ``core_clk`` spine with padded taps;
-          64 um from their drivers. On the routed tile the sinks lie    routed figures in tile-16
+          64 um from their drivers. On the routed tile the sinks lie    routed figures in tile-17
           588 to 712 ps from the pin (skew 124.3 ps). Skew costs the
           worst setup path at sign-off 77 ps; its data path alone,
           from the line ring to a lane's write data, takes 1,066 ps.

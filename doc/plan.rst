@@ -30,7 +30,7 @@ at 80, about 282 cells a neuron, so 64 is built (run synth-lane-01). The first
 synthesis, with a clock gate on every word, gave 17,256 cells at 64 neurons
 and 19,922 at 80 (run lane-01), and 80 was built until the lane was
 synthesized again. The built lane, with the snapshot fix, synthesizes to
-25,896 cells (run lane-06) and the built top to 40,084 (run tile-16). The
+25,896 cells (run lane-06) and the built top to 38,327 (run tile-17). The
 sizes are given below, beside the specification's estimates. They are
 standard cells from synthesis with the flow's settings, flat, with the lanes
 and macros not counted at the top.
@@ -42,8 +42,8 @@ and macros not counted at the top.
    ==========================  ==================  =====================
    ``NEURONS``                 48 to 80            64
    Cells per lane              25,000              25,896
-   Cells at the top            18,000              40,084
-   Cells in the tile           218,000             247,252
+   Cells at the top            18,000              38,327
+   Cells in the tile           218,000             245,495
    SRAM macros                 13, all at the top  13, all at the top
    ==========================  ==================  =====================
 
@@ -51,9 +51,10 @@ The top exceeds the specification's bound of 36,000 cells, twice the planned
 18,000. It synthesized to 31,879 cells before the line buffer grew to six
 lines and staging got its select stage (run synth-tile-01). The six-line
 buffer and the one-hot event selects, three 24-way selects of 24 bits in each
-lane, account for most of the growth. A two-level select, first the line and
-then the event, would save an estimated 2,400 cells. It is not yet built, and
-the excess is open.
+lane, account for most of the growth (40,084 cells in run tile-16; the head
+mask and registered retire of run tile-17 brought it to 38,327). A two-level
+select, first the line and then the event, would save an estimated 1,750
+cells. It is not yet built, and the excess is open.
 
 The top's cells by unit are given below, from a synthesis that keeps every
 module (run synth-tile-01). It predates both changes above, so its line buffer
@@ -389,8 +390,8 @@ the region. Only the write registers' outputs cross the band, as wire and
 repeaters to each macro's write pins (section 10.6). The region reaches from
 the table's east side past ``u_evf0`` to the pin keep-out of ``u_evf1``.
 The floorplan script builds it from the placed macros and reports its area
-and registers: 4,151 um2 with 2,885 registers on the floorplan of run
-tile-16 (FLW-0949).
+and registers: 4,155 um2 with 2,942 registers on the floorplan of run
+tile-17 (FLW-0949).
 
 The engine fills the west end. It holds the receive and transmit logic, the
 decode, the table, the banks, the streamer and the register block. The link
@@ -561,7 +562,7 @@ just under 600 ps at the slow corner and added one root stage (31 ps). A
 later report of the late arrivals with the constraints' derate put the
 ``core_clk`` registers at 644 to 667 ps (5th to 95th percentile) and all
 ``core_clk`` sinks at 615 to 730 ps, the latest an SRAM clock pin. The
-routed figures come from run tile-16.
+routed figures will come from the first routed tile of the current RTL.
 
 With the transmit flops on one leaf, the transmit wires spread by 35.0 ps at
 SS on the routed tile (tile-15), inside the 40 ps allowed. The forwarded

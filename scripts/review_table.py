@@ -127,8 +127,8 @@ rows = [
  "The documents disagreed on where the staging units and FIFO write sides stand. The routed tile-15 placed them near x = 380 um, and its worst setup path, -161.3 ps at SS, ran from the line buffer through a lane's pairing to its write data, with a select tree of three buffers and the launch clock 118.9 ps late.",
  "high",
  "One placement region for the line buffer, staging and the write registers at the band's west end. Staging gets a select stage. Both legs out of the region are budgeted at SS.",
- "Placement and sign-off timing of tile-16",
- "to be measured on tile-16"),
+ "Placement and sign-off timing of tile-17",
+ "to be measured on tile-17"),
 ]
 
 # Review of the staging and clock changes
@@ -179,14 +179,14 @@ later_rows = [
  "The plan did not describe the ``core_clk`` spine or place the ``core_clk`` pin, and gave each SRAM clock pin a leaf buffer beside the nearest leaf driver. East of the region there is no ``core_clk`` register near the band, so one buffer would drive 80 to 600 um of wire to ``u_evf1`` to ``u_evf7``, unpadded.",
  "medium",
  "The plan describes the built tree: the spine from the pin at the engine's east end, a ``BUFx16f`` every 80 um at most, eight padded taps, a chain of its own from its tap to each ``core_clk`` SRAM clock pin with a ``BUFx16f`` every 60 um, and the root padded to a mean register insertion of 600 ps at SS where the tree alone stays below it.",
- "tile-16 sign-off (clocks) and ``make clock-insertion``",
- "to be measured on tile-16"),
+ "tile-17 sign-off (clocks) and ``make clock-insertion``",
+ "to be measured on tile-17"),
 ("29",
  "Hold at the ``u_evf0`` write pins was not budgeted. With a write register's leaf at 560 ps and the macro's tap at 640 ps, the short data path fails hold at FF by about 40 ps plus the macro's hold time on about 60 pins.",
  "medium",
  "A row in the plan's band budget, marked as an estimate: on tile-15's placement the FIFO write clocks came 6 to 72 ps before their taps' registers, so capture comes early, hold gains that offset and setup on the band leg loses it.",
- "tile-16 sign-off (hold at FF and setup at SS on the write pins)",
- "to be measured on tile-16"),
+ "tile-17 sign-off (hold at FF and setup at SS on the write pins)",
+ "to be measured on tile-17"),
 ]
 
 head = ("No.", "Failing case", "Severity", "Fix", "Covered by", "Result")
