@@ -29,3 +29,4 @@ lane-05,npe_lane,GDS (superseded by lane-06),pe_clk,48.2,0,,0,0,6982,25782,"NEUR
 lane-06,npe_lane,GDS,pe_clk,23.6,0,,0,0,6993,25896,"NEURONS 64 with the snapshot fix; final report slack"
 signoff-lane-03,npe_lane,sign-off: PASS,all,23.5,,11.8,,0,6993,25896,"routed lane of lane-06"
 tile-16,npe_tile,tree step repair (stopped),core_clk,-174.5,,,,,,40084,"staging select stage and six-line buffer; spine; placement -131.2 ps"
+tile-17,npe_tile,global route (overflow removal; stopped at the commit),core_clk,-3.6,,3.0,,,,38327,"registered retire and head mask; after the tree step, placement parasitics, own analysis; placement -6.7 ps"
