@@ -63,6 +63,8 @@ registers of the staging region and of lane 1's reset synchronizer.
 Global routing was still removing overflow in its extra iterations (11 of
 30 at 08:30, about four minutes each) when the session's work had to be
 committed. Detailed routing, the final report, GDS and sign-off of tile-17
-have not run. The staging region packs the staging gates densely, which is
-the likely cause of the slow overflow removal; the congestion map has not
-been read.
+have not run. The congestion map has not been read. The staging region's
+cell density is not high (0.36 and 0.39 of its two boxes' area after the tree
+step, from the placed cells' area), so the likely cause is the wiring inside
+it: every lane's select stage reads all 576 event bits of the six lines,
+about 4,600 connections from the buffer's word registers within the region.
