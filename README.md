@@ -159,8 +159,9 @@ The project needs these tools, all installed on the build machine:
   minutes each, when this commit was made; detailed routing, GDS, a whole
   sign-off run with drc, and the own checks (clock insertion, link report,
   flat timing, scan shift) are still to run on it. The likely cause of the
-  slow global route, the density of the staging gates at the band's west
-  end, has not been checked on the congestion map.
+  slow global route, the wiring of every lane's select stage to all 576
+  event bits of the line buffer inside the staging region, has not been
+  checked on the congestion map.
 - After the tree step of tile-17, setup misses by 3.6 ps on 2 paths at SS
   (placement parasitics, own analysis), and the `core_clk` sinks spread from
   566.8 to 710.4 ps (late arrivals, 5% derate included): over the window of
