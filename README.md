@@ -115,9 +115,10 @@ The test command, which CI runs through `.ci/run`, is
 It runs signoff's lock, design, bench, coverage and mutant checks on both
 levels side by side, the lane's flow through global placement with its flow,
 floorplan and chain checks, and signoff's early runs on the placed lane and
-the synthesized tile. It ends with a line `ci: N passed, N failed`. A clean
-clone of commit baa06da ran it in 21.2 minutes with `env -i` and an empty
-HOME (10 passed), while a tile run shared the machine.
+the synthesized tile. It ends with a line `ci: N passed, N failed`. Clean
+clones of commits baa06da and d4b3f83 ran it with `env -i` and an empty HOME
+in 21.2 and 24.7 minutes (10 passed each), while tile and lane runs shared
+the machine.
 
 `make signoff` builds both levels from the checkout to GDS (lane first, then
 its views, then the top), runs signoff whole on each level, runs the own
