@@ -194,7 +194,7 @@ The project needs these tools, all installed on the build machine:
   clocks and hold at the FIFO write pins, to be measured on a routed tile),
   and the weaknesses W1, W2, W5 and W6.
 - `signoff run signoff/npe_lane.toml --release` on lane-06 was started at
-  commit d4b3f83 and had passed 26 checks, drc and the bench among them, with
+  commit d4b3f83 and had passed 23 checks, drc and the bench among them, with
   gate simulation and mutants still running, when this commit was made; its
   verdict is not recorded. The top's release run has not been started.
 - The hand-off views, the link timing sheet and the release note were built
