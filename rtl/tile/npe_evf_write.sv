@@ -8,88 +8,49 @@ module npe_evf_write (
 
   input  logic        write,
   input  logic [63:0] word,
-  output logic        accept,
-  output logic        full,
-  output logic        empty,
+  input  logic [7:0]  wptr,
+  input  logic [7:0]  wptr_gray_in,
 
   output logic        mem_wen,
   output logic [6:0]  mem_waddr,
   output logic [63:0] mem_wdata,
 
   output logic [7:0]  wptr_gray,
-  output logic [8:0]  wevt_gray,
-  input  logic [7:0]  rptr_gray
+  output logic [8:0]  wevt_gray
 );
 
   // ==========================================================================
   // Word pointer
   // ==========================================================================
 
-  logic [7:0] wptr_q;
-  logic [7:0] wptr_next;
-  logic [7:0] wptr_gray_q;
+  // The pointer and the flags are kept beside the staging decision
+  // (npe_evf_flags). The Gray pointer goes out to the lane one cycle after
+  // the write register, in the cycle that the macro stores the word.
   logic [7:0] wptr_out_q;
-  logic [7:0] rptr_sync;
 
-  assign wptr_next = wptr_q + 8'd1;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      wptr_q      <= 8'd0;
-      wptr_gray_q <= 8'd0;
-    end else if (write) begin
-      wptr_q      <= wptr_next;
-      wptr_gray_q <= wptr_next ^ (wptr_next >> 1);
-    end
-  end
-
-  // The pointer goes out one cycle after the write register, in the cycle
-  // that the macro stores the word
   always_ff @(posedge clk) begin
     if (rst) begin
       wptr_out_q <= 8'd0;
     end else begin
-      wptr_out_q <= wptr_gray_q;
+      wptr_out_q <= wptr_gray_in;
     end
   end
 
-  npe_sync2 #(
-    .WIDTH (8)
-  ) u_rptr_sync (
-    .clk (clk),
-    .rst (rst),
-    .d   (rptr_gray),
-    .q   (rptr_sync)
-  );
-
-  // The word on its way in counts already, because staging decides a cycle
-  // ahead of the write
-  logic [7:0] wptr_next_gray;
-  logic [7:0] full_gray;
-
-  assign wptr_next_gray = wptr_next ^ (wptr_next >> 1);
-  assign full_gray      = {~rptr_sync[7:6], rptr_sync[5:0]};
-
-  assign full      = write ? wptr_next_gray == full_gray : wptr_gray_q == full_gray;
-  assign empty     = ~write & (wptr_gray_q == rptr_sync);
   assign wptr_gray = wptr_out_q;
 
   // ==========================================================================
   // Write register
   // ==========================================================================
 
-  logic        accept_q;
   logic        wen_q;
   logic [6:0]  waddr_q;
   logic [63:0] wdata_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      accept_q <= 1'b0;
-      wen_q    <= 1'b0;
+      wen_q <= 1'b0;
     end else begin
-      accept_q <= 1'b1;
-      wen_q    <= write;
+      wen_q <= write;
     end
   end
 
@@ -98,7 +59,7 @@ module npe_evf_write (
       waddr_q <= 7'd0;
       wdata_q <= 64'd0;
     end else if (write) begin
-      waddr_q <= wptr_q[6:0];
+      waddr_q <= wptr[6:0];
       wdata_q <= word;
     end
   end
@@ -106,10 +67,6 @@ module npe_evf_write (
   assign mem_wen   = wen_q;
   assign mem_waddr = waddr_q;
   assign mem_wdata = wdata_q;
-
-  // Taken from the reset itself as well, so the staging logic counts as
-  // discarded every event of the cycle in which the reset arrives
-  assign accept = accept_q & ~rst;
 
   // ==========================================================================
   // Events written

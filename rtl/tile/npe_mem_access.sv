@@ -142,10 +142,37 @@ module npe_mem_access (
     end
   end
 
+  // The counters are copied into registers beside the read mux every cycle,
+  // so that each counter's adder stays at its unit, and a counter read
+  // takes the cycle after the request to select among those copies with a
+  // core register. On tile-19 the staging units' discard counters were
+  // drawn toward this mux (-196.8 ps at SS after global routing), and the
+  // mux behind the held ref_clk address missed its crossing bound by 31.4
+  // ps (flat timing).
+  logic [15:0][31:0] counter_q;
+  logic              counter_read_q;
+  logic [3:0]        counter_index_q;
+
+  always_ff @(posedge clk) begin
+    counter_q <= counter;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      counter_read_q  <= 1'b0;
+      counter_index_q <= 4'd0;
+    end else begin
+      counter_read_q <= start & ~to_table & ~to_bank;
+      if (start) begin
+        counter_index_q <= request_addr[3:0];
+      end
+    end
+  end
+
   assign table_word = read_half_q ? pop_rdata[63:32] : pop_rdata[31:0];
   assign bank_line  = bank_rdata[read_bank_q];
   assign bank_word  = bank_line[32 * read_word_q +: 32];
-  assign finish     = capture_q | (granted & request_we) | (start & ~to_table & ~to_bank);
+  assign finish     = capture_q | (granted & request_we) | counter_read_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -174,8 +201,8 @@ module npe_mem_access (
         busy_q <= 1'b0;
         ack_q  <= ~ack_q;
       end
-      if (start && !to_table && !to_bank) begin
-        read_data_q <= counter[request_addr[3:0]];
+      if (counter_read_q) begin
+        read_data_q <= counter_q[counter_index_q];
       end else if (capture_q) begin
         read_data_q <= read_table_q ? table_word : bank_word;
       end

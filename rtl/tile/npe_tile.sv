@@ -308,6 +308,8 @@ module npe_tile #(
     logic            accept;
     logic            full;
     logic            empty;
+    logic [7:0]      wptr;
+    logic [7:0]      wptr_gray;
     logic [RING_LINES-1:0][3:0] pending;
 
     for (genvar slot = 0; slot < RING_LINES; slot++) begin : g_slot
@@ -333,20 +335,30 @@ module npe_tile #(
       .discard_count (lane_discard[lane])
     );
 
-    npe_evf_write u_write (
+    npe_evf_flags u_flags (
       .clk       (core_clk),
       .rst       (lane_core_rst[lane]),
       .write     (write),
-      .word      (word),
       .accept    (accept),
       .full      (full),
       .empty     (empty),
-      .mem_wen   (evf_wen[lane]),
-      .mem_waddr (evf_waddr[lane]),
-      .mem_wdata (evf_wdata[lane]),
-      .wptr_gray (evf_wptr_gray[lane]),
-      .wevt_gray (evf_wevt_gray[lane]),
+      .wptr      (wptr),
+      .wptr_gray (wptr_gray),
       .rptr_gray (evf_rptr_gray[lane])
+    );
+
+    npe_evf_write u_write (
+      .clk          (core_clk),
+      .rst          (lane_core_rst[lane]),
+      .write        (write),
+      .word         (word),
+      .wptr         (wptr),
+      .wptr_gray_in (wptr_gray),
+      .mem_wen      (evf_wen[lane]),
+      .mem_waddr    (evf_waddr[lane]),
+      .mem_wdata    (evf_wdata[lane]),
+      .wptr_gray    (evf_wptr_gray[lane]),
+      .wevt_gray    (evf_wevt_gray[lane])
     );
   end
 
