@@ -517,8 +517,8 @@ described below.
    ===============  =========================================================================
    Clock            Structure
    ===============  =========================================================================
-   ``core_clk``     enters on the north edge at the engine's east end, drops to the middle
-                    of the FIFO band and runs along it both ways as a spine with eight taps
+   ``core_clk``     enters on the north edge in the middle of the tile, drops to the middle
+                    of the FIFO band and runs along it both ways as a spine with 24 taps
    ``pe_clk[i]``    enters under lane i, feeds the lane's clock pin and, by a padded top
                     branch, the read clock of its FIFO macro
    ``rx_clk``       a short branch to the 42 capture flops, built to track the data paths,
@@ -539,14 +539,20 @@ clock, which puts the rising edge of ``tx_clk`` at the centre of the data
 launched on the rising edge of ``core_clk``. Its delay cells match the
 clock-to-output delay of the launch flops at both corners (section 10.2).
 
-The ``core_clk`` pin stands on the north edge at the engine's east end.
+The ``core_clk`` pin stands on the north edge in the middle of the tile.
 From it, a spine of ``BUFx16f`` repeaters, one every 80 um at most, drops to
 the middle of the FIFO band and runs along the band both ways to the ends of
-the core. Eight taps stand on the spine, one in the middle of each eighth of
-the tile's width, and each ``core_clk`` register hangs on the tap of its
-column. The tree builder's own tree split the tile into two halves that
-differed by 100 ps once routed (tile-15), and the worst setup path spanned
-both halves, so the spine replaces the builder's upper levels.
+the core. Twenty-four taps stand on the spine, one in the middle of each
+twenty-fourth of the tile's width, and each ``core_clk`` register hangs on
+the tap of its column. The tree builder's own tree split the tile into two
+halves that differed by 100 ps once routed (tile-15), and the worst setup
+path spanned both halves, so the spine replaces the builder's upper levels.
+With the pin at the engine's east end and eight taps (tile-19), the far east
+taps came up to 660 ps after the pin and the tree under the busiest tap
+spread over 106 ps; the pin in the middle halves the longest run of the
+spine, and with 24 taps no tap's own tree spread over more than 31 ps on
+tile-19's placement (scratch sessions of the tree step alone, SS, placement
+parasitics).
 
 The flow then builds the trees in these steps:
 
@@ -564,6 +570,11 @@ The flow then builds the trees in these steps:
 * The transmit flops and the forwarding cell's inverter share one leaf
   buffer in the link strip, fed from the nearest net that feeds leaf
   buffers of ``core_clk``.
+* Each buffer that the builder put under a tap is moved to the centre of
+  the pins it drives, the deepest first, since the builder lays its branch
+  points over the bounding box of the tap's sinks, most of which is lanes
+  and macros, and left buffers in the channels up to 60 um from their loads
+  (tile-19: 206.8 ps of clock slew at TT on 20 write-side registers).
 * Every tap is padded by a chain of buffers to the latest tap's mean
   register arrival.
 * ``core_clk`` gets a buffer chain at its root that brings the mean register

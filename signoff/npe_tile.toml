@@ -115,9 +115,9 @@ reason = "header bits 5 to 0 are reserved, and the tile decodes only the type in
 # can't see, so they come first, ahead of the top's own reset entries
 [[crossing]]
 scheme = "other"
-from   = ["u_transmit.spk_ack", "g_lane[*].u_write.wptr_gray", "g_lane[*].u_write.wevt_gray"]
+from   = ["u_transmit.spk_ack", "g_lane[*].u_write.wptr_gray", "g_lane[*].u_write.wevt_gray", "g_lane[*].u_write.shown_q[8]"]
 to     = ["u_lane*.spk_ack", "u_lane*.evf_wptr_gray", "u_lane*.evf_wevt_gray"]
-reason = "the acknowledge toggle and the FIFO's Gray counts go to two-flop synchronizers inside the lane, which its own run checks"
+reason = "the acknowledge toggle and the FIFO's Gray counts go to two-flop synchronizers inside the lane, which its own run checks; the top bit of the published event count is equal in its binary and Gray registers, which synthesis may merge under the binary register's name (tile-19, lane 7)"
 
 [[crossing]]
 scheme = "other"

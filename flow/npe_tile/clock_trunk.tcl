@@ -3,8 +3,8 @@
 # ==============================================================================
 
 # The trunk drops from the north pin to the middle of the FIFO band and runs
-# along it both ways, a spine of repeaters. Eight taps stand on it, one in
-# the middle of each column of the tile, and each register hangs on the tap
+# along it both ways, a spine of repeaters. Taps stand on it, one in the
+# middle of each column of the tile, and each register hangs on the tap
 # of its column. The tree builder then builds one tree under each tap, and
 # cts_branches.tcl pads every tap up to the latest one, so that neighbouring
 # registers on two taps are clocked alike. The builder's own tree had split
@@ -14,7 +14,14 @@
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set tap_count 8
+
+# Twenty-four taps. The builder's tree under one tap spreads the more, the
+# more registers it has: on tile-19's placement, at SS with placement
+# parasitics, the tap over the line buffer and staging units held 1,340
+# registers that came 352.1 to 458.7 ps after the pin; with 24 taps the
+# largest held 566 and spread 30.8 ps, and no tap more than 31 ps (scratch
+# sessions of the tree step alone). Padding then matches the taps.
+set tap_count 24
 
 # Hook scripts run inside a procedure, so what trunk_run reads is global
 set ::trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]

@@ -23,7 +23,10 @@ add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # x 33.83, and pdngen dropped its 52 rail vias (PDN-0195)
 add_pdn_stripe -grid tile -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.396
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+# M7 at half the pitch it had: at 10.8 um the FIFO macros dropped 15.5 mV
+# (2.21%, VSS 2.30%) between the chip's M8 straps 40 um apart, and the cells
+# beside them 8 to 9 mV (tile-19, signoff's ir check)
+add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4  -offset 2.0
 
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}

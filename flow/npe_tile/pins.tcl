@@ -73,13 +73,19 @@ tile_pin rst_rx_n west [expr { $next + 2 * $pitch }]
 tile_pin_row $transmit west [expr { $next + 6 * $pitch }] $pitch
 
 # ------------------------------------------------------------------------------
-# North edge: core_clk at the engine's east end, where its trunk divides
+# North edge: core_clk in the middle of the tile, where its trunk divides
 # ------------------------------------------------------------------------------
 
+# The trunk runs from the pin both ways along the band, so a pin in the
+# middle halves its longest run. At the engine's east end (x = 171 um) the
+# far east taps came 630 um of spine and up to 660 ps after the pin on
+# tile-19's placement (scratch sessions of the tree step alone), past the
+# 650 ps window.
 set north [concat rst_core_n core_clk scan_en \
   [tile_ports {scan_in\[1[6-9]\]}] [tile_ports {scan_in\[2[01]\]}] \
   [tile_ports {scan_out\[1[6-9]\]}] [tile_ports {scan_out\[2[01]\]}]]
-tile_pin_row $north north [expr { $engine_east - 2.0 }] 0.576
+set die_middle [expr { double([[$block getDieArea] xMax] + [[$block getDieArea] xMin]) / 2.0 / $dbu }]
+tile_pin_row $north north [expr { $die_middle - 0.576 }] 0.576
 
 # ------------------------------------------------------------------------------
 # South edge: register port under the engine, ref_clk beside the first lane
