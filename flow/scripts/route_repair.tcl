@@ -26,6 +26,11 @@ set route_repair_skip   [route_repair_setting ROUTE_REPAIR_SKIP ""]
 set route_repair_rounds [route_repair_setting ROUTE_REPAIR_ROUNDS 1]
 set route_repair_spef   $::env(RESULTS_DIR)/5_2_route_repair.spef
 
+# The route stage's session sets no cells apart, so the repair would use any:
+# on tile-19 it buffered a long wire with HB1xp67, which then drove 30.6 fF
+# at 509 ps of slew (signoff's electrical check) in the worst setup path
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Detailed route as it came
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
 
