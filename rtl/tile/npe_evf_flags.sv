@@ -1,5 +1,5 @@
 // ============================================================================
-// npe_evf_flags.sv : event FIFO write pointer, full and empty, beside staging
+// npe_evf_flags.sv : event FIFO full and empty, beside the staging decision
 // ============================================================================
 
 module npe_evf_flags (
@@ -11,26 +11,30 @@ module npe_evf_flags (
   output logic        full,
   output logic        empty,
 
-  output logic [7:0]  wptr,
-  output logic [7:0]  wptr_gray,
-  input  logic [7:0]  rptr_gray
+  input  logic [7:0]  rptr_sync
 );
 
-  // The staging decision reads full, empty and accept in the cycle it makes
-  // them count, so they are made here, beside it, from its own write and
-  // the read pointer's synchronizer. The write side by the FIFO macro takes
-  // the pointer from here and only registers the word. On tile-19 the flags
-  // came from the write side, up to 330 um away, and the decision's round
-  // trip to it missed setup at SS.
+  // The staging decision reads full, empty and accept in the cycle that it
+  // makes them count, so they are made here, beside it, and nothing that
+  // they are made from comes from far away in that cycle: this unit counts
+  // the words that staging writes itself, as the write side by the FIFO
+  // macro does, and takes the write side's synchronized read pointer into a
+  // register of its own. The flags then see the reader one cycle later than
+  // the write side does, which can only make the FIFO look fuller or less
+  // empty for that cycle; no word is lost and the fill still reaches every
+  // word. On tile-19 the flags came from the write side, up to 330 um away,
+  // and the decision's round trip to it missed setup at SS; on tile-21 the
+  // placer put a unit that shared the write side's pointer beside the write
+  // side again, since the pointer and the read pointer went there.
 
   // ==========================================================================
-  // Word pointer
+  // Words written, and the reader as seen a cycle later
   // ==========================================================================
 
   logic [7:0] wptr_q;
   logic [7:0] wptr_next;
   logic [7:0] wptr_gray_q;
-  logic [7:0] rptr_sync;
+  logic [7:0] rptr_q;
 
   assign wptr_next = wptr_q + 8'd1;
 
@@ -44,14 +48,13 @@ module npe_evf_flags (
     end
   end
 
-  npe_sync2 #(
-    .WIDTH (8)
-  ) u_rptr_sync (
-    .clk (clk),
-    .rst (rst),
-    .d   (rptr_gray),
-    .q   (rptr_sync)
-  );
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rptr_q <= 8'd0;
+    end else begin
+      rptr_q <= rptr_sync;
+    end
+  end
 
   // ==========================================================================
   // Flags
@@ -63,12 +66,10 @@ module npe_evf_flags (
   logic [7:0] full_gray;
 
   assign wptr_next_gray = wptr_next ^ (wptr_next >> 1);
-  assign full_gray      = {~rptr_sync[7:6], rptr_sync[5:0]};
+  assign full_gray      = {~rptr_q[7:6], rptr_q[5:0]};
 
-  assign full      = write ? wptr_next_gray == full_gray : wptr_gray_q == full_gray;
-  assign empty     = ~write & (wptr_gray_q == rptr_sync);
-  assign wptr      = wptr_q;
-  assign wptr_gray = wptr_gray_q;
+  assign full  = write ? wptr_next_gray == full_gray : wptr_gray_q == full_gray;
+  assign empty = ~write & (wptr_gray_q == rptr_q);
 
   // Taken from the reset itself as well, so the staging logic counts as
   // discarded every event of the cycle in which the reset arrives

@@ -8,34 +8,60 @@ module npe_evf_write (
 
   input  logic        write,
   input  logic [63:0] word,
-  input  logic [7:0]  wptr,
-  input  logic [7:0]  wptr_gray_in,
 
   output logic        mem_wen,
   output logic [6:0]  mem_waddr,
   output logic [63:0] mem_wdata,
 
   output logic [7:0]  wptr_gray,
-  output logic [8:0]  wevt_gray
+  output logic [8:0]  wevt_gray,
+  input  logic [7:0]  rptr_gray,
+  output logic [7:0]  rptr_sync
 );
 
   // ==========================================================================
   // Word pointer
   // ==========================================================================
 
-  // The pointer and the flags are kept beside the staging decision
-  // (npe_evf_flags). The Gray pointer goes out to the lane one cycle after
-  // the write register, in the cycle that the macro stores the word.
+  logic [7:0] wptr_q;
+  logic [7:0] wptr_next;
+  logic [7:0] wptr_gray_q;
   logic [7:0] wptr_out_q;
 
+  assign wptr_next = wptr_q + 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wptr_q      <= 8'd0;
+      wptr_gray_q <= 8'd0;
+    end else if (write) begin
+      wptr_q      <= wptr_next;
+      wptr_gray_q <= wptr_next ^ (wptr_next >> 1);
+    end
+  end
+
+  // The pointer goes out one cycle after the write register, in the cycle
+  // that the macro stores the word
   always_ff @(posedge clk) begin
     if (rst) begin
       wptr_out_q <= 8'd0;
     end else begin
-      wptr_out_q <= wptr_gray_in;
+      wptr_out_q <= wptr_gray_q;
     end
   end
 
+  npe_sync2 #(
+    .WIDTH (8)
+  ) u_rptr_sync (
+    .clk (clk),
+    .rst (rst),
+    .d   (rptr_gray),
+    .q   (rptr_sync)
+  );
+
+  // The full and empty flags are made beside the staging decision
+  // (npe_evf_flags), from its own count of the words it writes and this
+  // read pointer, which it takes into a register of its own
   assign wptr_gray = wptr_out_q;
 
   // ==========================================================================
@@ -59,7 +85,7 @@ module npe_evf_write (
       waddr_q <= 7'd0;
       wdata_q <= 64'd0;
     end else if (write) begin
-      waddr_q <= wptr[6:0];
+      waddr_q <= wptr_q[6:0];
       wdata_q <= word;
     end
   end

@@ -308,8 +308,7 @@ module npe_tile #(
     logic            accept;
     logic            full;
     logic            empty;
-    logic [7:0]      wptr;
-    logic [7:0]      wptr_gray;
+    logic [7:0]      rptr_sync;
     logic [RING_LINES-1:0][3:0] pending;
 
     for (genvar slot = 0; slot < RING_LINES; slot++) begin : g_slot
@@ -342,23 +341,21 @@ module npe_tile #(
       .accept    (accept),
       .full      (full),
       .empty     (empty),
-      .wptr      (wptr),
-      .wptr_gray (wptr_gray),
-      .rptr_gray (evf_rptr_gray[lane])
+      .rptr_sync (rptr_sync)
     );
 
     npe_evf_write u_write (
-      .clk          (core_clk),
-      .rst          (lane_core_rst[lane]),
-      .write        (write),
-      .word         (word),
-      .wptr         (wptr),
-      .wptr_gray_in (wptr_gray),
-      .mem_wen      (evf_wen[lane]),
-      .mem_waddr    (evf_waddr[lane]),
-      .mem_wdata    (evf_wdata[lane]),
-      .wptr_gray    (evf_wptr_gray[lane]),
-      .wevt_gray    (evf_wevt_gray[lane])
+      .clk       (core_clk),
+      .rst       (lane_core_rst[lane]),
+      .write     (write),
+      .word      (word),
+      .mem_wen   (evf_wen[lane]),
+      .mem_waddr (evf_waddr[lane]),
+      .mem_wdata (evf_wdata[lane]),
+      .wptr_gray (evf_wptr_gray[lane]),
+      .wevt_gray (evf_wevt_gray[lane]),
+      .rptr_gray (evf_rptr_gray[lane]),
+      .rptr_sync (rptr_sync)
     );
   end
 
