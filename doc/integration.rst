@@ -43,10 +43,10 @@ span along the edge measured from the die's south-west corner (tile-15,
    ``rst_rx_n``                             west   M4     1     y 60.588
    ``tx_data``, ``tx_clk``, ``tx_valid``,   west   M4     43    y 64.908 to 110.268    as receive, ``tx_clk`` at y 86.508
    ``tx_credit``
-   ``rst_core_n``, ``core_clk``,            north  M3     3     x 171.117 to 172.269   in that order, ``core_clk`` at
-   ``scan_en``                                                                         x 171.693
-   ``scan_in[21:16]``                       north  M3     6     x 172.845 to 175.725
-   ``scan_out[21:16]``                      north  M3     6     x 176.301 to 179.181
+   ``rst_core_n``, ``core_clk``,            north  M3     3     x 408.501 to 409.653   in that order, ``core_clk`` at
+   ``scan_en``                                                                         x 409.077, the middle of the edge
+   ``scan_in[21:16]``                       north  M3     6     x 410.229 to 413.109
+   ``scan_out[21:16]``                      north  M3     6     x 413.685 to 416.565
    ``reg_req``, ``reg_we``, ``reg_addr``,   south  M3     83    x 15.993 to 75.033     in that order
    ``reg_wdata``, ``reg_ack``,
    ``reg_rdata``
@@ -389,7 +389,7 @@ below (tile-15 and lane-04, from their floorplans).
    M6        top             straps 0.288 um wide at 5.4 um pitch, crossing the
                              lanes' M5 pins
    M7        top             straps 0.544 um wide, VSS and VDD 0.64 um apart,
-                             a pair every 10.8 um, the tile's supply pins
+                             a pair every 5.4 um, the tile's supply pins
    ========  ==============  =====================================================
 
 9.2 Chip straps and IR drop
@@ -398,7 +398,7 @@ below (tile-15 and lane-04, from their floorplans).
 For IR analysis the M7 straps are fed where the chip's M8 straps cross them.
 The analysis takes a VDD and VSS pair of M8 straps every 40 um: VDD at y = 20,
 60, 100 and 140 um and VSS at y = 22, 62, 102 and 142 um from the tile's
-south edge. With 80 M7 straps of each net that gives 320 feed points a net.
+south edge. With 151 M7 straps of each net that gives 604 feed points a net.
 The chip's M8 straps must keep that pitch and cross every M7 strap. The
 static drop inside the tile is limited to 3% per rail, shared as 2% at the top
 and 1% in a lane. The drop in the chip's own grid above M8 is not part of

@@ -327,11 +327,16 @@ The write side advances its word pointer when a word enters its write
 register. The Gray copy of the pointer loads at the same edge and goes out
 on ``evf_wptr_gray`` one cycle later, at the edge at which the macro stores
 the word, so the lane never sees a word before it is stored. The full and
-empty flags that staging reads count a word in staging's select stage as
-already written. Exactly one word can be in flight between the staging
-decision and the pointer, and the flags count it, so the full flag is exact:
-staging decides a word only when the FIFO has a free word for it, seen
-through the read pointer's synchronizer.
+empty flags that staging reads are made beside staging (``npe_evf_flags``):
+they count staging's own writes, with the word in staging's select stage as
+already written, against the write side's synchronized read pointer taken
+into one more register. Exactly one word can be in flight between the
+staging decision and the pointer, and the flags count it, so the FIFO never
+overflows: staging decides a word only when the FIFO has a free word for
+it. The flags see the reader one cycle later than the write side does, so
+for that cycle the FIFO can look fuller, or less empty, than it is; every
+word of the FIFO is still filled (the bench's stopped lane holds 256
+events).
 
 A published count moves by at most one, and so by one Gray bit, in each
 cycle of its clock. A word can add two events, so the written-event count
@@ -628,16 +633,16 @@ packet, so it sends lone events into empty FIFOs, over every phase between
 Without contention means that, from the moment the packet is at the receive
 pins until its first word is written, both of the following hold:
 
-* the FIFO of each lane that the packet's row reaches is empty as its write
-  side sees it, that is, the lane's read pointer synchronized into
-  ``core_clk`` equals the write pointer and no word for the lane is in
-  staging's select stage;
+* the FIFO of each lane that the packet's row reaches is empty as staging
+  sees it, that is, the lane's read pointer, synchronized into ``core_clk``
+  and registered beside staging, equals the count of words that staging has
+  written, and no word for the lane is in staging's select stage;
 * the streamer is idle: no earlier packet waits in the receive FIFO or the
   lookup, and no other row is being streamed or still has lines in the line
   buffer.
 
 With contention the bound does not apply. A lone event that finds the FIFO
-not empty, as its write side sees it, waits until the FIFO is empty or a
+not empty, as staging sees it, waits until the FIFO is empty or a
 partner or marker arrives (section 5.3). This includes a lone event that
 follows the previous packet's word to the lane while that word is still on
 its way in. The chip's tick barrier holds all the same, because a marker

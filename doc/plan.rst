@@ -267,8 +267,10 @@ Each unit is one module. The modules, their level and clock are given below.
    ``npe_line_ring``             top    ``core_clk``               six-line buffer shared by the lanes, lane masks
    ``npe_lane_stage``            top    ``core_clk``               staging decision and select, event pairing and
                                                                    discards, one per lane
+   ``npe_evf_flags``             top    ``core_clk``               full and empty flags beside staging, from its own
+                                                                   write count and the read pointer, one per lane
    ``npe_evf_write``             top    ``core_clk``               write register, word and event write counts,
-                                                                   full and empty flags, Gray counts, one per lane
+                                                                   read pointer synchronizer, Gray counts, one per lane
    ``npe_transmit``              top    ``core_clk``               spike channels round robin, packet build; each
                                                                    request and neuron is registered beside the
                                                                    round robin, and grant and pick are
@@ -793,7 +795,7 @@ lane's clock, both of which lie in the window of section 6.
 A packet must reach its first word in a lane FIFO at most 16 ``core_clk``
 cycles after it is at the receive pins, without contention, because the chip's
 tick barrier assumes it. Without contention is defined in *Kakisa-NPE tile:
-interface*, section 9: the lane FIFO is empty as its write side sees it, and
+interface*, section 9: the lane FIFO is empty as staging sees it, and
 the streamer is idle. The built pipeline takes the cycles below, from the
 ``rx_clk`` edge that captures the packet to the ``core_clk`` edge at which
 the macro stores the first word. The ``rx_clk`` cycles count as ``core_clk``
