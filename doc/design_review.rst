@@ -231,8 +231,12 @@ run that covers them; "documents" marks a fix in the documents alone.
 |     | if the pointer advances when the write         |          | register loads, and its Gray copy goes out one | lane filled to 256 events with | documents        |
 |     | register loads. Had it advanced at the macro   |          | cycle later, at the macro's write edge. The    | none lost                      |                  |
 |     | write, three decisions could each see 127      |          | flags count the word in the select stage, so   |                                |                  |
-|     | words and commit 129.                          |          | one word can be in flight and the full flag is |                                |                  |
-|     |                                                |          | exact. The interface states the rule.          |                                |                  |
+|     | words and commit 129.                          |          | one word can be in flight and no word is       |                                |                  |
+|     |                                                |          | committed without a free place. Since commit   |                                |                  |
+|     |                                                |          | 6144a98 the flags beside staging see the       |                                |                  |
+|     |                                                |          | reader one cycle late, which can only make the |                                |                  |
+|     |                                                |          | FIFO look fuller for that cycle. The interface |                                |                  |
+|     |                                                |          | states the rule.                               |                                |                  |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
 | 25  | A lone event is written into an empty FIFO,    | low      | The documents give 128 words of two slots: a   | documents                      | fixed in the     |
 |     | ``pe_clk`` stops before it is read, and 127    |          | word with a lone event or a lone marker leaves |                                | documents; a     |
@@ -252,13 +256,16 @@ run that covers them; "documents" marks a fix in the documents alone.
 |     |                                                |          | band from the staging unit to it.              |                                |                  |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
 | 28  | The plan did not describe the ``core_clk``     | medium   | The plan describes the built tree: the spine   | tile-19 sign-off (clocks) and  | open: see        |
-|     | spine or place the ``core_clk`` pin, and gave  |          | from the pin at the engine's east end, a       | ``make clock-insertion``       | signoff-tile-03  |
-|     | each SRAM clock pin a leaf buffer beside the   |          | ``BUFx16f`` every 80 um at most, eight padded  |                                | and the clock    |
-|     | nearest leaf driver. East of the region there  |          | taps, a chain of its own from its tap to each  |                                | insertion of     |
-|     | is no ``core_clk`` register near the band, so  |          | ``core_clk`` SRAM clock pin with a ``BUFx16f`` |                                | tile-19          |
-|     | one buffer would drive 80 to 600 um of wire to |          | every 60 um, and the root padded to a mean     |                                |                  |
-|     | ``u_evf1`` to ``u_evf7``, unpadded.            |          | register insertion of 600 ps at SS where the   |                                |                  |
-|     |                                                |          | tree alone stays below it.                     |                                |                  |
+|     | spine or place the ``core_clk`` pin, and gave  |          | from the pin in the middle of the north edge   | ``make clock-insertion``       | signoff-tile-03  |
+|     | each SRAM clock pin a leaf buffer beside the   |          | (at the engine's east end until tile-21), a    |                                | and the clock    |
+|     | nearest leaf driver. East of the region there  |          | ``BUFx16f`` every 80 um at most, 24 padded     |                                | insertion of     |
+|     | is no ``core_clk`` register near the band, so  |          | taps (8 until tile-21) with the builder's      |                                | tile-19          |
+|     | one buffer would drive 80 to 600 um of wire to |          | buffers moved to their loads, a chain of its   |                                |                  |
+|     | ``u_evf1`` to ``u_evf7``, unpadded.            |          | own from its tap to each ``core_clk`` SRAM     |                                |                  |
+|     |                                                |          | clock pin with a ``BUFx16f`` every 60 um, and  |                                |                  |
+|     |                                                |          | the root padded to a mean register insertion   |                                |                  |
+|     |                                                |          | of 600 ps at SS where the tree alone stays     |                                |                  |
+|     |                                                |          | below it.                                      |                                |                  |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
 | 29  | Hold at the ``u_evf0`` write pins was not      | medium   | A row in the plan's band budget, marked as an  | tile-19 sign-off (hold at FF   | open: see        |
 |     | budgeted. With a write register's leaf at 560  |          | estimate: on tile-15's placement the FIFO      | and setup at SS on the write   | signoff-tile-03  |
