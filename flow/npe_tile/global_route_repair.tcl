@@ -15,20 +15,6 @@ detailed_placement
 global_route -end_incremental
 
 # ------------------------------------------------------------------------------
-# Setup
-# ------------------------------------------------------------------------------
-
-# The tree step repairs setup with placement parasitics only. On tile-19 the
-# routed paths then carried weak gates on long wires (an AND5x1 and an AO32x1
-# at 0.27 to 0.31 ns of slew in the worst path at SS, signoff-tile-03), which
-# the global routes show and a repair on them can size or buffer.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing_helper -setup -skip_last_gasp
-detailed_placement
-global_route -end_incremental
-
-# ------------------------------------------------------------------------------
 # Hold
 # ------------------------------------------------------------------------------
 
