@@ -48,9 +48,20 @@ proc route_repair_extract { spef } {
   }
 }
 
-# Worst hold and setup, slew and capacitance counts
-proc route_repair_misses { } {
+# Worst hold and setup, slew and capacitance counts. The ports that the
+# repair leaves out are left out of the hold figure too: on tile-19 the
+# transmit outputs (-229.7 ps, centred by the link ECO) set it, so the
+# repair and its 50-minute detailed route ran whatever the rest showed.
+proc route_repair_misses { skip } {
+  set skipped {}
+  if { $skip != "" } {
+    set skipped [get_ports $skip]
+    set_false_path -hold -to $skipped
+  }
   set hold  [sta::worst_slack_cmd min]
+  if { $skipped != {} } {
+    unset_path_exceptions -hold -to $skipped
+  }
   set setup [sta::worst_slack_cmd max]
   set slew  [sta::max_slew_violation_count]
   set cap   [sta::max_capacitance_violation_count]
@@ -87,7 +98,7 @@ set_propagated_clock [all_clocks]
 
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   route_repair_extract $route_repair_spef
-  set before [route_repair_misses]
+  set before [route_repair_misses $route_repair_skip]
   route_repair_report "round $round, routed" $before
   lassign $before hold setup slew cap
   if { [sta::time_sta_ui $hold] >= $route_repair_margin && $slew == 0 && $cap == 0 } {
@@ -159,4 +170,4 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
 }
 
 route_repair_extract $route_repair_spef
-route_repair_report "after repair" [route_repair_misses]
+route_repair_report "after repair" [route_repair_misses $route_repair_skip]
