@@ -5,6 +5,13 @@
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
+# An output port has no slew limit of its own, so repair left the scan outputs
+# of the receive and register chains, whose last flops stand at the west end
+# 400 um from their pins in the middle of the north edge, unbuffered (tile-22:
+# 79 fF at 1,284 ps of slew on scan_out[20]). The cells' limit holds for the
+# ports too.
+set_max_transition 320 [all_outputs]
+
 # ------------------------------------------------------------------------------
 # Slew and capacitance
 # ------------------------------------------------------------------------------

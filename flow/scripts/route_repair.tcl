@@ -96,6 +96,10 @@ proc route_repair_signatures { } {
 
 set_propagated_clock [all_clocks]
 
+# The cells' slew limit holds for the output ports too, as in the global route
+# stage's repair (flow/npe_tile/global_route_repair.tcl)
+set_max_transition 320 [all_outputs]
+
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   route_repair_extract $route_repair_spef
   set before [route_repair_misses $route_repair_skip]
