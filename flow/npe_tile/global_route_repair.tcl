@@ -17,6 +17,47 @@ set_max_transition 320 [all_outputs]
 # ------------------------------------------------------------------------------
 
 global_route -start_incremental
+
+# The repair does not buffer a net whose load is a port, so a scan output whose
+# driver stands more than 100 um from its pin gets a buffer at the pin, and
+# the wire then runs between two cells, which the repair buffers
+set port_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set port_block  [ord::get_db_block]
+set port_dbu    [$port_block getDbUnitsPerMicron]
+foreach bterm [$port_block getBTerms] {
+  if { ![string match scan_out* [$bterm getName]] } {
+    continue
+  }
+  set port_net [$bterm getNet]
+  set driver ""
+  foreach iterm [$port_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver == "" } {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+  set cell_box [[$driver getInst] getBBox]
+  set distance [expr { (abs(([$cell_box xMin] + [$cell_box xMax]) / 2 - $pin_x) + abs(([$cell_box yMin] + [$cell_box yMax]) / 2 - $pin_y)) / double($port_dbu) }]
+  if { $distance <= 100.0 } {
+    continue
+  }
+  regexp {\[(\d+)\]} [$bterm getName] -> bit
+  set cell [odb::dbInst_create $port_block $port_master "scan_out_pin_buffer_$bit"]
+  $cell setLocation $pin_x [expr { $pin_y - 2000 }]
+  $cell setPlacementStatus PLACED
+  set inner [odb::dbNet_create $port_block "scan_out_inner_$bit"]
+  $driver disconnect
+  $driver connect $inner
+  [$cell findITerm A] connect $inner
+  [$cell findITerm Y] connect $port_net
+  utl::info FLW 970 [format "global_route_repair: %s buffered at its pin, its driver %.1f um away" [$bterm getName] $distance]
+}
+global_connect
 repair_design_helper
 detailed_placement
 global_route -end_incremental
