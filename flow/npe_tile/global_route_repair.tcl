@@ -21,7 +21,6 @@ global_route -start_incremental
 # The repair does not buffer a net whose load is a port, so a scan output whose
 # driver stands more than 100 um from its pin gets a buffer at the pin, and
 # the wire then runs between two cells, which the repair buffers
-set port_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set port_block  [ord::get_db_block]
 set port_dbu    [$port_block getDbUnitsPerMicron]
 foreach bterm [$port_block getBTerms] {
@@ -47,14 +46,11 @@ foreach bterm [$port_block getBTerms] {
     continue
   }
   regexp {\[(\d+)\]} [$bterm getName] -> bit
-  set cell [odb::dbInst_create $port_block $port_master "scan_out_pin_buffer_$bit"]
-  $cell setLocation $pin_x [expr { $pin_y - 2000 }]
-  $cell setPlacementStatus PLACED
-  set inner [odb::dbNet_create $port_block "scan_out_inner_$bit"]
-  $driver disconnect
-  $driver connect $inner
-  [$cell findITerm A] connect $inner
-  [$cell findITerm Y] connect $port_net
+  # Through the resizer, which keeps the parasitics' state; edited in odb
+  # alone, the repair below stopped with EST-0104 (tile-22)
+  insert_buffer -net [get_nets -of_objects [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]] \
+    -buffer_cell BUFx4f_ASAP7_75t_R -location [list [expr { $pin_x / double($port_dbu) }] [expr { $pin_y / double($port_dbu) - 2.0 }]] \
+    -buffer_name scan_out_pin_buffer_$bit -net_name scan_out_inner_$bit
   utl::info FLW 970 [format "global_route_repair: %s buffered at its pin, its driver %.1f um away" [$bterm getName] $distance]
 }
 global_connect
