@@ -390,21 +390,33 @@ The line buffer (``u_ring``), the eight staging units
 (``g_lane[i].u_write``) are placed by the placer, without a region. The
 buffer comes to the middle of the band's western half, the staging units
 beside it, and each write side beside its own FIFO macro, as the table below
-gives for the placement of run tile-19. The staging decision, which updates
+gives for the placement of run tile-22. The staging decision, which updates
 the line buffer in its own cycle, therefore stays short, and the write data
-cross the band from the staging unit to the write register.
+cross the band from the staging unit to the write register. Each lane's
+FIFO flags unit (``g_lane[i].u_flags``), which the decision reads in the
+same cycle, is moved after global placement to the middle of its staging
+unit's registers with its far gates (``flow/npe_tile/flags_place.tcl``),
+since the placer put it beside the write side, where more of its nets run
+(tile-21, tile-22 before the move).
 
-.. table:: Placement of the buffer, staging and write sides (tile-19, x in um)
+.. table:: Placement of the buffer, staging, flags and write sides (tile-22, x in um)
 
    ==========================  =========  ================  =========
    Unit                        Registers  Median x          10th to 90th percentile
    ==========================  =========  ================  =========
-   ``u_ring``                  790        377               327 to 397
-   ``g_lane[0].u_stage``       107        318               148 to 373
-   ``g_lane[7].u_stage``       107        410               142 to 426
-   ``g_lane[0].u_write``       126        203               182 to 207
-   ``g_lane[7].u_write``       126        742               474 to 751
+   ``u_ring``                  790        376               333 to 409
+   ``g_lane[0].u_stage``       107        320               169 to 377
+   ``g_lane[0].u_flags``       24         320               319 to 322
+   ``g_lane[0].u_write``       125        203               179 to 207
+   ``g_lane[7].u_stage``       107        409               158 to 420
+   ``g_lane[7].u_flags``       24         409               407 to 409
+   ``g_lane[7].u_write``       125        743               460 to 752
    ==========================  =========  ================  =========
+
+The staging units' lower percentile lies in the engine: the placer put
+their discard counters beside the counter registers of ``u_mem_access``,
+which read them, and each counter adds its staging unit's registered
+discard count across the band.
 
 Runs tile-17 and tile-18 held these registers in one region at the
 band's west end, on both sides of ``u_evf0``. The placer drew about 7,000 of
