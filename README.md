@@ -95,6 +95,8 @@ names its reason in its commit, as listed below.
 | baa06da | line retired from registered state, oldest line found by a head mask | placement of tile-16 (-131.2 ps on the staging loop) |
 | d942454 | staging's event read in two levels, line then event, proved equal to the one-level read | global route of tile-17 stuck in overflow around the staging region; 38,327 cells at the top against 36,000 |
 | 0a7ed3b | the written-count assertion kept from Icarus; the two-level read through one-index variables | `make fourstate` failed to compile (own checks of tile-19) |
+| ca2cc3b | FIFO flags unit beside staging; core counters registered at the counter read mux, whose read takes a cycle more | tile-19 extracted at SS: the decision's round trip to the write side, the discard counters drawn to the mux (-196.8 ps), the register read bound (-31.4 ps) |
+| 6144a98 | the flags unit counts staging's writes itself and registers the synchronized read pointer; the write side keeps its own pointer | tile-21's placement put the flags unit beside the write side again (-230.0 ps at the start of placement repair) |
 
 ## Layout of the repository
 
