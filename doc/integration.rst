@@ -5,14 +5,16 @@ Kakisa-NPE tile: integration notes
 1. Tile
 =======
 
-``npe_tile`` is a hard block of 862.650 x 155.790 um (tile-15). It contains
+``npe_tile`` is a hard block of 818.154 x 147.960 um (tile-22; tile-15 was
+862.650 x 155.790 um before the lane shrank to 64 neurons). It contains
 eight copies of the hardened lane ``npe_lane`` and 13 SRAM macros, and the
 chip carries 24 tiles. The tile has one supply and routes on M1 to M7. Its
 ports, formats and registers are specified in *Kakisa-NPE tile: interface*.
 This document gives what the chip must provide and what it receives. Every
-figure names the run it comes from. Figures of the lane come from lane-04 and
-its sign-off run signoff-lane-02, figures of the top from tile-15 and its
-sign-off run signoff-tile-02. They will change with the final run.
+figure names the run it comes from. Many figures still come from lane-04 and
+its sign-off run signoff-lane-02, and from tile-15 and its sign-off run
+signoff-tile-02; the outline, the north pins and the power grid are those of
+tile-22. The rest will change with the final run.
 
 The SRAM macros are the platform's fake SRAMs. They have a typical timing
 view only and no layout, so every figure that rests on a macro is marked as
@@ -29,9 +31,10 @@ Every signal pin lies on the die edge, 0.270 um deep. West pins are M4
 shapes of 0.270 x 0.024 um on the M4 track grid, north and south pins M3
 shapes of 0.018 x 0.270 um. The pins are grouped below by interface, with the
 span along the edge measured from the die's south-west corner (tile-15,
-``npe_tile_pins.txt`` of ``make handoff``).
+``npe_tile_pins.txt`` of ``make handoff``; the north pins from tile-22's
+floorplan, pin centres).
 
-.. table:: Pin map of the tile (tile-15)
+.. table:: Pin map of the tile (tile-15; north edge tile-22)
 
    =======================================  =====  =====  ====  =====================  ==================================
    Pins                                     Edge   Layer  Pins  Span along the edge    Order
@@ -374,7 +377,7 @@ used.
 
 The tile has one supply, VDD and VSS. Its supply pins are its M7 straps,
 which run over the whole height of the tile. The grid's layers are given
-below (tile-15 and lane-04, from their floorplans).
+below (tile-22 and lane-04, from their floorplans).
 
 .. table:: Power grid layers
 
