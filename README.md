@@ -137,8 +137,8 @@ its views, then the top), runs signoff whole on each level, runs the own
 checks, writes the hand-off views and sums up the verdicts. It has not yet
 run from a clean checkout end to end; its stages ran one at a time. The lane
 took 71 minutes to GDS and views (lane-07) and its whole sign-off run 34
-minutes; tile-22 took about 3.2 hours from synthesis to GDS when run
-straight through (placement 23 minutes, tree step 21, global route 26,
+minutes; tile-22 took about 2.5 hours of run time from synthesis to GDS when
+counted stage by stage (placement 23 minutes, tree step 21, global route 26,
 detailed route 56 on 14 threads, fill, report and GDS 10), without the
 route repair, which took 50 minutes more on tile-19.
 Other targets:
