@@ -293,15 +293,19 @@ queues (the plan, section 3) was a second change to the plan. The plan's
 changes have now had their review by reviewers outside the design work,
 which gave faults 16 to 20. Fault 19 is fixed in the floorplans of lane-06
 and tile-17. For fault 20 the select stage is built; its region timed but
-did not route and was dropped, and the top placed without it misses setup
-at SS by 259.3 ps (signoff-tile-03).
+did not route and was dropped, and the top placed without it missed setup
+at SS by 259.3 ps (signoff-tile-03). With each FIFO's flags beside its
+staging unit and a trunk of 24 taps from a pin in the middle, the staging
+loop met after the tree step, and the top misses setup at SS by 235.9 ps
+across trunk taps (tile-22, signoff-tile-05).
 
 The later changes, the six-line buffer with two-stage staging and the staging
 region with the ``core_clk`` spine, have had their review too (section 3,
 faults 21 to 29). Faults 21, 24, 26 and 27 are fixed in the documents. Fault
 22 is accepted. Faults 23 and 25 are fixed in the documents, and each leaves
-a bench case open. Faults 28 and 29 were measured on the routed tile-19:
-hold passes at the FIFO write pins, and the ``core_clk`` window does not.
+a bench case open. Faults 28 and 29 were measured on the routed tile-19 and
+tile-22: hold passes at the FIFO write pins, and the ``core_clk`` window does
+not (tile-22: 564.1 to 683.2 ps, skew 119.0 ps).
 
 5. Weaknesses
 =============
