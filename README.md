@@ -218,7 +218,8 @@ The project needs these tools, all installed on the build machine:
   holds only with the lane FIFO empty, accepted), 28 and 29 (the spine's
   window and hold at the FIFO write pins), and the weaknesses W1, W2, W5
   and W6.
-- The hand-off views and the link timing sheet were last built from tile-19
-  and lane-07 (handoff-02); they have not been rebuilt from tile-22. The
-  integration notes give tile-22's outline, north pins and grid, and
-  tile-15's figures elsewhere; the draft release note is not updated.
+- The hand-off views and the link timing sheet were built from tile-22 and
+  lane-07 (handoff-03: 22 files, read-back check passed), from a top that is
+  not signed off. The integration notes give tile-22's outline, north pins
+  and grid, and tile-15's figures elsewhere; the draft release note is not
+  updated.
