@@ -25,8 +25,9 @@ misses setup at SS by 235.9 ps; every other check of its sign-off run passes
 except the slew limit (55 pins at SS, with the route repair left out of this
 run) and drc, which was not run (signoff-tile-05). The figures come from the
 runs named in each row: tile-22 from the RTL of commit 6144a98 and the flow
-of commit f1ade1a; the later commits change the route repair's hold trigger
-(not run) and documents, records and `signoff/pending`.
+of commit f1ade1a, with the route repair left out (`ROUTE_REPAIR=0`); the
+later commits change only documents, records, the review table's script and
+`signoff/pending`.
 
 - Closed: the lane passes sign-off in a whole run and in release runs
   (signoff-lane-04, signoff-lane-06). The outlines meet the specification's
@@ -68,7 +69,7 @@ typical-only views, derated by 10%, and is an estimate.
 | Tile outline and channels | at most 123,000 um2, channels at most 12 um, M1 to M7 | die 818.154 x 147.960 um (121,054 um2), channels 10.044 um | tile-22 |
 | SLVT share | at most 25% | lane 3.14%, top 5.78% (routed) | lane-07, tile-22 |
 | Scan chains | within one domain, as planned | lane 2 chains; top 4 `core_clk`, 1 `rx_clk`, 1 `ref_clk` | lane-07, tile-22 |
-| Scan shift simulation | every chain shifts | lane: both chains pass (lane-07); top: its routed netlist compiles in neither Verilator nor Icarus (tap net names, fixed at the current commit, not rerun) | lane-07, tile-19 |
+| Scan shift simulation | every chain shifts | lane: both chains pass (lane-07); top: all 22 chains of the routed tile, with the routed lanes linked in, pass (Icarus, 0 mismatches) | lane-07, tile-22 |
 | Four-state simulation | no control output unknown after reset | tile and lane pass, 21 outputs | `make fourstate` at 0a7ed3b |
 | Events into lane FIFOs per `core_clk` cycle | at least 3.8 | 4.000 spread over all lanes; 4.000 with lane-sorted rows | CI, signoff-lane-04 |
 | Lane events per `pe_clk` cycle, one neuron back to back | at least 0.98 | 1.000 | CI |
@@ -76,7 +77,7 @@ typical-only views, derated by 10%, and is an estimate.
 | Coverage, lines and branches | at least 90% | tile 99.82% and 99.80%, lane 99.55% and 99.57% | CI |
 | Mutants caught | 85% of 30, 70% of 20 | tile 93.3%, 95.0%; lane 90%, 100% | CI |
 | Cells at the top (plan 18,000) | at most 36,000 synthesized | 32,910 synthesized | signoff-tile-05 |
-| Flat timing, both netlists and SPEF | setup and hold not negative | func SS: `core_clk` setup -259.3 ps, the register read bound -31.4 ps, `pe_clk0` to `pe_clk7` +4.8 to +5.8 ps; hold at least +2.5 ps; 1 unconstrained endpoint (the `tx_clk` port) in each session | tile-19, lane-07 (`make flat-timing`) |
+| Flat timing, both netlists and SPEF | setup and hold not negative | func SS: `core_clk` setup -235.9 ps, the register read bound met; func FF passes; the shift sessions had not finished at this commit (tile-19: the read bound -31.4 ps) | tile-22, lane-07 (`make flat-timing`) |
 | Top IR drop | at most 2% (the top's share) | 1.61% (11.3 mV), with M7 straps at 5.4 um; tile-19 with M7 at 10.8 um: VDD 2.21%, VSS 2.30% | signoff-tile-05, signoff-tile-04 |
 | Top DRC and LVS | clean | lvs passes; drc not run on tile-22 (session time) | signoff-tile-05 |
 
@@ -190,9 +191,9 @@ The project needs these tools, all installed on the build machine:
   longer counts the transmit outputs it skips (commit 6feefb4, not yet run).
 - drc on the top's final database was not run: it takes about an hour on 8
   threads. The drc run on tile-19 did not finish either.
-- Flat timing and the top's scan shift simulation on tile-22 had not
-  finished when this commit was made; on tile-19 flat timing failed
-  (`core_clk` -259.3 ps, the register read bound -31.4 ps).
+- Flat timing on tile-22: `core_clk` setup -235.9 ps at SS in `func` (the
+  register read bound, -31.4 ps on tile-19, now met; `func` at FF passes);
+  its `shift` sessions had not finished when this commit was made.
 - The route repair's detailed route sweeps the whole tile again (50 minutes
   for 16 cells on tile-19), and run alone from its checkpoint in a new
   session (`make tile-route-repair`) the router started from scratch; that
