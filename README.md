@@ -77,7 +77,7 @@ typical-only views, derated by 10%, and is an estimate.
 | Coverage, lines and branches | at least 90% | tile 99.82% and 99.80%, lane 99.55% and 99.57% | CI |
 | Mutants caught | 85% of 30, 70% of 20 | tile 93.3%, 95.0%; lane 90%, 100% | CI |
 | Cells at the top (plan 18,000) | at most 36,000 synthesized | 32,910 synthesized | signoff-tile-05 |
-| Flat timing, both netlists and SPEF | setup and hold not negative | func SS: `core_clk` setup -235.9 ps, the register read bound met; func FF passes; the shift sessions had not finished at this commit (tile-19: the read bound -31.4 ps) | tile-22, lane-07 (`make flat-timing`) |
+| Flat timing, both netlists and SPEF | setup and hold not negative | func SS: `core_clk` setup -235.9 ps, the register read bound met; func FF, shift SS and shift FF pass, hold at least +2.5 ps; 1 unconstrained endpoint (the `tx_clk` port) in each session. Read from the four sessions' logs: the check's summary was cut short by a second run of it started beside it | tile-22, lane-07 (`make flat-timing`) |
 | Top IR drop | at most 2% (the top's share) | 1.61% (11.3 mV), with M7 straps at 5.4 um; tile-19 with M7 at 10.8 um: VDD 2.21%, VSS 2.30% | signoff-tile-05, signoff-tile-04 |
 | Top DRC and LVS | clean | lvs passes; drc not run on tile-22 (session time) | signoff-tile-05 |
 
@@ -192,8 +192,10 @@ The project needs these tools, all installed on the build machine:
 - drc on the top's final database was not run: it takes about an hour on 8
   threads. The drc run on tile-19 did not finish either.
 - Flat timing on tile-22: `core_clk` setup -235.9 ps at SS in `func` (the
-  register read bound, -31.4 ps on tile-19, now met; `func` at FF passes);
-  its `shift` sessions had not finished when this commit was made.
+  register read bound, -31.4 ps on tile-19, now met); `func` at FF and both
+  `shift` sessions pass. The figures are read from the four sessions' logs,
+  since a second run of the check, started beside the first, cut its summary
+  short; a clean run of `make flat-timing` is still to be recorded.
 - The route repair's detailed route sweeps the whole tile again (50 minutes
   for 16 cells on tile-19), and run alone from its checkpoint in a new
   session (`make tile-route-repair`) the router started from scratch; that
