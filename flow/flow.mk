@@ -132,28 +132,43 @@ tile-grt: lane-abstract
 tile-route: lane-abstract
 	$(call orfs,npe_tile,route)
 
-# The route stage, then the threshold-voltage swaps on its extracted wires,
-# then fill, final report and GDS from the swapped database
+# The route stage, then threshold-voltage swaps on its extracted wires, the
+# design, hold and clock repair with a detailed route of the nets it changed,
+# swaps again on the repaired wires, and fill, final report and GDS
 tile-final: lane-abstract
 	$(call orfs,npe_tile,grt)
 	$(call orfs,npe_tile,do-5_2_route)
 	$(MAKE) --no-print-directory tile-route-swap
+	$(MAKE) --no-print-directory tile-route-repair
+	$(MAKE) --no-print-directory tile-route-swap ROUTE_SWAP_SOURCE=5_2_route_eco.odb \
+	  ROUTE_SWAP_TARGET=5_2_route.odb ROUTE_SWAP_NAME=5_2_route_eco_swaps
 	$(call orfs,npe_tile,do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
 
-# Setup swaps on the routed checkpoint, picked in one session and made in a
+# Setup swaps on a routed checkpoint, picked in one session and made in a
 # second (flow/scripts/route_vt_swap.tcl)
-tile-route-swap:
-	test -s $(TILE_RESULTS)/5_2_route_drt.odb
-	export ROUTE_SWAP_STEP=pick; \
-	  $(call orfs,npe_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_vt_swap.tcl RUN_LOG_NAME_STEM=5_2_route_swap_pick)
-	export ROUTE_SWAP_STEP=apply; \
-	  $(call orfs,npe_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_vt_swap.tcl RUN_LOG_NAME_STEM=5_2_route_swap_apply)
+ROUTE_SWAP_SOURCE ?= 5_2_route_drt.odb
+ROUTE_SWAP_TARGET ?= 5_2_route_vt.odb
+ROUTE_SWAP_NAME   ?= 5_2_route_swaps
+ROUTE_SWAP_ARGS    = ROUTE_SWAP_SOURCE=$(ROUTE_SWAP_SOURCE) ROUTE_SWAP_TARGET=$(ROUTE_SWAP_TARGET) \
+                     ROUTE_SWAP_NAME=$(ROUTE_SWAP_NAME)
 
-# The route stage's repair of the routed database alone, again from its
-# checkpoint (5_2_route_drt.odb); make tile-final then goes on from it
+tile-route-swap:
+	test -s $(TILE_RESULTS)/$(ROUTE_SWAP_SOURCE)
+	$(call orfs,npe_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_vt_swap.tcl \
+	  RUN_LOG_NAME_STEM=$(ROUTE_SWAP_NAME)_pick ROUTE_SWAP_STEP=pick $(ROUTE_SWAP_ARGS))
+	$(call orfs,npe_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_vt_swap.tcl \
+	  RUN_LOG_NAME_STEM=$(ROUTE_SWAP_NAME)_apply ROUTE_SWAP_STEP=apply $(ROUTE_SWAP_ARGS))
+
+# The route stage's repair with design repair, hold repair and the capture
+# clock delays, run alone on the swapped database; its detailed route goes
+# over the whole tile but re-routes only the changed nets
+ROUTE_REPAIR_ARGS = ROUTE_REPAIR_SOURCE=5_2_route_vt.odb ROUTE_REPAIR_TARGET=5_2_route_eco.odb \
+                    ROUTE_REPAIR_DESIGN=1 ROUTE_REPAIR_SETUP=1 ROUTE_SLEW_MARGIN=10
+
 tile-route-repair:
-	test -s $(TILE_RESULTS)/5_2_route_drt.odb
-	$(call orfs,npe_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_repair_run.tcl RUN_LOG_NAME_STEM=5_2_route_repair)
+	test -s $(TILE_RESULTS)/5_2_route_vt.odb
+	$(call orfs,npe_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_repair_run.tcl \
+	  RUN_LOG_NAME_STEM=5_2_route_repair $(ROUTE_REPAIR_ARGS))
 
 # Feed points of signoff's IR check, from the tile's floorplan; the result
 # is committed as signoff/npe_tile.sources.toml

@@ -150,14 +150,16 @@ export ROUTE_REPAIR_SKIP      = $(CTS_HOLD_SKIP_PORTS)
 
 # The detailed route after a repair sweeps the whole tile again and takes as
 # long as the first (tile-19: 50 minutes for 16 cells; tile-22's first: 56
-# minutes on 14 threads), so on the tile the stage only reports, and the
-# design and hold repair and the tap correction (tap_balance.tcl) wait for a
-# route of the changed nets alone. Setup is repaired after the stage by
-# threshold-voltage swaps in two sessions (make tile-route-swap), since the
-# resizer's swaps inside the stage dropped the swapped cells' wires.
+# minutes on 14 threads), so on the tile the stage only reports. Setup is
+# repaired after the stage by threshold-voltage swaps in two sessions (make
+# tile-route-swap), since the resizer's swaps inside the stage dropped the
+# swapped cells' wires. The design and hold repair and the capture clock
+# delays (clock_skew.tcl) then run alone on the swapped database with one more
+# detailed route (make tile-route-repair, which sets the switches below on
+# its command line), and the swaps are picked once more on its wires.
 export ROUTE_REPAIR_SETUP     = 0
 export ROUTE_REPAIR_DESIGN    = 0
-export ROUTE_REPAIR_CLOCK_TCL = $(PROJECT_FLOW)/npe_tile/tap_balance.tcl
+export ROUTE_REPAIR_CLOCK_TCL = $(PROJECT_FLOW)/npe_tile/clock_skew.tcl
 
 # The lane is merged from its own GDS; the SRAMs have none
 export ADDITIONAL_GDS         = $(LANE_VIEWS)/../results/asap7/npe_lane/base/6_final.gds

@@ -34,8 +34,11 @@ set route_repair_spef   $::env(RESULTS_DIR)/5_2_route_repair.spef
 # at 509 ps of slew (signoff's electrical check) in the worst setup path
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Detailed route as it came
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+# Detailed route as it came, unless this is the repair run alone, which
+# loads a checkpoint of its own (route_repair_run.tcl)
+if { ![info exists ::route_repair_standalone] } {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+}
 
 # Extraction, read for each corner
 proc route_repair_extract { spef } {
@@ -126,13 +129,26 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   }
   set signatures [route_repair_signatures]
 
-  # The level's own clock corrections, once, ahead of the repair
+  # A database read from a file holds its global routes only as guides.
+  # have_routes loads them into the router; without them the incremental
+  # route below re-routed every net and the detailed route saw the whole die
+  # unrouted (tile-22r).
+  if { ![grt::have_routes] } {
+    utl::error FLW 989 "route_repair: no global routes in the database"
+  }
+  global_route -start_incremental
+
+  # Nets that the repair changes are timed on their new global routes, the
+  # rest on their extracted wires
+  estimate_parasitics -global_routing
+  route_repair_read_spef $route_repair_spef
+
+  # The level's own clock corrections, once, ahead of the repair. Cells made
+  # inside the incremental route get global routes of their own.
   set route_repair_clock [route_repair_setting ROUTE_REPAIR_CLOCK_TCL ""]
   if { $round == 1 && $route_repair_clock != "" && $route_repair_design } {
     source $route_repair_clock
   }
-
-  global_route -start_incremental
 
   # Setup on the extracted wires, by threshold voltage alone, so that no
   # cell moves and the extraction stays exact. The parasitics are read again
@@ -176,7 +192,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     break
   }
 
-  repair_design
+  repair_design -slew_margin [route_repair_setting ROUTE_SLEW_MARGIN 0]
 
   set skipped {}
   if { $route_repair_skip != "" } {
@@ -224,6 +240,23 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   utl::info FLW 993 "route_repair: round $round: $added cells added, $touched nets routed again"
 
   global_route -end_incremental
+
+  # A detailed route in a new session does not take the database's wires as
+  # its own: on tile-22r and tile-25's first attempt it routed every net
+  # again over the old wires (560,000 violations a fifth of the way through
+  # its first pass). Alone, the repair routes the tile again from its
+  # guides.
+  if { [info exists ::route_repair_standalone] } {
+    set cleared 0
+    foreach net [$block getNets] {
+      if { [$net isSpecial] || [$net getWire] == "NULL" } {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    utl::info FLW 988 "route_repair: round $round: wires of $cleared nets cleared for a new detailed route"
+  }
   detailed_route {*}$all_args
 
   if { ![design_is_routed] } {

@@ -2,11 +2,12 @@
 # route_repair_run.tcl : the routed database's repair alone, from its checkpoint
 # ==============================================================================
 
-# Run through the flow's 'run' target (make tile-route-repair): loads the
-# detailed route as it came (5_2_route_drt.odb, written by route_repair.tcl),
-# repeats the repair, and writes 5_2_route.odb as the route stage does.
+# Run through the flow's 'run' target (make tile-route-repair): loads a
+# routed checkpoint (ROUTE_REPAIR_SOURCE), repeats the repair with its
+# detailed route, and writes ROUTE_REPAIR_TARGET.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_drt.odb 5_1_grt.sdc
+load_design $::env(ROUTE_REPAIR_SOURCE) 5_1_grt.sdc
+set route_repair_standalone 1
 
 set all_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 -drc_report_iter_step 5]
@@ -21,4 +22,4 @@ check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if { ![design_is_routed] } {
   error "Design has unrouted nets."
 }
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ROUTE_REPAIR_TARGET)

@@ -2,21 +2,21 @@
 # route_vt_swap.tcl : setup by threshold voltage on the routed database
 # ==============================================================================
 
-# Two sessions on the routed checkpoint (5_2_route_drt.odb), run through the
+# Two sessions on a routed checkpoint (ROUTE_SWAP_SOURCE), run through the
 # flow's 'run' target with ROUTE_SWAP_STEP set. 'pick' extracts the wires,
 # lets the resizer swap threshold voltages on the failing paths and writes
 # the swaps to a list. 'apply' loads the checkpoint again, makes the same
-# swaps in the database alone and writes 5_2_route.odb. In the resizer's
+# swaps in the database alone and writes ROUTE_SWAP_TARGET. In the resizer's
 # session the global router re-routes the swapped cells' nets and drops
 # their detailed wires (tile-24's first attempts ended with unrouted nets);
 # a swap in the database keeps them, since the cells of one function and
 # drive share their layout across threshold voltages.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_drt.odb 5_1_grt.sdc
+load_design $::env(ROUTE_SWAP_SOURCE) 5_1_grt.sdc
 
 set block      [ord::get_db_block]
-set swaps_file $::env(RESULTS_DIR)/5_2_route_swaps.txt
+set swaps_file $::env(RESULTS_DIR)/$::env(ROUTE_SWAP_NAME).txt
 
 # A swap outside an incremental global route stops in the router's callback
 global_route -start_incremental
@@ -27,7 +27,7 @@ if { $::env(ROUTE_SWAP_STEP) == "pick" } {
 
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_2_route_swaps.spef
+  set spef $::env(RESULTS_DIR)/$::env(ROUTE_SWAP_NAME).spef
   write_spef $spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
@@ -79,5 +79,5 @@ if { $::env(ROUTE_SWAP_STEP) == "pick" } {
     utl::error FLW 999 "route_vt_swap: nets unrouted after $count swaps"
   }
   utl::info FLW 997 "route_vt_swap: $count swaps made, every net routed"
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ROUTE_SWAP_TARGET)
 }
