@@ -27,6 +27,8 @@ STA_RUN        = FLOW_HOME=$(FLOW_HOME) $(STA) -no_splash -threads $(TIMING_THRE
 FLAT_INPUTS    = TILE_NETLIST=$(TILE_NETLIST) LANE_NETLIST=$(LANE_NETLIST) \
                  TILE_SPEF=$(TILE_SPEF) LANE_SPEF=$(LANE_SPEF)
 
+
+.PHONY: clock-insertion-fast
 .PHONY: slvt-share clock-insertion link-report flat-timing timing-checks timing-estimates \
         slvt-share-bad clock-insertion-bad link-report-bad flat-timing-bad
 
@@ -52,6 +54,16 @@ clock-insertion:
 	set -o pipefail; $(FLAT_INPUTS) INSERTION_SINKS=$(CHECKS_DIR)/clock_insertion_sinks.txt \
 	  $(STA_RUN) $(FLOW_ROOT)/scripts/clock_insertion.tcl 2>&1 \
 	  | grep -v 'Warning 1212' | tee $(CHECKS_DIR)/clock_insertion.log
+
+# The same figures at FF for the integration notes. The specification's
+# window and skew are set at SS, so this run reports and judges nothing.
+clock-insertion-fast:
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; $(FLAT_INPUTS) INSERTION_CORNER=fast \
+	  INSERTION_MIN=0 INSERTION_MAX=1000000 INSERTION_SKEW=1000000 \
+	  INSERTION_SINKS=$(CHECKS_DIR)/clock_insertion_fast_sinks.txt \
+	  $(STA_RUN) $(FLOW_ROOT)/scripts/clock_insertion.tcl 2>&1 \
+	  | grep -v 'Warning 1212' | tee $(CHECKS_DIR)/clock_insertion_fast.log
 
 # One sta session a corner, then the merge; a failed session leaves its
 # corner missing, which fails the merge

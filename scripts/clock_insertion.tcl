@@ -12,7 +12,8 @@ set lane_netlist [input_files $name LANE_NETLIST]
 set tile_spef    [input_files $name TILE_SPEF]
 set lane_spef    [input_files $name LANE_SPEF]
 set sdc          [input_files $name INSERTION_SDC $project/constraints/npe_tile.func.sdc]
-set libs         [input_files $name INSERTION_LIBS [corner_libs slow]]
+set corner       [input $name INSERTION_CORNER slow]
+set libs         [input_files $name INSERTION_LIBS [corner_libs $corner]]
 set earliest     [input $name INSERTION_MIN 550]
 set latest       [input $name INSERTION_MAX 650]
 set skew_limit   [input $name INSERTION_SKEW 100]
@@ -84,7 +85,7 @@ foreach pin [dict values $sinks] {
 
 puts "netlists    $tile_netlist, $lane_netlist"
 puts "parasitics  $parasitics"
-puts "corner      slow ([llength $libs] Liberty files), constraints $sdc"
+puts "corner      $corner ([llength $libs] Liberty files), constraints $sdc"
 puts "insertion   midway between early and late arrival, from the tile pin,\
   port driving cell of the SDC included"
 puts ""

@@ -381,11 +381,35 @@ module npe_tile_tb;
   real         latency_worst      = 0.0;
   int          latency_samples    = 0;
   int          core_reset_edges   = 0;
+  longint      rx_edges           = 0;
+  longint      last_arrival_edge  = 0;
+  int          router_loop        = 0;
+  longint      credit_ready [$];
+  bit          credit_timing      = 1'b0;
+  longint      credit_arrivals [$];
+  int          credit_latency_min = 0;
+  int          credit_latency_max = 0;
+  int          credit_samples     = 0;
 
   task automatic send(logic [39:0] packet, bit decode = 1'b1);
     send_queue.push_back(packet);
     send_decode.push_back(decode);
   endtask
+
+  // A receive credit is timed from its packet's capture edge to the first
+  // rx_clk edge after the tx_clk edge that samples it, where the router can
+  // take it. Past the initial grant, credits return in packet order. With
+  // router_loop set, a credit taken at rx_clk edge e carries a packet that
+  // the tile captures at edge e + router_loop.
+  function automatic void note_credit_latency(int cycles);
+    if (credit_samples == 0 || cycles < credit_latency_min) begin
+      credit_latency_min = cycles;
+    end
+    if (credit_samples == 0 || cycles > credit_latency_max) begin
+      credit_latency_max = cycles;
+    end
+    credit_samples++;
+  endfunction
 
   // Reset of the router's end of the link follows rst_rx_n, late by router_lag
   initial begin
@@ -394,6 +418,8 @@ module npe_tile_tb;
       router_reset   = 1'b1;
       router_credits = 0;
       tile_credits   = 0;
+      credit_ready.delete();
+      credit_arrivals.delete();
       rx_reset_time  = $realtime;
       wait (rst_rx_n === 1'b1);
       tile_rx_release       = $realtime;
@@ -407,12 +433,23 @@ module npe_tile_tb;
     end
   end
 
+  always @(posedge rx_clk) begin
+    rx_edges++;
+  end
+
   // Launch at the falling edge, in the middle of the receive window. A late
   // launch comes at 80% of the period, still inside the window, so that at
   // some phases a packet sent on a credit is written a cycle sooner.
   initial begin
     forever begin
       @(negedge rx_clk);
+
+      // credits whose router loop has run
+      while (credit_ready.size() > 0 && credit_ready[0] <= rx_edges) begin
+        void'(credit_ready.pop_front());
+        router_credits++;
+      end
+
       if (launch_late) begin
         #(0.3 * rx_period_ns);
       end
@@ -442,10 +479,14 @@ module npe_tile_tb;
             model.rx_drop_credit++;
             decode = 1'b0;
           end
-          rx_valid      = 1'b1;
-          rx_data       = packet;
-          last_pin_time = $realtime + (launch_late ? 0.2 : 0.5) * rx_period_ns;
+          rx_valid          = 1'b1;
+          rx_data           = packet;
+          last_pin_time     = $realtime + (launch_late ? 0.2 : 0.5) * rx_period_ns;
+          last_arrival_edge = rx_edges + 1;
           packets_sent++;
+          if (credit_timing && decode) begin
+            credit_arrivals.push_back(last_arrival_edge);
+          end
           if (decode) begin
             model.receive(packet);
           end
@@ -465,13 +506,20 @@ module npe_tile_tb;
         if (router_reset) begin
           fail("tx_credit while the router is in reset: the credit is lost");
         end else begin
-          router_credits++;
           credits_since_release++;
           if (first_credit_time == 0.0) begin
             first_credit_time = $realtime;
           end
-          if (router_credits > 16) begin
-            fail($sformatf("router holds %0d receive credits, more than 16", router_credits));
+          if (credit_timing && credit_arrivals.size() > 0) begin
+            note_credit_latency(int'(rx_edges + 1 - credit_arrivals.pop_front()));
+          end
+          if (router_loop > 0) begin
+            credit_ready.push_back(rx_edges + router_loop);
+          end else begin
+            router_credits++;
+          end
+          if (router_credits + credit_ready.size() > 16) begin
+            fail($sformatf("router holds %0d receive credits, more than 16", router_credits + credit_ready.size()));
           end
         end
       end
@@ -2363,6 +2411,10 @@ module npe_tile_tb;
       lane_write(i, PMC_CTRL, 32'h0);
     end
     settle_and_check("levels");
+    program_reset_tick();
+    check_reset_at_tick(1'b0);
+    check_reset_at_tick(1'b1);
+    settle_and_check("resets around a tick");
 
     // scan shift forces every lane's clock on, rail 2 and 250 MHz
     pmc_checks = 1'b0;
@@ -2399,6 +2451,160 @@ module npe_tile_tb;
       fail("lanes not at PL3 after the reset that follows scan");
     end
     reg_expect(TILE_CONFIG, {20'h0, 4'd8, 8'(neurons)}, "TILE_CONFIG after scan");
+  endtask
+
+  // ==========================================================================
+  // Resets around a tick
+  // ==========================================================================
+
+  // A reset of a lane's FIFO, by rst_pe_n or rst_core_n, clears the read
+  // count at once and the written count at the next core_clk edge. A
+  // controller whose synchronizer samples the counts between the two reads
+  // every slot written since the last reset as its fill. Offsets are in
+  // core_clk periods from the edge at which the tick's counts are sampled:
+  // two ref_clk edges ahead of the tick, the first edge after reg_req rises
+  // for TICK_NOW, half a ref_clk period after it. Each lane reset has an
+  // offset of its own; the core reset comes where every lane reads the wrong
+  // fill.
+  localparam int  RESET_TICK_FILL   = 8;
+  localparam real RESET_OFFSETS [8] = '{-3.3, -0.9, -0.7, -0.4, -0.1, 0.5, 10.3, 20.1};
+  localparam real CORE_RESET_OFFSET = -0.4;
+
+  // Line l gives lanes 2l and 2l+1 a pair of zero weights each, so that
+  // events dropped by a core reset leave no input behind in the model
+  task automatic program_reset_tick();
+    logic [31:0] words [4];
+    for (int l = 0; l < 4; l++) begin
+      words[0] = make_synapse(1'b1, 2 * l, 1, 0);
+      words[1] = make_synapse(1'b1, 2 * l, 2, 0);
+      words[2] = make_synapse(1'b1, 2 * l + 1, 1, 0);
+      words[3] = make_synapse(1'b1, 2 * l + 1, 2, 0);
+      write_line(520 + l, words);
+    end
+    write_entry(8'h48, make_entry(1'b1, TAG, 520, 4, 1));
+  endtask
+
+  task automatic check_reset_at_tick(bit core_reset);
+    logic [31:0] status;
+    longint      slots_before [LANES];
+    int          written [LANES];
+    int          fills   [LANES];
+    int          wrong_fills;
+    string       where;
+    string       expected_wrong;
+    where          = core_reset ? "rst_core_n" : "rst_pe_n";
+    expected_wrong = core_reset ? "all 8" : "at least 1";
+    note($sformatf("levels: %s around the sample of a tick's counts", where));
+    for (int i = 0; i < LANES; i++) begin
+      lane_write(i, PMC_TH, 32'((RESET_TICK_FILL + 1) << 16) | 32'h1);
+    end
+
+    // counts from zero, then 40 slots read by every lane
+    drain();
+    rst_pe_n = 8'h00;
+    foreach (model.lanes[i]) begin
+      model.lanes[i].reset_state();
+    end
+    #(90.0 * period_ns);
+    rst_pe_n = 8'hFF;
+    foreach (slots_before[i]) begin
+      slots_before[i] = longint'(evf_events[i] + evf_markers[i]);
+    end
+    for (int p = 0; p < 20; p++) begin
+      send(make_packet(2'd0, make_key(TAG, 8'h48, 8'd0)));
+    end
+    drain();
+    core_cycles(100);
+
+    // stopped lanes hold RESET_TICK_FILL slots
+    pll_hold = 8'hFF;
+    ref_cycles(1);
+    for (int p = 0; p < RESET_TICK_FILL / 2; p++) begin
+      send(make_packet(2'd0, make_key(TAG, 8'h48, 8'd0)));
+    end
+    drain();
+    foreach (written[i]) begin
+      written[i] = int'(longint'(evf_events[i] + evf_markers[i]) - slots_before[i]);
+    end
+
+    // Every reset lasts until the tick's marker has passed staging, so no
+    // lane takes it, and under rst_core_n no marker is made at all
+    released = 0;
+    fork
+      tick_now();
+      begin
+        wait (reg_req === 1'b1 && reg_addr == TICK_NOW);
+        if (core_reset) begin
+          #((0.5 * ref_period_ns) + CORE_RESET_OFFSET * period_ns);
+          rst_core_n = 1'b0;
+          #(90.0 * period_ns);
+          rst_core_n        = 1'b1;
+          core_release_time = $realtime;
+          released          = LANES;
+        end else begin
+          for (int k = 0; k < LANES; k++) begin
+            fork
+              automatic int lane = k;
+              begin
+                #((0.5 * ref_period_ns) + RESET_OFFSETS[lane] * period_ns);
+                rst_pe_n[lane] = 1'b0;
+
+                // A word in the write register still reaches the macro at the
+                // first edge of the reset, and the model takes it before the reset
+                core_cycles(2);
+                model.lanes[lane].reset_state();
+                #(88.0 * period_ns);
+                rst_pe_n[lane] = 1'b1;
+                released++;
+              end
+            join_none
+          end
+        end
+      end
+    join
+    wait (released == LANES);
+
+    // the held events were counted as they were written, and are dropped
+    if (core_reset) begin
+      model.reset_core_counters();
+      foreach (model.lanes[i]) begin
+        model.lanes[i].events -= longint'(RESET_TICK_FILL);
+      end
+    end
+    pll_hold = 8'h00;
+    wait_pmc_idle();
+
+    // the fill read at that tick: from before the reset, after it, or wrong
+    wrong_fills = 0;
+    for (int i = 0; i < LANES; i++) begin
+      lane_read(i, PMC_STATUS, status);
+      fills[i] = int'(status[24:16]);
+      check_level_range(i, 0, fills[i], fills[i], 1'b1);
+      if (fills[i] == written[i] % 512 && fills[i] != RESET_TICK_FILL) begin
+        wrong_fills++;
+      end else if (fills[i] != 0 && fills[i] != RESET_TICK_FILL) begin
+        fail($sformatf("lane %0d read fill %0d at the tick of %s, expected 0, %0d or %0d",
+                       i, fills[i], where, RESET_TICK_FILL, written[i] % 512));
+      end
+      note($sformatf("lane %0d %s %0.1f ns from the count sample: fill %0d, PL%0d", i, where,
+                     (core_reset ? CORE_RESET_OFFSET : RESET_OFFSETS[i]) * period_ns, fills[i], status[1:0]));
+    end
+    if (core_reset ? wrong_fills != LANES : wrong_fills == 0) begin
+      fail($sformatf("%0d lanes read the wrong fill at the tick of %s, expected %s", wrong_fills, where,
+                     expected_wrong));
+    end
+    $display("FIGURE %s_tick_wrong_fills %0d", core_reset ? "core_reset" : "lane_reset", wrong_fills);
+
+    // the next tick reads the empty FIFO of every lane
+    tick_and_wait();
+    wait_pmc_idle();
+    for (int i = 0; i < LANES; i++) begin
+      check_level(i, 1, 0, 1'b1);
+    end
+
+    all_lanes_full_speed();
+    tick_and_wait();
+    wait_pmc_idle();
   endtask
 
   // ==========================================================================
@@ -2832,6 +3038,81 @@ module npe_tile_tb;
     end
   endtask
 
+  // Receive credit loop: the credit latency at every phase of rx_clk, then
+  // sustained traffic against a router that needs 5 cycles for each credit.
+  // The latency bounds are the built pipeline's own figures, so a credit
+  // that leaves one cycle early or late fails.
+  localparam int CREDIT_LATENCY_MIN = 8;
+  localparam int CREDIT_LATENCY_MAX = 9;
+  localparam int ROUTER_LOOP_CYCLES = 5;
+
+  task automatic measure_credit_loop();
+    longint start_packet;
+    longint first_packet;
+    longint first_edge;
+    longint last_packet;
+    longint last_edge;
+    real    packets_per_cycle;
+
+    // lone packets of empty rows, spaced to cross every phase
+    drain();
+    credit_timing = 1'b1;
+    for (int p = 0; p < 48; p++) begin
+      int prior;
+      prior = credit_samples;
+      send(make_packet(2'd0, make_key(TAG, 8'h91, 8'(p))));
+      for (int c = 0; c < 60 && credit_samples == prior; c++) begin
+        @(posedge core_clk);
+      end
+      if (credit_samples == prior) begin
+        fail($sformatf("packet %0d returned no receive credit within 60 cycles", p));
+      end
+      core_cycles(8 + random.next(13));
+    end
+
+    // rx_clk runs 0.3% slower than core_clk here, so that the tile's one
+    // packet per core_clk cycle never holds the link below one per rx_clk cycle
+    rx_period_ns = 1.003 * period_ns;
+    router_loop  = ROUTER_LOOP_CYCLES;
+    start_packet = packets_sent;
+    for (int p = 0; p < 1400; p++) begin
+      send(make_packet(2'd0, make_key(TAG, 8'h91, 8'(random.next(255)))));
+    end
+    while (packets_sent - start_packet < 200) begin
+      @(posedge rx_clk);
+    end
+    first_packet = packets_sent;
+    first_edge   = last_arrival_edge;
+    while (packets_sent - start_packet < 1200) begin
+      @(posedge rx_clk);
+    end
+    last_packet = packets_sent;
+    last_edge   = last_arrival_edge;
+    if (send_queue.size() == 0) begin
+      fail("credit loop window was not sustained: the router ran out of packets");
+    end
+    packets_per_cycle = real'(last_packet - first_packet) / real'(last_edge - first_edge);
+    drain();
+    router_loop   = 0;
+    rx_period_ns  = 0.997 * period_ns;
+    credit_timing = 1'b0;
+
+    $display("FIGURE rx_credit_latency_min_cycles %0d", credit_latency_min);
+    $display("FIGURE rx_credit_latency_max_cycles %0d", credit_latency_max);
+    $display("FIGURE link_packets_per_cycle %0.3f", packets_per_cycle);
+    if (credit_samples != 48 + 1400) begin
+      fail($sformatf("%0d receive credits timed, expected %0d", credit_samples, 48 + 1400));
+    end
+    if (credit_latency_min < CREDIT_LATENCY_MIN || credit_latency_max > CREDIT_LATENCY_MAX) begin
+      fail($sformatf("receive credit left %0d to %0d rx_clk cycles after its packet, expected %0d to %0d",
+                     credit_latency_min, credit_latency_max, CREDIT_LATENCY_MIN, CREDIT_LATENCY_MAX));
+    end
+    if (last_packet - first_packet != last_edge - first_edge) begin
+      fail($sformatf("link carried %0.3f packets a cycle with 16 credits and a %0d-cycle router loop, expected 1",
+                     packets_per_cycle, ROUTER_LOOP_CYCLES));
+    end
+  endtask
+
   task automatic test_credits();
     note("credits: router released 32 cycles late, 255 transmit credits, full-rate short rows");
     grant_window = 255;
@@ -2893,6 +3174,9 @@ module npe_tile_tb;
     if (credits_since_release < 16 + 200) begin
       fail($sformatf("only %0d receive credits came back for 200 packets", credits_since_release - 16));
     end
+
+    measure_credit_loop();
+    settle_and_check("receive credit loop");
   endtask
 
   // ==========================================================================
