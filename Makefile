@@ -84,11 +84,24 @@ picture: tile-final
 # after the hand-off views are written from the final databases
 SIGNOFF_RUN ?= make-signoff
 
+# The lane's whole run goes beside the tile's flow, on LANE_SIGNOFF_JOBS of
+# its own (the tile's flow takes FLOW_THREADS), and is waited for before the
+# tile's run; each step's start and end go to build/signoff/stages.log.
+LANE_SIGNOFF_JOBS ?= 3
+
 signoff:
-	$(MAKE) lane-final
-	-$(SIGNOFF) run signoff/npe_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/npe_lane
-	$(MAKE) tile-final
+	mkdir -p build/signoff
+	echo "$$(date -u +%FT%TZ) start $$(git rev-parse --short HEAD 2>/dev/null)" >> build/signoff/stages.log
+	$(MAKE) lane-final lane-abstract
+	echo "$$(date -u +%FT%TZ) lane views" >> build/signoff/stages.log
+	( $(SIGNOFF) run signoff/npe_lane.toml -j $(LANE_SIGNOFF_JOBS) --out build/signoff/npe_lane \
+	    > build/signoff/npe_lane.log 2>&1; \
+	  echo "$$(date -u +%FT%TZ) lane sign-off exit $$?" >> build/signoff/stages.log ) & \
+	$(MAKE) tile-final; status=$$?; \
+	echo "$$(date -u +%FT%TZ) tile GDS exit $$status" >> build/signoff/stages.log; \
+	wait; test $$status -eq 0
 	-$(SIGNOFF) run signoff/npe_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/npe_tile
+	echo "$$(date -u +%FT%TZ) tile sign-off" >> build/signoff/stages.log
 	-$(MAKE) own-checks
 	-$(MAKE) handoff LANE_RUN=$(SIGNOFF_RUN) TILE_RUN=$(SIGNOFF_RUN)
 	bash scripts/signoff_summary.sh
