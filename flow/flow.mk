@@ -25,7 +25,13 @@ TILE_LIBS    = $(LANE_LIBS) $(LANE_VIEWS)/npe_lane_slow.lib \
                $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_128x64,$(ASAP7_LIB)/$(macro).lib)
 
 # ORFS for one level: $(call orfs,level,targets), or $(call orfs,level,targets,variant)
-orfs = mkdir -p $(FLOW_BUILD)/$(1) && cd $(FLOW_BUILD)/$(1) && \
+# Before each call, flow_stamp.sh keeps the results whose inputs' content is
+# unchanged, whatever their dates (a checkout laid anew is newer than all),
+# and removes them all when any input has changed.
+orfs = mkdir -p $(FLOW_BUILD)/$(1) && \
+  LANE_VIEWS=$(LANE_VIEWS) bash $(FLOW_ROOT)/scripts/flow_stamp.sh $(1) $(FLOW_BUILD)/$(1) \
+    $(if $(3),$(3),base) "$(FLOW_DONT_USE)" && \
+  cd $(FLOW_BUILD)/$(1) && \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
     WORK_HOME=$(FLOW_BUILD)/$(1) FLOW_VARIANT=$(if $(3),$(3),base) \
@@ -134,15 +140,27 @@ tile-route: lane-abstract
 
 # The route stage, then threshold-voltage swaps on its extracted wires, the
 # design, hold and clock repair with a detailed route of the nets it changed,
-# swaps again on the repaired wires, and fill, final report and GDS
+# swaps again on the repaired wires, and fill, final report and GDS. Each
+# step outside the stage rules is skipped when its result came from the same
+# content (scripts/step_stamp.sh), so that a run stopped part way goes on
+# from the last step it finished.
+STEP_STAMP = bash $(FLOW_ROOT)/scripts/step_stamp.sh
+
 tile-final: lane-abstract
 	$(call orfs,npe_tile,grt)
-	$(call orfs,npe_tile,do-5_2_route)
+	if ! $(STEP_STAMP) check $(TILE_RESULTS)/5_2_route_drt.odb "route" $(TILE_RESULTS)/5_1_grt.odb; then \
+	  rm -f $(TILE_RESULTS)/5_2_route_drt.odb.md5 $(TILE_RESULTS)/5_2_route.odb.md5 && \
+	  $(call orfs,npe_tile,do-5_2_route) && \
+	  $(STEP_STAMP) save $(TILE_RESULTS)/5_2_route_drt.odb "route" $(TILE_RESULTS)/5_1_grt.odb; \
+	fi
 	$(MAKE) --no-print-directory tile-route-swap
 	$(MAKE) --no-print-directory tile-route-repair
 	$(MAKE) --no-print-directory tile-route-swap ROUTE_SWAP_SOURCE=5_2_route_eco.odb \
 	  ROUTE_SWAP_TARGET=5_2_route.odb ROUTE_SWAP_NAME=5_2_route_eco_swaps
-	$(call orfs,npe_tile,do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
+	if ! $(STEP_STAMP) check $(TILE_RESULTS)/6_final.gds "final" $(TILE_RESULTS)/5_2_route.odb; then \
+	  $(call orfs,npe_tile,do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds) && \
+	  $(STEP_STAMP) save $(TILE_RESULTS)/6_final.gds "final" $(TILE_RESULTS)/5_2_route.odb; \
+	fi
 
 # Setup swaps on a routed checkpoint, picked in one session and made in a
 # second (flow/scripts/route_vt_swap.tcl)
@@ -154,10 +172,16 @@ ROUTE_SWAP_ARGS    = ROUTE_SWAP_SOURCE=$(ROUTE_SWAP_SOURCE) ROUTE_SWAP_TARGET=$(
 
 tile-route-swap:
 	test -s $(TILE_RESULTS)/$(ROUTE_SWAP_SOURCE)
-	$(call orfs,npe_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_vt_swap.tcl \
-	  RUN_LOG_NAME_STEM=$(ROUTE_SWAP_NAME)_pick ROUTE_SWAP_STEP=pick $(ROUTE_SWAP_ARGS))
-	$(call orfs,npe_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_vt_swap.tcl \
-	  RUN_LOG_NAME_STEM=$(ROUTE_SWAP_NAME)_apply ROUTE_SWAP_STEP=apply $(ROUTE_SWAP_ARGS))
+	if ! $(STEP_STAMP) check $(TILE_RESULTS)/$(ROUTE_SWAP_TARGET) "$(ROUTE_SWAP_ARGS)" \
+	     $(TILE_RESULTS)/$(ROUTE_SWAP_SOURCE); then \
+	  rm -f $(TILE_RESULTS)/$(ROUTE_SWAP_TARGET).md5 && \
+	  $(call orfs,npe_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_vt_swap.tcl \
+	    RUN_LOG_NAME_STEM=$(ROUTE_SWAP_NAME)_pick ROUTE_SWAP_STEP=pick $(ROUTE_SWAP_ARGS)) && \
+	  $(call orfs,npe_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_vt_swap.tcl \
+	    RUN_LOG_NAME_STEM=$(ROUTE_SWAP_NAME)_apply ROUTE_SWAP_STEP=apply $(ROUTE_SWAP_ARGS)) && \
+	  $(STEP_STAMP) save $(TILE_RESULTS)/$(ROUTE_SWAP_TARGET) "$(ROUTE_SWAP_ARGS)" \
+	    $(TILE_RESULTS)/$(ROUTE_SWAP_SOURCE); \
+	fi
 
 # The route stage's repair with design repair, hold repair and the capture
 # clock delays, run alone on the swapped database; its detailed route goes
@@ -167,8 +191,14 @@ ROUTE_REPAIR_ARGS = ROUTE_REPAIR_SOURCE=5_2_route_vt.odb ROUTE_REPAIR_TARGET=5_2
 
 tile-route-repair:
 	test -s $(TILE_RESULTS)/5_2_route_vt.odb
-	$(call orfs,npe_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_repair_run.tcl \
-	  RUN_LOG_NAME_STEM=5_2_route_repair $(ROUTE_REPAIR_ARGS))
+	if ! $(STEP_STAMP) check $(TILE_RESULTS)/5_2_route_eco.odb "$(ROUTE_REPAIR_ARGS)" \
+	     $(TILE_RESULTS)/5_2_route_vt.odb; then \
+	  rm -f $(TILE_RESULTS)/5_2_route_eco.odb.md5 && \
+	  $(call orfs,npe_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_repair_run.tcl \
+	    RUN_LOG_NAME_STEM=5_2_route_repair $(ROUTE_REPAIR_ARGS)) && \
+	  $(STEP_STAMP) save $(TILE_RESULTS)/5_2_route_eco.odb "$(ROUTE_REPAIR_ARGS)" \
+	    $(TILE_RESULTS)/5_2_route_vt.odb; \
+	fi
 
 # Feed points of signoff's IR check, from the tile's floorplan; the result
 # is committed as signoff/npe_tile.sources.toml

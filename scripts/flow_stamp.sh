@@ -1,0 +1,113 @@
+#!/usr/bin/env bash
+# ============================================================================
+# flow_stamp.sh : a level's flow results judged by their inputs' content
+# ============================================================================
+#
+# flow_stamp.sh LEVEL WORK VARIANT [SETTINGS]
+#
+# OpenROAD-flow-scripts decides by file dates, and a checkout laid anew has
+# every source newer than the results in build/. Before each call of the
+# flow, this script hashes the content of the level's flow inputs (its RTL,
+# the constraints, its flow folder, the flow's hook scripts, the settings
+# that make's command line gives the flow and, for the tile, the lane views'
+# own stamp) and keeps a ledger of the hash each result file was made under:
+#   1. Files written since the last call (newer than inputs.md5, whose
+#      content is that call's hash) enter the ledger with that hash.
+#   2. Files made under the current hash are touched, those without a stage
+#      number first and then the stages in order, so that the flow finds
+#      them up to date whatever their dates.
+#   3. Files made under another hash get the date 1970-01-01, so that the
+#      flow makes them again. Nothing is removed.
+#   4. inputs.md5 is written with the current hash and the current date.
+# Files that the ledger does not know keep their dates. The thread count is
+# not hashed (CI places the lane on 6 threads); runs pin it themselves.
+set -euo pipefail
+
+level=$1
+work=$2
+variant=$3
+settings=${4:-}
+root=$(cd "$(dirname "$0")/.." && pwd)
+
+inputs=(
+    "${root}/rtl/common"
+    "${root}/rtl/${level#npe_}"
+    "${root}/constraints"
+    "${root}/flow/${level}"
+    "${root}/flow/scripts"
+)
+for path in "${inputs[@]}"; do
+    [ -d "${path}" ] || { echo "flow_stamp: missing input folder ${path}" >&2; exit 1; }
+done
+
+stamp=$(
+    {
+        echo "settings ${settings}"
+        find "${inputs[@]}" -type f -print0 | sort -z | xargs -0 md5sum | sed "s#${root}/##"
+        if [ "${level}" = npe_tile ]; then
+            views=${LANE_VIEWS:-${root}/build/flow/npe_lane/views}
+            [ -f "${views}/source.md5" ] || { echo "flow_stamp: no lane views in ${views}" >&2; exit 1; }
+            echo "lane views $(cat "${views}/source.md5")"
+        fi
+    } | md5sum | cut -d' ' -f1
+)
+
+results=${work}/results/asap7/${level}/${variant}
+marker=${results}/inputs.md5
+ledger=${results}/inputs.ledger
+mkdir -p "${results}"
+touch "${ledger}"
+
+folders=()
+for folder in objects logs reports results; do
+    dir=${work}/${folder}/asap7/${level}/${variant}
+    [ -d "${dir}" ] && folders+=("${dir}")
+done
+
+# 1. the last call's files into the ledger
+if [ -f "${marker}" ] && [ "${#folders[@]}" -gt 0 ]; then
+    last=$(cat "${marker}")
+    find "${folders[@]}" -type f -newer "${marker}" ! -path "${marker}" ! -path "${ledger}" \
+        ! -path "${ledger}.new" ! -path "${ledger}.tmp" -print0 |
+        while IFS= read -r -d '' path; do
+            printf '%s %s\n' "${path#${work}/}" "${last}"
+        done > "${ledger}.new"
+    if [ -s "${ledger}.new" ]; then
+        # the latest entry of a file wins
+        cat "${ledger}" "${ledger}.new" | awk '{ hash[$1] = $2 } END { for (f in hash) print f, hash[f] }' |
+            sort > "${ledger}.tmp"
+        mv "${ledger}.tmp" "${ledger}"
+    fi
+    rm -f "${ledger}.new"
+fi
+
+# 2. and 3. dates from the ledger
+kept=0
+stale=0
+for pattern in unnumbered numbered; do
+    for dir in ${folders[@]+"${folders[@]}"}; do
+        if [ "${pattern}" = unnumbered ]; then
+            list=$(find "${dir}" -type f ! -name '[0-9]_*' | sort)
+        else
+            list=$(find "${dir}" -type f -name '[0-9]_*' | sort)
+        fi
+        while IFS= read -r path; do
+            [ -n "${path}" ] || continue
+            [ "${path}" = "${marker}" ] || [ "${path}" = "${ledger}" ] && continue
+            hash=$(awk -v f="${path#${work}/}" '$1 == f { print $2 }' "${ledger}")
+            if [ -z "${hash}" ]; then
+                continue
+            elif [ "${hash}" = "${stamp}" ]; then
+                touch "${path}"
+                kept=$((kept + 1))
+            else
+                touch -d @1 "${path}"
+                stale=$((stale + 1))
+            fi
+        done <<< "${list}"
+    done
+done
+
+# 4. this call's hash
+echo "${stamp}" > "${marker}"
+echo "flow_stamp: ${level} ${variant}: inputs ${stamp}; ${kept} files made from them kept, ${stale} made from other inputs set to be made again"
