@@ -321,14 +321,22 @@ given below.
    =====  ============================================================  ===========================================
    No.    Weakness                                                      State
    =====  ============================================================  ===========================================
-   W1     A core or lane reset clears an event count while the power    open; the next tick corrects the level
-          controller's synchronizer may sample it, and the Gray count
-          then jumps several bits at once. A tick in that cycle can
-          read one wrong fill and choose one wrong level.
-   W2     A receive credit leaves the tile about 11 cycles after its    open, not measured
-          packet arrives. With 16 credits the link carries one packet
-          per cycle only if the router's part of the loop is at most
-          about 5 cycles.
+   W1     A core or lane reset clears a lane FIFO's read count at once  measured, accepted: ``+test=levels``
+          and its written count at the next ``core_clk`` edge. A        resets each lane at its own offset
+          power controller whose synchronizer samples the counts in     around a tick: 3 of 8 lanes read a
+          between reads every slot written since the last reset as      wrong fill; a core reset there: all
+          its fill, which can be any value, and a tick in that cycle    8 (fill 48, level PL3); the next
+          chooses one wrong level.                                      tick picks PL1 in every case. From
+                                                                        reading the RTL, not simulated: if a
+                                                                        level change makes the next tick
+                                                                        busy, the correction comes one tick
+                                                                        later
+   W2     A receive credit leaves the tile 8 to 9 ``rx_clk`` cycles     measured, closed: ``+test=credits``
+          after its packet arrives. With 16 credits the link carries    checks 8 to 9 cycles at every phase
+          one packet per cycle only while the router's part of the      and 1.000 packets a cycle against a
+          loop is short enough.                                         router loop of 5 cycles; probe runs
+                                                                        outside the bench: 1.000 at 7
+                                                                        cycles, 0.969 at 8
    W3     Synthesis removes the capture flops of the reserved receive   listed in the link timing sheet
           bits ``rx_data[37:32]``, and ``tx_data[39:32]`` is constant,
           so these lanes of the link have no timed path.

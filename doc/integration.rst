@@ -17,8 +17,8 @@ and signoff-lane-04, and from the hand-off views that handoff-03 wrote from
 these two databases. The release's top, tile-24, is tile-22's database with
 248 cells swapped to a lower threshold voltage, so its pins, clock tree,
 grid and wires are tile-22's and the figures hold for it; its own sign-off
-run is signoff-tile-07. The clock insertion at FF and the halos and
-blockages inside the tile are still those of tile-15 with lane-04.
+run is signoff-tile-07. The halos and blockages inside the tile are still
+those of tile-15 with lane-04.
 
 The SRAM macros are the platform's fake SRAMs. They have a typical timing
 view only and no layout, so every figure that rests on a macro is marked as
@@ -121,8 +121,10 @@ neighbouring tiles, with at most 100 ps of skew across the hierarchy. The
 figures of the routed tile are given below, with the lane netlists linked
 in. Each sink is taken midway between its early and late arrival, with the
 SDC's port driving cell. The SS rows come from tile-22 with lane-07
-(``make clock-insertion``). The FF rows come from tile-15 with lane-04 (the
-same script with FF views) and have not been repeated on tile-22.
+(``make clock-insertion``), the FF rows from tile-24 with lane-07 (``make
+clock-insertion-fast``, the same script with FF views, a report without
+limits); tile-24 keeps tile-22's tree. The FF run's log went with the build
+machine it ran on, and its mean ``pe_clk`` figures were not noted.
 
 .. table:: Clock insertion from the tile pin (ps)
 
@@ -132,17 +134,18 @@ same script with FF views) and have not been repeated on tile-22.
    ``core_clk``                 SS      564.1  616.9           683.2  119.0           tile-22, lane-07
    ``pe_clk0`` to ``pe_clk7``   SS      549.0  602.9 to 603.2  614.2  48.0 to 65.1    tile-22, lane-07
    all of them                  SS      549.0  \-              683.2  134.2           tile-22, lane-07
-   ``core_clk``                 FF      355.2  384.9           436.0  80.9            tile-15, lane-04
-   ``pe_clk0`` to ``pe_clk7``   FF      285.9  314.1 to 314.8  331.5  37.8 to 45.0    tile-15, lane-04
-   all of them                  FF      285.9  \-              436.0  150.2           tile-15, lane-04
+   ``core_clk``                 FF      307.1  350.4           414.8  107.7           tile-24, lane-07
+   ``pe_clk0`` to ``pe_clk7``   FF      283.3  \-              331.8  40.2 to 48.4    tile-24, lane-07
+   all of them                  FF      283.3  \-              414.8  131.5           tile-24, lane-07
    ===========================  ======  =====  ==============  =====  ==============  ================
 
 At SS the earliest sink is the read clock of lane 7's FIFO macro
 (``u_evf7.u_ram``), so the minimum of ``pe_clk7`` and of all clocks rests on
 the macro's typical view and is an estimate. The latest sink is a register
-of ``u_mem_access``. In the FF rows of tile-15 the latest ``core_clk`` sink
-is ``u_bank0``'s clock pin and the earliest ``pe_clk`` sinks are the FIFO
-macros' read clocks, so the ends of those ranges are estimates too.
+of ``u_mem_access``. In the FF rows the latest sink is again
+``u_mem_access.read_table_q`` and the earliest is ``u_evf7.u_ram``'s read
+clock, so the minimum of ``pe_clk7`` and of all clocks is an estimate there
+too.
 
 At SS ``core_clk`` exceeds 650 ps and ``pe_clk7`` falls below 550 ps, and
 the skew exceeds 100 ps within ``core_clk`` and across the hierarchy. These
@@ -290,13 +293,16 @@ dropped and counted. The tile sends a packet only with a transmit credit and
 holds up to 255 of them, so the router must not grant more than 255 credits
 that are not yet used.
 
-In the planned pipeline a receive credit leaves the tile about 11 cycles after
-its packet reached the pins (2 cycles of capture, 3 of synchronizer, 1 of
-read and the 4-cycle wait before the return, plus the output flop). With 16
-credits, the link therefore runs at one packet per cycle only if the router
-takes at most 5 cycles from the credit at the tile's pins to the next packet
-at the tile's pins. This figure is an estimate from the planned pipeline and
-has not been measured.
+A receive credit leaves the tile 8 to 9 ``rx_clk`` cycles after its packet
+reached the pins, depending on the packet's phase against ``core_clk``; the
+tile's bench measures and checks both figures at every phase
+(``+test=credits``, figures ``rx_credit_latency_min_cycles`` and
+``rx_credit_latency_max_cycles``). With 16 credits the link runs at one packet
+per cycle while the router takes at most 7 cycles from the credit at the
+tile's pins to the next packet at the tile's pins. The bench checks exactly
+1.000 packets a cycle with a router loop of 5 cycles; probe runs of the same
+case outside the bench gave 1.000 at 7 cycles and 0.969 at 8. These figures
+come from the RTL in zero-delay simulation.
 
 6. Register port
 ================

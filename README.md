@@ -22,13 +22,18 @@ other cells in grey. Wires are not drawn.
 **Version 1.0, not signed off.** The release note is *Kakisa-NPE tile:
 release 1.0*. The lane gives SIGNOFF PASS, in a whole run and
 in release runs on the current RTL (signoff-lane-04, signoff-lane-06). The
-top is routed to GDS (tile-24: tile-22's routed database with 248 cells
-swapped to a lower threshold voltage on its extracted wires). Its whole
-sign-off run (signoff-tile-07) passes every check but two open ones: setup
-at SS misses by 68.1 ps on 29 endpoints, and 55 pins exceed the slew limit
-at SS. The figures come from the runs named in each row: tile-24 from the
-RTL of commit 6144a98, tile-22's flow of commit f1ade1a and the swap step of
-commit 7006a8a, which together are the RTL and flow of this checkout.
+top's last signed-off figures are tile-24's (tile-22's routed database with
+248 cells swapped to a lower threshold voltage): its whole sign-off run
+(signoff-tile-07) passes every check but two open ones, setup at SS (-68.1 ps
+on 29 endpoints) and 55 pins over the slew limit at SS. tile-25 ran the
+route repair alone on tile-24 (capture clock delays, design and hold repair,
+a new detailed route, swaps again) and left -20.9 ps of setup at SS and no
+slew miss in its sessions; the build machine was replaced before its
+sign-off run, and its database went with it. The table's figures come from
+the runs named in each row; tile-24 comes from the RTL of commit 6144a98,
+tile-22's flow of commit f1ade1a and the swap step of commit 7006a8a.
+
+STATUS_MAKE_SIGNOFF
 
 - Closed: the lane passes sign-off in a whole run and in release runs. The
   outlines meet the specification's goals: lane 70.956 x 98.550 um (6,993
@@ -39,11 +44,14 @@ commit 7006a8a, which together are the RTL and flow of this checkout.
   power, gate simulation, bench, coverage and mutant checks pass. The own
   checks of four-state simulation, scan shift at both levels, SLVT share and
   link report pass. The plan's changes had their review (design review
-  findings 16 to 29).
-- Open: setup at SS on the top (-68.1 ps, 29 endpoints), the 55 slew
-  misses, the `core_clk` insertion window and skew, flat timing at SS,
-  `make signoff` from a clean checkout and the top's release run. See the
-  open items below and `signoff/pending`.
+  findings 16 to 29). The bench measures the receive credit loop (W2,
+  closed: 8 to 9 cycles, one packet a cycle) and the wrong fills after a
+  reset at a tick (W1, accepted).
+- Open: setup at SS on the top (tile-24 -68.1 ps in sign-off, tile-25
+  -20.9 ps in its repair session), the slew misses (none in tile-25's
+  session, no sign-off run), the `core_clk` insertion window and skew, flat
+  timing at SS, `make signoff` end to end from a clean checkout and the
+  top's release run. See the open items below and `signoff/pending`.
 
 ## Targets and results
 
@@ -149,7 +157,8 @@ Other targets:
 |---|---|
 | `make lane-final`, `make tile-final` | one level through routing, fill, final report and GDS |
 | `make tile-route-swap` | the tile's setup repair on the routed checkpoint: threshold-voltage swaps picked on the extracted wires in one session and made in a second; part of `make tile-final` |
-| `make tile-route-repair` | the route stage's hold and slew repair alone, from its checkpoint (not usable: its detailed route starts from scratch in a new session and crashed on tile-22r) |
+| `make tile-route-repair` | the route repair alone on the swapped checkpoint: capture clock delays (`flow/npe_tile/clock_skew.tcl`), design and hold repair, then a new detailed route of the whole tile from its guides; part of `make tile-final` (tile-25) |
+| `make clock-insertion-fast` | the clock insertion report at FF, without limits |
 | `make stage-select-proof`, `make stage-select-proof-bad` | the k-induction proof that the staging unit's two-level event read equals the read of commit baa06da, and its bad case |
 | `make tile-eco` | the transmit link ECO on the routed tile, then its fill, final report and GDS (variant `eco`; not yet run through, eco-01) |
 | `make power-sources` | the feed points of the tile's IR check, `signoff/npe_tile.sources.toml` |
@@ -187,24 +196,31 @@ The project needs these tools, all installed on the build machine:
   function run but was reverted, since its routed tile (tile-23) did not
   finish its detailed route: the counter-copy guide of that run had moved
   776 cells to one point, and 2,171 of the 2,449 remaining violations lay
-  there. The attempts are in `signoff/pending` and the run records (tile-17
-  to tile-24).
+  there. tile-25 ran the route repair alone on tile-24: capture clock
+  delays on 9 leaves (`clock_skew.tcl`), design and hold repair, a new
+  detailed route and swaps again left -20.9 ps at SS in its sessions, on the
+  transmit grant and a discard counter whose capture clocks could be delayed
+  no further. The attempts are in `signoff/pending` and the run records
+  (tile-17 to tile-25).
 - 55 pins over the slew limit at SS (signoff-tile-07) and the `core_clk`
   insertion window and skew (564.1 to 683.2 ps, skew 119.0 ps, `make
-  clock-insertion`). The route repair's design repair and its tap correction
-  (`tap_balance.tcl`: tap means 578-681 ps to 580-629 ps in a scratch
-  session on tile-22) fix these, but any repair that moves a cell needs a
-  second detailed route of the whole tile (tile-19: 50 minutes for 16
-  cells), which the tile's flow leaves out for now (`ROUTE_REPAIR_DESIGN=0`).
+  clock-insertion`; at FF 307.1 to 414.8 ps, skew 107.7 ps, `make
+  clock-insertion-fast`), both on tile-24. The tile's flow now runs the
+  route repair alone with design repair and a new detailed route (tile-25:
+  no slew miss in its session); tile-25's insertion was not measured before
+  its database was lost; its capture delays were held below the latest
+  `core_clk` register arrival of the repair session (733.4 ps).
 - Flat timing on tile-24 (`make flat-timing`, a clean run): `core_clk`
   setup -68.1 ps at SS in `func` is the only miss; the register read bound
   is met by 211.6 ps, every other group and session passes, and hold is at
   least +2.5 ps. Each session has one unconstrained endpoint, the `tx_clk`
   port.
-- The route repair run alone from its checkpoint (`make tile-route-repair`)
-  starts its detailed route from scratch and crashed on tile-22 (tile-22r).
-  Inside the route stage, the resizer's swaps dropped the swapped cells'
-  wires, which is why the swaps are made in a second session.
+- The route repair run alone (`make tile-route-repair`) routes the whole
+  tile again from its guides: in a new session the detailed router does not
+  take the database's wires as its own (tile-22r crashed; tile-25's first
+  attempt had 560,000 violations a fifth of the way through its first
+  pass). Inside the route stage, the resizer's swaps dropped the swapped
+  cells' wires, which is why the swaps are made in a second session.
 - `make signoff` has not run end to end from a clean checkout; its stages
   ran one at a time. The top's release run has not been started, since the
   top is not signed off.
@@ -220,7 +236,7 @@ The project needs these tools, all installed on the build machine:
 - Design review findings still open: 20 (the staging placement: setup at SS
   still misses), 22 (the 16-cycle bound holds only with the lane FIFO empty,
   accepted), 28 and 29 (the spine's window, hold at the FIFO write pins),
-  and the weaknesses W1, W2, W5 and W6.
+  and the weaknesses W5 and W6; W1 is measured and accepted.
 - The hand-off views and the link timing sheet are built from tile-24 and
   lane-07 (handoff-04), from a top that is not signed off. The integration
   notes give the figures of tile-22, whose floorplan, pins, clock tree and
