@@ -76,8 +76,12 @@ lane-route:
 	$(call orfs,npe_lane,route)
 
 # Routed, filled, reported, and streamed to GDS
+# One call a stage, so that the inputs' ledger (flow_stamp.sh) takes in each
+# finished stage at the next call, and a run stopped part way keeps them
+ORFS_STAGES = synth floorplan place cts grt
+
 lane-final:
-	$(call orfs,npe_lane,finish)
+	$(foreach stage,$(ORFS_STAGES) route finish,$(call orfs,npe_lane,$(stage)) && ) true
 
 # Abstract and one timing view a corner, each from its own session. They come
 # from the routed database unless LANE_VIEW_STAGE names an earlier one (CI
@@ -147,7 +151,7 @@ tile-route: lane-abstract
 STEP_STAMP = bash $(FLOW_ROOT)/scripts/step_stamp.sh
 
 tile-final: lane-abstract
-	$(call orfs,npe_tile,grt)
+	$(foreach stage,$(ORFS_STAGES),$(call orfs,npe_tile,$(stage)) && ) true
 	if ! $(STEP_STAMP) check $(TILE_RESULTS)/5_2_route_drt.odb "route" $(TILE_RESULTS)/5_1_grt.odb; then \
 	  rm -f $(TILE_RESULTS)/5_2_route_drt.odb.md5 $(TILE_RESULTS)/5_2_route.odb.md5 && \
 	  $(call orfs,npe_tile,do-5_2_route) && \

@@ -33,7 +33,9 @@ sign-off run, and its database went with it. The table's figures come from
 the runs named in each row; tile-24 comes from the RTL of commit 6144a98,
 tile-22's flow of commit f1ade1a and the swap step of commit 7006a8a.
 
-STATUS_MAKE_SIGNOFF
+`make signoff` was started from a clean clone of commit 56a1fd1 on the
+replaced build machine (run make-signoff-01); its state is in the run
+record `runs/make-signoff-01.rst`.
 
 - Closed: the lane passes sign-off in a whole run and in release runs. The
   outlines meet the specification's goals: lane 70.956 x 98.550 um (6,993
