@@ -144,15 +144,28 @@ repair and a sign-off run: 21.2 minutes). The commit after dd74a66 changes
 only this paragraph.
 
 `make signoff` builds both levels from the checkout to GDS (lane first, then
-its views, then the top), runs signoff whole on each level, runs the own
-checks, writes the hand-off views and sums up the verdicts. It has not yet
-run from a clean checkout end to end; its stages ran one at a time. The lane
-took 71 minutes to GDS and views (lane-07) and its whole sign-off run 34
-minutes; tile-22 took about 2.5 hours of run time from synthesis to GDS when
-counted stage by stage (placement 23 minutes, tree step 21, global route 26,
-detailed route 56 on 14 threads, fill, report and GDS 10), and tile-24's
-swap step 5 minutes more. The tile's whole sign-off run took 60
-minutes on 11 threads (signoff-tile-07).
+its views, then the top, with the lane's whole sign-off run beside the top's
+flow), runs signoff whole on the top, runs the own checks, writes the
+hand-off views and sums up the verdicts; `build/signoff/stages.log` takes
+the time of each step. Counted stage by stage on the runs before, it needs
+about 7.5 hours: the lane 71 minutes to GDS and views (lane-07), the top
+about 2.5 hours to its first detailed route (tile-22: placement 23 minutes,
+tree step 21, global route 26, detailed route 56 on 14 threads), the swaps
+5 minutes each, the route repair run alone 100 minutes on 12 threads
+(tile-25), fill, report and GDS 10 minutes, and the top's whole sign-off
+run 60 minutes on 11 threads (signoff-tile-07).
+
+The flow's results are judged by their inputs' content, not their dates,
+so a run stopped part way goes on from its last finished stage when it is
+started again, in the same build folder, from any checkout with the same
+flow inputs: `scripts/flow_stamp.sh` keeps a ledger of the hash of the
+level's flow inputs (RTL, constraints, flow folder, hook scripts, the lane
+views for the top) each result was made under, and `scripts/step_stamp.sh`
+skips each of the top's own steps (route stage, swaps, route repair, fill
+to GDS) whose result came from the same content. A result made from other
+inputs is made again; nothing is removed. The thread count is not hashed,
+so a run that is resumed gives the same figures only on the same count.
+
 Other targets:
 
 | Target | What it does |
