@@ -94,13 +94,13 @@ signoff:
 	echo "$$(date -u +%FT%TZ) start $$(git rev-parse --short HEAD 2>/dev/null)" >> build/signoff/stages.log
 	$(MAKE) lane-final lane-abstract
 	echo "$$(date -u +%FT%TZ) lane views" >> build/signoff/stages.log
-	( $(SIGNOFF) run signoff/npe_lane.toml -j $(LANE_SIGNOFF_JOBS) --out build/signoff/npe_lane \
+	( $(SIGNOFF) run signoff/npe_lane.toml -j $(LANE_SIGNOFF_JOBS) --record --out build/signoff/npe_lane \
 	    > build/signoff/npe_lane.log 2>&1; \
 	  echo "$$(date -u +%FT%TZ) lane sign-off exit $$?" >> build/signoff/stages.log ) & \
 	$(MAKE) tile-final; status=$$?; \
 	echo "$$(date -u +%FT%TZ) tile GDS exit $$status" >> build/signoff/stages.log; \
 	wait; test $$status -eq 0
-	-$(SIGNOFF) run signoff/npe_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/npe_tile
+	-$(SIGNOFF) run signoff/npe_tile.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/npe_tile
 	echo "$$(date -u +%FT%TZ) tile sign-off" >> build/signoff/stages.log
 	-$(MAKE) own-checks
 	-$(MAKE) handoff LANE_RUN=$(SIGNOFF_RUN) TILE_RUN=$(SIGNOFF_RUN)
