@@ -50,3 +50,4 @@ tile-24,npe_tile,GDS,core_clk,-68.1,-985.9,4.0,0,0,121054,32910,"tile-22 routed 
 signoff-tile-07,npe_tile,whole sign-off: OPEN (slack electrical),all,-68.1,-985.9,4.0,,0,121054,32910,"routed tile of tile-24 with lane-07; 27 checks pass, drc among them"
 handoff-04,npe_tile,hand-off views: check PASS,all,-68.1,,35.2,,,121054,32910,"make handoff LANE_RUN=lane-07 TILE_RUN=tile-24; 22 files; link sheet from tile-24"
 tile-25,npe_tile,GDS (database lost before sign-off),core_clk,-20.9,,1.4,,0,121054,,"tile-24 swapped database; route repair run alone (1486441): capture clock delays on 9 leaves, design repair 71 buffers, hold 19 buffers, new detailed route to 0 violations, 10 swaps; figures from the repair and swap sessions at SS, no sign-off run"
+make-signoff-01,all,stopped in the top route repair at landing,core_clk,-112.2,,10.1,0,0,,,"clean clone of 6cb5273; lane to GDS 48 min, lane whole run FAIL on record only (setup +23.5, hold +11.8); top routed 0 violations, swaps -161.0 to -112.2 ps at SS; route repair detailed route stopped at 40% of its first pass"

@@ -33,9 +33,12 @@ sign-off run, and its database went with it. The table's figures come from
 the runs named in each row; tile-24 comes from the RTL of commit 6144a98,
 tile-22's flow of commit f1ade1a and the swap step of commit 7006a8a.
 
-`make signoff` was started from a clean clone of commit 56a1fd1 on the
-replaced build machine (run make-signoff-01); its state is in the run
-record `runs/make-signoff-01.rst`.
+`make signoff` ran from a clean clone of commit 6cb5273 on the replaced
+build machine (make-signoff-01) and was stopped at the end of the session in
+the top's route repair: the lane came to GDS in 48 minutes and its whole
+run passed every check but `record` (the new bench figures were not yet
+recorded); the top routed with 0 violations and no overflow, and its first
+swaps left -112.2 ps at SS. No sign-off figure of the top comes from it.
 
 - Closed: the lane passes sign-off in a whole run and in release runs. The
   outlines meet the specification's goals: lane 70.956 x 98.550 um (6,993
@@ -139,9 +142,11 @@ case, the lane's flow through global placement with its flow, floorplan and
 chain checks, and signoff's early runs on the placed lane and the
 synthesized tile. It ends with a line `ci: N passed, N failed`. A clean clone
 of commit dd74a66 ran it with `env -i` and an empty HOME on an otherwise idle
-machine in 18.8 minutes: `ci: 12 passed, 0 failed` (7e37cee beside a route
-repair and a sign-off run: 21.2 minutes). The commit after dd74a66 changes
-only this paragraph.
+machine in 18.8 minutes: `ci: 12 passed, 0 failed`. A clean clone of
+commit 4fd6dca (the bench's new credit and reset cases, the flow's input
+ledger) ran it the same way, niced, beside make-signoff-01's 12 threads, in
+21.3 minutes: `ci: 12 passed, 0 failed`. The commits after 4fd6dca change
+`make signoff`'s recipe (`--record`), documents and run records only.
 
 `make signoff` builds both levels from the checkout to GDS (lane first, then
 its views, then the top, with the lane's whole sign-off run beside the top's
