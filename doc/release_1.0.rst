@@ -88,7 +88,11 @@ The items below stay open for 1.0.
   repair's design repair and tap correction fix but whose second detailed
   route takes as long as the first.
 * One run of ``make signoff`` from a clean checkout from end to end, and the
-  top's release run.
-* The weaknesses W1, W2, W5 and W6 and the findings 20, 22, 28 and 29 of
-  *Kakisa-NPE tile: design review*.
+  top's release run. make-signoff-01 (clean clone of commit 6cb5273) stopped
+  in the top's route repair; the flow's input ledger lets it go on from
+  there. tile-25 (route repair alone on tile-24: -20.9 ps at SS in its
+  sessions) lost its database with the build machine before its sign-off.
+* The weaknesses W5 and W6 (W1 is measured and accepted, W2 is closed by
+  ``+test=credits``) and the findings 20, 22, 28 and 29 of *Kakisa-NPE tile:
+  design review*.
 * A tile abstract (LEF) and a tile timing view are not part of 1.0.
