@@ -2837,6 +2837,51 @@ module npe_tile_tb;
   endtask
 
   // ==========================================================================
+  // Test: a lone word ahead of pairs
+  // ==========================================================================
+
+  // A lone event that finds its lane's FIFO empty is written in a word of its
+  // own, so once pairs follow, the stopped lane's FIFO is full at 255 events.
+  task automatic test_fifo_lone();
+    logic [31:0] words [4];
+    longint      written_before;
+    int          lane;
+    lane = 2;
+    note("fifo_lone: a lone event into a stopped lane's empty FIFO, then pairs until the FIFO is full at 255 events");
+    start_tile(5, 1'b0);
+    program_key_base(32'h7777_0000);
+    all_lanes_full_speed();
+    program_lanes(2000, 5000);
+    program_common(-100, 400, 0);
+
+    // one event for the stopped lane
+    words[0] = make_synapse(1'b1, lane, random.next(neurons), random.between(-50, 200));
+    for (int w = 1; w < 4; w++) begin
+      words[w] = make_synapse(1'b1, 3 + w, random.next(neurons), random.between(-50, 200));
+    end
+    write_line(620, words);
+    write_entry(8'h52, make_entry(1'b1, TAG, 620, 1, 1));
+    pll_hold[lane] = 1'b1;
+    written_before = longint'(evf_events[lane]);
+    send(make_packet(2'd0, make_key(TAG, 8'h52, 8'd0)));
+    wait_writes_quiet(300);
+    if (longint'(evf_events[lane]) - written_before != 1) begin
+      fail($sformatf("the lone event into the empty FIFO was not written alone: %0d events written", longint'(evf_events[lane]) - written_before));
+    end
+
+    // pairs behind it
+    for (int p = 0; p < 90; p++) begin
+      send(common_packet());
+    end
+    wait_writes_quiet(300);
+    if (longint'(evf_events[lane]) - written_before != 255) begin
+      fail($sformatf("stopped lane FIFO holds %0d events behind a lone word, expected 255", longint'(evf_events[lane]) - written_before));
+    end
+    pll_hold[lane] = 1'b0;
+    settle_and_check("lone word then pairs");
+  endtask
+
+  // ==========================================================================
   // Test: table misses and malformed packets
   // ==========================================================================
 
@@ -3205,6 +3250,7 @@ module npe_tile_tb;
     known |= test_name == "levels";
     known |= test_name == "memory";
     known |= test_name == "fifo_full";
+    known |= test_name == "fifo_lone";
     known |= test_name == "misses";
     known |= test_name == "overrun";
     known |= test_name == "credits";
@@ -3284,6 +3330,14 @@ module npe_tile_tb;
     wait (run_started);
     if (test_name == "fifo_full") begin
       test_fifo_full();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "fifo_lone") begin
+      test_fifo_lone();
       finish_run();
     end
   end
