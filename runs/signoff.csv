@@ -1,7 +1,12 @@
 name,figure,value
+npe_lane,bench_core_reset_tick_wrong_fills,8
 npe_lane,bench_events_per_cycle,4
 npe_lane,bench_lane_events_per_cycle,1
+npe_lane,bench_lane_reset_tick_wrong_fills,3
+npe_lane,bench_link_packets_per_cycle,1
 npe_lane,bench_lone_event_wait_cycles,147
+npe_lane,bench_rx_credit_latency_max_cycles,9
+npe_lane,bench_rx_credit_latency_min_cycles,8
 npe_lane,bench_rx_latency_cycles,13
 npe_lane,bench_sorted_events_per_cycle,4
 npe_lane,bench_stopped_lane_fifo_events,256
@@ -13,7 +18,7 @@ npe_lane,exceptions,13
 npe_lane,hold_slack_ns,0.011834
 npe_lane,max_delays_ns,15.4
 npe_lane,period_ns,1
-npe_lane,power_mw,3.37674
+npe_lane,power_mw,3.37682
 npe_lane,setup_slack_ns,0.023548
 npe_lane,synth_cells,25896
 npe_lane,timed_endpoints,18657
