@@ -29,8 +29,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=latency", "+test=reset_core", "+test=reset_rx",
                  "+test=reset_ref", "+test=reset_pe", "+test=levels", "+test=memory",
-                 "+test=fifo_full", "+test=fifo_lone", "+test=misses", "+test=overrun",
-                 "+test=credits"]
+                 "+test=fifo_full", "+test=misses", "+test=overrun", "+test=credits"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/npe_ref_pkg.sv",

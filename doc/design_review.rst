@@ -240,11 +240,11 @@ run that covers them; "documents" marks a fix in the documents alone.
 |     |                                                |          | FIFO look fuller for that cycle. The interface |                                |                  |
 |     |                                                |          | states the rule.                               |                                |                  |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
-| 25  | A lone event is written into an empty FIFO,    | low      | The documents give 128 words of two slots: a   | ``+test=fifo_lone``, a lone    | fixed in the     |
-|     | ``pe_clk`` stops before it is read, and 127    |          | word with a lone event or a lone marker leaves | event into a stopped lane's    | documents;       |
-|     | pair words follow: the FIFO is full at 255     |          | a slot unused and a marker takes a slot, so    | empty FIFO and pairs behind    | fifo_lone passed |
-|     | events, while the documents promised 256.      |          | the FIFO holds 256 events only when every word | it, full at 255 events with    |                  |
-|     |                                                |          | holds a pair.                                  | none lost                      |                  |
+| 25  | A lone event is written into an empty FIFO,    | low      | The documents give 128 words of two slots: a   | ``+test=fifo_full``, its last  | fixed in the     |
+|     | ``pe_clk`` stops before it is read, and 127    |          | word with a lone event or a lone marker leaves | phase: a lone event into a     | documents;       |
+|     | pair words follow: the FIFO is full at 255     |          | a slot unused and a marker takes a slot, so    | stopped lane's empty FIFO and  | fifo_full passed |
+|     | events, while the documents promised 256.      |          | the FIFO holds 256 events only when every word | pairs behind it, full at 255   |                  |
+|     |                                                |          | holds a pair.                                  | events with none lost          |                  |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
 | 26  | The plan's latency table summed to 13 cycles   | low      | Both documents derive the pair, 11 cycles, and | ``+test=latency``, lone events | fixed in the     |
 |     | with no row for the 2-cycle wait, so by the    |          | the lone event into an empty FIFO, 13, from    | into empty FIFOs over every    | documents; 13    |
@@ -305,8 +305,8 @@ The later changes, the six-line buffer with two-stage staging and the staging
 region with the ``core_clk`` spine, have had their review too (section 3,
 faults 21 to 29). Faults 21, 24, 26 and 27 are fixed in the documents. Fault
 22 is accepted. Faults 23 and 25 are fixed in the documents. The bench
-checks fault 25 (``+test=fifo_lone``), and fault 23 leaves a bench case
-open. Faults 28 and 29 were measured on the routed tile-19 and
+checks fault 25 in the last phase of ``+test=fifo_full``, and fault 23
+leaves a bench case open. Faults 28 and 29 were measured on the routed tile-19 and
 tile-22: hold passes at the FIFO write pins, and the ``core_clk`` window does
 not (tile-22: 564.1 to 683.2 ps, skew 119.0 ps).
 

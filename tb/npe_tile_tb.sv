@@ -2834,25 +2834,19 @@ module npe_tile_tb;
     $display("FIGURE stopped_lane_fifo_events %0d", longint'(evf_events[stopped]) - written_before);
     pll_hold[stopped] = 1'b0;
     settle_and_check("stopped lane with a word in every line");
-  endtask
 
-  // ==========================================================================
-  // Test: a lone word ahead of pairs
-  // ==========================================================================
+    fifo_lone_phase();
+  endtask
 
   // A lone event that finds its lane's FIFO empty is written in a word of its
   // own, so once pairs follow, the stopped lane's FIFO is full at 255 events.
-  task automatic test_fifo_lone();
+  // It runs after the other phases of fifo_full, on their programming.
+  task automatic fifo_lone_phase();
     logic [31:0] words [4];
     longint      written_before;
     int          lane;
     lane = 2;
-    note("fifo_lone: a lone event into a stopped lane's empty FIFO, then pairs until the FIFO is full at 255 events");
-    start_tile(5, 1'b0);
-    program_key_base(32'h7777_0000);
-    all_lanes_full_speed();
-    program_lanes(2000, 5000);
-    program_common(-100, 400, 0);
+    note("fifo_full: a lone event into a stopped lane's empty FIFO, then pairs until the FIFO is full at 255 events");
 
     // one event for the stopped lane
     words[0] = make_synapse(1'b1, lane, random.next(neurons), random.between(-50, 200));
@@ -3250,7 +3244,6 @@ module npe_tile_tb;
     known |= test_name == "levels";
     known |= test_name == "memory";
     known |= test_name == "fifo_full";
-    known |= test_name == "fifo_lone";
     known |= test_name == "misses";
     known |= test_name == "overrun";
     known |= test_name == "credits";
@@ -3330,14 +3323,6 @@ module npe_tile_tb;
     wait (run_started);
     if (test_name == "fifo_full") begin
       test_fifo_full();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "fifo_lone") begin
-      test_fifo_lone();
       finish_run();
     end
   end
