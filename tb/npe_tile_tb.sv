@@ -1990,6 +1990,50 @@ module npe_tile_tb;
     end
     probe_potentials();
     settle_and_check("neuron sweep");
+
+    long_lane_reset();
+  endtask
+
+  // A lane held in reset under rows of its own discards more than 65,536
+  // events, so LANE_DISCARD carries into its upper half
+  task automatic long_lane_reset();
+    logic [31:0] words [4];
+    logic [31:0] value;
+    longint      start_count;
+    longint      expected;
+    int          lane;
+    lane = 5;
+    note("reset_pe: rst_pe_n[5] held while 66,560 events for lane 5 arrive");
+    for (int l = 0; l < 16; l++) begin
+      for (int w = 0; w < 4; w++) begin
+        words[w] = make_synapse(1'b1, lane, random.next(neurons), random.between(-50, 50));
+      end
+      write_line(640 + l, words);
+    end
+    write_entry(8'h53, make_entry(1'b1, TAG, 640, 16, 1));
+    reg_read(LANE_DISCARD + 16'(lane), value);
+    start_count = longint'(value);
+
+    @(negedge core_clk);
+    rst_pe_n[lane] = 1'b0;
+    model.lanes[lane].reset_state();
+    core_cycles(20);
+    for (int p = 0; p < 1040; p++) begin
+      send(make_packet(2'd0, make_key(TAG, 8'h53, 8'd0)));
+    end
+    drain();
+    @(negedge ref_clk);
+    #(0.3 * ref_period_ns);
+    rst_pe_n[lane] = 1'b1;
+
+    expected = start_count + longint'(model.lanes[lane].stream.size());
+    reg_read(LANE_DISCARD + 16'(lane), value);
+    if (longint'(value) != expected || expected < 65536) begin
+      fail($sformatf("LANE_DISCARD[%0d] %0d after a long reset, expected %0d", lane, longint'(value), expected));
+    end
+    model.lane_discard[lane] = longint'(value);
+    model.lanes[lane].stream.delete();
+    settle_and_check("long lane reset");
   endtask
 
   // ==========================================================================
