@@ -51,3 +51,6 @@ signoff-tile-07,npe_tile,whole sign-off: OPEN (slack electrical),all,-68.1,-985.
 handoff-04,npe_tile,hand-off views: check PASS,all,-68.1,,35.2,,,121054,32910,"make handoff LANE_RUN=lane-07 TILE_RUN=tile-24; 22 files; link sheet from tile-24"
 tile-25,npe_tile,GDS (database lost before sign-off),core_clk,-20.9,,1.4,,0,121054,,"tile-24 swapped database; route repair run alone (1486441): capture clock delays on 9 leaves, design repair 71 buffers, hold 19 buffers, new detailed route to 0 violations, 10 swaps; figures from the repair and swap sessions at SS, no sign-off run"
 make-signoff-01,all,stopped in the top route repair at landing,core_clk,-112.2,,10.1,0,0,,,"clean clone of 6cb5273; lane to GDS 48 min, lane whole run FAIL on record only (setup +23.5, hold +11.8); top routed 0 violations, swaps -161.0 to -112.2 ps at SS; route repair detailed route stopped at 40% of its first pass"
+signoff-lane-07,npe_lane,whole sign-off: PASS (26 checks),all,23.5,,11.8,,0,6993,25896,"make-signoff-02: routed lane from a clean clone of b3367c9; --record"
+signoff-lane-08,npe_lane,release run: PASS (27 checks),all,23.5,,11.8,,0,6993,25896,"make-signoff-02's lane database; signoff run --release on commit 788eddb"
+make-signoff-02,npe_tile,GDS (whole sign-off running at landing),core_clk,0.1,,1.6,0,0,121054,,"clean clone of b3367c9; flow's own timing at SS after the route repair (-8.5 ps) and 6 more swaps, transmit outputs left out; 0 slew misses"

@@ -20,27 +20,22 @@ bank macros at the west end in dark blue, the top's flops in red and its
 other cells in grey. Wires are not drawn.
 
 **Version 1.0, not signed off.** The release note is *Kakisa-NPE tile:
-release 1.0*. The lane gives SIGNOFF PASS, in a whole run and
-in release runs on the current RTL (signoff-lane-04, signoff-lane-06). The
-top's last signed-off figures are tile-24's (tile-22's routed database with
-248 cells swapped to a lower threshold voltage): its whole sign-off run
-(signoff-tile-07) passes every check but two open ones, setup at SS (-68.1 ps
-on 29 endpoints) and 55 pins over the slew limit at SS. tile-25 ran the
-route repair alone on tile-24 (capture clock delays, design and hold repair,
-a new detailed route, swaps again) and left -20.9 ps of setup at SS and no
-slew miss in its sessions; the build machine was replaced before its
-sign-off run, and its database went with it. The table's figures come from
-the runs named in each row; tile-24 comes from the RTL of commit 6144a98,
-tile-22's flow of commit f1ade1a and the swap step of commit 7006a8a.
+release 1.0*. `make signoff` ran from a clean clone on a replaced build
+machine (make-signoff-02, commit b3367c9 and the bench of 0450a64). The lane
+gives SIGNOFF PASS in its whole run there and in a release run on the same
+database (signoff-lane-07, signoff-lane-08). The top came to GDS with 0
+route violations and no overflow: after the route repair and a second round
+of threshold-voltage swaps, the flow's own timing on the extracted wires
+gives +0.1 ps of setup at SS (transmit outputs left out), hold +1.6 ps and no
+slew or capacitance miss. The top's whole sign-off run on that database was
+still running at this commit, so the top's sign-off figures in the table are
+still those of signoff-tile-07 (tile-24: setup -68.1 ps at SS on 29
+endpoints, 55 pins over the slew limit at SS). tile-24 comes from the RTL of
+commit 6144a98, tile-22's flow of commit f1ade1a and the swap step of commit
+7006a8a.
 
-`make signoff` ran from a clean clone of commit 6cb5273 on the replaced
-build machine (make-signoff-01) and was stopped at the end of the session in
-the top's route repair: the lane came to GDS in 48 minutes and its whole
-run passed every check but `record` (the new bench figures were not yet
-recorded); the top routed with 0 violations and no overflow, and its first
-swaps left -112.2 ps at SS. No sign-off figure of the top comes from it.
-
-- Closed: the lane passes sign-off in a whole run and in release runs. The
+- Closed: the lane passes sign-off in the whole run of `make signoff` from a
+  clean clone and in a release run (make-signoff-02). The
   outlines meet the specification's goals: lane 70.956 x 98.550 um (6,993
   um2 of 7,050), tile 818.154 x 147.960 um (121,054 um2 of 123,000). The top
   synthesizes to 32,910 cells, within 36,000. On tile-24, hold passes at
@@ -52,11 +47,11 @@ swaps left -112.2 ps at SS. No sign-off figure of the top comes from it.
   findings 16 to 29). The bench measures the receive credit loop (W2,
   closed: 8 to 9 cycles, one packet a cycle) and the wrong fills after a
   reset at a tick (W1, accepted).
-- Open: setup at SS on the top (tile-24 -68.1 ps in sign-off, tile-25
-  -20.9 ps in its repair session), the slew misses (none in tile-25's
-  session, no sign-off run), the `core_clk` insertion window and skew, flat
-  timing at SS, `make signoff` end to end from a clean checkout and the
-  top's release run. See the open items below and `signoff/pending`.
+- Open: the top's sign-off (tile-24 -68.1 ps at SS in signoff-tile-07;
+  make-signoff-02 +0.1 ps in the flow's own timing, its sign-off run not
+  finished at this commit), the slew misses (none in make-signoff-02's flow
+  report), the `core_clk` insertion window and skew, flat timing at SS and
+  the top's release run. See the open items below and `signoff/pending`.
 
 ## Targets and results
 
@@ -68,9 +63,9 @@ typical-only views, derated by 10%, and is an estimate.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS, 28 checks passed; release runs PASS, the last on the current RTL | signoff-lane-04, signoff-lane-06 |
-| Lane at 1.0 GHz, SS and FF, both modes | setup and hold slack not negative | setup +23.5 ps (SS), hold +11.8 ps (FF) | signoff-lane-04 |
-| Lane routing, DRC, LVS, IR | clean, 1% drop | 0 violations after 5 detailed-route passes; drc, lvs, grid pass; IR 0.24% | lane-07, signoff-lane-04 |
+| Lane sign-off | SIGNOFF PASS | PASS in the whole run of `make signoff` from a clean clone (26 checks passed) and in a release run on its database (27 passed, `record` among them) | signoff-lane-07, signoff-lane-08 (make-signoff-02) |
+| Lane at 1.0 GHz, SS and FF, both modes | setup and hold slack not negative | setup +23.5 ps (SS), hold +11.8 ps (FF) | signoff-lane-07 |
+| Lane routing, DRC, LVS, IR | clean, 1% drop | 0 violations after 5 detailed-route passes; drc, lvs, grid pass; IR 0.24% | lane-07, signoff-lane-04; drc, lvs, grid and ir pass in signoff-lane-07 |
 | Lane outline | rectangle, aspect at most 1.5, 54% start, M1 to M5, at most 7,050 um2 | die 70.956 x 98.550 um (6,993 um2), core aspect 1.40, 53.9% at floorplan | lane-07 |
 | Lane cells (plan 25,000) | at most 50,000 | 25,896 synthesized | signoff-lane-04 |
 | Lane mean insertion behind its pin | top pads to 600 ps | `pe_clk` 243.3 ps, `ref_clk` 133.7 ps (SS) | lane-07 |
@@ -145,20 +140,25 @@ of commit dd74a66 ran it with `env -i` and an empty HOME on an otherwise idle
 machine in 18.8 minutes: `ci: 12 passed, 0 failed`. A clean clone of
 commit 4fd6dca (the bench's new credit and reset cases, the flow's input
 ledger) ran it the same way, niced, beside make-signoff-01's 12 threads, in
-21.3 minutes: `ci: 12 passed, 0 failed`. The commits after 4fd6dca change
-`make signoff`'s recipe (`--record`), documents and run records only.
+21.3 minutes: `ci: 12 passed, 0 failed`. A clean clone of commit 0450a64
+(the lone-word phase of `+test=fifo_full`) ran it the same way beside
+make-signoff-02's route repair in 16.0 minutes: `ci: 12 passed, 0 failed`.
+The run of commit 788eddb before it failed in signoff's design check
+(13 bench runs, at most 12 allowed), which is why the lone-word case is a
+phase of `+test=fifo_full`.
 
 `make signoff` builds both levels from the checkout to GDS (lane first, then
 its views, then the top, with the lane's whole sign-off run beside the top's
 flow), runs signoff whole on the top, runs the own checks, writes the
 hand-off views and sums up the verdicts; `build/signoff/stages.log` takes
-the time of each step. Counted stage by stage on the runs before, it needs
-about 7.5 hours: the lane 71 minutes to GDS and views (lane-07), the top
-about 2.5 hours to its first detailed route (tile-22: placement 23 minutes,
-tree step 21, global route 26, detailed route 56 on 14 threads), the swaps
-5 minutes each, the route repair run alone 100 minutes on 12 threads
-(tile-25), fill, report and GDS 10 minutes, and the top's whole sign-off
-run 60 minutes on 11 threads (signoff-tile-07).
+the time of each step. In make-signoff-02 (12 flow threads, 11 sign-off
+jobs, 3 for the lane's whole run) the lane took 42 minutes to GDS and views,
+and its whole run 73 minutes beside the top's flow. The top took 5 minutes to
+its floorplan, 18 to legal placement, 19 for the tree step, 33 for global
+routing, 81 for the route stage, about 10 for the swaps, about 70 for the
+route repair and 12 for fill, report and GDS, so the top's GDS came 5 hours
+after the start. The top's whole sign-off run then takes about an hour
+(signoff-tile-07: 60 minutes on 11 threads).
 
 The flow's results are judged by their inputs' content, not their dates,
 so a run stopped part way goes on from its last finished stage when it is
