@@ -107,11 +107,51 @@ to +5.9 ps instead of +64.0 and the counter read to +161.6 instead of
 +189.2. Moved copies had already kept tile-23's detailed route from
 converging. The trial was not adopted.
 
-4. Still running at landing
-===========================
+4. Sign-off of the top
+======================
 
-The top's whole sign-off run started at 22:55 on the database above, and the
-own checks and hand-off views follow it in the same ``make signoff``. None of
-their figures was in when these results were committed, so the top has no
-sign-off figure from this run yet. The flow's +0.1 ps is its own timing, with
-one corner loaded at a time and without signoff's 5% OCV.
+The top's whole sign-off run that ``make signoff`` started at 22:55 failed
+its slack and electrical checks only because the pending rows of both no
+longer matched a miss ("nothing fails under the pending row"). It was
+stopped at 23:14, both rows were removed from ``signoff/pending``, and a
+second whole run (signoff-tile-08, 11 jobs, ``--record``, output
+``build/signoff/npe_tile.whole2``) started on the same database. The
+results below are those it had printed when these files were committed; its
+drc, ir, routing and mutant checks had not finished, and it was stopped by
+the end of the session.
+
+==================  ==========================================================
+Check               Result
+==================  ==========================================================
+slack               PASS, 39 items: setup at ``func`` SS +0.1 ps, TT +90.9,
+                    FF +101.2 ps; ``shift`` +3,764.2 ps at SS; hold +10.7 ps
+                    (SS), +1.4 (TT), +1.6 ps (FF)
+electrical          PASS, 13 items: no slew or capacitance miss
+lvs                 FAIL, 6 of 7: 4 M2 wire ends of the database are missing
+                    from the GDS (nets ``_00421_``, ``_01372_``, ``_03905_``,
+                    ``_04555_``)
+others              PASS: size, placement, structure, design, grid, equiv,
+                    parasitics, corners, crossings, coverage, exceptions,
+                    clocks, constrained, sdc, bench, power, gatesim, macros
+==================  ==========================================================
+
+Each missing shape lies 3 nm before a wire end that the DEF writes with an
+extension of 0 (for ``_04555_``: ``VIA23 ( 128820 * ) ( 128817 * 0 )``). The
+DEF holds 8,694 wire ends of that form and only four are missing, so the
+cause is not yet known. The own checks that ``make signoff`` ran after the
+first sign-off run had reached ``fourstate`` and ``scan-shift-lane`` (both
+pass) when the session ended.
+
+The flow's +0.1 ps and signoff's +0.1 ps agree, which leaves no margin: any
+change to the top's placement has to be judged again.
+
+5. Not adopted
+==============
+
+The discard counter's carry registered at bit 16 (the lower half shown a
+cycle late, so a read stays exact) was synthesized and taken to the tree step
+in a scratch build on 3 threads. It was stopped in global routing, once the
+sign-off run showed the top meeting setup without it, and no figure of it
+beyond the tree step (setup met with placement parasitics, +1.3 ps at the
+tree step's repair) was taken. The bench phase written for it stays: the
+last phase of ``+test=reset_pe`` counts 66,560 discards exactly.

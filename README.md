@@ -24,15 +24,13 @@ release 1.0*. `make signoff` ran from a clean clone on a replaced build
 machine (make-signoff-02, commit b3367c9 and the bench of 0450a64). The lane
 gives SIGNOFF PASS in its whole run there and in a release run on the same
 database (signoff-lane-07, signoff-lane-08). The top came to GDS with 0
-route violations and no overflow: after the route repair and a second round
-of threshold-voltage swaps, the flow's own timing on the extracted wires
-gives +0.1 ps of setup at SS (transmit outputs left out), hold +1.6 ps and no
-slew or capacitance miss. The top's whole sign-off run on that database was
-still running at this commit, so the top's sign-off figures in the table are
-still those of signoff-tile-07 (tile-24: setup -68.1 ps at SS on 29
-endpoints, 55 pins over the slew limit at SS). tile-24 comes from the RTL of
-commit 6144a98, tile-22's flow of commit f1ade1a and the swap step of commit
-7006a8a.
+route violations and no overflow in 5 hours. In its whole sign-off run
+(signoff-tile-08) the slack and electrical checks pass, with setup at SS
++0.1 ps and hold at least +1.4 ps, and no slew or capacitance miss; lvs
+fails because 4 M2 wire ends of the database are missing from the GDS, and
+drc, ir, routing and the mutants had not finished when the session ended, so
+the top is not signed off. tile-24's figures (signoff-tile-07) remain in the
+table where no newer one exists.
 
 - Closed: the lane passes sign-off in the whole run of `make signoff` from a
   clean clone and in a release run (make-signoff-02). The
@@ -47,11 +45,11 @@ commit 6144a98, tile-22's flow of commit f1ade1a and the swap step of commit
   findings 16 to 29). The bench measures the receive credit loop (W2,
   closed: 8 to 9 cycles, one packet a cycle) and the wrong fills after a
   reset at a tick (W1, accepted).
-- Open: the top's sign-off (tile-24 -68.1 ps at SS in signoff-tile-07;
-  make-signoff-02 +0.1 ps in the flow's own timing, its sign-off run not
-  finished at this commit), the slew misses (none in make-signoff-02's flow
-  report), the `core_clk` insertion window and skew, flat timing at SS and
-  the top's release run. See the open items below and `signoff/pending`.
+- Open: the top's sign-off (signoff-tile-08: lvs fails on 4 wire ends
+  missing from the GDS; drc, ir, routing and mutants not finished), the
+  `core_clk` insertion window and skew and flat timing (not yet run on
+  make-signoff-02's database), and the top's release run. See the open
+  items below and `signoff/pending`.
 
 ## Targets and results
 
@@ -69,9 +67,9 @@ typical-only views, derated by 10%, and is an estimate.
 | Lane outline | rectangle, aspect at most 1.5, 54% start, M1 to M5, at most 7,050 um2 | die 70.956 x 98.550 um (6,993 um2), core aspect 1.40, 53.9% at floorplan | lane-07 |
 | Lane cells (plan 25,000) | at most 50,000 | 25,896 synthesized | signoff-lane-04 |
 | Lane mean insertion behind its pin | top pads to 600 ps | `pe_clk` 243.3 ps, `ref_clk` 133.7 ps (SS) | lane-07 |
-| Top sign-off | SIGNOFF PASS | OPEN in a whole run: 27 checks pass, drc, lvs, routing, IR, clocks, bench, coverage and mutants among them; slack and electrical open | signoff-tile-07 |
-| Top at 1.0 GHz, SS and FF, both modes | setup and hold slack not negative | setup -68.1 ps at SS in `func` (29 of 12,244 endpoints), +91.0 (TT), +102.0 (FF); `shift` +3,790.7 ps at SS; hold +35.2 (SS), +10.8 (TT), +4.0 ps (FF); tile-22 before the swaps: -235.9 ps at SS on 325 endpoints | signoff-tile-07, signoff-tile-05 |
-| Top slew, capacitance and fanout | within the cells' limits | 55 pins over the 0.32 ns slew limit at SS (worst 0.478 ns), 13 at TT, 4 at FF; no capacitance miss | signoff-tile-07 |
+| Top sign-off | SIGNOFF PASS | OPEN: in signoff-tile-08 slack, electrical and 18 more checks pass, lvs fails (4 M2 wire ends missing from the GDS), drc, ir, routing and mutants did not finish; signoff-tile-07 (tile-24): 27 checks pass, drc and lvs among them | signoff-tile-08, signoff-tile-07 |
+| Top at 1.0 GHz, SS and FF, both modes | setup and hold slack not negative | setup +0.1 ps (SS), +90.9 (TT), +101.2 ps (FF) in `func`; `shift` +3,764.2 ps at SS; hold +10.7 (SS), +1.4 (TT), +1.6 ps (FF) | signoff-tile-08 (make-signoff-02) |
+| Top slew, capacitance and fanout | within the cells' limits | no miss at any corner | signoff-tile-08 |
 | Top routing | no overflow, clean detailed route | no overflow (fourth global route of tile-22, 5% of M6 reserved); 0 violations after 7 passes; signoff's routing check passes; the swaps moved no cell or wire | tile-22, tile-24, signoff-tile-07 |
 | Insertion from the tile pin, `core_clk` and `pe_clk`, with skew | 550 to 650 ps at SS, skew at most 100 ps | `core_clk` 564.1 to 683.2 ps (mean 616.9, skew 119.0); `pe_clk0` to `pe_clk7` 549.0 to 614.2 ps (skew 48.0 to 65.1); across all 134.2 ps. The tree is tile-22's: its taps, padded on placement parasitics, came 578 to 681 ps once extracted | tile-24, lane-07 (`make clock-insertion`) |
 | Link windows and spread | every lane inside, spread at most 40 ps | every wire inside at SS and FF; spread receive 14.6 and 4.4 ps, transmit 27.0 and 21.2 ps (SS, FF) | tile-24 (`make link-report`) |
@@ -204,32 +202,19 @@ The project needs these tools, all installed on the build machine:
 
 ## Open items
 
-- Setup at SS on the top: -68.1 ps on 29 endpoints (signoff-tile-07, on
-  tile-24). tile-22's routed paths came out 150 to 200 ps slower than the
-  tree step's repair saw them with placement parasitics, and swapping 248
-  cells to a lower threshold voltage on the extracted wires took the worst
-  path from -235.9 to -68.1 ps without moving a cell. Three groups remain:
-  a lane's stopped count to its discard counter (-68.1 ps), the line
-  buffer's pending masks to the staging selects (-56.8 ps) and the transmit
-  grant through the credit count (-44.8 ps). The credit test registered a
-  cycle ahead (commit 0560cd3) removes the third; it passed the tile's
-  function run but was reverted, since its routed tile (tile-23) did not
-  finish its detailed route: the counter-copy guide of that run had moved
-  776 cells to one point, and 2,171 of the 2,449 remaining violations lay
-  there. tile-25 ran the route repair alone on tile-24: capture clock
-  delays on 9 leaves (`clock_skew.tcl`), design and hold repair, a new
-  detailed route and swaps again left -20.9 ps at SS in its sessions, on the
-  transmit grant and a discard counter whose capture clocks could be delayed
-  no further. The attempts are in `signoff/pending` and the run records
-  (tile-17 to tile-25).
-- 55 pins over the slew limit at SS (signoff-tile-07) and the `core_clk`
-  insertion window and skew (564.1 to 683.2 ps, skew 119.0 ps, `make
-  clock-insertion`; at FF 307.1 to 414.8 ps, skew 107.7 ps, `make
-  clock-insertion-fast`), both on tile-24. The tile's flow now runs the
-  route repair alone with design repair and a new detailed route (tile-25:
-  no slew miss in its session); tile-25's insertion was not measured before
-  its database was lost; its capture delays were held below the latest
-  `core_clk` register arrival of the repair session (733.4 ps).
+- The top's sign-off. make-signoff-02 closed setup and slew on the top
+  (signoff-tile-08: setup +0.1 ps at SS, no slew miss), after the route
+  repair (capture clock delays on 10 leaves, design and hold repair, a new
+  detailed route) and two rounds of threshold-voltage swaps. The margin is
+  nil, so any change to the top's placement has to be judged again. lvs
+  fails on 4 M2 wire ends of the route repair's detailed route that are
+  missing from the GDS, whose cause is not yet known (`signoff/pending`),
+  and the run's drc, ir, routing and mutant checks did not finish. The
+  earlier attempts are in the run records tile-17 to tile-25.
+- The `core_clk` insertion window and skew (564.1 to 683.2 ps, skew 119.0
+  ps, `make clock-insertion`; at FF 307.1 to 414.8 ps, skew 107.7 ps, `make
+  clock-insertion-fast`), on tile-24; not yet measured on make-signoff-02's
+  database.
 - Flat timing on tile-24 (`make flat-timing`, a clean run): `core_clk`
   setup -68.1 ps at SS in `func` is the only miss; the register read bound
   is met by 211.6 ps, every other group and session passes, and hold is at
@@ -241,9 +226,10 @@ The project needs these tools, all installed on the build machine:
   attempt had 560,000 violations a fifth of the way through its first
   pass). Inside the route stage, the resizer's swaps dropped the swapped
   cells' wires, which is why the swaps are made in a second session.
-- `make signoff` has not run end to end from a clean checkout; its stages
-  ran one at a time. The top's release run has not been started, since the
-  top is not signed off.
+- `make signoff` ran from a clean clone to the top's GDS and into its
+  sign-off (make-signoff-02), but not through the own checks and hand-off
+  views, which the end of the session stopped. The top's release run has
+  not been started, since the top is not signed off.
 - Three mutants of the tile survive and cannot be seen at the ports: lane 6's
   FIFO write register bit 60 stuck at 1 only acts on its hold path, which the
   macro never writes, and the bit is reserved; the inverted write clock of
@@ -254,7 +240,7 @@ The project needs these tools, all installed on the build machine:
   parameter copy repeating) shows only as the time a written parameter takes
   to reach `pe_clk`, which the interface does not bound.
 - Design review findings still open: 20 (the staging placement: setup at SS
-  still misses), 22 (the 16-cycle bound holds only with the lane FIFO empty,
+  meets with no margin in signoff-tile-08), 22 (the 16-cycle bound holds only with the lane FIFO empty,
   accepted), 28 and 29 (the spine's window, hold at the FIFO write pins),
   and the weaknesses W5 and W6; W1 is measured and accepted.
 - The hand-off views and the link timing sheet are built from tile-24 and
