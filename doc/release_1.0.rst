@@ -48,10 +48,14 @@ estimate.
 
 The release is not signed off. The lane gives SIGNOFF PASS in a whole run
 and in release runs on the RTL of this release (signoff-lane-04,
-signoff-lane-06). The top's whole sign-off run on tile-24 (signoff-tile-07)
-gives SIGNOFF OPEN: every check passes except the two below, which
-stay open, as the sign-off's pending list
-gives them.
+signoff-lane-06), and again in the whole run of ``make signoff`` from a
+clean clone and a release run on its database (signoff-lane-07,
+signoff-lane-08). On that run's top (make-signoff-02), signoff's whole run
+(signoff-tile-08) passes slack, with setup at SS +0.1 ps, and electrical,
+and fails lvs on 4 M2 wire ends missing from the GDS; its drc, ir, routing
+and mutant checks did not finish. The top's last complete whole run is
+tile-24's (signoff-tile-07), which gives SIGNOFF OPEN: every check passes
+except the two below.
 
 .. table:: Open sign-off checks of the top (signoff-tile-07 on tile-24)
 
@@ -79,11 +83,9 @@ levels, SLVT share (6.45% at the top) and the link report.
 
 The items below stay open for 1.0.
 
-* Setup at SS on the top. The routed tile's repair swaps cells within their
-  footprints only. A second placement with the transmit side's credit test
-  registered a cycle ahead and the placement estimates scaled to extraction
-  (tile-23) did not finish its detailed route, because the counter copies
-  had been moved to one point.
+* The top's sign-off on make-signoff-02's database: lvs (4 M2 wire ends
+  missing from the GDS) and the checks that did not finish. Setup at SS
+  meets there with no margin (+0.1 ps).
 * The slew misses and the ``core_clk`` tap imbalance, which the route
   repair's design repair and tap correction fix but whose second detailed
   route takes as long as the first.
