@@ -117,8 +117,8 @@ stopped at 23:14, both rows were removed from ``signoff/pending``, and a
 second whole run (signoff-tile-08, 11 jobs, ``--record``, output
 ``build/signoff/npe_tile.whole2``) started on the same database. The
 results below are those it had printed when these files were committed; its
-drc, ir, routing and mutant checks had not finished, and it was stopped by
-the end of the session.
+drc and mutant checks had not finished, and it was stopped by the end of the
+session.
 
 ==================  ==========================================================
 Check               Result
@@ -130,6 +130,14 @@ electrical          PASS, 13 items: no slew or capacitance miss
 lvs                 FAIL, 6 of 7: 4 M2 wire ends of the database are missing
                     from the GDS (nets ``_00421_``, ``_01372_``, ``_03905_``,
                     ``_04555_``)
+routing             FAIL, 5 of 21: the database has no wire patch, and the
+                    wire DRC reports 20,132 Min_Area misses on M2 and 4,798
+                    corner-spacing misses on M2 to M6, with a few end-of-line
+                    and spacing misses; signoff notes that
+                    ``extract_parasitics`` drops patches, and
+                    ``route_repair_run.tcl`` writes the repaired database
+                    after its last extraction
+ir                  PASS
 others              PASS: size, placement, structure, design, grid, equiv,
                     parasitics, corners, crossings, coverage, exceptions,
                     clocks, constrained, sdc, bench, power, gatesim, macros
@@ -143,7 +151,10 @@ first sign-off run had reached ``fourstate`` and ``scan-shift-lane`` (both
 pass) when the session ended.
 
 The flow's +0.1 ps and signoff's +0.1 ps agree, which leaves no margin: any
-change to the top's placement has to be judged again.
+change to the top's placement has to be judged again. The missing patches
+also mean that the timing above was read without them; written before the
+extraction, the database keeps the same wires with their patches, whose
+effect on slack was not measured.
 
 5. Not adopted
 ==============

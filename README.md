@@ -26,10 +26,11 @@ gives SIGNOFF PASS in its whole run there and in a release run on the same
 database (signoff-lane-07, signoff-lane-08). The top came to GDS with 0
 route violations and no overflow in 5 hours. In its whole sign-off run
 (signoff-tile-08) the slack and electrical checks pass, with setup at SS
-+0.1 ps and hold at least +1.4 ps, and no slew or capacitance miss; lvs
-fails because 4 M2 wire ends of the database are missing from the GDS, and
-drc, ir, routing and the mutants had not finished when the session ended, so
-the top is not signed off. tile-24's figures (signoff-tile-07) remain in the
++0.1 ps and hold at least +1.4 ps, and no slew or capacitance miss. Its
+routing check fails, because the route repair writes its database after an
+extraction that drops the wire patches (20,132 Min_Area misses on M2), and
+lvs fails on 4 M2 wire ends missing from the GDS; drc and the mutants had
+not finished when the session ended, so the top is not signed off. tile-24's figures (signoff-tile-07) remain in the
 table where no newer one exists.
 
 - Closed: the lane passes sign-off in the whole run of `make signoff` from a
@@ -45,8 +46,9 @@ table where no newer one exists.
   findings 16 to 29). The bench measures the receive credit loop (W2,
   closed: 8 to 9 cycles, one packet a cycle) and the wrong fills after a
   reset at a tick (W1, accepted).
-- Open: the top's sign-off (signoff-tile-08: lvs fails on 4 wire ends
-  missing from the GDS; drc, ir, routing and mutants not finished), the
+- Open: the top's sign-off (signoff-tile-08: routing fails on the wire
+  patches that the route repair's database lost, lvs on 4 wire ends missing
+  from the GDS; drc and mutants not finished), the
   `core_clk` insertion window and skew and flat timing (not yet run on
   make-signoff-02's database), and the top's release run. See the open
   items below and `signoff/pending`.
@@ -67,7 +69,7 @@ typical-only views, derated by 10%, and is an estimate.
 | Lane outline | rectangle, aspect at most 1.5, 54% start, M1 to M5, at most 7,050 um2 | die 70.956 x 98.550 um (6,993 um2), core aspect 1.40, 53.9% at floorplan | lane-07 |
 | Lane cells (plan 25,000) | at most 50,000 | 25,896 synthesized | signoff-lane-04 |
 | Lane mean insertion behind its pin | top pads to 600 ps | `pe_clk` 243.3 ps, `ref_clk` 133.7 ps (SS) | lane-07 |
-| Top sign-off | SIGNOFF PASS | OPEN: in signoff-tile-08 slack, electrical and 18 more checks pass, lvs fails (4 M2 wire ends missing from the GDS), drc, ir, routing and mutants did not finish; signoff-tile-07 (tile-24): 27 checks pass, drc and lvs among them | signoff-tile-08, signoff-tile-07 |
+| Top sign-off | SIGNOFF PASS | OPEN: in signoff-tile-08 slack, electrical, ir and 18 more checks pass; routing fails (no wire patch in the repaired database), lvs fails (4 M2 wire ends missing from the GDS); drc and mutants did not finish; signoff-tile-07 (tile-24): 27 checks pass, drc and lvs among them | signoff-tile-08, signoff-tile-07 |
 | Top at 1.0 GHz, SS and FF, both modes | setup and hold slack not negative | setup +0.1 ps (SS), +90.9 (TT), +101.2 ps (FF) in `func`; `shift` +3,764.2 ps at SS; hold +10.7 (SS), +1.4 (TT), +1.6 ps (FF) | signoff-tile-08 (make-signoff-02) |
 | Top slew, capacitance and fanout | within the cells' limits | no miss at any corner | signoff-tile-08 |
 | Top routing | no overflow, clean detailed route | no overflow (fourth global route of tile-22, 5% of M6 reserved); 0 violations after 7 passes; signoff's routing check passes; the swaps moved no cell or wire | tile-22, tile-24, signoff-tile-07 |
@@ -208,8 +210,10 @@ The project needs these tools, all installed on the build machine:
   detailed route) and two rounds of threshold-voltage swaps. The margin is
   nil, so any change to the top's placement has to be judged again. lvs
   fails on 4 M2 wire ends of the route repair's detailed route that are
-  missing from the GDS, whose cause is not yet known (`signoff/pending`),
-  and the run's drc, ir, routing and mutant checks did not finish. The
+  missing from the GDS, whose cause is not yet known, and routing fails
+  because `route_repair_run.tcl` writes the repaired database after an
+  extraction, which drops the wire patches (`signoff/pending`). The run's
+  drc and mutant checks did not finish. The
   earlier attempts are in the run records tile-17 to tile-25.
 - The `core_clk` insertion window and skew (564.1 to 683.2 ps, skew 119.0
   ps, `make clock-insertion`; at FF 307.1 to 414.8 ps, skew 107.7 ps, `make
