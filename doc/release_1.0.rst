@@ -51,9 +51,10 @@ and in release runs on the RTL of this release (signoff-lane-04,
 signoff-lane-06), and again in the whole run of ``make signoff`` from a
 clean clone and a release run on its database (signoff-lane-07,
 signoff-lane-08). On that run's top (make-signoff-02), signoff's whole run
-(signoff-tile-08) passes slack, with setup at SS +0.1 ps, and electrical,
-and fails lvs on 4 M2 wire ends missing from the GDS; its drc, ir, routing
-and mutant checks did not finish. The top's last complete whole run is
+(signoff-tile-08) passes slack, with setup at SS +0.1 ps, electrical and ir,
+and fails routing, since the repaired database lost its wire patches, and
+lvs on 4 M2 wire ends missing from the GDS; its drc and mutant checks did
+not finish. The top's last complete whole run is
 tile-24's (signoff-tile-07), which gives SIGNOFF OPEN: every check passes
 except the two below.
 
@@ -83,8 +84,9 @@ levels, SLVT share (6.45% at the top) and the link report.
 
 The items below stay open for 1.0.
 
-* The top's sign-off on make-signoff-02's database: lvs (4 M2 wire ends
-  missing from the GDS) and the checks that did not finish. Setup at SS
+* The top's sign-off on make-signoff-02's database: routing (wire patches
+  lost in the route repair), lvs (4 M2 wire ends missing from the GDS) and
+  the checks that did not finish. Setup at SS
   meets there with no margin (+0.1 ps).
 * The slew misses and the ``core_clk`` tap imbalance, which the route
   repair's design repair and tap correction fix but whose second detailed

@@ -54,4 +54,4 @@ make-signoff-01,all,stopped in the top route repair at landing,core_clk,-112.2,,
 signoff-lane-07,npe_lane,whole sign-off: PASS (26 checks),all,23.5,,11.8,,0,6993,25896,"make-signoff-02: routed lane from a clean clone of b3367c9; --record"
 signoff-lane-08,npe_lane,release run: PASS (27 checks),all,23.5,,11.8,,0,6993,25896,"make-signoff-02's lane database; signoff run --release on commit 788eddb"
 make-signoff-02,npe_tile,GDS (whole sign-off running at landing),core_clk,0.1,,1.6,0,0,121054,,"clean clone of b3367c9; flow's own timing at SS after the route repair (-8.5 ps) and 6 more swaps, transmit outputs left out; 0 slew misses"
-signoff-tile-08,npe_tile,"whole sign-off stopped at landing: slack, electrical PASS; lvs FAIL (4 M2 wire ends missing from the GDS); drc, ir, routing, mutants not finished",all,0.1,,1.4,0,0,121054,,"make-signoff-02 database; second whole run after the pending rows of slack and electrical were removed"
+signoff-tile-08,npe_tile,"whole sign-off stopped at landing: slack, electrical, ir PASS; routing FAIL (no wire patch), lvs FAIL (4 M2 wire ends missing from the GDS); drc, mutants not finished",all,0.1,,1.4,0,0,121054,,"make-signoff-02 database; second whole run after the pending rows of slack and electrical were removed"
