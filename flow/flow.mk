@@ -148,14 +148,18 @@ tile-route: lane-abstract
 # step outside the stage rules is skipped when its result came from the same
 # content (scripts/step_stamp.sh), so that a run stopped part way goes on
 # from the last step it finished.
+# Their scripts are among their sources, and stay out of the level's own
+# hash (scripts/flow_stamp.sh).
 STEP_STAMP = bash $(FLOW_ROOT)/scripts/step_stamp.sh
 
 tile-final: lane-abstract
 	$(foreach stage,$(ORFS_STAGES),$(call orfs,npe_tile,$(stage)) && ) true
-	if ! $(STEP_STAMP) check $(TILE_RESULTS)/5_2_route_drt.odb "route" $(TILE_RESULTS)/5_1_grt.odb; then \
+	if ! $(STEP_STAMP) check $(TILE_RESULTS)/5_2_route_drt.odb "route" $(TILE_RESULTS)/5_1_grt.odb \
+	     $(FLOW_ROOT)/flow/scripts/route_repair.tcl; then \
 	  rm -f $(TILE_RESULTS)/5_2_route_drt.odb.md5 $(TILE_RESULTS)/5_2_route.odb.md5 && \
 	  $(call orfs,npe_tile,do-5_2_route) && \
-	  $(STEP_STAMP) save $(TILE_RESULTS)/5_2_route_drt.odb "route" $(TILE_RESULTS)/5_1_grt.odb; \
+	  $(STEP_STAMP) save $(TILE_RESULTS)/5_2_route_drt.odb "route" $(TILE_RESULTS)/5_1_grt.odb \
+	    $(FLOW_ROOT)/flow/scripts/route_repair.tcl; \
 	fi
 	$(MAKE) --no-print-directory tile-route-swap
 	$(MAKE) --no-print-directory tile-route-repair
@@ -171,37 +175,39 @@ tile-final: lane-abstract
 ROUTE_SWAP_SOURCE ?= 5_2_route_drt.odb
 ROUTE_SWAP_TARGET ?= 5_2_route_vt.odb
 ROUTE_SWAP_NAME   ?= 5_2_route_swaps
+ROUTE_SWAP_SCRIPT  = $(FLOW_ROOT)/flow/scripts/route_vt_swap.tcl
 ROUTE_SWAP_ARGS    = ROUTE_SWAP_SOURCE=$(ROUTE_SWAP_SOURCE) ROUTE_SWAP_TARGET=$(ROUTE_SWAP_TARGET) \
                      ROUTE_SWAP_NAME=$(ROUTE_SWAP_NAME)
 
 tile-route-swap:
 	test -s $(TILE_RESULTS)/$(ROUTE_SWAP_SOURCE)
 	if ! $(STEP_STAMP) check $(TILE_RESULTS)/$(ROUTE_SWAP_TARGET) "$(ROUTE_SWAP_ARGS)" \
-	     $(TILE_RESULTS)/$(ROUTE_SWAP_SOURCE); then \
+	     $(TILE_RESULTS)/$(ROUTE_SWAP_SOURCE) $(ROUTE_SWAP_SCRIPT); then \
 	  rm -f $(TILE_RESULTS)/$(ROUTE_SWAP_TARGET).md5 && \
-	  $(call orfs,npe_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_vt_swap.tcl \
+	  $(call orfs,npe_tile,run RUN_SCRIPT=$(ROUTE_SWAP_SCRIPT) \
 	    RUN_LOG_NAME_STEM=$(ROUTE_SWAP_NAME)_pick ROUTE_SWAP_STEP=pick $(ROUTE_SWAP_ARGS)) && \
-	  $(call orfs,npe_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_vt_swap.tcl \
+	  $(call orfs,npe_tile,run RUN_SCRIPT=$(ROUTE_SWAP_SCRIPT) \
 	    RUN_LOG_NAME_STEM=$(ROUTE_SWAP_NAME)_apply ROUTE_SWAP_STEP=apply $(ROUTE_SWAP_ARGS)) && \
 	  $(STEP_STAMP) save $(TILE_RESULTS)/$(ROUTE_SWAP_TARGET) "$(ROUTE_SWAP_ARGS)" \
-	    $(TILE_RESULTS)/$(ROUTE_SWAP_SOURCE); \
+	    $(TILE_RESULTS)/$(ROUTE_SWAP_SOURCE) $(ROUTE_SWAP_SCRIPT); \
 	fi
 
 # The route stage's repair with design repair, hold repair and the capture
 # clock delays, run alone on the swapped database; its detailed route goes
 # over the whole tile but re-routes only the changed nets
+ROUTE_REPAIR_SCRIPTS = $(FLOW_ROOT)/flow/scripts/route_repair_run.tcl $(FLOW_ROOT)/flow/scripts/route_repair.tcl
 ROUTE_REPAIR_ARGS = ROUTE_REPAIR_SOURCE=5_2_route_vt.odb ROUTE_REPAIR_TARGET=5_2_route_eco.odb \
                     ROUTE_REPAIR_DESIGN=1 ROUTE_REPAIR_SETUP=1 ROUTE_SLEW_MARGIN=10
 
 tile-route-repair:
 	test -s $(TILE_RESULTS)/5_2_route_vt.odb
 	if ! $(STEP_STAMP) check $(TILE_RESULTS)/5_2_route_eco.odb "$(ROUTE_REPAIR_ARGS)" \
-	     $(TILE_RESULTS)/5_2_route_vt.odb; then \
+	     $(TILE_RESULTS)/5_2_route_vt.odb $(ROUTE_REPAIR_SCRIPTS); then \
 	  rm -f $(TILE_RESULTS)/5_2_route_eco.odb.md5 && \
 	  $(call orfs,npe_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_repair_run.tcl \
 	    RUN_LOG_NAME_STEM=5_2_route_repair $(ROUTE_REPAIR_ARGS)) && \
 	  $(STEP_STAMP) save $(TILE_RESULTS)/5_2_route_eco.odb "$(ROUTE_REPAIR_ARGS)" \
-	    $(TILE_RESULTS)/5_2_route_vt.odb; \
+	    $(TILE_RESULTS)/5_2_route_vt.odb $(ROUTE_REPAIR_SCRIPTS); \
 	fi
 
 # Feed points of signoff's IR check, from the tile's floorplan; the result

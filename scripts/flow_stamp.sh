@@ -21,6 +21,13 @@
 #   4. inputs.md5 is written with the current hash and the current date.
 # Files that the ledger does not know keep their dates. The thread count is
 # not hashed (CI places the lane on 6 threads); runs pin it themselves.
+#
+# The scripts of the tile's steps after the route stage's detailed route
+# (STEP_SCRIPTS: the route stage's repair hook, the route repair run and the
+# threshold-voltage swaps) are left out of this hash. No stage of the stage
+# rules reads them, and each step that does is stamped by step_stamp.sh
+# with its script among its sources, so a change to one of them makes that
+# step and the ones after it again, not the whole level.
 set -euo pipefail
 
 level=$1
@@ -40,10 +47,19 @@ for path in "${inputs[@]}"; do
     [ -d "${path}" ] || { echo "flow_stamp: missing input folder ${path}" >&2; exit 1; }
 done
 
+STEP_SCRIPTS=(route_repair.tcl route_repair_run.tcl route_vt_swap.tcl)
+for name in "${STEP_SCRIPTS[@]}"; do
+    [ -f "${root}/flow/scripts/${name}" ] || { echo "flow_stamp: missing step script flow/scripts/${name}" >&2; exit 1; }
+done
+step_filter=()
+for name in "${STEP_SCRIPTS[@]}"; do
+    step_filter+=(! -path "${root}/flow/scripts/${name}")
+done
+
 stamp=$(
     {
         echo "settings ${settings}"
-        find "${inputs[@]}" -type f -print0 | sort -z | xargs -0 md5sum | sed "s#${root}/##"
+        find "${inputs[@]}" -type f "${step_filter[@]}" -print0 | sort -z | xargs -0 md5sum | sed "s#${root}/##"
         if [ "${level}" = npe_tile ]; then
             views=${LANE_VIEWS:-${root}/build/flow/npe_lane/views}
             [ -f "${views}/source.md5" ] || { echo "flow_stamp: no lane views in ${views}" >&2; exit 1; }
