@@ -86,7 +86,9 @@ lane-final:
 # Abstract and one timing view a corner, each from its own session. They come
 # from the routed database unless LANE_VIEW_STAGE names an earlier one (CI
 # writes them from the placed database), and are written again only when
-# that database has changed.
+# that database has changed. The SPEF's date line stays out of that stamp:
+# a final report made again from the same database wrote the same SPEF with
+# a new date, and the views were written again (make-signoff-03).
 LANE_VIEW_STAGE ?= 6_final
 LANE_VIEW_DB     = $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb
 LANE_VIEW_SPEF   = $(if $(filter 6_final,$(LANE_VIEW_STAGE)),$(LANE_RESULTS)/6_final.spef)
@@ -94,7 +96,7 @@ LANE_VIEW_DEPS   = $(if $(filter 6_final,$(LANE_VIEW_STAGE)),lane-final,lane-pla
 
 lane-abstract: $(LANE_VIEW_DEPS)
 	mkdir -p $(LANE_VIEWS)
-	stamp="$$(cat $(LANE_VIEW_DB) $(LANE_VIEW_SPEF) | md5sum | cut -d' ' -f1)"; \
+	stamp="$$( { cat $(LANE_VIEW_DB); $(if $(LANE_VIEW_SPEF),grep -v '^\*DATE' $(LANE_VIEW_SPEF);) } | md5sum | cut -d' ' -f1)"; \
 	if [ "$$stamp" != "$$(cat $(LANE_VIEWS)/source.md5 2>/dev/null)" ]; then \
 	  for corner in slow typical fast; do \
 	    VIEW_CORNER=$$corner VIEW_DB=$(LANE_VIEW_DB) VIEW_SPEF=$(LANE_VIEW_SPEF) VIEW_DIR=$(LANE_VIEWS) \
@@ -165,9 +167,11 @@ tile-final: lane-abstract
 	$(MAKE) --no-print-directory tile-route-repair
 	$(MAKE) --no-print-directory tile-route-swap ROUTE_SWAP_SOURCE=5_2_route_eco.odb \
 	  ROUTE_SWAP_TARGET=5_2_route.odb ROUTE_SWAP_NAME=5_2_route_eco_swaps
-	if ! $(STEP_STAMP) check $(TILE_RESULTS)/6_final.gds "final" $(TILE_RESULTS)/5_2_route.odb; then \
+	if ! $(STEP_STAMP) check $(TILE_RESULTS)/6_final.gds "final" $(TILE_RESULTS)/5_2_route.odb \
+	     $(LANE_RESULTS)/6_final.gds; then \
 	  $(call orfs,npe_tile,do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds) && \
-	  $(STEP_STAMP) save $(TILE_RESULTS)/6_final.gds "final" $(TILE_RESULTS)/5_2_route.odb; \
+	  $(STEP_STAMP) save $(TILE_RESULTS)/6_final.gds "final" $(TILE_RESULTS)/5_2_route.odb \
+	    $(LANE_RESULTS)/6_final.gds; \
 	fi
 
 # Setup swaps on a routed checkpoint, picked in one session and made in a

@@ -9,8 +9,8 @@
 # every source newer than the results in build/. Before each call of the
 # flow, this script hashes the content of the level's flow inputs (its RTL,
 # the constraints, its flow folder, the flow's hook scripts, the settings
-# that make's command line gives the flow and, for the tile, the lane views'
-# own stamp) and keeps a ledger of the hash each result file was made under:
+# that make's command line gives the flow and, for the tile, the content of
+# the lane's views) and keeps a ledger of the hash each result file was made under:
 #   1. Files written since the last call (newer than inputs.md5, whose
 #      content is that call's hash) enter the ledger with that hash.
 #   2. Files made under the current hash are touched, those without a stage
@@ -61,9 +61,12 @@ stamp=$(
         echo "settings ${settings}"
         find "${inputs[@]}" -type f "${step_filter[@]}" -print0 | sort -z | xargs -0 md5sum | sed "s#${root}/##"
         if [ "${level}" = npe_tile ]; then
+            # the views' own content, which the tile reads
             views=${LANE_VIEWS:-${root}/build/flow/npe_lane/views}
-            [ -f "${views}/source.md5" ] || { echo "flow_stamp: no lane views in ${views}" >&2; exit 1; }
-            echo "lane views $(cat "${views}/source.md5")"
+            for view in npe_lane.lef npe_lane_slow.lib npe_lane_typical.lib npe_lane_fast.lib npe_lane_latency.txt; do
+                [ -f "${views}/${view}" ] || { echo "flow_stamp: no lane view ${views}/${view}" >&2; exit 1; }
+                echo "lane view ${view} $(md5sum < "${views}/${view}" | cut -d' ' -f1)"
+            done
         fi
     } | md5sum | cut -d' ' -f1
 )
@@ -97,31 +100,33 @@ if [ -f "${marker}" ] && [ "${#folders[@]}" -gt 0 ]; then
     rm -f "${ledger}.new"
 fi
 
-# 2. and 3. dates from the ledger
+# 2. and 3. dates from the ledger. Kept files are touched in the order of
+# their present dates, those without a stage number first, so that every
+# result stays newer than the files it was made from. Touching folder by
+# folder left logs/6_report.log older than results/6_1_fill.odb, and a
+# resumed run made the lane's final report again (make-signoff-03).
 kept=0
 stale=0
 for pattern in unnumbered numbered; do
-    for dir in ${folders[@]+"${folders[@]}"}; do
-        if [ "${pattern}" = unnumbered ]; then
-            list=$(find "${dir}" -type f ! -name '[0-9]_*' | sort)
+    if [ "${pattern}" = unnumbered ]; then
+        list=$(find ${folders[@]+"${folders[@]}"} -type f ! -name '[0-9]_*' -printf '%T@ %p\n' | sort -n -s | cut -d' ' -f2-)
+    else
+        list=$(find ${folders[@]+"${folders[@]}"} -type f -name '[0-9]_*' -printf '%T@ %p\n' | sort -n -s | cut -d' ' -f2-)
+    fi
+    while IFS= read -r path; do
+        [ -n "${path}" ] || continue
+        [ "${path}" = "${marker}" ] || [ "${path}" = "${ledger}" ] && continue
+        hash=$(awk -v f="${path#${work}/}" '$1 == f { print $2 }' "${ledger}")
+        if [ -z "${hash}" ]; then
+            continue
+        elif [ "${hash}" = "${stamp}" ]; then
+            touch "${path}"
+            kept=$((kept + 1))
         else
-            list=$(find "${dir}" -type f -name '[0-9]_*' | sort)
+            touch -d @1 "${path}"
+            stale=$((stale + 1))
         fi
-        while IFS= read -r path; do
-            [ -n "${path}" ] || continue
-            [ "${path}" = "${marker}" ] || [ "${path}" = "${ledger}" ] && continue
-            hash=$(awk -v f="${path#${work}/}" '$1 == f { print $2 }' "${ledger}")
-            if [ -z "${hash}" ]; then
-                continue
-            elif [ "${hash}" = "${stamp}" ]; then
-                touch "${path}"
-                kept=$((kept + 1))
-            else
-                touch -d @1 "${path}"
-                stale=$((stale + 1))
-            fi
-        done <<< "${list}"
-    done
+    done <<< "${list}"
 done
 
 # 4. this call's hash
