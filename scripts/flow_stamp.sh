@@ -71,6 +71,12 @@ stamp=$(
     } | md5sum | cut -d' ' -f1
 )
 
+# FLOW_STAMP_PRINT=1 prints the hash alone and changes nothing
+if [ "${FLOW_STAMP_PRINT:-0}" = 1 ]; then
+    echo "${stamp}"
+    exit 0
+fi
+
 results=${work}/results/asap7/${level}/${variant}
 marker=${results}/inputs.md5
 ledger=${results}/inputs.ledger
@@ -100,33 +106,42 @@ if [ -f "${marker}" ] && [ "${#folders[@]}" -gt 0 ]; then
     rm -f "${ledger}.new"
 fi
 
-# 2. and 3. dates from the ledger. Kept files are touched in the order of
-# their present dates, those without a stage number first, so that every
-# result stays newer than the files it was made from. Touching folder by
-# folder left logs/6_report.log older than results/6_1_fill.odb, and a
-# resumed run made the lane's final report again (make-signoff-03).
+# 2. and 3. dates from the ledger. Kept files get new dates in the order of
+# their present ones, those without a stage number first and ties broken by
+# file name, each date set 1 ms after the one before and all of them just
+# before now. Plain touches a file at a time gave several files one date
+# (the kernel's clock for file dates is coarse), the order among them was
+# lost at the next call, and a resumed run made the lane's synthesis and
+# floorplan again (make-signoff-03). Touched folder by folder, as before,
+# logs/6_report.log came out older than results/6_1_fill.odb, and the
+# lane's final report was made again.
 kept=0
 stale=0
-for pattern in unnumbered numbered; do
-    if [ "${pattern}" = unnumbered ]; then
-        list=$(find ${folders[@]+"${folders[@]}"} -type f ! -name '[0-9]_*' -printf '%T@ %p\n' | sort -n -s | cut -d' ' -f2-)
+list=$(
+    for dir in ${folders[@]+"${folders[@]}"}; do
+        find "${dir}" -type f -printf '%T@ %f %p\n'
+    done | awk '{ group = ($2 ~ /^[0-9]_/) ? 1 : 0; print group, $0 }' |
+        sort -k1,1n -k2,2n -k3,3 | cut -d' ' -f4-
+)
+keep=()
+while IFS= read -r path; do
+    [ -n "${path}" ] || continue
+    [ "${path}" = "${marker}" ] || [ "${path}" = "${ledger}" ] && continue
+    hash=$(awk -v f="${path#${work}/}" '$1 == f { print $2 }' "${ledger}")
+    if [ -z "${hash}" ]; then
+        continue
+    elif [ "${hash}" = "${stamp}" ]; then
+        keep+=("${path}")
     else
-        list=$(find ${folders[@]+"${folders[@]}"} -type f -name '[0-9]_*' -printf '%T@ %p\n' | sort -n -s | cut -d' ' -f2-)
+        touch -d @1 "${path}"
+        stale=$((stale + 1))
     fi
-    while IFS= read -r path; do
-        [ -n "${path}" ] || continue
-        [ "${path}" = "${marker}" ] || [ "${path}" = "${ledger}" ] && continue
-        hash=$(awk -v f="${path#${work}/}" '$1 == f { print $2 }' "${ledger}")
-        if [ -z "${hash}" ]; then
-            continue
-        elif [ "${hash}" = "${stamp}" ]; then
-            touch "${path}"
-            kept=$((kept + 1))
-        else
-            touch -d @1 "${path}"
-            stale=$((stale + 1))
-        fi
-    done <<< "${list}"
+done <<< "${list}"
+now=$(date +%s%N)
+for index in "${!keep[@]}"; do
+    at=$((now - (${#keep[@]} - index) * 1000000))
+    touch -d "@${at:0:-9}.${at: -9}" "${keep[${index}]}"
+    kept=$((kept + 1))
 done
 
 # 4. this call's hash
