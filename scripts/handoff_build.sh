@@ -33,8 +33,9 @@ done
 [ -z "$missing" ] || fail "missing inputs:$missing"
 
 # The lane views must come from the lane database handed off, by the stamp
-# that make lane-abstract leaves beside them
-stamp=$(cat "$LANE_DB" "$LANE_SPEF" | md5sum | cut -d' ' -f1)
+# that make lane-abstract leaves beside them (the SPEF without its date
+# line, as flow/flow.mk writes it)
+stamp=$( { cat "$LANE_DB"; grep -v '^\*DATE' "$LANE_SPEF"; } | md5sum | cut -d' ' -f1)
 [ "$stamp" = "$(cat "$LANE_VIEWS"/source.md5)" ] || \
   fail "the lane views in $LANE_VIEWS were not written from $LANE_DB; run make lane-abstract"
 
