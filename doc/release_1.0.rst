@@ -10,28 +10,29 @@ Release 1.0 hands off the tile ``npe_tile`` and its hardened lane
 or writes every view below into ``build/handoff`` from the final databases,
 lists each file with its size, md5 and source in
 ``build/handoff/MANIFEST.txt``, and reads every view back. The views of this
-release come from the routed lane of lane-07 and the routed tile of
-tile-24, which is tile-22's database with its setup repaired on the routed
-wires (handoff-04).
+release come from the routed lane and the routed top of make-signoff-03,
+whose whole sign-off runs pass (signoff-lane-09, signoff-tile-09); ``make
+handoff LANE_RUN=make-signoff-03 TILE_RUN=make-signoff-03`` wrote them and
+its read-back gave ``handoff_check: PASS``.
 
 .. table:: Hand-off items
 
    ==================================  ==========================================  =============================
    Item                                Made by                                     Source
    ==================================  ==========================================  =============================
-   Lane abstract (LEF)                 ``make lane-abstract``                      lane-07
-   Lane Liberty at SS, TT and FF       ``make lane-abstract``, one corner a        lane-07
+   Lane abstract (LEF)                 ``make lane-abstract``                      make-signoff-03
+   Lane Liberty at SS, TT and FF       ``make lane-abstract``, one corner a        make-signoff-03
                                        session
-   Lane GDS                            ``make lane-final``                         lane-07
-   Top GDS, lanes merged in            ``make tile-final``                         tile-24
-   Gate netlists of both levels        ``make lane-final``, ``make tile-final``    lane-07, tile-24
-   SPEF of both levels, SS, TT, FF     sign-off extraction                         signoff-lane-04,
-                                                                                   signoff-tile-07
-   SDC of both levels, ``func`` and    ``make handoff``, from the project's        lane-07, tile-24
+   Lane GDS                            ``make lane-final``                         make-signoff-03
+   Top GDS, lanes merged in            ``make tile-final``                         make-signoff-03
+   Gate netlists of both levels        ``make lane-final``, ``make tile-final``    make-signoff-03
+   SPEF of both levels, SS, TT, FF     sign-off extraction                         signoff-lane-09,
+                                                                                   signoff-tile-09
+   SDC of both levels, ``func`` and    ``make handoff``, from the project's        make-signoff-03
    ``shift``, one standalone file      constraints resolved on the routed
    each                                database
-   Pin maps of both levels             ``make handoff``                            lane-07, tile-24
-   Link timing sheet                   ``make link-sheet``                         tile-24
+   Pin maps of both levels             ``make handoff``                            make-signoff-03
+   Link timing sheet                   ``make link-sheet``                         make-signoff-03
    Integration notes                   from the runs named in them                 lane-07, tile-22,
                                                                                    signoff-tile-05
    ==================================  ==========================================  =============================
@@ -46,56 +47,53 @@ estimate.
 2. Sign-off state
 =================
 
-The release is not signed off. The lane gives SIGNOFF PASS in a whole run
-and in release runs on the RTL of this release (signoff-lane-04,
-signoff-lane-06), and again in the whole run of ``make signoff`` from a
-clean clone and a release run on its database (signoff-lane-07,
-signoff-lane-08). On that run's top (make-signoff-02), signoff's whole run
-(signoff-tile-08) passes slack, with setup at SS +0.1 ps, electrical and ir,
-and fails routing, since the repaired database lost its wire patches, and
-lvs on 4 M2 wire ends missing from the GDS; its drc and mutant checks did
-not finish. The top's last complete whole run is
-tile-24's (signoff-tile-07), which gives SIGNOFF OPEN: every check passes
-except the two below.
+Both levels give SIGNOFF PASS in the whole runs of ``make signoff`` run
+make-signoff-03: the lane with 26 checks passed (signoff-lane-09) and the
+top with 28 (signoff-tile-09), drc, lvs and routing among them, in the
+``func`` and ``shift`` modes at SS, TT and FF. The lane also passes a
+release run on the same database (signoff-lane-10, 27 checks).
+The top's release run (``signoff run --release``, 6 jobs) had not ended
+when this note was committed.
 
-.. table:: Open sign-off checks of the top (signoff-tile-07 on tile-24)
+.. table:: Worst slack of the top (signoff-tile-09)
 
-   ===============  ==============================================================
-   Check            Miss
-   ===============  ==============================================================
-   slack            setup -68.1 ps at ``func`` SS on 29 of 12,244 endpoints, the
-                    worst in a lane's discard counter (``u_stage``); TT +91.0 and
-                    FF +102.0 ps; ``shift`` and hold pass at every corner
-   electrical       55 pins over the 0.32 ns slew limit at SS (worst 0.478 ns),
-                    13 at TT and 4 at FF
-   ===============  ==============================================================
+   =========  ============  ============  ============
+   Mode       Corner        Setup (ps)    Hold (ps)
+   =========  ============  ============  ============
+   ``func``   SS            +0.07         +10.7
+   ``func``   TT            +172.3        +1.4
+   ``func``   FF            +175.3        +1.6
+   ``shift``  SS            +3,764.2      +10.7
+   ``shift``  TT            +4,045.3      +1.4
+   ``shift``  FF            +4,195.5      +1.6
+   =========  ============  ============  ============
 
-Two of the project's own checks stay open as well (tile-24 with lane-07).
-In ``make clock-insertion``, ``core_clk`` reaches its sinks 564.1 to 683.2
-ps after the tile pin at SS, above the 650 ps allowed at the register
-block's table read register, with 119.0 ps of skew against 100 ps, and
-``u_evf7``'s read clock comes at 549.0 ps, 1 ps before the window. ``make flat-timing`` misses only on
-``core_clk`` setup at SS in ``func``, by 68.1 ps, as signoff does.
-The other own checks pass: four-state simulation, scan shift at both
-levels, SLVT share (6.45% at the top) and the link report.
+The lane's worst slack is +23.5 ps of setup at SS and +11.8 ps of hold at FF
+(signoff-lane-09). make-signoff-03 resumed the build folder of
+make-signoff-02, a clean clone, at the top's route repair; the top's stages
+before it are make-signoff-02's (run record make-signoff-03).
+
+The project's own checks on these databases: four-state simulation, the
+lane's scan shift, SLVT share (lane 3.14%, top 6.53%), the link report
+(every wire inside its window, spread at most 27.2 ps) and flat timing
+(``core_clk`` setup +0.1 ps at SS, hold at least +1.6 ps) pass. The clock
+insertion check fails: ``core_clk`` reaches its sinks 552.3 to 689.6 ps after
+the tile pin at SS, with 137.3 ps of skew against 100, and ``pe_clk7``'s
+earliest sink comes at 549.0 ps, 1 ps before the window. The top's scan
+shift simulation had not ended.
 
 3. Open items
 =============
 
 The items below stay open for 1.0.
 
-* The top's sign-off on make-signoff-02's database: routing (wire patches
-  lost in the route repair), lvs (4 M2 wire ends missing from the GDS) and
-  the checks that did not finish. Setup at SS
-  meets there with no margin (+0.1 ps).
-* The slew misses and the ``core_clk`` tap imbalance, which the route
-  repair's design repair and tap correction fix but whose second detailed
-  route takes as long as the first.
-* One run of ``make signoff`` from a clean checkout from end to end, and the
-  top's release run. make-signoff-01 (clean clone of commit 6cb5273) stopped
-  in the top's route repair; the flow's input ledger lets it go on from
-  there. tile-25 (route repair alone on tile-24: -20.9 ps at SS in its
-  sessions) lost its database with the build machine before its sign-off.
+* Setup at SS on the top meets by 0.07 ps: any change to the top's
+  placement or routing has to be judged again.
+* The clock insertion window and skew of ``core_clk`` (552.3 to 689.6 ps,
+  skew 137.3 ps) and the earliest ``pe_clk7`` sink (549.0 ps).
+* The top's scan shift simulation and release run on the final databases.
+* One run of ``make signoff`` from a clean checkout from end to end on the
+  final commits; make-signoff-03 resumed make-signoff-02's build folder.
 * The weaknesses W5 and W6 (W1 is measured and accepted, W2 is closed by
   ``+test=credits``) and the findings 20, 22, 28 and 29 of *Kakisa-NPE tile:
   design review*.

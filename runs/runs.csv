@@ -55,3 +55,7 @@ signoff-lane-07,npe_lane,whole sign-off: PASS (26 checks),all,23.5,,11.8,,0,6993
 signoff-lane-08,npe_lane,release run: PASS (27 checks),all,23.5,,11.8,,0,6993,25896,"make-signoff-02's lane database; signoff run --release on commit 788eddb"
 make-signoff-02,npe_tile,GDS (whole sign-off running at landing),core_clk,0.1,,1.6,0,0,121054,,"clean clone of b3367c9; flow's own timing at SS after the route repair (-8.5 ps) and 6 more swaps, transmit outputs left out; 0 slew misses"
 signoff-tile-08,npe_tile,"whole sign-off stopped at landing: slack, electrical, ir PASS; routing FAIL (no wire patch), lvs FAIL (4 M2 wire ends missing from the GDS); drc, mutants not finished",all,0.1,,1.4,0,0,121054,,"make-signoff-02 database; second whole run after the pending rows of slack and electrical were removed"
+make-signoff-03,all,"GDS of both levels, both whole runs SIGNOFF PASS",core_clk,0.07,,1.4,0,0,121054,32910,"make-signoff-02's build folder resumed at the route repair (commits 398d849 to 73b7807): the repaired database written before the extraction, 70,908 wire patches kept; lane made again from its floorplan, byte-identical"
+signoff-lane-09,npe_lane,whole sign-off: PASS (26 checks),all,23.5,,11.8,,0,6993,25896,"make-signoff-03's lane (byte-identical to make-signoff-02's); --record, figures unchanged"
+signoff-lane-10,npe_lane,release run: PASS (27 checks),all,23.5,,11.8,,0,6993,25896,"make-signoff-03's lane database; signoff run --release on commit 73b7807, 3 jobs"
+signoff-tile-09,npe_tile,whole sign-off: PASS (28 checks),all,0.07,,1.4,,0,121054,32910,"make-signoff-03's top; --record; setup +0.07 ps at func SS, hold +1.4 ps at TT; drc on 246 windows, lvs, routing pass"

@@ -23,22 +23,27 @@ npe_lane,setup_slack_ns,0.023548
 npe_lane,synth_cells,25896
 npe_lane,timed_endpoints,18657
 npe_lane,wire_length_um,98520.9
+npe_tile,bench_core_reset_tick_wrong_fills,8
 npe_tile,bench_events_per_cycle,4
 npe_tile,bench_lane_events_per_cycle,1
+npe_tile,bench_lane_reset_tick_wrong_fills,3
+npe_tile,bench_link_packets_per_cycle,1
 npe_tile,bench_lone_event_wait_cycles,147
+npe_tile,bench_rx_credit_latency_max_cycles,9
+npe_tile,bench_rx_credit_latency_min_cycles,8
 npe_tile,bench_rx_latency_cycles,13
 npe_tile,bench_sorted_events_per_cycle,4
 npe_tile,bench_stopped_lane_fifo_events,256
-npe_tile,cell_area_um2,5216.91
+npe_tile,cell_area_um2,5250.4
 npe_tile,core_area_um2,118972
 npe_tile,die_area_um2,121054
 npe_tile,excepted_endpoints,4944
 npe_tile,exceptions,7
-npe_tile,hold_slack_ns,0.004026
+npe_tile,hold_slack_ns,0.001384
 npe_tile,max_delays_ns,11
 npe_tile,period_ns,1
-npe_tile,power_mw,152.592
-npe_tile,setup_slack_ns,-0.068107
+npe_tile,power_mw,152.621
+npe_tile,setup_slack_ns,7e-05
 npe_tile,synth_cells,32910
 npe_tile,timed_endpoints,24750
-npe_tile,wire_length_um,562462
+npe_tile,wire_length_um,561767

@@ -13,45 +13,43 @@ The top (`npe_tile`) holds all 13 SRAM macros.
 
 ![Routed tile](doc/layout_tile.png)
 
-The picture is the routed tile of run tile-24, drawn from its database by
+The picture is the routed tile of make-signoff-03, drawn from its database by
 `scripts/layout_picture.py` (the recipe of `make picture`): the eight lanes in
 green along the south edge, their FIFO macros north of them and the table and
 bank macros at the west end in dark blue, the top's flops in red and its
 other cells in grey. Wires are not drawn.
 
-**Version 1.0, not signed off.** The release note is *Kakisa-NPE tile:
-release 1.0*. `make signoff` ran from a clean clone on a replaced build
-machine (make-signoff-02, commit b3367c9 and the bench of 0450a64). The lane
-gives SIGNOFF PASS in its whole run there and in a release run on the same
-database (signoff-lane-07, signoff-lane-08). The top came to GDS with 0
-route violations and no overflow in 5 hours. In its whole sign-off run
-(signoff-tile-08) the slack and electrical checks pass, with setup at SS
-+0.1 ps and hold at least +1.4 ps, and no slew or capacitance miss. Its
-routing check fails, because the route repair writes its database after an
-extraction that drops the wire patches (20,132 Min_Area misses on M2), and
-lvs fails on 4 M2 wire ends missing from the GDS; drc and the mutants had
-not finished when the session ended, so the top is not signed off. tile-24's figures (signoff-tile-07) remain in the
-table where no newer one exists.
+**Version 1.0. Both levels give SIGNOFF PASS** in the whole runs of `make
+signoff` (make-signoff-03, commit a24929b, with the pending rows of commit
+73b7807): the lane with 26 checks passed (signoff-lane-09) and the top with
+28 (signoff-tile-09), drc, lvs and routing among them. The lane also passes
+a release run on the same database (signoff-lane-10). The release note is
+*Kakisa-NPE tile: release 1.0*.
 
-- Closed: the lane passes sign-off in the whole run of `make signoff` from a
-  clean clone and in a release run (make-signoff-02). The
-  outlines meet the specification's goals: lane 70.956 x 98.550 um (6,993
-  um2 of 7,050), tile 818.154 x 147.960 um (121,054 um2 of 123,000). The top
-  synthesizes to 32,910 cells, within 36,000. On tile-24, hold passes at
-  every corner, setup passes at TT and FF and in `shift`, and signoff's drc,
-  lvs, routing, IR drop (1.61%), clocks, structure, equivalence, crossings,
-  power, gate simulation, bench, coverage and mutant checks pass. The own
-  checks of four-state simulation, scan shift at both levels, SLVT share and
-  link report pass. The plan's changes had their review (design review
-  findings 16 to 29). The bench measures the receive credit loop (W2,
-  closed: 8 to 9 cycles, one packet a cycle) and the wrong fills after a
-  reset at a tick (W1, accepted).
-- Open: the top's sign-off (signoff-tile-08: routing fails on the wire
-  patches that the route repair's database lost, lvs on 4 wire ends missing
-  from the GDS; drc and mutants not finished), the
-  `core_clk` insertion window and skew and flat timing (not yet run on
-  make-signoff-02's database), and the top's release run. See the open
-  items below and `signoff/pending`.
+make-signoff-03 is not one run from a clean checkout. It resumed the build
+folder of make-signoff-02 (a clean clone of b3367c9) at the top's route
+repair, after commit 398d849 made the repair write its database before the
+extraction that drops the wire patches. The top's stages up to its first
+swaps are make-signoff-02's, carried to the flow's new stamp by hand after
+checks that no input had changed (`runs/make-signoff-03.rst`); the lane
+was made again from its floorplan and came out byte-identical.
+
+- Closed: SIGNOFF PASS at both levels in `func` and `shift` at SS, TT and
+  FF. The top meets setup at SS by 0.07 ps, hold by at least 1.4 ps, with no
+  slew or capacitance miss, IR drop 1.61%, and clean drc, lvs and routing.
+  The outlines meet the specification's goals: lane 70.956 x 98.550 um
+  (6,993 um2 of 7,050), tile 818.154 x 147.960 um (121,054 um2 of 123,000).
+  The top synthesizes to 32,910 cells, within 36,000. The plan's changes
+  had their review (design review findings 16 to 29). The bench measures the
+  receive credit loop (W2, closed: 8 to 9 cycles, one packet a cycle) and
+  the wrong fills after a reset at a tick (W1, accepted).
+- Own checks on make-signoff-03's databases: four-state simulation, the
+  lane's scan shift, SLVT share, link report and flat timing pass; the
+  hand-off views are written and read back (`handoff_check: PASS`).
+- Open: the own clock insertion check fails (`core_clk` 552.3 to 689.6 ps
+  from the tile pin, skew 137.3 ps against 100). The top's scan shift check
+  and the top's release run had not ended when this was committed. Setup at
+  SS has no margin. See the open items below and `signoff/pending`.
 
 ## Targets and results
 
@@ -63,32 +61,32 @@ typical-only views, derated by 10%, and is an estimate.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS in the whole run of `make signoff` from a clean clone (26 checks passed) and in a release run on its database (27 passed, `record` among them) | signoff-lane-07, signoff-lane-08 (make-signoff-02) |
-| Lane at 1.0 GHz, SS and FF, both modes | setup and hold slack not negative | setup +23.5 ps (SS), hold +11.8 ps (FF) | signoff-lane-07 |
+| Lane sign-off | SIGNOFF PASS | PASS in the whole run of `make signoff` (26 checks passed) and in a release run on its database (27 passed, `record` among them) | signoff-lane-09, signoff-lane-10 (make-signoff-03); signoff-lane-07, signoff-lane-08 (make-signoff-02, the same database) |
+| Lane at 1.0 GHz, SS and FF, both modes | setup and hold slack not negative | setup +23.5 ps (SS), hold +11.8 ps (FF) | signoff-lane-09 |
 | Lane routing, DRC, LVS, IR | clean, 1% drop | 0 violations after 5 detailed-route passes; drc, lvs, grid pass; IR 0.24% | lane-07, signoff-lane-04; drc, lvs, grid and ir pass in signoff-lane-07 |
 | Lane outline | rectangle, aspect at most 1.5, 54% start, M1 to M5, at most 7,050 um2 | die 70.956 x 98.550 um (6,993 um2), core aspect 1.40, 53.9% at floorplan | lane-07 |
 | Lane cells (plan 25,000) | at most 50,000 | 25,896 synthesized | signoff-lane-04 |
 | Lane mean insertion behind its pin | top pads to 600 ps | `pe_clk` 243.3 ps, `ref_clk` 133.7 ps (SS) | lane-07 |
-| Top sign-off | SIGNOFF PASS | OPEN: in signoff-tile-08 slack, electrical, ir and 18 more checks pass; routing fails (no wire patch in the repaired database), lvs fails (4 M2 wire ends missing from the GDS); drc and mutants did not finish; signoff-tile-07 (tile-24): 27 checks pass, drc and lvs among them | signoff-tile-08, signoff-tile-07 |
-| Top at 1.0 GHz, SS and FF, both modes | setup and hold slack not negative | setup +0.1 ps (SS), +90.9 (TT), +101.2 ps (FF) in `func`; `shift` +3,764.2 ps at SS; hold +10.7 (SS), +1.4 (TT), +1.6 ps (FF) | signoff-tile-08 (make-signoff-02) |
-| Top slew, capacitance and fanout | within the cells' limits | no miss at any corner | signoff-tile-08 |
-| Top routing | no overflow, clean detailed route | no overflow (fourth global route of tile-22, 5% of M6 reserved); 0 violations after 7 passes; signoff's routing check passes; the swaps moved no cell or wire | tile-22, tile-24, signoff-tile-07 |
-| Insertion from the tile pin, `core_clk` and `pe_clk`, with skew | 550 to 650 ps at SS, skew at most 100 ps | `core_clk` 564.1 to 683.2 ps (mean 616.9, skew 119.0); `pe_clk0` to `pe_clk7` 549.0 to 614.2 ps (skew 48.0 to 65.1); across all 134.2 ps. The tree is tile-22's: its taps, padded on placement parasitics, came 578 to 681 ps once extracted | tile-24, lane-07 (`make clock-insertion`) |
-| Link windows and spread | every lane inside, spread at most 40 ps | every wire inside at SS and FF; spread receive 14.6 and 4.4 ps, transmit 27.0 and 21.2 ps (SS, FF) | tile-24 (`make link-report`) |
-| Tile outline and channels | at most 123,000 um2, channels at most 12 um, M1 to M7 | die 818.154 x 147.960 um (121,054 um2), channels 10.044 um | tile-24 |
-| SLVT share | at most 25% | lane 3.14%, top 6.45% (routed, after the 248 swaps) | lane-07, tile-24 |
+| Top sign-off | SIGNOFF PASS | PASS in the whole run of `make signoff` (28 checks passed, drc, lvs and routing among them) | signoff-tile-09 (make-signoff-03) |
+| Top at 1.0 GHz, SS and FF, both modes | setup and hold slack not negative | setup in `func` +0.07 ps (SS), +172.3 (TT), +175.3 ps (FF); `shift` +3,764.2 ps at SS; hold +10.7 (SS), +1.4 (TT), +1.6 ps (FF) | signoff-tile-09 |
+| Top slew, capacitance and fanout | within the cells' limits | no miss at any corner (worst slew 290.3 ps at SS against 320) | signoff-tile-09 |
+| Top routing | no overflow, clean detailed route | no overflow; 0 violations after the route repair's eighth pass; signoff's routing check passes with the 70,908 wire patches in place | make-signoff-03, signoff-tile-09 |
+| Insertion from the tile pin, `core_clk` and `pe_clk`, with skew | 550 to 650 ps at SS, skew at most 100 ps | MISSED: `core_clk` 552.3 to 689.6 ps (mean 600.7, skew 137.3); `pe_clk0` to `pe_clk7` 549.0 to 614.2 ps (skew 49.6 to 65.0); across all 140.6 ps | make-signoff-03 (`make clock-insertion`) |
+| Link windows and spread | every lane inside, spread at most 40 ps | every wire inside at SS and FF; spread receive 12.2 and 5.5 ps, transmit 27.2 and 20.3 ps (SS, FF) | make-signoff-03 (`make link-report`, `doc/link_timing.rst`) |
+| Tile outline and channels | at most 123,000 um2, channels at most 12 um, M1 to M7 | die 818.154 x 147.960 um (121,054 um2), channels 10.044 um | make-signoff-03 (floorplan of make-signoff-02), signoff-tile-09 |
+| SLVT share | at most 25% | lane 3.14%, top 6.53% | make-signoff-03 (`make slvt-share`) |
 | Scan chains | within one domain, as planned | lane 2 chains; top 4 `core_clk`, 1 `rx_clk`, 1 `ref_clk` | lane-07, tile-24 |
-| Scan shift simulation | every chain shifts | lane: both chains pass (lane-07); top: all 22 chains of the routed tile, with the routed lanes linked in, pass (Icarus, 0 mismatches) | lane-07, tile-24 |
-| Four-state simulation | no control output unknown after reset | tile and lane pass, 21 outputs | `make fourstate` on the RTL of 6144a98 (own checks of tile-24) |
+| Scan shift simulation | every chain shifts | lane: both chains pass (make-signoff-03's own checks); top: all 22 chains of the routed tile of tile-24, with the routed lanes linked in, pass (Icarus, 0 mismatches); on make-signoff-03's top not ended at this commit | make-signoff-03, tile-24 |
+| Four-state simulation | no control output unknown after reset | tile and lane pass, 21 outputs | `make fourstate`, own checks of make-signoff-03 |
 | Events into lane FIFOs per `core_clk` cycle | at least 3.8 | 4.000 spread over all lanes; 4.000 with lane-sorted rows | CI, signoff-lane-04 |
 | Lane events per `pe_clk` cycle, one neuron back to back | at least 0.98 | 1.000 | CI |
 | Receive pins to first FIFO word, uncontended | at most 16 cycles | 13 | CI |
 | Coverage, lines and branches | at least 90% | tile 99.82% and 99.80%, lane 99.55% and 99.57% | CI |
 | Mutants caught | 85% of 30, 70% of 20 | tile 93.3%, 95.0%; lane 90%, 100% | CI |
 | Cells at the top (plan 18,000) | at most 36,000 synthesized | 32,910 synthesized | signoff-tile-07 |
-| Flat timing, both netlists and SPEF | setup and hold not negative | func SS: `core_clk` setup -68.1 ps, the register read bound met (+211.6 ps); func FF, shift SS and shift FF pass; hold at least +2.5 ps; 1 unconstrained endpoint (the `tx_clk` port) in each session | tile-24, lane-07 (`make flat-timing`) |
-| Top IR drop | at most 2% (the top's share) | 1.61% (11.3 mV), with M7 straps at 5.4 um; tile-19 with M7 at 10.8 um: VDD 2.21%, VSS 2.30% | signoff-tile-07, signoff-tile-04 |
-| Top DRC and LVS | clean | drc passes (no judged marker on the 246 windows drawn), lvs passes | signoff-tile-07 |
+| Flat timing, both netlists and SPEF | setup and hold not negative | pass in `func` and `shift` at SS and FF: `core_clk` setup +0.1 ps at SS, `pe_clk` at least +4.5 ps at SS, the register read bound met by 182.5 ps; hold at least +1.6 ps; 1 unconstrained endpoint (the `tx_clk` port) in each session | make-signoff-03 (`make flat-timing`) |
+| Top IR drop | at most 2% (the top's share) | VDD 1.52%, VSS 1.61% (11.3 mV), with M7 straps at 5.4 um | signoff-tile-09 |
+| Top DRC and LVS | clean | drc passes (246 of 1,230 windows), lvs passes | signoff-tile-09 |
 
 ## RTL freeze
 
@@ -145,7 +143,9 @@ ledger) ran it the same way, niced, beside make-signoff-01's 12 threads, in
 make-signoff-02's route repair in 16.0 minutes: `ci: 12 passed, 0 failed`.
 The run of commit 788eddb before it failed in signoff's design check
 (13 bench runs, at most 12 allowed), which is why the lone-word case is a
-phase of `+test=fifo_full`.
+phase of `+test=fifo_full`. A clean clone of commit a24929b (the
+flow's new stamps) ran it the same way, at nice 19 beside make-signoff-03's
+route repair, in 20.6 minutes: `ci: 12 passed, 0 failed`.
 
 `make signoff` builds both levels from the checkout to GDS (lane first, then
 its views, then the top, with the lane's whole sign-off run beside the top's
@@ -164,12 +164,18 @@ The flow's results are judged by their inputs' content, not their dates,
 so a run stopped part way goes on from its last finished stage when it is
 started again, in the same build folder, from any checkout with the same
 flow inputs: `scripts/flow_stamp.sh` keeps a ledger of the hash of the
-level's flow inputs (RTL, constraints, flow folder, hook scripts, the lane
-views for the top) each result was made under, and `scripts/step_stamp.sh`
-skips each of the top's own steps (route stage, swaps, route repair, fill
-to GDS) whose result came from the same content. A result made from other
-inputs is made again; nothing is removed. The thread count is not hashed,
-so a run that is resumed gives the same figures only on the same count.
+level's flow inputs (RTL, constraints, flow folder, hook scripts, the
+content of the lane views for the top) each result was made under, and
+`scripts/step_stamp.sh` skips each of the top's own steps (route stage,
+swaps, route repair, fill to GDS) whose result came from the same content.
+The scripts of those steps are sources of their own step stamps and stay
+out of the level's hash, so a change to one remakes that step and the ones
+after it. Kept results get strictly increasing dates in their present
+order, so the platform's make finds them up to date. A result made from
+other inputs is made again; nothing is removed. The thread count is not
+hashed, so a run that is resumed gives the same figures only on the same
+count. `FLOW_STAMP_PRINT=1 bash scripts/flow_stamp.sh LEVEL WORK VARIANT
+SETTINGS` prints a level's hash and changes nothing.
 
 Other targets:
 
@@ -204,36 +210,35 @@ The project needs these tools, all installed on the build machine:
 
 ## Open items
 
-- The top's sign-off. make-signoff-02 closed setup and slew on the top
-  (signoff-tile-08: setup +0.1 ps at SS, no slew miss), after the route
-  repair (capture clock delays on 10 leaves, design and hold repair, a new
-  detailed route) and two rounds of threshold-voltage swaps. The margin is
-  nil, so any change to the top's placement has to be judged again. lvs
-  fails on 4 M2 wire ends of the route repair's detailed route that are
-  missing from the GDS, whose cause is not yet known, and routing fails
-  because `route_repair_run.tcl` writes the repaired database after an
-  extraction, which drops the wire patches (`signoff/pending`). The run's
-  drc and mutant checks did not finish. The
-  earlier attempts are in the run records tile-17 to tile-25.
-- The `core_clk` insertion window and skew (564.1 to 683.2 ps, skew 119.0
-  ps, `make clock-insertion`; at FF 307.1 to 414.8 ps, skew 107.7 ps, `make
-  clock-insertion-fast`), on tile-24; not yet measured on make-signoff-02's
-  database.
-- Flat timing on tile-24 (`make flat-timing`, a clean run): `core_clk`
-  setup -68.1 ps at SS in `func` is the only miss; the register read bound
-  is met by 211.6 ps, every other group and session passes, and hold is at
-  least +2.5 ps. Each session has one unconstrained endpoint, the `tx_clk`
-  port.
+- Setup at SS on the top meets by 0.07 ps (signoff-tile-09), at the
+  counter read mux (`u_mem_access.counter_index_q` to `read_data`). It was
+  reached by the route repair (capture clock delays on 10 leaves, design and
+  hold repair, a new detailed route) and two rounds of threshold-voltage
+  swaps, so any change to the top's placement or routing has to be judged
+  again. The global-route analysis in `runs/make-signoff-02.rst` names the
+  paths that a next step would shorten.
+- The clock insertion window and skew (`make clock-insertion` on
+  make-signoff-03): `core_clk` 552.3 to 689.6 ps from the tile pin at SS,
+  mean 600.7, skew 137.3 ps (at most 100), the latest at
+  `u_evf2.u_ram/wclk`; `pe_clk7` reaches `u_evf7.u_ram/rclk` at 549.0 ps, 1
+  ps before the window; 140.6 ps across all clocks. The route repair's
+  capture clock delays on 10 leaves, which bought setup at SS, widen the
+  spread that tile-24 had (119.0 ps). signoff's own clock checks pass
+  (`core_clk` port skew 44.7 ps against 50).
+- The top's scan shift simulation (`make scan-shift-tile`, Icarus, with a
+  2-hour time-out) and the top's release run had not ended on
+  make-signoff-03's databases when this was committed; tile-24's scan shift
+  passed.
+- `make signoff` has not run from a clean checkout from end to end on the
+  final commits: make-signoff-03 resumed make-signoff-02's build folder at
+  the route repair (see the status above). A run from a clean checkout takes
+  about 5 hours to the top's GDS and 1 hour more for its sign-off.
 - The route repair run alone (`make tile-route-repair`) routes the whole
   tile again from its guides: in a new session the detailed router does not
   take the database's wires as its own (tile-22r crashed; tile-25's first
   attempt had 560,000 violations a fifth of the way through its first
   pass). Inside the route stage, the resizer's swaps dropped the swapped
   cells' wires, which is why the swaps are made in a second session.
-- `make signoff` ran from a clean clone to the top's GDS and into its
-  sign-off (make-signoff-02), but not through the own checks and hand-off
-  views, which the end of the session stopped. The top's release run has
-  not been started, since the top is not signed off.
 - Three mutants of the tile survive and cannot be seen at the ports: lane 6's
   FIFO write register bit 60 stuck at 1 only acts on its hold path, which the
   macro never writes, and the bit is reserved; the inverted write clock of
@@ -244,10 +249,10 @@ The project needs these tools, all installed on the build machine:
   parameter copy repeating) shows only as the time a written parameter takes
   to reach `pe_clk`, which the interface does not bound.
 - Design review findings still open: 20 (the staging placement: setup at SS
-  meets with no margin in signoff-tile-08), 22 (the 16-cycle bound holds only with the lane FIFO empty,
-  accepted), 28 and 29 (the spine's window, hold at the FIFO write pins),
-  and the weaknesses W5 and W6; W1 is measured and accepted.
-- The hand-off views and the link timing sheet are built from tile-24 and
-  lane-07 (handoff-04), from a top that is not signed off. The integration
-  notes give the figures of tile-22, whose floorplan, pins, clock tree and
-  routes tile-24 keeps, and of lane-07.
+  meets with no margin), 22 (the 16-cycle bound holds only with the lane
+  FIFO empty, accepted), 28 and 29 (the spine's window, hold at the FIFO
+  write pins), and the weaknesses W5 and W6; W1 is measured and accepted.
+- The integration notes give the figures of tile-22, whose floorplan,
+  pins, clock tree and routes the final top keeps, and of lane-07, except
+  where they name a later run; the hand-off views and the link timing sheet
+  come from make-signoff-03.
