@@ -52,8 +52,10 @@ make-signoff-03: the lane with 26 checks passed (signoff-lane-09) and the
 top with 28 (signoff-tile-09), drc, lvs and routing among them, in the
 ``func`` and ``shift`` modes at SS, TT and FF. The lane also passes a
 release run on the same database (signoff-lane-10, 27 checks).
-The top's release run (``signoff run --release``, 6 jobs) had not ended
-when this note was committed.
+The top's release run (signoff-tile-10) passes 28 checks, drc and mutants
+among them, and fails ``record`` only: it compared its figures with a copy
+of ``runs/signoff.csv`` that had been reset to the figures from before
+signoff-tile-09. It has to be made again.
 
 .. table:: Worst slack of the top (signoff-tile-09)
 
@@ -73,14 +75,13 @@ The lane's worst slack is +23.5 ps of setup at SS and +11.8 ps of hold at FF
 make-signoff-02, a clean clone, at the top's route repair; the top's stages
 before it are make-signoff-02's (run record make-signoff-03).
 
-The project's own checks on these databases: four-state simulation, the
-lane's scan shift, SLVT share (lane 3.14%, top 6.53%), the link report
+The project's own checks on these databases: four-state simulation, scan
+shift at both levels (all 22 chains of the top, 0 mismatches), SLVT share (lane 3.14%, top 6.53%), the link report
 (every wire inside its window, spread at most 27.2 ps) and flat timing
 (``core_clk`` setup +0.1 ps at SS, hold at least +1.6 ps) pass. The clock
 insertion check fails: ``core_clk`` reaches its sinks 552.3 to 689.6 ps after
 the tile pin at SS, with 137.3 ps of skew against 100, and ``pe_clk7``'s
-earliest sink comes at 549.0 ps, 1 ps before the window. The top's scan
-shift simulation had not ended.
+earliest sink comes at 549.0 ps, 1 ps before the window.
 
 3. Open items
 =============
@@ -91,7 +92,7 @@ The items below stay open for 1.0.
   placement or routing has to be judged again.
 * The clock insertion window and skew of ``core_clk`` (552.3 to 689.6 ps,
   skew 137.3 ps) and the earliest ``pe_clk7`` sink (549.0 ps).
-* The top's scan shift simulation and release run on the final databases.
+* The top's release run again, with signoff-tile-09's recorded figures.
 * One run of ``make signoff`` from a clean checkout from end to end on the
   final commits; make-signoff-03 resumed make-signoff-02's build folder.
 * The weaknesses W5 and W6 (W1 is measured and accepted, W2 is closed by

@@ -105,11 +105,14 @@ Top whole sign-off (11 jobs,    SIGNOFF PASS, 28 checks passed, 03:29 to
 Lane release run (3 jobs, by    SIGNOFF PASS, 27 checks passed, ``record``
 hand, from 02:53)               among them (signoff-lane-10)
 Own checks of make signoff      from 04:31: ``fourstate`` pass,
-                                ``scan-shift-lane`` pass; ``scan-shift-tile``
-                                (Icarus on the routed tile with the routed
-                                lanes, a 2-hour time-out) had not ended when
-                                these files were committed, and the run was
-                                left going
+                                ``scan-shift-lane`` pass;
+                                ``scan-shift-tile`` pass at 05:20 (Icarus,
+                                the routed tile with the routed lanes, 22
+                                chains, 0 mismatches); ``slvt-share`` and
+                                ``link-report`` pass, ``clock-insertion``
+                                FAIL with the figures of section 5;
+                                ``flat-timing`` and the hand-off views had
+                                not ended at the commit of these files
 Own checks by hand              from 04:49, beside the above, by ``make
                                 CHECK CHECKS_DIR=build/checks_hand``:
                                 ``slvt-share`` pass; ``link-report`` pass;
@@ -197,6 +200,14 @@ The item stays in ``signoff/pending``.
 6. Not run
 ==========
 
-The top's own scan-shift check had not ended at the commit of these files.
-A top release run (``signoff run --release``, 6 jobs, from 04:10) was still
-running.
+The end of ``make signoff`` (its flat timing, hand-off views and summary)
+had not come at the commit of these files; the same targets had passed by
+hand (section 3). A top release run (signoff-tile-10, ``signoff run --release -j 6 --out
+build/signoff/npe_tile.release``, 04:10 to 05:42) passed 28 checks, drc (on
+246 windows) and mutants among them, and failed ``record``: at 05:03 the
+build clone's ``runs/signoff.csv``, which signoff-tile-09 had just written,
+was reset to the committed file so that the link sheet's generator would
+see a clean checkout, and the release run then compared its figures with
+the older ones (setup -0.068107 ns recorded, 5 bench figures missing).
+signoff-tile-09's figures are in ``runs/signoff.csv`` on main; the release
+run has to be made again.

@@ -43,12 +43,19 @@ was made again from its floorplan and came out byte-identical.
   had their review (design review findings 16 to 29). The bench measures the
   receive credit loop (W2, closed: 8 to 9 cycles, one packet a cycle) and
   the wrong fills after a reset at a tick (W1, accepted).
-- Own checks on make-signoff-03's databases: four-state simulation, the
-  lane's scan shift, SLVT share, link report and flat timing pass; the
-  hand-off views are written and read back (`handoff_check: PASS`).
+- Own checks on make-signoff-03's databases: four-state simulation, scan
+  shift at both levels (all 22 chains of the top, Icarus, 0 mismatches),
+  SLVT share, link report and flat timing pass; the hand-off views are
+  written and read back (`handoff_check: PASS`). `make signoff`'s own
+  checks gave the same verdicts as far as they had come at this commit;
+  flat timing and the hand-off views were also run by hand with the same
+  make targets while the top's scan shift ran (run record make-signoff-03,
+  section 3).
 - Open: the own clock insertion check fails (`core_clk` 552.3 to 689.6 ps
-  from the tile pin, skew 137.3 ps against 100). The top's scan shift check
-  and the top's release run had not ended when this was committed. Setup at
+  from the tile pin, skew 137.3 ps against 100). The top's release run
+  (signoff-tile-10) passes 28 checks and fails `record` only, because the
+  build clone's `runs/signoff.csv` had been reset to the figures from before
+  signoff-tile-09 while it ran; it has to run again. Setup at
   SS has no margin. See the open items below and `signoff/pending`.
 
 ## Targets and results
@@ -75,8 +82,8 @@ typical-only views, derated by 10%, and is an estimate.
 | Link windows and spread | every lane inside, spread at most 40 ps | every wire inside at SS and FF; spread receive 12.2 and 5.5 ps, transmit 27.2 and 20.3 ps (SS, FF) | make-signoff-03 (`make link-report`, `doc/link_timing.rst`) |
 | Tile outline and channels | at most 123,000 um2, channels at most 12 um, M1 to M7 | die 818.154 x 147.960 um (121,054 um2), channels 10.044 um | make-signoff-03 (floorplan of make-signoff-02), signoff-tile-09 |
 | SLVT share | at most 25% | lane 3.14%, top 6.53% | make-signoff-03 (`make slvt-share`) |
-| Scan chains | within one domain, as planned | lane 2 chains; top 4 `core_clk`, 1 `rx_clk`, 1 `ref_clk` | lane-07, tile-24 |
-| Scan shift simulation | every chain shifts | lane: both chains pass (make-signoff-03's own checks); top: all 22 chains of the routed tile of tile-24, with the routed lanes linked in, pass (Icarus, 0 mismatches); on make-signoff-03's top not ended at this commit | make-signoff-03, tile-24 |
+| Scan chains | within one domain, as planned | lane 2 chains (`pe_clk` 4,197 flops, `ref_clk` 420); top 4 `core_clk` chains of 985 to 987 flops, 1 `rx_clk` (613), 1 `ref_clk` (499) | make-signoff-03 (`make scan-shift-tile`) |
+| Scan shift simulation | every chain shifts | lane: both chains pass; top: all 22 chains of the routed tile, with the routed lanes linked in, pass (Icarus, 0 mismatches) | make-signoff-03 (own checks of `make signoff`) |
 | Four-state simulation | no control output unknown after reset | tile and lane pass, 21 outputs | `make fourstate`, own checks of make-signoff-03 |
 | Events into lane FIFOs per `core_clk` cycle | at least 3.8 | 4.000 spread over all lanes; 4.000 with lane-sorted rows | CI, signoff-lane-04 |
 | Lane events per `pe_clk` cycle, one neuron back to back | at least 0.98 | 1.000 | CI |
@@ -225,10 +232,13 @@ The project needs these tools, all installed on the build machine:
   capture clock delays on 10 leaves, which bought setup at SS, widen the
   spread that tile-24 had (119.0 ps). signoff's own clock checks pass
   (`core_clk` port skew 44.7 ps against 50).
-- The top's scan shift simulation (`make scan-shift-tile`, Icarus, with a
-  2-hour time-out) and the top's release run had not ended on
-  make-signoff-03's databases when this was committed; tile-24's scan shift
-  passed.
+- The top's release run (signoff-tile-10, `signoff run --release`, 6 jobs)
+  on make-signoff-03's databases: 28 checks pass, drc and mutants among
+  them, and `record` fails, since it compared the figures with a
+  `runs/signoff.csv` that had been reset in the build clone to the figures
+  from before signoff-tile-09 (setup -0.068107 ns, 5 bench figures
+  missing). main holds signoff-tile-09's figures; the run has to be made
+  again.
 - `make signoff` has not run from a clean checkout from end to end on the
   final commits: make-signoff-03 resumed make-signoff-02's build folder at
   the route repair (see the status above). A run from a clean checkout takes
