@@ -152,7 +152,10 @@ The run of commit 788eddb before it failed in signoff's design check
 (13 bench runs, at most 12 allowed), which is why the lone-word case is a
 phase of `+test=fifo_full`. A clean clone of commit a24929b (the
 flow's new stamps) ran it the same way, at nice 19 beside make-signoff-03's
-route repair, in 20.6 minutes: `ci: 12 passed, 0 failed`.
+route repair, in 20.6 minutes: `ci: 12 passed, 0 failed`. A clean clone of
+commit 6234e82 (make-signoff-03's records) ran it the same way, at nice 5
+beside the top's release run and the end of make signoff, in 26.5 minutes:
+`ci: 12 passed, 0 failed`.
 
 `make signoff` builds both levels from the checkout to GDS (lane first, then
 its views, then the top, with the lane's whole sign-off run beside the top's
