@@ -81,7 +81,9 @@ picture: tile-final
 # ==============================================================================
 
 # A failing run does not stop the next one; the verdicts are summed up last,
-# after the hand-off views are written from the final databases
+# after the hand-off views are written from the final databases. The own
+# checks (single sessions of one or two threads) run beside the tile's whole
+# run, which reads nothing that they write.
 SIGNOFF_RUN ?= make-signoff
 
 # The lane's whole run goes beside the tile's flow, on LANE_SIGNOFF_JOBS of
@@ -100,9 +102,11 @@ signoff:
 	$(MAKE) tile-final; status=$$?; \
 	echo "$$(date -u +%FT%TZ) tile GDS exit $$status" >> build/signoff/stages.log; \
 	wait; test $$status -eq 0
-	-$(SIGNOFF) run signoff/npe_tile.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/npe_tile
-	echo "$$(date -u +%FT%TZ) tile sign-off" >> build/signoff/stages.log
-	-$(MAKE) own-checks
+	( $(MAKE) --no-print-directory own-checks > build/signoff/own-checks.log 2>&1; \
+	  echo "$$(date -u +%FT%TZ) own checks exit $$?" >> build/signoff/stages.log ) & \
+	$(SIGNOFF) run signoff/npe_tile.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/npe_tile; \
+	echo "$$(date -u +%FT%TZ) tile sign-off exit $$?" >> build/signoff/stages.log; \
+	wait; cat build/signoff/own-checks.log
 	-$(MAKE) handoff LANE_RUN=$(SIGNOFF_RUN) TILE_RUN=$(SIGNOFF_RUN)
 	bash scripts/signoff_summary.sh
 
