@@ -596,6 +596,16 @@ module npe_tile_tb;
   realtime marker_time   [LANES]     = '{default: 0.0};
   realtime marker_gap    [LANES]     = '{default: 0.0};
 
+  // Every FIFO word must be written at a rising core_clk edge. The macro's
+  // write clock inverted stores the same words half a cycle early, which
+  // the counts alone cannot show, so each write time is held against the
+  // latest rising edge.
+  realtime core_rise_time = 0.0;
+
+  always @(posedge core_clk) begin
+    core_rise_time = $realtime;
+  end
+
   task automatic evf_resync();
     for (int i = 0; i < LANES; i++) begin
       seen_words[i]    = longint'(evf_words[i]);
@@ -625,6 +635,10 @@ module npe_tile_tb;
         seen_markers[i] = longint'(evf_markers[i]);
         if (words == 0) begin
           continue;
+        end
+        if (evf_last_time[i] < core_rise_time || evf_last_time[i] > core_rise_time + 0.25 * period_ns) begin
+          fail($sformatf("lane %0d FIFO word written at %0t, not at the core_clk edge of %0t",
+                         i, evf_last_time[i], core_rise_time));
         end
         if (words > 1 || events + markers > 2 || markers > 1) begin
           fail($sformatf("lane %0d FIFO took %0d words, %0d events, %0d markers in one cycle", i, words, events, markers));
