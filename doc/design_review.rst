@@ -176,15 +176,18 @@ that covers them. A bench run is named by its ``+test`` argument.
 |     | at 76.518 x 106.380 um, so the plan's tile did |          | um (121,054 of 123,000 um2).                   |                                |                  |
 |     | not match the built one of 862.65 x 155.79 um. |          |                                                |                                |                  |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
-| 20  | The documents disagreed on where the staging   | high     | Staging gets a select stage, a registered      | Placement, global routing and  | open: tile-24    |
-|     | units and FIFO write sides stand. The routed   |          | retire and head mask, and a two-level event    | sign-off timing of tile-17 to  | misses setup at  |
-|     | tile-15 placed them near x = 380 um, and its   |          | read. A region for the line buffer, staging    | tile-24                        | SS by 68.1 ps in |
-|     | worst setup path, -161.3 ps at SS, ran from    |          | and write registers at the band's west end     |                                | signoff-tile-07; |
-|     | the line buffer through a lane's pairing to    |          | timed (tile-17) but overflowed global routing  |                                | the pending      |
-|     | its write data, with a select tree of three    |          | (tile-18, tile-20) and was dropped; placed     |                                | masks to the     |
-|     | buffers and the launch clock 118.9 ps late.    |          | freely (tile-19) the units route. Each FIFO's  |                                | staging selects  |
-|     |                                                |          | flags unit counts staging's writes beside it,  |                                | miss by 56.8 ps  |
-|     |                                                |          | moved there after global placement (tile-22).  |                                |                  |
+| 20  | The documents disagreed on where the staging   | high     | Staging gets a select stage, a registered      | Placement, global routing and  | closed without   |
+|     | units and FIFO write sides stand. The routed   |          | retire and head mask, and a two-level event    | sign-off timing of tile-17 to  | margin: setup at |
+|     | tile-15 placed them near x = 380 um, and its   |          | read. A region for the line buffer, staging    | tile-24 and of make-signoff-03 | SS met by 0.07   |
+|     | worst setup path, -161.3 ps at SS, ran from    |          | and write registers at the band's west end     |                                | ps in            |
+|     | the line buffer through a lane's pairing to    |          | timed (tile-17) but overflowed global routing  |                                | signoff-tile-09, |
+|     | its write data, with a select tree of three    |          | (tile-18, tile-20) and was dropped; placed     |                                | after the route  |
+|     | buffers and the launch clock 118.9 ps late.    |          | freely (tile-19) the units route. Each FIFO's  |                                | repair's capture |
+|     |                                                |          | flags unit counts staging's writes beside it,  |                                | clock delays and |
+|     |                                                |          | moved there after global placement (tile-22).  |                                | two rounds of    |
+|     |                                                |          |                                                |                                | swaps to a lower |
+|     |                                                |          |                                                |                                | threshold        |
+|     |                                                |          |                                                |                                | voltage          |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
 
 3. Review of the staging and clock changes
@@ -258,23 +261,24 @@ run that covers them; "documents" marks a fix in the documents alone.
 |     |                                                |          | band from the staging unit to it.              |                                |                  |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
 | 28  | The plan did not describe the ``core_clk``     | medium   | The plan describes the built tree: the spine   | tile-19 sign-off (clocks) and  | open: on         |
-|     | spine or place the ``core_clk`` pin, and gave  |          | from the pin in the middle of the north edge   | ``make clock-insertion``       | tile-24, with    |
-|     | each SRAM clock pin a leaf buffer beside the   |          | (at the engine's east end until tile-21), a    |                                | tile-22's tree,  |
-|     | nearest leaf driver. East of the region there  |          | ``BUFx16f`` every 80 um at most, 24 padded     |                                | ``core_clk``     |
-|     | is no ``core_clk`` register near the band, so  |          | taps (8 until tile-21) with the builder's      |                                | spans 564.1 to   |
-|     | one buffer would drive 80 to 600 um of wire to |          | buffers moved to their loads, a chain of its   |                                | 683.2 ps, skew   |
-|     | ``u_evf1`` to ``u_evf7``, unpadded.            |          | own from its tap to each ``core_clk`` SRAM     |                                | 119.0 ps         |
-|     |                                                |          | clock pin with a ``BUFx16f`` every 60 um, and  |                                |                  |
-|     |                                                |          | the root padded to a mean register insertion   |                                |                  |
-|     |                                                |          | of 600 ps at SS where the tree alone stays     |                                |                  |
-|     |                                                |          | below it.                                      |                                |                  |
+|     | spine or place the ``core_clk`` pin, and gave  |          | from the pin in the middle of the north edge   | ``make clock-insertion``       | make-signoff-03  |
+|     | each SRAM clock pin a leaf buffer beside the   |          | (at the engine's east end until tile-21), a    |                                | ``core_clk``     |
+|     | nearest leaf driver. East of the region there  |          | ``BUFx16f`` every 80 um at most, 24 padded     |                                | spans 552.3 to   |
+|     | is no ``core_clk`` register near the band, so  |          | taps (8 until tile-21) with the builder's      |                                | 689.6 ps, skew   |
+|     | one buffer would drive 80 to 600 um of wire to |          | buffers moved to their loads, a chain of its   |                                | 137.3 ps; listed |
+|     | ``u_evf1`` to ``u_evf7``, unpadded.            |          | own from its tap to each ``core_clk`` SRAM     |                                | with its three   |
+|     |                                                |          | clock pin with a ``BUFx16f`` every 60 um, and  |                                | attempts         |
+|     |                                                |          | the root padded to a mean register insertion   |                                | (tile-19,        |
+|     |                                                |          | of 600 ps at SS where the tree alone stays     |                                | tile-22,         |
+|     |                                                |          | below it.                                      |                                | tile-23)         |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
-| 29  | Hold at the ``u_evf0`` write pins was not      | medium   | A row in the plan's band budget, marked as an  | tile-19, tile-22 and tile-24   | open: hold       |
-|     | budgeted. With a write register's leaf at 560  |          | estimate: on tile-15's placement the FIFO      | sign-off (hold at FF and setup | passes at FF by  |
-|     | ps and the macro's tap at 640 ps, the short    |          | write clocks came 6 to 72 ps before their      | at SS on the write pins)       | 4.0 ps in        |
-|     | data path fails hold at FF by about 40 ps plus |          | taps' registers, so capture comes early, hold  |                                | signoff-tile-07; |
-|     | the macro's hold time on about 60 pins.        |          | gains that offset and setup on the band leg    |                                | setup at SS      |
-|     |                                                |          | loses it.                                      |                                | misses           |
+| 29  | Hold at the ``u_evf0`` write pins was not      | medium   | A row in the plan's band budget, marked as an  | tile-19, tile-22, tile-24 and  | closed: hold and |
+|     | budgeted. With a write register's leaf at 560  |          | estimate: on tile-15's placement the FIFO      | make-signoff-03 sign-off (hold | setup pass on    |
+|     | ps and the macro's tap at 640 ps, the short    |          | write clocks came 6 to 72 ps before their      | at FF and setup at SS on the   | every endpoint,  |
+|     | data path fails hold at FF by about 40 ps plus |          | taps' registers, so capture comes early, hold  | write pins)                    | the write pins   |
+|     | the macro's hold time on about 60 pins.        |          | gains that offset and setup on the band leg    |                                | among them, at   |
+|     |                                                |          | loses it.                                      |                                | SS, TT and FF in |
+|     |                                                |          |                                                |                                | signoff-tile-09  |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
 
 4. Status
@@ -299,16 +303,21 @@ did not route and was dropped, and the top placed without it missed setup
 at SS by 259.3 ps (signoff-tile-03). With each FIFO's flags beside its
 staging unit and a trunk of 24 taps from a pin in the middle, the staging
 loop met after the tree step, and the top misses setup at SS by 235.9 ps
-across trunk taps (tile-22, signoff-tile-05).
+across trunk taps (tile-22, signoff-tile-05). The route repair's capture
+clock delays on 10 leaves and two rounds of swaps to a lower threshold
+voltage then met setup at SS by 0.07 ps (make-signoff-03, signoff-tile-09),
+which closes fault 20 without margin.
 
 The later changes, the six-line buffer with two-stage staging and the staging
 region with the ``core_clk`` spine, have had their review too (section 3,
 faults 21 to 29). Faults 21, 24, 26 and 27 are fixed in the documents. Fault
 22 is accepted. Faults 23 and 25 are fixed in the documents. The bench
 checks fault 25 in the last phase of ``+test=fifo_full``, and fault 23
-leaves a bench case open. Faults 28 and 29 were measured on the routed tile-19 and
-tile-22: hold passes at the FIFO write pins, and the ``core_clk`` window does
-not (tile-22: 564.1 to 683.2 ps, skew 119.0 ps).
+leaves a bench case open. Faults 28 and 29 were measured on the routed
+tile-19, tile-22 and make-signoff-03. Hold and setup pass at the FIFO write
+pins at every corner (signoff-tile-09), so fault 29 is closed. The
+``core_clk`` window is still missed (make-signoff-03: 552.3 to 689.6 ps,
+skew 137.3 ps), so fault 28 stays open.
 
 5. Weaknesses
 =============
@@ -347,19 +356,20 @@ given below.
                                                                         caught (commit b80699f)
    W5     The FIFO macro's write clock inverted is invisible to a       open; needs a timed simulation
           zero-delay simulation.
-   W6     ``tx_clk`` is made from the falling edge of ``core_clk``.     the transmit flops and the forwarding
-          Timed with both corners in one session, as the flow does,     inverter share one leaf; the wires
-          the falling edge seemed to cross the tree 292 ps faster       spread by 27.0 ps at SS and 21.2 ps
+   W6     ``tx_clk`` is made from the falling edge of ``core_clk``.     closed: the transmit flops and the
+          Timed with both corners in one session, as the flow does,     forwarding inverter share one leaf, and the
+          the falling edge seemed to cross the tree 292 ps faster       wires spread by 27.2 ps at SS and 20.3 ps
           than the rising one (tile-10), and the padding chain built    at FF, every one inside its window
-          on that figure put ``tx_clk`` about 100 ps late. Timed        (tile-24)
+          on that figure put ``tx_clk`` about 100 ps late. Timed        (make-signoff-03, ``make link-report``)
           with the slow corner alone on the tile-11 tree, with
           placement parasitics, the two edges reach the forwarding
           inverter and the transmit flops 26 ps apart, and the
           transmit wires spread by 103 ps.
-   W7     The tree builder's ``core_clk`` leaf nets span up to 154 um,  the builder's tree was replaced by the
-          and the SRAM clock pins hung on them after the tree reach     ``core_clk`` spine with padded taps;
-          64 um from their drivers. On the routed tile the sinks lie    routed figures in tile-17
-          588 to 712 ps from the pin (skew 124.3 ps). Skew costs the
-          worst setup path at sign-off 77 ps; its data path alone,
-          from the line ring to a lane's write data, takes 1,066 ps.
+   W7     The tree builder's ``core_clk`` leaf nets span up to 154 um,  fixed at the cause: the builder's tree was
+          and the SRAM clock pins hung on them after the tree reach     replaced by the ``core_clk`` spine with
+          64 um from their drivers. On the routed tile the sinks lie    padded taps (tile-17 on). The window is
+          588 to 712 ps from the pin (skew 124.3 ps). Skew costs the    still missed, with the sinks 552.3 to 689.6
+          worst setup path at sign-off 77 ps; its data path alone,      ps from the pin and a skew of 137.3 ps
+          from the line ring to a lane's write data, takes 1,066 ps.    (make-signoff-03, ``make
+                                                                        clock-insertion``), and stays open
    =====  ============================================================  ===========================================

@@ -127,8 +127,8 @@ rows = [
  "The documents disagreed on where the staging units and FIFO write sides stand. The routed tile-15 placed them near x = 380 um, and its worst setup path, -161.3 ps at SS, ran from the line buffer through a lane's pairing to its write data, with a select tree of three buffers and the launch clock 118.9 ps late.",
  "high",
  "Staging gets a select stage, a registered retire and head mask, and a two-level event read. A region for the line buffer, staging and write registers at the band's west end timed (tile-17) but overflowed global routing (tile-18, tile-20) and was dropped; placed freely (tile-19) the units route. Each FIFO's flags unit counts staging's writes beside it, moved there after global placement (tile-22).",
- "Placement, global routing and sign-off timing of tile-17 to tile-24",
- "open: tile-24 misses setup at SS by 68.1 ps in signoff-tile-07; the pending masks to the staging selects miss by 56.8 ps"),
+ "Placement, global routing and sign-off timing of tile-17 to tile-24 and of make-signoff-03",
+ "closed without margin: setup at SS met by 0.07 ps in signoff-tile-09, after the route repair's capture clock delays and two rounds of swaps to a lower threshold voltage"),
 ]
 
 # Review of the staging and clock changes
@@ -180,13 +180,13 @@ later_rows = [
  "medium",
  "The plan describes the built tree: the spine from the pin in the middle of the north edge (at the engine's east end until tile-21), a ``BUFx16f`` every 80 um at most, 24 padded taps (8 until tile-21) with the builder's buffers moved to their loads, a chain of its own from its tap to each ``core_clk`` SRAM clock pin with a ``BUFx16f`` every 60 um, and the root padded to a mean register insertion of 600 ps at SS where the tree alone stays below it.",
  "tile-19 sign-off (clocks) and ``make clock-insertion``",
- "open: on tile-24, with tile-22's tree, ``core_clk`` spans 564.1 to 683.2 ps, skew 119.0 ps"),
+ "open: on make-signoff-03 ``core_clk`` spans 552.3 to 689.6 ps, skew 137.3 ps; listed with its three attempts (tile-19, tile-22, tile-23)"),
 ("29",
  "Hold at the ``u_evf0`` write pins was not budgeted. With a write register's leaf at 560 ps and the macro's tap at 640 ps, the short data path fails hold at FF by about 40 ps plus the macro's hold time on about 60 pins.",
  "medium",
  "A row in the plan's band budget, marked as an estimate: on tile-15's placement the FIFO write clocks came 6 to 72 ps before their taps' registers, so capture comes early, hold gains that offset and setup on the band leg loses it.",
- "tile-19, tile-22 and tile-24 sign-off (hold at FF and setup at SS on the write pins)",
- "open: hold passes at FF by 4.0 ps in signoff-tile-07; setup at SS misses"),
+ "tile-19, tile-22, tile-24 and make-signoff-03 sign-off (hold at FF and setup at SS on the write pins)",
+ "closed: hold and setup pass on every endpoint, the write pins among them, at SS, TT and FF in signoff-tile-09"),
 ]
 
 head = ("No.", "Failing case", "Severity", "Fix", "Covered by", "Result")
