@@ -5,20 +5,26 @@ Kakisa-NPE tile: integration notes
 1. Tile
 =======
 
-``npe_tile`` is a hard block of 818.154 x 147.960 um (tile-22; tile-15 was
-862.650 x 155.790 um before the lane shrank to 64 neurons). It contains
-eight copies of the hardened lane ``npe_lane`` and 13 SRAM macros, and the
-chip carries 24 tiles. The tile has one supply and routes on M1 to M7. Its
-ports, formats and registers are specified in *Kakisa-NPE tile: interface*.
-This document gives what the chip must provide and what it receives. Every
-figure names the run it comes from. Most figures come from the routed tile of
-tile-22 with the lanes of lane-07, from their sign-off runs signoff-tile-05
-and signoff-lane-04, and from the hand-off views that handoff-03 wrote from
-these two databases. The release's top, tile-24, is tile-22's database with
-248 cells swapped to a lower threshold voltage, so its pins, clock tree,
-grid and wires are tile-22's and the figures hold for it; its own sign-off
-run is signoff-tile-07. The halos and blockages inside the tile are still
-those of tile-15 with lane-04.
+``npe_tile`` is a hard block of 818.154 x 147.960 um (make-signoff-03;
+tile-15 was 862.650 x 155.790 um before the lane shrank to 64 neurons). It
+contains eight copies of the hardened lane ``npe_lane`` and 13 SRAM macros,
+and the chip carries 24 tiles. The tile has one supply and routes on M1 to
+M7. Its ports, formats and registers are specified in *Kakisa-NPE tile:
+interface*. This document gives what the chip must provide and what it
+receives. Every figure names the run it comes from.
+
+The figures come from the final databases of make-signoff-03. Its top is
+make-signoff-02's floorplan, placement, clock tree and global routes with
+make-signoff-03's route repair, second swaps, fill and GDS. Its lane was
+made again from the floorplan and is byte-identical to make-signoff-02's.
+The sign-off runs of these databases are signoff-tile-09 and
+signoff-lane-09, and ``make handoff`` wrote the hand-off views from them in
+make-signoff-03. The top keeps the floorplan, pins, clock tree and power
+grid of tile-22, but its routing, repair and swaps differ, and the repair
+adds capture clock delays on 10 leaf nets of the tree. Every figure that
+these can change was therefore read again from make-signoff-03. The halos
+and blockages inside the tile, read from make-signoff-03's final DEF, are
+still those of tile-15 with lane-04.
 
 The SRAM macros are the platform's fake SRAMs. They have a typical timing
 view only and no layout, so every figure that rests on a macro is marked as
@@ -35,9 +41,10 @@ Every signal pin lies on the die edge, 0.270 um deep. West pins are M4
 shapes of 0.270 x 0.024 um on the M4 track grid, north and south pins M3
 shapes of 0.018 x 0.270 um. The pins are grouped below by interface, with the
 span along the edge measured from the die's south-west corner to the pin
-centres (tile-22, ``npe_tile_pins.txt`` of ``make handoff``).
+centres (make-signoff-03, ``npe_tile_pins.txt`` of ``make handoff``). Every
+span is the same as in tile-22.
 
-.. table:: Pin map of the tile (tile-22)
+.. table:: Pin map of the tile (make-signoff-03)
 
    =======================================  =====  =====  ====  =====================  ==================================
    Pins                                     Edge   Layer  Pins  Span along the edge    Order
@@ -73,10 +80,11 @@ wires. The full list with every pin's centre is ``npe_tile_pins.txt``.
 2.2 Lane pins
 -------------
 
-The lane's pins are given below for reference, from its abstract (lane-07,
-``npe_lane_pins.txt``). All are M3 pins on the lane's north and south edges.
+The lane's pins are given below for reference, from its abstract
+(make-signoff-03, ``npe_lane_pins.txt``). All are M3 pins on the lane's north
+and south edges.
 
-.. table:: Pin map of the lane (lane-07)
+.. table:: Pin map of the lane (make-signoff-03)
 
    ==============================================  =====  ====  ==================
    Pins                                            Edge   Pins  Span along the edge
@@ -120,36 +128,48 @@ The insertion of ``core_clk`` and of each ``pe_clk`` is specified as 550 to
 neighbouring tiles, with at most 100 ps of skew across the hierarchy. The
 figures of the routed tile are given below, with the lane netlists linked
 in. Each sink is taken midway between its early and late arrival, with the
-SDC's port driving cell. The SS rows come from tile-22 with lane-07
-(``make clock-insertion``), the FF rows from tile-24 with lane-07 (``make
-clock-insertion-fast``, the same script with FF views, a report without
-limits); tile-24 keeps tile-22's tree. The FF run's log went with the build
-machine it ran on, and its mean ``pe_clk`` figures were not noted.
+SDC's port driving cell. The SS rows come from make-signoff-03's own ``make
+clock-insertion``. The FF rows were made after the run from the same
+netlists and SPEF by ``make clock-insertion-fast``, the same script with FF
+views, which reports without limits.
 
 .. table:: Clock insertion from the tile pin (ps)
 
-   ===========================  ======  =====  ==============  =====  ==============  ================
+   ===========================  ======  =====  ==============  =====  ==============  =========================
    Clock                        Corner  Min    Mean            Max    Skew            Run
-   ===========================  ======  =====  ==============  =====  ==============  ================
-   ``core_clk``                 SS      564.1  616.9           683.2  119.0           tile-22, lane-07
-   ``pe_clk0`` to ``pe_clk7``   SS      549.0  602.9 to 603.2  614.2  48.0 to 65.1    tile-22, lane-07
-   all of them                  SS      549.0  \-              683.2  134.2           tile-22, lane-07
-   ``core_clk``                 FF      307.1  350.4           414.8  107.7           tile-24, lane-07
-   ``pe_clk0`` to ``pe_clk7``   FF      283.3  \-              331.8  40.2 to 48.4    tile-24, lane-07
-   all of them                  FF      283.3  \-              414.8  131.5           tile-24, lane-07
-   ===========================  ======  =====  ==============  =====  ==============  ================
+   ===========================  ======  =====  ==============  =====  ==============  =========================
+   ``core_clk``                 SS      552.3  600.7           689.6  137.3           make-signoff-03
+   ``pe_clk0`` to ``pe_clk7``   SS      549.0  602.9 to 603.2  614.2  49.6 to 65.0    make-signoff-03
+   all of them                  SS      549.0  \-              689.6  140.6           make-signoff-03
+   ``core_clk``                 FF      307.3  337.1           393.6  86.3            make-signoff-03 databases
+   ``pe_clk0`` to ``pe_clk7``   FF      283.3  323.1 to 323.3  331.8  41.0 to 48.3    make-signoff-03 databases
+   all of them                  FF      283.3  \-              393.6  110.3           make-signoff-03 databases
+   ===========================  ======  =====  ==============  =====  ==============  =========================
 
-At SS the earliest sink is the read clock of lane 7's FIFO macro
-(``u_evf7.u_ram``), so the minimum of ``pe_clk7`` and of all clocks rests on
-the macro's typical view and is an estimate. The latest sink is a register
-of ``u_mem_access``. In the FF rows the latest sink is again
-``u_mem_access.read_table_q`` and the earliest is ``u_evf7.u_ram``'s read
-clock, so the minimum of ``pe_clk7`` and of all clocks is an estimate there
-too.
+At SS both ends of ``core_clk`` are macro pins. The earliest is the clock of
+``u_bank0.u_ram`` and the latest the write clock of ``u_evf2.u_ram``. The
+earliest sink of all clocks is the read clock of lane 7's FIFO macro
+(``u_evf7.u_ram``). The minimum and maximum of ``core_clk``, the minimum of
+``pe_clk7`` and both ends of all clocks therefore rest on the macros'
+typical view and are estimates. The ``core_clk`` registers alone span 567.5
+to 672.9 ps (``clock_insertion_sinks.txt`` of make-signoff-03), the latest
+being lane 4's staging selects behind the route repair's capture clock
+delays. In the FF rows the latest sink is the register
+``u_decode.rx_drop_type[8]`` and the earliest of ``core_clk`` is a register
+of lane 4's staging unit. The earliest of all clocks is again
+``u_evf7.u_ram``'s read clock, so the minimum of ``pe_clk7`` and of all
+clocks is an estimate there too.
 
-At SS ``core_clk`` exceeds 650 ps and ``pe_clk7`` falls below 550 ps, and
-the skew exceeds 100 ps within ``core_clk`` and across the hierarchy. These
-misses are open items. The chip's own trees must deliver ``core_clk`` and
+At SS ``core_clk`` reaches 689.6 ps against 650 ps, with 264 sinks above
+the limit, and ``pe_clk7`` falls to 549.0 ps against 550 ps. The skew is
+137.3 ps within ``core_clk`` and 140.6 ps across the hierarchy, against
+100 ps. The final top therefore fails the specified window and skew. The
+misses are listed under ``clock-insertion`` in ``signoff/pending`` and are
+not a met target. They grew against tile-22, which gave ``core_clk`` 564.1
+to 683.2 ps (mean 616.9 ps, skew 119.0 ps) and 134.2 ps across the
+hierarchy, because the capture clock delays that buy setup at SS widen the
+spread. At FF the ``core_clk`` skew is 86.3 ps, against 107.7 ps in
+tile-24. The chip's own trees must deliver ``core_clk`` and
 each ``pe_clk`` to every tile pin with the tile's mean insertion from the
 table counted in. Tiles built from the same database match each other by
 construction.
@@ -160,18 +180,21 @@ construction.
 The register port, the power-controller outputs and the top's scan ports are
 budgeted from the mean register arrival of their clock, which the
 constraints take from the routed tree. The means at SS are given below
-(handoff-03, written by ``make handoff`` from tile-22). The standalone SDC of
-the hand-off names the register taken as the reference.
+(make-signoff-03, written by ``make handoff``). The standalone SDC of the
+hand-off names the register taken as the reference.
 
-.. table:: Mean register arrival at SS (handoff-03 from tile-22)
+.. table:: Mean register arrival at SS (make-signoff-03)
 
    ============  ========  ===========================================
    Clock         Mean      Ports budgeted from it
    ============  ========  ===========================================
-   ``core_clk``  616.9 ps  ``scan_in`` and ``scan_out`` bits 16 to 19
-   ``rx_clk``    178.4 ps  ``scan_in[20]``, ``scan_out[20]``
-   ``ref_clk``   509.2 ps  ``reg_``, ``pmc_``, ``scan`` bits 21 and 2i+1
+   ``core_clk``  600.7 ps  ``scan_in`` and ``scan_out`` bits 16 to 19
+   ``rx_clk``    177.9 ps  ``scan_in[20]``, ``scan_out[20]``
+   ``ref_clk``   509.3 ps  ``reg_``, ``pmc_``, ``scan`` bits 21 and 2i+1
    ============  ========  ===========================================
+
+The ``core_clk`` mean was 616.9 ps in tile-22 (handoff-03), so budgets must
+be taken from the hand-off SDC of make-signoff-03 only.
 
 The receive link is budgeted from the ``rx_clk`` pin itself (section 5.1),
 and each lane's ``pe_clk`` scan bits from the arrival at the lane's clock
@@ -272,11 +295,11 @@ specification*, section 10.
 The margin of every wire against its window at SS and FF, its data-to-clock
 offset and each direction's spread are listed in *Kakisa-NPE tile: link
 timing sheet*, generated from the routed tile by ``make link-sheet``. On
-tile-22 every timed wire is inside its window at both corners (``make
-link-report``). At SS the worst margins are +159.3 ps setup and +61.4 ps hold
-on receive and +68.8 ps setup and +177.2 ps hold on transmit, and the spread
-is 14.6 ps on receive and 27.0 ps on transmit. No link path passes a macro,
-so none of these figures is an estimate.
+make-signoff-03 every timed wire is inside its window at both corners
+(``make link-report``). At SS the worst receive margins are setup +159.9 ps
+and hold +61.6 ps, and the worst transmit margins are setup +71.0 ps and
+hold +176.2 ps. The spread is 12.2 ps on receive and 27.2 ps on transmit.
+No link path passes a macro, so none of these figures is an estimate.
 
 The reserved bits ``rx_data[37:32]`` have no capture flop, and
 ``tx_data[39:32]`` are driven by tie-low cells. These 14 wires have no timed
@@ -297,9 +320,10 @@ A receive credit leaves the tile 8 to 9 ``rx_clk`` cycles after its packet
 reached the pins, depending on the packet's phase against ``core_clk``; the
 tile's bench measures and checks both figures at every phase
 (``+test=credits``, figures ``rx_credit_latency_min_cycles`` and
-``rx_credit_latency_max_cycles``). With 16 credits the link runs at one packet
-per cycle while the router takes at most 7 cycles from the credit at the
-tile's pins to the next packet at the tile's pins. The bench checks exactly
+``rx_credit_latency_max_cycles``, 8 and 9 in signoff-tile-09). With 16
+credits the link runs at one packet per cycle while the router takes at most
+7 cycles from the credit at the tile's pins to the next packet at the tile's
+pins. The bench checks exactly
 1.000 packets a cycle with a router loop of 5 cycles; probe runs of the same
 case outside the bench gave 1.000 at 7 cycles and 0.969 at 8. These figures
 come from the RTL in zero-delay simulation.
@@ -352,11 +376,11 @@ In the first ``ref_clk`` cycle of ``rst_ref_n`` every lane lowers
 
 The tile has one scan enable, ``scan_en``, and 22 chains on ``scan_in[21:0]``
 and ``scan_out[21:0]``. Each chain stays within one clock domain. The chains
-are given below with their lengths in the routed tile (tile-22 with lane-07,
-shifted through without a mismatch in the scan shift simulation of ``make
-scan-shift-tile``).
+are given below with their lengths in the routed tile (make-signoff-03). In
+that run ``make scan-shift-tile`` shifted all 22 chains of the routed tile
+with the routed lanes through without a mismatch.
 
-.. table:: Scan chains (tile-22 with lane-07)
+.. table:: Scan chains (make-signoff-03)
 
    ==================  =================  ======  ======  ===========
    ``scan_in`` bits    Shift clock        Length  Edge    Inverts
@@ -392,7 +416,7 @@ used.
 
 The tile has one supply, VDD and VSS. Its supply pins are its M7 straps,
 which run over the whole height of the tile. The grid's layers are given
-below (tile-22 and lane-07, from their floorplans).
+below (make-signoff-03, read from the final DEF of the top and of the lane).
 
 .. table:: Power grid layers
 
@@ -427,15 +451,18 @@ this figure.
    =============  ===========================  ======  ================
    Level          Drop                         Limit   Run
    =============  ===========================  ======  ================
-   Lane           0.24%                        1%      signoff-lane-04
-   Top            1.52% VDD, 1.61% VSS         2%      signoff-tile-05
+   Lane           0.24%                        1%      signoff-lane-09
+   Top            1.52% VDD, 1.61% VSS         2%      signoff-tile-09
                   (11.3 mV), both at
                   ``u_evf2``
    =============  ===========================  ======  ================
 
-The macro powers used for the analysis are estimates: 3 mW for each
-``fakeregfile_128x64``, 6 mW for each ``fakeram_256x128`` and 4 mW for the
-``fakeram_256x64``, 52 mW in all.
+The analysis of signoff-tile-09 takes each instance's power from the
+sign-off's power run (the workload at TT, 152.6 mW in all), with each lane
+at 3.38 mW. The 13 macros draw 109.9 mW of it: 8.5 mW for each
+``fakeregfile_128x64``, 8.8 mW for each ``fakeram_256x128`` and 6.8 mW for
+the ``fakeram_256x64``. The macro powers rest on their typical views and are
+estimates.
 
 10. Lane abstract
 =================
@@ -444,9 +471,10 @@ The macro powers used for the analysis are estimates: 3 mW for each
 -------------
 
 The lane's abstract is a BLOCK of 70.956 x 98.550 um with 198 signal pins on
-M3 and its VDD and VSS pins on M5 (lane-07, ``make lane-abstract``). It
-obstructs M1 to M5 over its whole height and over the width of its core,
-from x 1.080 to 69.876 um, so the top routes over a lane on M6 and M7 only.
+M3 and its VDD and VSS pins on M5 (make-signoff-03, ``make
+lane-abstract``). It obstructs M1 to M5 over its whole height and over the
+width of its core, from x 1.080 to 69.876 um, so the top routes over a lane
+on M6 and M7 only.
 In the tile each lane stands with the halo given in section 11.
 
 10.2 Timing views
@@ -455,11 +483,12 @@ In the tile each lane stands with the halo given in section 11.
 The lane has a Liberty view at SS, TT and FF, each written from the routed
 lane and its SPEF in its own session. The arcs are given below by port
 group, each the worst over the group's bits, with the clock-to-output delay
-at 10 fF (lane-07, ``npe_lane_timing.txt`` of ``make handoff``). The lane
-holds no macro, so no arc of its views is an estimate. A negative setup is a
-path from the pin that is shorter than the clock's insertion behind it.
+at 10 fF (make-signoff-03, ``npe_lane_timing.txt`` of ``make handoff``).
+Every figure is the same as in lane-07. The lane holds no macro, so no arc
+of its views is an estimate. A negative setup is a path from the pin that is
+shorter than the clock's insertion behind it.
 
-.. table:: Lane timing views by port group (lane-07, ps)
+.. table:: Lane timing views by port group (make-signoff-03, ps)
 
    ============================  =======  ===============  ======  ======  ======
    Ports                         Clock    Figure           SS      TT      FF
@@ -481,15 +510,15 @@ path from the pin that is shorter than the clock's insertion behind it.
 
 The lane's mean register insertion behind its pins, written beside the views
 for the top's clock tree, is 243.3 ps for ``pe_clk`` and 133.7 ps for
-``ref_clk`` at SS (lane-07), taken without a driving cell at the pin. The
-crossing inputs (``evf_wptr_gray``, ``evf_wevt_gray``, ``spk_ack``) and the
-resets are bounded by ``set_max_delay`` in the lane's constraints, not by
-the setup arcs. The FIFO read across the lane boundary depends on the FIFO
-macro's typical view: the lane keeps 350 ps of the 1 ns cycle on each side,
-and the top's 650 ps, which covers the macro's derated 240 ps access, is an
-estimate (*Kakisa-NPE tile: specification*, section 10.3). At sign-off the
-lane meets setup by +23.5 ps at SS and hold by +11.8 ps at FF
-(signoff-lane-04).
+``ref_clk`` at SS (make-signoff-03, ``npe_lane_latency.txt``), taken
+without a driving cell at the pin. The crossing inputs (``evf_wptr_gray``,
+``evf_wevt_gray``, ``spk_ack``) and the resets are bounded by
+``set_max_delay`` in the lane's constraints, not by the setup arcs. The
+FIFO read across the lane boundary depends on the FIFO macro's typical view:
+the lane keeps 350 ps of the 1 ns cycle on each side, and the top's 650
+ps, which covers the macro's derated 240 ps access, is an estimate
+(*Kakisa-NPE tile: specification*, section 10.3). At sign-off the lane meets
+setup by +23.5 ps at SS and hold by +11.8 ps at FF (signoff-lane-09).
 
 11. Keep-outs and blockages
 ===========================
@@ -500,8 +529,8 @@ route over the tile on M8 and above only, and its M8 straps must follow
 section 9.2. The pins reach the die edge, and the chip's wires
 must meet them on the pin's layer at the edge. Inside the tile, each lane has
 a 1 um halo and each SRAM a 2 um halo, and a soft placement blockage of 4 um
-runs along each SRAM's pin edge (tile-15). These are internal to the tile and
-need nothing from the chip.
+runs along each SRAM's pin edge (tile-15, read again from make-signoff-03's
+final DEF). These are internal to the tile and need nothing from the chip.
 
 12. Hand-off views
 ==================
@@ -541,12 +570,18 @@ hands off.
 
 The SPEF of each level is the sign-off run's extraction when that run read
 the same database, and otherwise an extraction of the database by ``make
-handoff``. The platform's extraction rules hold one process corner, so the
-SS, TT and FF files are one extraction. Each SDC is the project's
-constraints of that level and mode with the sourced files and the port
-references resolved on the routed database, as one plain file. On tile-22
-and lane-07 (handoff-03) each gives the same worst slack at SS as the
-project's constraints.
+handoff``. In make-signoff-03 both levels take the extraction of their
+sign-off runs, signoff-tile-09 and signoff-lane-09. The platform's
+extraction rules hold one process corner, so the SS, TT and FF files are one
+extraction. ``MANIFEST.txt`` of make-signoff-03 gives the same md5 for the
+three files of each level (``15f29879...`` for the top and ``fd9de54f...``
+for the lane). Each differs from the flow's final SPEF, which ``make
+clock-insertion`` and ``make link-report`` read, only in its date line.
+Each SDC is the project's constraints of that level and mode with the
+sourced files and the port references resolved on the routed database, as
+one plain file. On make-signoff-03 each gives the same worst slack at SS as
+the project's constraints. At SS the top's ``func`` SDC gives setup +0.07
+ps and hold +10.70 ps, and the lane's gives +23.55 ps and +45.92 ps.
 
 The top GDS holds the lanes' layout and empty cells for the SRAM macros
 (``fakeram_256x64``, ``fakeram_256x128``, ``fakeregfile_128x64``), which
