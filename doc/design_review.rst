@@ -354,8 +354,11 @@ given below.
           at the ports, and the credit-return count never reaches 8 in  ``+test=credits`` also launches late in
           the bench.                                                    the receive window; that mutant is
                                                                         caught (commit b80699f)
-   W5     The FIFO macro's write clock inverted is invisible to a       open; needs a timed simulation
-          zero-delay simulation.
+   W5     The FIFO macro's write clock inverted is invisible to a       closed by a test: the bench holds each FIFO
+          zero-delay simulation.                                        write to the latest rising ``core_clk``
+                                                                        edge, and the inverted write clock of
+                                                                        ``u_evf0`` (tile mutant 29) now fails
+                                                                        ``+test=latency`` (tile-bench-02)
    W6     ``tx_clk`` is made from the falling edge of ``core_clk``.     closed: the transmit flops and the
           Timed with both corners in one session, as the flow does,     forwarding inverter share one leaf, and the
           the falling edge seemed to cross the tree 292 ps faster       wires spread by 27.2 ps at SS and 20.3 ps
