@@ -78,7 +78,7 @@ typical-only views, derated by 10%, and is an estimate.
 | Top at 1.0 GHz, SS and FF, both modes | setup and hold slack not negative | setup in `func` +0.07 ps (SS), +172.3 (TT), +175.3 ps (FF); `shift` +3,764.2 ps at SS; hold +10.7 (SS), +1.4 (TT), +1.6 ps (FF) | signoff-tile-09 |
 | Top slew, capacitance and fanout | within the cells' limits | no miss at any corner (worst slew 290.3 ps at SS against 320) | signoff-tile-09 |
 | Top routing | no overflow, clean detailed route | no overflow; 0 violations after the route repair's eighth pass; signoff's routing check passes with the 70,908 wire patches in place | make-signoff-03, signoff-tile-09 |
-| Insertion from the tile pin, `core_clk` and `pe_clk`, with skew | 550 to 650 ps at SS, skew at most 100 ps | MISSED: `core_clk` 552.3 to 689.6 ps (mean 600.7, skew 137.3); `pe_clk0` to `pe_clk7` 549.0 to 614.2 ps (skew 49.6 to 65.0); across all 140.6 ps | make-signoff-03 (`make clock-insertion`) |
+| Insertion from the tile pin, `core_clk` and `pe_clk`, with skew | 550 to 650 ps at SS, skew at most 100 ps | MISSED after three attempts (tile-19, tile-22, tile-23): `core_clk` 552.3 to 689.6 ps (mean 600.7, skew 137.3); `pe_clk0` to `pe_clk7` 549.0 to 614.2 ps (skew 49.6 to 65.0); across all 140.6 ps. At FF, without limits: `core_clk` 307.3 to 393.6 ps (skew 86.3) | make-signoff-03 (`make clock-insertion`, `make clock-insertion-fast`) |
 | Link windows and spread | every lane inside, spread at most 40 ps | every wire inside at SS and FF; spread receive 12.2 and 5.5 ps, transmit 27.2 and 20.3 ps (SS, FF) | make-signoff-03 (`make link-report`, `doc/link_timing.rst`) |
 | Tile outline and channels | at most 123,000 um2, channels at most 12 um, M1 to M7 | die 818.154 x 147.960 um (121,054 um2), channels 10.044 um | make-signoff-03 (floorplan of make-signoff-02), signoff-tile-09 |
 | SLVT share | at most 25% | lane 3.14%, top 6.53% | make-signoff-03 (`make slvt-share`) |
@@ -89,8 +89,8 @@ typical-only views, derated by 10%, and is an estimate.
 | Lane events per `pe_clk` cycle, one neuron back to back | at least 0.98 | 1.000 | CI |
 | Receive pins to first FIFO word, uncontended | at most 16 cycles | 13 | CI |
 | Coverage, lines and branches | at least 90% | tile 99.82% and 99.80%, lane 99.55% and 99.57% | CI |
-| Mutants caught | 85% of 30, 70% of 20 | tile 93.3%, 95.0%; lane 90%, 100% | CI |
-| Cells at the top (plan 18,000) | at most 36,000 synthesized | 32,910 synthesized | signoff-tile-07 |
+| Mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 95.0% (29 of 30 and 19 of 20, with the bench's FIFO write-time check); lane 90%, 100% | tile-bench-02; lane in CI |
+| Cells at the top (plan 18,000) | at most 36,000 synthesized | 32,910 synthesized | signoff-tile-09 |
 | Flat timing, both netlists and SPEF | setup and hold not negative | pass in `func` and `shift` at SS and FF: `core_clk` setup +0.1 ps at SS, `pe_clk` at least +4.5 ps at SS, the register read bound met by 182.5 ps; hold at least +1.6 ps; 1 unconstrained endpoint (the `tx_clk` port) in each session | make-signoff-03 (`make flat-timing`) |
 | Top IR drop | at most 2% (the top's share) | VDD 1.52%, VSS 1.61% (11.3 mV), with M7 straps at 5.4 um | signoff-tile-09 |
 | Top DRC and LVS | clean | drc passes (246 of 1,230 windows), lvs passes | signoff-tile-09 |
@@ -159,8 +159,8 @@ beside the top's release run and the end of make signoff, in 26.5 minutes:
 
 `make signoff` builds both levels from the checkout to GDS (lane first, then
 its views, then the top, with the lane's whole sign-off run beside the top's
-flow), runs signoff whole on the top, runs the own checks, writes the
-hand-off views and sums up the verdicts; `build/signoff/stages.log` takes
+flow), runs signoff whole on the top with the own checks beside it, writes
+the hand-off views and sums up the verdicts; `build/signoff/stages.log` takes
 the time of each step. In make-signoff-02 (12 flow threads, 11 sign-off
 jobs, 3 for the lane's whole run) the lane took 42 minutes to GDS and views,
 and its whole run 73 minutes beside the top's flow. The top took 5 minutes to
@@ -252,20 +252,22 @@ The project needs these tools, all installed on the build machine:
   attempt had 560,000 violations a fifth of the way through its first
   pass). Inside the route stage, the resizer's swaps dropped the swapped
   cells' wires, which is why the swaps are made in a second session.
-- Three mutants of the tile survive and cannot be seen at the ports: lane 6's
+- Two mutants of the tile survive and cannot be seen at the ports: lane 6's
   FIFO write register bit 60 stuck at 1 only acts on its hold path, which the
-  macro never writes, and the bit is reserved; the inverted write clock of
-  `u_evf0` stores each word half a cycle early from the same register
-  outputs, which only a timed simulation could show (W5); without its
-  asynchronous clear, lane 5's `pe_clk` reset synchronizer enters reset one
-  `pe_clk` edge late, inside the 8 reset cycles. Lane mutant 24 (the
+  macro never writes, and the bit is reserved; without its asynchronous
+  clear, lane 5's `pe_clk` reset synchronizer enters reset one `pe_clk` edge
+  late, inside the 8 reset cycles. The third, the inverted write clock of
+  `u_evf0` (W5), is caught since the bench holds each FIFO write to the
+  latest rising `core_clk` edge (tile-bench-02). Lane mutant 24 (the
   parameter copy repeating) shows only as the time a written parameter takes
   to reach `pe_clk`, which the interface does not bound.
-- Design review findings still open: 20 (the staging placement: setup at SS
-  meets with no margin), 22 (the 16-cycle bound holds only with the lane
-  FIFO empty, accepted), 28 and 29 (the spine's window, hold at the FIFO
-  write pins), and the weaknesses W5 and W6; W1 is measured and accepted.
-- The integration notes give the figures of tile-22, whose floorplan,
-  pins, clock tree and routes the final top keeps, and of lane-07, except
-  where they name a later run; the hand-off views and the link timing sheet
-  come from make-signoff-03.
+- Design review: finding 28 (the spine's window, the clock insertion miss
+  above) stays open, and 22 (the 16-cycle bound holds only with the lane
+  FIFO empty) is accepted. Findings 20 and 29 are closed on signoff-tile-09,
+  20 without margin. Of the weaknesses, W1 is measured and accepted, W3 is
+  listed in the link timing sheet, and W2, W4, W5, W6 and W7 are closed by
+  a test, a run or a fix, each named in the review's table.
+- The integration notes, the hand-off views and the link timing sheet give
+  the figures of make-signoff-03's databases (signoff-tile-09,
+  signoff-lane-09), with the clock insertion at FF made on them after the
+  run.
