@@ -91,7 +91,7 @@ typical-only views, derated by 10%, and is an estimate.
 | Coverage, lines and branches | at least 90% | tile 99.82% and 99.80%, lane 99.55% and 99.57% | CI |
 | Mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 95.0% (29 of 30 and 19 of 20, with the bench's FIFO write-time check); lane 90%, 100% | tile-bench-02; lane in CI |
 | Cells at the top (plan 18,000) | at most 36,000 synthesized | 32,910 synthesized | signoff-tile-09 |
-| Flat timing, both netlists and SPEF | setup and hold not negative | pass in `func` and `shift` at SS and FF: `core_clk` setup +0.1 ps at SS, `pe_clk` at least +4.5 ps at SS, the register read bound met by 182.5 ps; hold at least +1.6 ps; 1 unconstrained endpoint (the `tx_clk` port) in each session | make-signoff-03 (`make flat-timing`) |
+| Flat timing, both netlists and SPEF | setup and hold not negative | pass in `func` and `shift` at SS and FF: `core_clk` setup +0.1 ps at SS, `pe_clk` at least +4.5 ps at SS, the register read bound met by 182.5 ps; hold at least +1.6 ps; 1 unconstrained endpoint in each session, the `tx_clk` port, which is the source of the forwarded clock and has no check of its own (the transmit data ports are timed against it; signoff's `constrained` check passes in signoff-tile-09) | make-signoff-03 (`make flat-timing`) |
 | Top IR drop | at most 2% (the top's share) | VDD 1.52%, VSS 1.61% (11.3 mV), with M7 straps at 5.4 um | signoff-tile-09 |
 | Top DRC and LVS | clean | drc passes (246 of 1,230 windows), lvs passes | signoff-tile-09 |
 
