@@ -133,6 +133,11 @@ export MIN_CLK_ROUTING_LAYER  = M4
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_FLOW)/npe_tile/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_FLOW)/npe_tile/global_route_repair.tcl
 
+# The platform's 30 congestion iterations stopped make-signoff-04's global
+# route while its overflow was still falling (602, 289, 16, 3 at iterations
+# 5, 15, 25, 30), beside u_evf2 where the staging units stand.
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+
 # The platform's repair on the global routes also repairs setup, which ran for
 # 30 minutes without converging (tile-15). global_route_repair.tcl repairs
 # design rules and hold there instead: without them the routed tile kept 31

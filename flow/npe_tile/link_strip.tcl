@@ -64,7 +64,16 @@ foreach bterm [$block getBTerms] {
   set pin_box [$bterm getBBox]
   set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
   set x [expr { [$core xMin] + round(1.0 * $dbu) }]
-  foreach inst [lsort -unique [link_trace [$bterm getNet] $direction 1]] {
+  # Trace order from the pin, first sighting only. Sorting the handles, as
+  # before, ordered the cells by their memory addresses, which change from
+  # run to run (make-signoff-04).
+  set cells [dict create]
+  foreach inst [link_trace [$bterm getNet] $direction 1] {
+    if { ![dict exists $cells [$inst getName]] } {
+      dict set cells [$inst getName] $inst
+    }
+  }
+  foreach inst [dict values $cells] {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     set x [expr { $x + round(1.5 * $dbu) }]
