@@ -34,10 +34,11 @@ Top global route                stopped with GRT-0116 at 08:11: overflow 7 on
    M6             1807956        321744           17.80%             1 /  0 /  7
    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
-The overflow lies beside ``u_evf2`` (x 344 to 356 um), where tile-22's
-first global route also overflowed. Five of the seven gcells lie on one
-net of ``u_ring.pending`` routed along the row of the M6 supply straps at
-y = 98.6 um, whose capacity there is 0. The congestion reports of the
+The overflow lies over lane 2, below ``u_evf2`` (x 344 to 356 um), where
+tile-22's first global route also overflowed. Four of the seven gcells lie
+on one net of ``u_ring.pending`` routed along the row of the M6 supply
+straps at y = 98.6 um, whose capacity there is 0; the others are at y =
+34.8 um (two) and 101.5 um. The congestion reports of the
 extra iterations show the overflow still falling when the step stopped:
 602, 528, 289, 145, 16 and 3 gcells at iterations 5 to 30.
 

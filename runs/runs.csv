@@ -62,5 +62,5 @@ signoff-tile-09,npe_tile,whole sign-off: PASS (28 checks),all,0.07,,1.4,,0,12105
 signoff-tile-10,npe_tile,"release run: FAIL on record only (28 checks pass, drc among them)",all,0.07,,1.4,,0,121054,32910,"make-signoff-03's top; signoff run --release, 6 jobs, from 04:10; record compared the figures with a runs/signoff.csv that had been reset in the build clone to the figures before signoff-tile-09 (setup -0.068107 recorded, 5 bench figures missing); main holds signoff-tile-09's figures"
 tile-bench-02,npe_tile,"bench and mutants: PASS (bench 12 of 12, mutants 96.7% and 95.0%)",,,,,,,,,"commit bf797f3 (FIFO write times held to the core_clk edge, W5); bad case with u_evf0 write clock inverted fails every bench run"
 signoff-tile-11,npe_tile,release run: PASS (29 checks),all,0.07,,1.4,,0,121054,32910,"make-signoff-03's top; signoff run --release on commit b66b953, 4 jobs, against signoff-tile-09's recorded figures"
-make-signoff-04,all,stopped at the top's global route (GRT-0116),,,,,7,,,,"clean clone of b66b953; lane byte-identical to make-signoff-03's; top global placement differed (link strip ordered by object handle), overflow 7 on M6 beside u_evf2"
+make-signoff-04,all,stopped at the top's global route (GRT-0116),,,,,7,,,,"clean clone of b66b953; lane byte-identical to make-signoff-03's; top global placement differed (link strip ordered by object handle), overflow 7 on M6 over lane 2 below u_evf2"
 signoff-lane-11,npe_lane,whole sign-off: PASS (26 checks),all,23.5,,11.8,,0,6993,25896,"make-signoff-04's lane (6_final.odb byte-identical to make-signoff-03's); --record"
