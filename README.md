@@ -22,8 +22,9 @@ other cells in grey. Wires are not drawn.
 **Version 1.0. Both levels give SIGNOFF PASS** in the whole runs of `make
 signoff` (make-signoff-03, commit a24929b, with the pending rows of commit
 73b7807): the lane with 26 checks passed (signoff-lane-09) and the top with
-28 (signoff-tile-09), drc, lvs and routing among them. The lane also passes
-a release run on the same database (signoff-lane-10). The release note is
+28 (signoff-tile-09), drc, lvs and routing among them. Both also pass a
+release run on the same databases: the lane with 27 checks (signoff-lane-10)
+and the top with 29 (signoff-tile-11, commit b66b953). The release note is
 *Kakisa-NPE tile: release 1.0*.
 
 make-signoff-03 is not one run from a clean checkout. It resumed the build
@@ -33,6 +34,20 @@ extraction that drops the wire patches. The top's stages up to its first
 swaps are make-signoff-02's, carried to the flow's new stamp by hand after
 checks that no input had changed (`runs/make-signoff-03.rst`); the lane
 was made again from its floorplan and came out byte-identical.
+
+**The committed flow does not make make-signoff-03's top again.** A run
+from a clean clone of b66b953 (make-signoff-04) made the lane
+byte-identical and passed its whole run (signoff-lane-11), but its top's
+global placement differed from make-signoff-02's on the same inputs, and
+its global route stopped with an overflow of 7 on M6. The cause was the
+link strip script, which ordered the cells beside the west pins by their
+object handles, that is by memory address. Commit a7116f4 orders them from
+each pin and gives the global route 60 congestion iterations, so from that
+commit on the top's placement, routing and timing will differ from the
+signed-off database, and they have not yet been taken to GDS.
+make-signoff-05, from a clean clone of a7116f4, was started at 08:42 UTC
+(2026-12-23) and had not reached the top's routing when these files were
+committed.
 
 - Closed: SIGNOFF PASS at both levels in `func` and `shift` at SS, TT and
   FF. The top meets setup at SS by 0.07 ps, hold by at least 1.4 ps, with no
@@ -52,11 +67,11 @@ was made again from its floorplan and came out byte-identical.
   make targets while the top's scan shift ran (run record make-signoff-03,
   section 3).
 - Open: the own clock insertion check fails (`core_clk` 552.3 to 689.6 ps
-  from the tile pin, skew 137.3 ps against 100). The top's release run
-  (signoff-tile-10) passes 28 checks and fails `record` only, because the
-  build clone's `runs/signoff.csv` had been reset to the figures from before
-  signoff-tile-09 while it ran; it has to run again. Setup at
-  SS has no margin. See the open items below and `signoff/pending`.
+  from the tile pin, skew 137.3 ps against 100), after three recorded
+  attempts. Setup at SS has no margin. `make signoff` from a clean checkout
+  of the committed flow has not yet reached the top's GDS (make-signoff-04
+  stopped at global route; make-signoff-05 running). See the open items
+  below and `signoff/pending`.
 
 ## Targets and results
 
@@ -74,7 +89,7 @@ typical-only views, derated by 10%, and is an estimate.
 | Lane outline | rectangle, aspect at most 1.5, 54% start, M1 to M5, at most 7,050 um2 | die 70.956 x 98.550 um (6,993 um2), core aspect 1.40, 53.9% at floorplan | lane-07 |
 | Lane cells (plan 25,000) | at most 50,000 | 25,896 synthesized | signoff-lane-04 |
 | Lane mean insertion behind its pin | top pads to 600 ps | `pe_clk` 243.3 ps, `ref_clk` 133.7 ps (SS) | lane-07 |
-| Top sign-off | SIGNOFF PASS | PASS in the whole run of `make signoff` (28 checks passed, drc, lvs and routing among them) | signoff-tile-09 (make-signoff-03) |
+| Top sign-off | SIGNOFF PASS | PASS in the whole run of `make signoff` (28 checks passed, drc, lvs and routing among them) and in a release run on its database (29 passed, `record` among them) | signoff-tile-09 (make-signoff-03), signoff-tile-11 |
 | Top at 1.0 GHz, SS and FF, both modes | setup and hold slack not negative | setup in `func` +0.07 ps (SS), +172.3 (TT), +175.3 ps (FF); `shift` +3,764.2 ps at SS; hold +10.7 (SS), +1.4 (TT), +1.6 ps (FF) | signoff-tile-09 |
 | Top slew, capacitance and fanout | within the cells' limits | no miss at any corner (worst slew 290.3 ps at SS against 320) | signoff-tile-09 |
 | Top routing | no overflow, clean detailed route | no overflow; 0 violations after the route repair's eighth pass; signoff's routing check passes with the 70,908 wire patches in place | make-signoff-03, signoff-tile-09 |
@@ -235,17 +250,17 @@ The project needs these tools, all installed on the build machine:
   capture clock delays on 10 leaves, which bought setup at SS, widen the
   spread that tile-24 had (119.0 ps). signoff's own clock checks pass
   (`core_clk` port skew 44.7 ps against 50).
-- The top's release run (signoff-tile-10, `signoff run --release`, 6 jobs)
-  on make-signoff-03's databases: 28 checks pass, drc and mutants among
-  them, and `record` fails, since it compared the figures with a
-  `runs/signoff.csv` that had been reset in the build clone to the figures
-  from before signoff-tile-09 (setup -0.068107 ns, 5 bench figures
-  missing). main holds signoff-tile-09's figures; the run has to be made
-  again.
 - `make signoff` has not run from a clean checkout from end to end on the
-  final commits: make-signoff-03 resumed make-signoff-02's build folder at
-  the route repair (see the status above). A run from a clean checkout takes
-  about 5 hours to the top's GDS and 1 hour more for its sign-off.
+  final commits. make-signoff-03 resumed make-signoff-02's build folder at
+  the route repair. make-signoff-04 (clean clone of b66b953) stopped at the
+  top's global route (overflow 7 on M6, GRT-0116) after its global
+  placement came out different from make-signoff-02's, because the link
+  strip was ordered by object handle; commit a7116f4 fixes the order and
+  gives the global route 60 congestion iterations. The top built by the
+  committed flow is therefore not the signed-off one until make-signoff-05
+  (clean clone of a7116f4, started 08:42 UTC) or a later run reaches SIGNOFF
+  PASS. A run from a clean checkout takes about 5 hours to the top's GDS and
+  1 hour more for its sign-off and own checks.
 - The route repair run alone (`make tile-route-repair`) routes the whole
   tile again from its guides: in a new session the detailed router does not
   take the database's wires as its own (tile-22r crashed; tile-25's first
