@@ -33,8 +33,8 @@ its read-back gave ``handoff_check: PASS``.
    each                                database
    Pin maps of both levels             ``make handoff``                            make-signoff-03
    Link timing sheet                   ``make link-sheet``                         make-signoff-03
-   Integration notes                   from the runs named in them                 lane-07, tile-22,
-                                                                                   signoff-tile-05
+   Integration notes                   from the runs named in them                 make-signoff-03,
+                                                                                   signoff-tile-09
    ==================================  ==========================================  =============================
 
 The link timing sheet is *Kakisa-NPE tile: link timing sheet*, and the
@@ -51,11 +51,8 @@ Both levels give SIGNOFF PASS in the whole runs of ``make signoff`` run
 make-signoff-03: the lane with 26 checks passed (signoff-lane-09) and the
 top with 28 (signoff-tile-09), drc, lvs and routing among them, in the
 ``func`` and ``shift`` modes at SS, TT and FF. The lane also passes a
-release run on the same database (signoff-lane-10, 27 checks).
-The top's release run (signoff-tile-10) passes 28 checks, drc and mutants
-among them, and fails ``record`` only: it compared its figures with a copy
-of ``runs/signoff.csv`` that had been reset to the figures from before
-signoff-tile-09. It has to be made again.
+release run on the same database (signoff-lane-10, 27 checks), and so
+does the top (signoff-tile-11, 29 checks, ``record`` among them).
 
 .. table:: Worst slack of the top (signoff-tile-09)
 
@@ -88,14 +85,18 @@ earliest sink comes at 549.0 ps, 1 ps before the window.
 
 The items below stay open for 1.0.
 
-* Setup at SS on the top meets by 0.07 ps: any change to the top's
+* The committed flow does not make the released top again. make-signoff-04,
+  from a clean clone, made the lane byte-identical but placed the top
+  differently, because the link strip was ordered by object handle, and
+  its global route overflowed. Commit a7116f4 fixes the order and the
+  global route's iteration limit; its top has not yet been routed and
+  signed off (make-signoff-05 was running at the release).
+* Setup at SS on the released top meets by 0.07 ps: any change to its
   placement or routing has to be judged again.
 * The clock insertion window and skew of ``core_clk`` (552.3 to 689.6 ps,
-  skew 137.3 ps) and the earliest ``pe_clk7`` sink (549.0 ps).
-* The top's release run again, with signoff-tile-09's recorded figures.
-* One run of ``make signoff`` from a clean checkout from end to end on the
-  final commits; make-signoff-03 resumed make-signoff-02's build folder.
-* The weaknesses W5 and W6 (W1 is measured and accepted, W2 is closed by
-  ``+test=credits``) and the findings 20, 22, 28 and 29 of *Kakisa-NPE tile:
-  design review*.
+  skew 137.3 ps) and the earliest ``pe_clk7`` sink (549.0 ps), missed after
+  three recorded attempts.
+* Finding 28 of *Kakisa-NPE tile: design review* (the same window) and
+  finding 22 (accepted); W1 is measured and accepted and W3 is listed in the
+  link timing sheet. W2, W4 to W7 and findings 20 and 29 are closed.
 * A tile abstract (LEF) and a tile timing view are not part of 1.0.
