@@ -46,8 +46,10 @@ each pin and gives the global route 60 congestion iterations, so from that
 commit on the top's placement, routing and timing will differ from the
 signed-off database, and they have not yet been taken to GDS.
 make-signoff-05, from a clean clone of a7116f4, was started at 08:42 UTC
-(2026-12-23) and had not reached the top's routing when these files were
-committed.
+(2026-12-23). When these files were committed it had passed the lane's
+whole run (signoff-lane-12), routed the top globally without overflow, and
+was in the top's route repair after swaps that took setup at SS from -170.5
+to -57.2 ps in the flow's own timing (`runs/make-signoff-05.rst`).
 
 - Closed: SIGNOFF PASS at both levels in `func` and `shift` at SS, TT and
   FF. The top meets setup at SS by 0.07 ps, hold by at least 1.4 ps, with no
@@ -170,6 +172,9 @@ flow's new stamps) ran it the same way, at nice 19 beside make-signoff-03's
 route repair, in 20.6 minutes: `ci: 12 passed, 0 failed`. A clean clone of
 commit 6234e82 (make-signoff-03's records) ran it the same way, at nice 5
 beside the top's release run and the end of make signoff, in 26.5 minutes:
+`ci: 12 passed, 0 failed`. A clean clone of commit 88a4d3a (the bench's
+FIFO write-time check, the flow's fixes of make-signoff-04) ran it the
+same way, at nice 5 beside make-signoff-05's top flow, in 22.5 minutes:
 `ci: 12 passed, 0 failed`.
 
 `make signoff` builds both levels from the checkout to GDS (lane first, then
