@@ -77,7 +77,10 @@ Commit a7116f4 places each pin's cells in trace order from the pin, first
 sighting only, and gives the global route 60 congestion iterations. Both
 change the top's flow inputs, so its database will differ from
 make-signoff-03's, which no committed flow can now make again.
-make-signoff-05 was started from a clean clone of that commit.
+make-signoff-05 was started from a clean clone of that commit. With the
+fix, its global placement run again in a separate folder on the same
+``3_2_place_iop.odb`` and 12 threads gave a database byte-identical to
+make-signoff-05's own (md5 b721956a...).
 
 5. Not run
 ==========
