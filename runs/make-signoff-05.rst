@@ -1,5 +1,5 @@
 ======================================================================
-make-signoff-05: make signoff from a clean clone of a7116f4 (running)
+make-signoff-05: make signoff from a clean clone of a7116f4, top FAIL
 ======================================================================
 
 1. Inputs
@@ -37,5 +37,30 @@ Route repair                    latest ``core_clk`` register arrival 709.0 ps;
                                 pass
 ==============================  ==============================================
 
-The top's sign-off, own checks and hand-off views had not run. If the build
-folder survives, ``make signoff`` in it goes on from the last finished step.
+3. End of the run
+=================
+
+The top's GDS came at 12:46 UTC, its whole run ended at 13:28, the own
+checks at 13:44, and the hand-off views were written and read back
+(``handoff_check: PASS``). ``signoff_summary.sh`` gives:
+
+.. code-block:: text
+
+   npe_lane: SIGNOFF PASS
+   npe_tile: SIGNOFF FAIL
+     fail     slack: setup/func/SS
+     fail     clocks: slew/func/TT, slew/shift/TT
+     fail     electrical: slew/func/SS, slew/func/TT, slew/func/FF, ...
+   clock-insertion: FAIL
+   flat-timing: FAIL
+
+The top misses setup at SS by 33.9 ps (make-signoff-03: +0.07 ps), with
+hold +5.0 ps, and one pin over the slew limit at every corner
+(``wire14557/A``, 332.8 ps against 320 at SS). Flat timing gives the same
+setup miss. The clock insertion check gives ``core_clk`` up to 668.4 ps at
+``u_evf2.u_ram/wclk`` and 111.3 ps of skew (make-signoff-03: 689.6 and
+137.3 ps), and ``pe_clk6`` and ``pe_clk7`` at 550.0 and 549.0 ps. Four-state
+simulation, scan shift at both levels, SLVT share and the link report pass.
+The figures of the run were read from its summary and reports only; the
+failing paths were not analysed before the session ended. The released
+databases stay make-signoff-03's.

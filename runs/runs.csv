@@ -65,4 +65,4 @@ signoff-tile-11,npe_tile,release run: PASS (29 checks),all,0.07,,1.4,,0,121054,3
 make-signoff-04,all,stopped at the top's global route (GRT-0116),,,,,7,,,,"clean clone of b66b953; lane byte-identical to make-signoff-03's; top global placement differed (link strip ordered by object handle), overflow 7 on M6 over lane 2 below u_evf2"
 signoff-lane-11,npe_lane,whole sign-off: PASS (26 checks),all,23.5,,11.8,,0,6993,25896,"make-signoff-04's lane (6_final.odb byte-identical to make-signoff-03's); --record"
 signoff-lane-12,npe_lane,whole sign-off: PASS (26 checks),all,23.5,,11.8,,0,6993,25896,"make-signoff-05's lane (lane inputs unchanged since make-signoff-03); --record"
-make-signoff-05,all,running at landing: top route repair,core_clk,-57.2,,,0,,,,"clean clone of a7116f4; top global route without overflow; swaps -170.5 to -57.2 ps at SS (transmit outputs left out), flow figures"
+make-signoff-05,all,"GDS of both levels; lane PASS, top FAIL (setup, clock slew, slew)",core_clk,-33.9,,5.0,0,0,121054,32910,"clean clone of a7116f4; top global route without overflow; signoff setup -33.9 ps at SS, 1 slew pin; own checks: clock insertion and flat timing fail"

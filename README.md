@@ -45,11 +45,12 @@ object handles, that is by memory address. Commit a7116f4 orders them from
 each pin and gives the global route 60 congestion iterations, so from that
 commit on the top's placement, routing and timing will differ from the
 signed-off database, and they have not yet been taken to GDS.
-make-signoff-05, from a clean clone of a7116f4, was started at 08:42 UTC
-(2026-12-23). When these files were committed it had passed the lane's
-whole run (signoff-lane-12), routed the top globally without overflow, and
-was in the top's route repair after swaps that took setup at SS from -170.5
-to -57.2 ps in the flow's own timing (`runs/make-signoff-05.rst`).
+make-signoff-05, from a clean clone of a7116f4, ran from end to end
+(08:42 to 13:44 UTC, 2026-12-23): the lane passes (signoff-lane-12), but the
+top gives SIGNOFF FAIL with setup at SS -33.9 ps, one pin over the slew
+limit and clock slew at TT, and its clock insertion and flat timing checks
+fail (`runs/make-signoff-05.rst`). The released databases therefore stay
+make-signoff-03's, which the committed flow does not make again.
 
 - Closed: SIGNOFF PASS at both levels in `func` and `shift` at SS, TT and
   FF. The top meets setup at SS by 0.07 ps, hold by at least 1.4 ps, with no
