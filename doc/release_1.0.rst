@@ -90,7 +90,7 @@ The items below stay open for 1.0.
   differently, because the link strip was ordered by object handle, and
   its global route overflowed. Commit a7116f4 fixes the order and the
   global route's iteration limit; its top has not yet been routed and
-  signed off (make-signoff-05 was running at the release).
+  signed off: make-signoff-05 from it gave the top SIGNOFF FAIL (setup -33.9 ps at SS, one slew pin).
 * Setup at SS on the released top meets by 0.07 ps: any change to its
   placement or routing has to be judged again.
 * The clock insertion window and skew of ``core_clk`` (552.3 to 689.6 ps,

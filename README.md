@@ -73,7 +73,7 @@ make-signoff-03's, which the committed flow does not make again.
   from the tile pin, skew 137.3 ps against 100), after three recorded
   attempts. Setup at SS has no margin. `make signoff` from a clean checkout
   of the committed flow has not yet reached the top's GDS (make-signoff-04
-  stopped at global route; make-signoff-05 running). See the open items
+  stopped at global route; make-signoff-05 reached it and failed the top). See the open items
   below and `signoff/pending`.
 
 ## Targets and results
@@ -264,7 +264,7 @@ The project needs these tools, all installed on the build machine:
   strip was ordered by object handle; commit a7116f4 fixes the order and
   gives the global route 60 congestion iterations. The top built by the
   committed flow is therefore not the signed-off one until make-signoff-05
-  (clean clone of a7116f4, started 08:42 UTC) or a later run reaches SIGNOFF
+  (clean clone of a7116f4: top FAIL, setup -33.9 ps at SS) or a later run reaches SIGNOFF
   PASS. A run from a clean checkout takes about 5 hours to the top's GDS and
   1 hour more for its sign-off and own checks.
 - The route repair run alone (`make tile-route-repair`) routes the whole
