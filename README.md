@@ -72,8 +72,9 @@ make-signoff-03's, which the committed flow does not make again.
 - Open: the own clock insertion check fails (`core_clk` 552.3 to 689.6 ps
   from the tile pin, skew 137.3 ps against 100), after three recorded
   attempts. Setup at SS has no margin. `make signoff` from a clean checkout
-  of the committed flow has not yet reached the top's GDS (make-signoff-04
-  stopped at global route; make-signoff-05 reached it and failed the top). See the open items
+  of the committed flow does not yet sign off the top (make-signoff-04
+  stopped at global route; make-signoff-05 ran to the end and the top
+  failed setup at SS by 33.9 ps). See the open items
   below and `signoff/pending`.
 
 ## Targets and results
