@@ -267,6 +267,16 @@ module npe_lane #(
     .count_update  (count_update)
   );
 
+  // The pe_clk ends clear their acknowledges only at a pe_clk edge, and
+  // pe_clk may be stopped through a reset. Gated by the synchronizer output,
+  // which clears at once, the ref_clk end reads 0 from the moment of reset
+  // until the pe_clk end has been reset.
+  logic param_ack_out;
+  logic snap_ack_out;
+
+  assign param_ack_out = param_ack & handshake_pe_rst_n;
+  assign snap_ack_out  = snap_ack & handshake_pe_rst_n;
+
   npe_lane_regs u_regs (
     .clk           (ref_clk),
     .rst           (~ref_rst_n),
@@ -280,9 +290,9 @@ module npe_lane #(
     .tick          (tick),
     .param_req     (param_req),
     .param_data    (param_data),
-    .param_ack     (param_ack),
+    .param_ack     (param_ack_out),
     .snap_req      (snap_req),
-    .snap_ack      (snap_ack),
+    .snap_ack      (snap_ack_out),
     .snap_data     (snap_data),
     .pmc_th1       (pmc_th1),
     .pmc_th2       (pmc_th2),

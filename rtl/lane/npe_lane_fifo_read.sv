@@ -93,30 +93,18 @@ module npe_lane_fifo_read (
   // ==========================================================================
 
   // The macro samples ren and raddr at the edge after issue and its data is
-  // registered one edge later. A word is released to the write side only once
-  // it sits in rdata_q, so it can no longer be overwritten under the read.
+  // registered one edge later.
   logic                 mem_q;
   logic                 rvalid_q;
   logic [WORD_BITS-1:0] rdata_q;
-  logic [7:0]           free_bin_q;
-  logic [7:0]           free_gray_q;
-  logic [7:0]           free_next;
-
-  assign free_next = free_bin_q + 8'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      mem_q       <= 1'b0;
-      rvalid_q    <= 1'b0;
-      free_bin_q  <= 8'd0;
-      free_gray_q <= 8'd0;
+      mem_q    <= 1'b0;
+      rvalid_q <= 1'b0;
     end else begin
       mem_q    <= ren_q;
       rvalid_q <= mem_q;
-      if (mem_q) begin
-        free_bin_q  <= free_next;
-        free_gray_q <= free_next ^ (free_next >> 1);
-      end
     end
   end
 
@@ -127,8 +115,6 @@ module npe_lane_fifo_read (
       rdata_q <= {evf_rdata[63:62], evf_rdata[55:32], evf_rdata[31:30], evf_rdata[23:0]};
     end
   end
-
-  assign rptr_gray = free_gray_q;
 
   // ==========================================================================
   // Prefetch buffer
@@ -228,6 +214,31 @@ module npe_lane_fifo_read (
   assign event_marker = event_marker_q;
   assign event_neuron = event_neuron_q;
   assign event_weight = event_weight_q;
+
+  // ==========================================================================
+  // Words freed to the write side
+  // ==========================================================================
+
+  // A word is released when its last event leaves the prefetch buffer, where
+  // its events are also counted as read: the written count less the read
+  // count then never exceeds the FIFO's 256 events.
+  logic [7:0] free_bin_q;
+  logic [7:0] free_gray_q;
+  logic [7:0] free_next;
+
+  assign free_next = free_bin_q + 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_bin_q  <= 8'd0;
+      free_gray_q <= 8'd0;
+    end else if (pop) begin
+      free_bin_q  <= free_next;
+      free_gray_q <= free_next ^ (free_next >> 1);
+    end
+  end
+
+  assign rptr_gray = free_gray_q;
 
   // ==========================================================================
   // Events read

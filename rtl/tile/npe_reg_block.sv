@@ -107,7 +107,12 @@ module npe_reg_block #(
   logic         to_lane;
   logic         access_done;
 
-  assign start       = (state_q == IDLE) & reg_req;
+  // A TICK_NOW write waits while the tick crossing is in reset, where its
+  // tick could not reach the packet stream
+  logic tick_held;
+
+  assign tick_held   = cross_rst & reg_we & local_register & (reg_addr[3:0] == 4'h3);
+  assign start       = (state_q == IDLE) & reg_req & ~tick_held;
   assign to_lane     = lane_region;
   assign to_core     = (counter_region & ~reg_we) | (table_region & (~reg_we | table_last)) | (bank_region & (~reg_we | bank_last));
   assign local_write = start & reg_we & local_register;
@@ -143,7 +148,7 @@ module npe_reg_block #(
             lreg_wdata_q           <= reg_wdata;
           end else if (reg_req && to_core) begin
             state_q <= CORE;
-          end else if (reg_req) begin
+          end else if (start) begin
             state_q <= DONE;
             ack_q   <= 1'b1;
             rdata_q <= (local_register & ~reg_we) ? local_data : 32'd0;

@@ -139,7 +139,10 @@ module npe_rx_link (
     .q   (wptr_gray_core)
   );
 
-  assign packet_valid = rptr_gray_q != wptr_gray_core;
+  // The link reset clears the entries at an rx_clk edge, and this side's
+  // pointers only at its next core_clk edge. The reset synchronizer's output
+  // clears at once, so no entry is offered from the moment of reset.
+  assign packet_valid = ~core_rst & (rptr_gray_q != wptr_gray_core);
   assign packet       = entry[rptr_q[3:0]];
   assign rptr_next    = rptr_q + 5'd1;
 

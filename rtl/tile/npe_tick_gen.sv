@@ -42,13 +42,15 @@ module npe_tick_gen (
   // ==========================================================================
 
   // A TICK_NOW write that meets a periodic tick waits one cycle, so each
-  // gives its own tick
+  // gives its own tick. No tick is issued while the crossing is in reset,
+  // since it could not reach the packet stream: a periodic tick due then is
+  // skipped, and a TICK_NOW write is held off by the register block.
   logic        now_waiting_q;
   logic        fire;
   logic        tick_q;
   logic [31:0] tick_count_q;
 
-  assign fire = periodic | now_waiting_q;
+  assign fire = ~cross_rst & (periodic | now_waiting_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -56,7 +58,7 @@ module npe_tick_gen (
       tick_q        <= 1'b0;
       tick_count_q  <= 32'd0;
     end else begin
-      now_waiting_q <= tick_now | (now_waiting_q & periodic);
+      now_waiting_q <= tick_now | (now_waiting_q & (periodic | cross_rst));
       tick_q        <= fire;
       tick_count_q  <= tick_count_q + 32'(fire);
     end
