@@ -63,8 +63,12 @@ module npe_lane_pe_regs (
   logic [3:0]  leak_q;
   logic [15:0] vreset_q;
 
+  // Either lane reset clears the loaded flag, so the first update waits for
+  // the parameters sent again. It is masked by the handshake reset as well,
+  // since with pe_clk stopped through the reset it clears only at the
+  // restart's first edge, where an update could start.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || handshake_rst) begin
       loaded_q <= 1'b0;
     end else if (param_take) begin
       loaded_q <= 1'b1;
@@ -84,7 +88,7 @@ module npe_lane_pe_regs (
     end
   end
 
-  assign params_loaded = loaded_q;
+  assign params_loaded = loaded_q & ~handshake_rst;
   assign thresh        = thresh_q;
   assign leak          = leak_q;
   assign vreset        = vreset_q;
