@@ -232,8 +232,9 @@ The effect of each reset alone at the tile's ports is given below, from
    Reset              At the ports
    =================  ==============================================================
    ``rst_rx_n``       No packet on ``rx_data`` is taken, and ``tx_credit`` grants
-                      nothing. A transmit packet already started is completed, then
-                      ``tx_valid`` waits for new credits on ``rx_credit``.
+                      nothing. Packets already granted a transmit credit, at most
+                      three, still leave, then ``tx_valid`` waits for new credits
+                      on ``rx_credit``.
    ``rst_core_n``     ``tx_valid`` stays low. Packets keep arriving into the receive
                       FIFO under the credits already granted and are taken after
                       release, so no packet or credit is lost.
@@ -316,9 +317,13 @@ dropped and counted. The tile sends a packet only with a transmit credit and
 holds up to 255 of them, so the router must not grant more than 255 credits
 that are not yet used.
 
-A receive credit leaves the tile 8 to 9 ``rx_clk`` cycles after its packet
-reached the pins, depending on the packet's phase against ``core_clk``; the
-tile's bench measures and checks both figures at every phase
+A receive credit is launched 7 to 9 ``rx_clk`` cycles after its packet,
+counted from the ``rx_clk`` edge that captures the packet to the
+``core_clk`` edge that launches the credit. The count is 8 at nearly every
+phase, and 7 or 9 only when the two edges lie within a few ps of each other
+and ``rx_clk`` runs a few ps off 1.0 GHz. The tile's bench times each credit
+from the capture edge to the first ``rx_clk`` edge after the ``tx_clk`` edge
+that samples it, where the router can take it, and checks it at every phase
 (``+test=credits``, figures ``rx_credit_latency_min_cycles`` and
 ``rx_credit_latency_max_cycles``, 8 and 9 in signoff-tile-09). With 16
 credits the link runs at one packet per cycle while the router takes at most
@@ -368,8 +373,10 @@ even if ``pmc_clk_en[i]`` has already risen.
 
 In the first ``ref_clk`` cycle of ``rst_ref_n`` every lane lowers
 ``pmc_clk_en``, and in the next cycle it selects rail 2 and frequency code 0
-(250 MHz), which are safe together. While ``scan_en`` is 1, every lane drives
-``pmc_clk_en`` to 1, ``pmc_rail_sel`` to 2 and ``pmc_freq_sel`` to 0.
+(250 MHz), which are safe together. At the first assertion after power-up,
+rail and frequency may change in its first cycle. While ``scan_en`` is 1,
+every lane drives ``pmc_clk_en`` to 1, ``pmc_rail_sel`` to 2 and
+``pmc_freq_sel`` to 0.
 
 8. Scan
 =======

@@ -90,8 +90,10 @@ pointer of a lane whose clock is stopped.
 ``rst_rx_n`` is the link reset. The router resets its end of both directions
 with it. It empties the receive FIFO, clears both credit counts and the credit
 return, and clears the counters ``RX_DROP_CREDIT`` and ``TX_CREDITS``. Packets
-in the receive FIFO are lost. A packet that the transmit side has started is
-completed, and the transmit side then waits for new credits.
+in the receive FIFO are lost. Packets granted a transmit credit up to the
+first ``core_clk`` edge after the assertion, at most three, are still sent,
+at that edge and the two after it. The transmit side then waits for new
+credits.
 
 ``rst_core_n`` stops the packet pipeline, the streamer, the crossbar and the
 transmit side, empties the line buffer, staging and all eight lane FIFOs, and
@@ -100,7 +102,9 @@ the receive FIFO and are taken after release, so no packet or credit is lost.
 Events already in lane FIFOs are dropped. A memory access that has reached the
 ``core_clk`` side is dropped there, and the register block sends it again
 after release. The key base is sent again from ``ref_clk`` after release, and
-the transmit side sends no spike before the key base has arrived.
+the transmit side sends no spike before the key base has arrived. Spikes
+that have left a lane's spike queue but not the tile are lost, and
+``LANE_SPIKES`` counts them. The rest of the queue is sent after release.
 
 ``rst_ref_n`` resets the register block, the tick generator, every lane's
 registers and every power controller. Lane parameters and the key base return
@@ -108,8 +112,9 @@ to their reset values. ``reg_ack`` stays low while it is asserted. The power
 controllers follow the reset sequence of section 8.3.
 
 ``rst_pe_n[i]`` resets lane i: its FIFO read side, the top's write side for
-its FIFO, its event counts, its spike channel at both ends, its neuron state
-and input arrays and its ``pe_clk`` counters. The other lanes keep running.
+its FIFO, its event counts, its spike channel at both ends, its neuron state,
+which sets every potential to 0, its input arrays and its ``pe_clk``
+counters. The other lanes keep running.
 After release the lane's registers send every parameter again before the
 lane runs an LIF update.
 
@@ -344,7 +349,8 @@ that the write side publishes follows the count of events written by one
 step a ``core_clk`` cycle: it falls one step further behind with each word
 of two events and catches up one step in each cycle without a write. The
 read count moves one step a ``pe_clk`` cycle at most, since the lane reads
-one slot a cycle. A reset of either side clears both counts at once.
+one slot a cycle. A reset of either side clears the read count at once and
+the written count at the next ``core_clk`` edge.
 
 .. table:: FIFO slot
 
@@ -393,10 +399,15 @@ requester drops ``reg_req`` in the next cycle and may raise it again one cycle
 later. An address outside the map acknowledges with read data 0 and ignores
 a write. The lane register port (``lreg_``) follows the same protocol.
 
-A tile register in ``ref_clk`` acknowledges within 3 cycles of ``reg_req``
-rising, and a lane register within 6. An access to a memory or to a
-``core_clk`` counter crosses to ``core_clk`` and back and acknowledges within
-16 ``ref_clk`` cycles while ``core_clk`` runs and is out of reset.
+A tile register in ``ref_clk`` acknowledges within 3 cycles, and a lane
+register within 6. An access to a memory or to a ``core_clk`` counter
+crosses to ``core_clk`` and back and acknowledges within 16 cycles while
+``core_clk`` runs and is out of reset. The cycles are counted in ``ref_clk``
+rising edges from the first that samples ``reg_req`` high to the one that
+samples ``reg_ack`` high, both included. An access raised in the first two
+cycles after ``rst_ref_n`` is released counts from the third edge after the
+release. A request held across ``rst_ref_n`` is performed and acknowledged
+after the release.
 
 6.2 Address map
 ---------------
@@ -417,7 +428,9 @@ Addresses count 32-bit words.
 Word 0 of a table entry is bits ``[31:0]``. A memory entry is written when
 its last word (word 1 of a table entry, word 3 of a line) is written, with
 the earlier words taken from the last writes to them since ``rst_ref_n``
-(reset value 0). A read returns the word from the macro, never a held write.
+(reset value 0). The earlier words are held per word position, one set for
+the table and one for the synaptic memory, whatever entry they were written
+to. A read returns the word from the macro, never a held write.
 
 .. table:: Tile registers
 
@@ -445,13 +458,27 @@ the earlier words taken from the last writes to them since ``rst_ref_n``
 Registers from 0x0010 are counted in ``core_clk`` and read through the memory
 access crossing. ``RX_DROP_CREDIT`` and ``TX_CREDITS`` are reset by
 ``rst_rx_n`` alone; the other counters by ``rst_core_n``. All counters are 32
-bits and wrap. A write to a read-only register is ignored.
+bits and wrap. A write to a read-only register is ignored. Bits outside a
+register's fields read 0 and ignore writes.
+
+The first periodic tick comes one ``TICK_PERIOD`` after the write that sets
+``TILE_CTRL[0]``. A new ``TICK_PERIOD`` applies at once: the next tick comes
+when the cycles since the last periodic tick reach it, or in the next cycle
+if they already have. A ``TICK_NOW`` tick does not restart that count. A
+``TICK_NOW`` write that meets a periodic tick gives its own tick one cycle
+later. A tick's marker goes behind the packets taken from the receive FIFO
+before the tick reaches ``core_clk``, and packets still waiting there go
+behind the marker.
 
 Each lane has the registers below at offsets of its window. Parameters are
 copied to ``pe_clk`` by a handshake after each write and after each release
-of the lane's crossing reset. Status registers are snapshots taken at each
-tick, so a read never waits for a stopped ``pe_clk``; a snapshot that a
-stopped clock delays completes when the clock restarts.
+of the lane's crossing reset. Copies go one at a time, each with the three
+LIF parameters as they stand when it is sent, and a copy waits while
+``pe_clk`` is stopped or an update runs. An update that starts soon after a
+write or a restart may therefore use earlier values. Status registers are
+snapshots taken at each tick, so a read never waits for a stopped
+``pe_clk``; a snapshot that a stopped clock delays completes when the clock
+restarts.
 
 .. table:: Lane registers
 
@@ -467,8 +494,10 @@ stopped clock delays completes when the clock restarts.
                                                        ``[23:16]`` frequency, ``[31:24]`` restart;
                                                        0 acts as 1
    0x05      ``PMC_CTRL``        RW      0x00000000    ``[0]`` hold the current level
-   0x10      ``PMC_STATUS``      R       see text      ``[1:0]`` level (1 to 3), ``[2]`` sequence
-                                                       busy, ``[24:16]`` fill at the last tick
+   0x10      ``PMC_STATUS``      R       see text      ``[1:0]`` level (1 to 3), from the tick that
+                                                       starts a change the level it moves to,
+                                                       ``[2]`` sequence busy, ``[24:16]`` fill
+                                                       at the last tick
    0x11      ``PMC_TICK_BUSY``   R       0x00000000    ticks that arrived during a sequence
    0x12      ``LANE_EVENTS``     R       0x00000000    events accumulated
    0x13      ``LANE_DROPS``      R       0x00000000    events for a neuron at or above ``NEURONS``
@@ -528,8 +557,9 @@ T and reset value R, all signed 16-bit:
 
 The input entry is cleared as it is read. Spikes enter a 16-entry spike
 queue in neuron order. The update waits while the queue is full, so no spike
-is dropped. After a lane reset the first update waits until the lane's
-parameters have been loaded.
+is dropped. An update uses the parameters that have reached ``pe_clk`` when
+it starts, one set for all its neurons. After a lane reset the first update
+waits until the lane's parameters have been loaded.
 
 7.3 Spike channel
 -----------------
@@ -558,7 +588,9 @@ serves the eight channels round robin and sends one packet per credit.
 At each tick the controller takes the fill f, events written less events
 read, from its synchronized 9-bit event counts, and picks PL1 if f < th1, PL2
 if th1 <= f < th2 and PL3 otherwise. The fill of an empty FIFO is 0, of a
-full one 256.
+full one 256. A tick taken at one of the first three ``ref_clk`` edges after
+a FIFO reset is asserted may record any fill up to 511 and choose its level
+from it.
 
 8.2 Level change
 ----------------
@@ -567,17 +599,22 @@ If the chosen level differs from the current one, the controller waits the
 clock-stop count and lowers ``pmc_clk_en``, waits the rail count and sets the
 rail, waits the frequency count and sets the frequency, and waits the restart
 count and raises ``pmc_clk_en``. Each count is in 10 ns ``ref_clk`` steps,
-at least one. A tick during a sequence is counted in ``PMC_TICK_BUSY`` and
-otherwise ignored. With ``PMC_CTRL[0]`` set, ticks change no level.
+at least one. Each wait counts ``ref_clk`` cycles from the edge that samples
+the tick, or from the previous move, and takes its count from ``PMC_STEPS``
+as it begins. A tick during a sequence, up to and including the edge at
+which ``pmc_clk_en`` rises, is counted in ``PMC_TICK_BUSY`` and otherwise
+ignored. With ``PMC_CTRL[0]`` set, ticks change no level, and a change under
+way completes.
 
 8.3 Reset and scan
 ------------------
 
 In the first ``ref_clk`` cycle of ``rst_ref_n`` the controller lowers
 ``pmc_clk_en``, and in the next cycle it selects rail 2 and 250 MHz (code 0),
-which are safe together. After release it moves to PL3 by the sequence of
-section 8.2 with the reset step counts: rail 2, then frequency 2, then
-``pmc_clk_en`` raised last.
+which are safe together. At the first assertion after power-up, rail and
+frequency may change in its first cycle. After release it moves to PL3 by
+the sequence of section 8.2 with the reset step counts: rail 2, then
+frequency 2, then ``pmc_clk_en`` raised last.
 
 While ``scan_en`` is 1, ``pmc_clk_en`` is 1, ``pmc_rail_sel`` is 2 and
 ``pmc_freq_sel`` is 0 at every lane, so shifting never stops a ``pe_clk``
