@@ -341,7 +341,9 @@ input and output delay from the mean ``ref_clk`` register arrival (section
 3.3). Its protocol and address map are specified in *Kakisa-NPE tile:
 interface*, section 6. An access to a memory or to a ``core_clk`` counter
 crosses to ``core_clk``, so it waits for its acknowledge as long as
-``core_clk`` is stopped or held in reset.
+``core_clk`` is stopped or held in reset. A ``TICK_NOW`` write waits while
+``rst_core_n`` is asserted and for two ``ref_clk`` cycles after its release
+(*Kakisa-NPE tile: interface*, section 2.2).
 
 7. Power-controller outputs
 ===========================

@@ -90,10 +90,12 @@ pointer of a lane whose clock is stopped.
 ``rst_rx_n`` is the link reset. The router resets its end of both directions
 with it. It empties the receive FIFO, clears both credit counts and the credit
 return, and clears the counters ``RX_DROP_CREDIT`` and ``TX_CREDITS``. Packets
-in the receive FIFO are lost. Packets granted a transmit credit up to the
-first ``core_clk`` edge after the assertion, at most three, are still sent,
-at that edge and the two after it. The transmit side then waits for new
-credits.
+in the receive FIFO are lost. From the moment of assertion the receive FIFO
+offers no packet, so a packet being taken from it is either processed whole
+or lost, and no other key is processed. Packets granted a transmit credit up
+to the first ``core_clk`` edge after the assertion, at most three, are still
+sent, at that edge and the two after it. The transmit side then waits for
+new credits.
 
 ``rst_core_n`` stops the packet pipeline, the streamer, the crossbar and the
 transmit side, empties the line buffer, staging and all eight lane FIFOs, and
@@ -106,17 +108,28 @@ the transmit side sends no spike before the key base has arrived. Spikes
 that have left a lane's spike queue but not the tile are lost, and
 ``LANE_SPIKES`` counts them. The rest of the queue is sent after release.
 
+From the assertion of ``rst_core_n`` or ``rst_ref_n`` to the second
+``ref_clk`` edge after both are released, the tick crossing is in reset and
+no tick is issued. A periodic tick due in that time is skipped:
+``TICK_COUNT`` does not count it, the lanes do not see it, and the next one
+comes a ``TICK_PERIOD`` later. A ``TICK_NOW`` write is not acknowledged
+until the crossing has left reset, and it then issues its tick, so every
+acknowledged ``TICK_NOW`` write makes a marker.
+
 ``rst_ref_n`` resets the register block, the tick generator, every lane's
 registers and every power controller. Lane parameters and the key base return
-to their reset values. ``reg_ack`` stays low while it is asserted. The power
-controllers follow the reset sequence of section 8.3.
+to their reset values. Each lane copies its parameters to ``pe_clk`` again
+once ``pe_clk`` runs, and an update that starts before the copy uses the
+values that ``pe_clk`` held before the reset. ``reg_ack`` stays low while it
+is asserted. The power controllers follow the reset sequence of section 8.3.
 
 ``rst_pe_n[i]`` resets lane i: its FIFO read side, the top's write side for
 its FIFO, its event counts, its spike channel at both ends, its neuron state,
 which sets every potential to 0, its input arrays and its ``pe_clk``
-counters. The other lanes keep running.
-After release the lane's registers send every parameter again before the
-lane runs an LIF update.
+counters. The other lanes keep running. After release the lane loads every
+parameter again before its first LIF update, also when its power controller
+keeps ``pe_clk`` stopped through the whole reset. The load and the update
+then wait until ``pe_clk`` runs.
 
 From the first ``core_clk`` cycle of the write side's reset to the first
 cycle after its release, staging takes no word for lane i. What happens to
@@ -142,8 +155,9 @@ because the counter registers its addends.
 
 No port accepts a transfer while the logic behind it is in reset. The tile
 sends no packet while ``rst_core_n`` is asserted. ``reg_ack`` stays low while
-``rst_ref_n`` is asserted, or while a memory or core-register access waits for
-the ``core_clk`` side to leave reset.
+``rst_ref_n`` is asserted, while a memory or core-register access waits for
+the ``core_clk`` side to leave reset, or while a ``TICK_NOW`` write waits for
+the tick crossing to leave reset.
 
 3. Ports
 ========
@@ -326,7 +340,9 @@ Each lane's FIFO is one ``fakeregfile_128x64`` macro of 128 words, two
 slots a word, written on ``core_clk`` and read on the lane's ``pe_clk``. The
 word pointers are 8 bits (7 address bits and a wrap bit) and cross in Gray
 code. The event counts are 9 bits and cross in Gray code. They count valid
-slots, so a marker counts as one event in the fill.
+slots, so a marker counts as one event in the fill. The lane frees a word to
+the write side when the word's last event leaves its 4-word prefetch buffer,
+at the edge at which that event is counted as read.
 
 The write side advances its word pointer when a word enters its write
 register. The Gray copy of the pointer loads at the same edge and goes out
@@ -376,7 +392,7 @@ partner or marker arrives, without bound, and the latency bound of section 9
 does not hold for it. The FIFO looks not empty while a word of the lane is
 still on its way in, so this includes a lone event that follows the lane's
 previous word within a few cycles; it waits for that word to be read and
-for the pointers to cross back, 8 to 10 ``core_clk`` cycles at PL3 and more
+for the pointers to cross back, 10 to 13 ``core_clk`` cycles at PL3 and more
 at the lower levels.
 
 The FIFO holds 128 words of two slots. A word with a lone event or a lone
@@ -407,7 +423,9 @@ rising edges from the first that samples ``reg_req`` high to the one that
 samples ``reg_ack`` high, both included. An access raised in the first two
 cycles after ``rst_ref_n`` is released counts from the third edge after the
 release. A request held across ``rst_ref_n`` is performed and acknowledged
-after the release.
+after the release. A ``TICK_NOW`` write raised while the tick crossing is in
+reset (section 2.2) counts from the third edge after the release of
+``rst_core_n``.
 
 6.2 Address map
 ---------------
@@ -509,7 +527,8 @@ restarts.
 ``PMC_STATUS`` and ``PMC_TICK_BUSY`` are live ``ref_clk`` values. The lane
 counters (0x12 to 0x16) are 32-bit ``pe_clk`` counters, reset by
 ``rst_pe_n[i]``, and read as their snapshot at the last completed tick.
-Snapshots are reset by ``rst_ref_n``. After reset ``PMC_STATUS`` reads level 3
+Snapshots are reset by ``rst_ref_n`` and read 0 until the first snapshot
+after its release has completed. After reset ``PMC_STATUS`` reads level 3
 once the reset sequence of section 8.3 has finished.
 
 6.3 Memory access against the streamer
@@ -588,9 +607,9 @@ serves the eight channels round robin and sends one packet per credit.
 At each tick the controller takes the fill f, events written less events
 read, from its synchronized 9-bit event counts, and picks PL1 if f < th1, PL2
 if th1 <= f < th2 and PL3 otherwise. The fill of an empty FIFO is 0, of a
-full one 256. A tick taken at one of the first three ``ref_clk`` edges after
-a FIFO reset is asserted may record any fill up to 511 and choose its level
-from it.
+full one 256, and no tick records more, except that a tick taken at one of
+the first three ``ref_clk`` edges after a FIFO reset is asserted may record
+any fill up to 511 and choose its level from it.
 
 8.2 Level change
 ----------------
