@@ -118,10 +118,10 @@ acknowledged ``TICK_NOW`` write makes a marker.
 
 ``rst_ref_n`` resets the register block, the tick generator, every lane's
 registers and every power controller. Lane parameters and the key base return
-to their reset values. Each lane copies its parameters to ``pe_clk`` again
-once ``pe_clk`` runs, and an update that starts before the copy uses the
-values that ``pe_clk`` held before the reset. ``reg_ack`` stays low while it
-is asserted. The power controllers follow the reset sequence of section 8.3.
+to their reset values. Each lane loads its parameters again once ``pe_clk``
+runs, and its first LIF update after the reset waits for that load, also
+when its power controller keeps ``pe_clk`` stopped through the whole reset.
+``reg_ack`` stays low while it is asserted. The power controllers follow the reset sequence of section 8.3.
 
 ``rst_pe_n[i]`` resets lane i: its FIFO read side, the top's write side for
 its FIFO, its event counts, its spike channel at both ends, its neuron state,
