@@ -1887,6 +1887,105 @@ module npe_tile_tb;
       send(common_packet());
     end
     settle_and_check("after rst_ref_n");
+
+    reset_ref_in_clock_stop();
+  endtask
+
+  // rst_ref_n while lane 0's power controller holds pe_clk stopped, so the
+  // pe_clk ends keep their acknowledges until the restart. A lane reset with
+  // pe_clk running first clears both handshake toggles. The reload and two
+  // parameter writes then leave the parameter toggle at 1, and three ticks
+  // leave the snapshot toggle at 1. The snapshots must read 0 after the
+  // release, and after the restart the lane must use the reset parameters
+  // and the LIF_VRESET written behind the release.
+  task automatic reset_ref_in_clock_stop();
+    logic [31:0] words [4];
+    logic [31:0] value;
+    int          lane;
+    lane = 0;
+    note("reset_ref: rst_ref_n while lane 0 changes level with pe_clk stopped, LIF_VRESET written before the restart");
+
+    // one event, and rising weights on every fourth neuron
+    words[0] = make_synapse(1'b1, lane, 5, 300);
+    for (int w = 1; w < 4; w++) begin
+      words[w] = make_synapse(1'b0, lane, 0, 0);
+    end
+    write_line(760, words);
+    write_entry(8'h57, make_entry(1'b1, TAG, 760, 1, 1));
+    for (int l = 0; l < 4; l++) begin
+      for (int w = 0; w < 4; w++) begin
+        words[w] = make_synapse(1'b1, lane, 16 * l + 4 * w, 60 * (4 * l + w));
+      end
+      write_line(764 + l, words);
+    end
+    write_entry(8'h58, make_entry(1'b1, TAG, 764, 4, 1));
+
+    // known handshake state
+    @(negedge core_clk);
+    rst_pe_n[lane] = 1'b0;
+    model.lanes[lane].reset_state();
+    #(20.0 * period_ns);
+    rst_pe_n[lane] = 1'b1;
+    ref_cycles(10);
+    lane_write(lane, LIF_THRESH, 32'd904);
+    ref_cycles(6);
+    lane_write(lane, LIF_LEAK, 32'd0);
+    ref_cycles(6);
+    tick_and_wait();
+    ref_cycles(10);
+
+    // one update, snapshot at the move to PL1
+    send(make_packet(2'd0, make_key(TAG, 8'h57, 8'd0)));
+    drain();
+    tick_and_wait();
+    wait_update();
+    lane_write(lane, PMC_STEPS, 32'h2020_2004);
+    lane_write(lane, PMC_TH, 32'h01FF_01FF);
+    tick_and_wait();
+    wait_clock_enable(lane, 1'b0);
+    #(5.0 * period_ns);
+    if (pmc_clk_en[lane] !== 1'b0) begin
+      fail($sformatf("lane %0d clock restarted before rst_ref_n", lane));
+    end
+
+    rst_ref_n = 1'b0;
+    model.reset_ref();
+    #(100.0 * period_ns);
+    @(negedge ref_clk);
+    rst_ref_n        = 1'b1;
+    ref_release_time = $realtime;
+
+    // snapshots read 0 from the release until the next tick
+    lane_read(lane, LANE_UPDATES, value);
+    expect_range("lane 0 LANE_UPDATES after rst_ref_n with pe_clk stopped", value, 0, 0);
+    lane_read(lane, LANE_EVENTS, value);
+    expect_range("lane 0 LANE_EVENTS after rst_ref_n with pe_clk stopped", value, 0, 0);
+    while ($realtime - ref_release_time < 11.5 * ref_period_ns) begin
+      @(posedge ref_clk);
+    end
+    lane_write(lane, LIF_VRESET, 32'h0000_FFC0);
+    if (pmc_clk_en[lane] !== 1'b0) begin
+      fail($sformatf("lane %0d clock restarted before the LIF_VRESET write", lane));
+    end
+    wait_clocks_running(300);
+    ref_cycles(10);
+    lane_read(lane, LANE_UPDATES, value);
+    expect_range("lane 0 LANE_UPDATES after the restart", value, 0, 0);
+    lane_read(lane, LANE_EVENTS, value);
+    expect_range("lane 0 LANE_EVENTS after the restart", value, 0, 0);
+    reg_expect(lane_address(lane, LIF_THRESH), 32'h0000_0100, "LIF_THRESH after rst_ref_n");
+
+    // Neurons 20 to 60 spike at threshold 256 and none at 904. At the second
+    // tick neuron 20 stays below the threshold only from LIF_VRESET -64.
+    all_lanes_full_speed();
+    for (int t = 0; t < 2; t++) begin
+      send(make_packet(2'd0, make_key(TAG, 8'h58, 8'd0)));
+      drain();
+      tick_and_wait();
+      wait_update();
+      wait_spikes();
+    end
+    settle_and_check("rst_ref_n with pe_clk stopped");
   endtask
 
   // ==========================================================================
@@ -2006,6 +2105,7 @@ module npe_tile_tb;
     settle_and_check("neuron sweep");
 
     long_lane_reset();
+    reset_in_clock_stop();
   endtask
 
   // A lane held in reset under rows of its own discards more than 65,536
@@ -2048,6 +2148,101 @@ module npe_tile_tb;
     model.lane_discard[lane] = longint'(value);
     model.lanes[lane].stream.delete();
     settle_and_check("long lane reset");
+  endtask
+
+  // Lane 0 reset while its power controller holds pe_clk stopped, so the
+  // pe_clk end keeps its parameter acknowledge until the restart. A lane
+  // reset with pe_clk running first clears the handshake toggle, and the
+  // reload and two parameter writes leave it at 1. After the restart the
+  // lane must load the LIF_THRESH written behind the release and run its
+  // first update with it.
+  task automatic reset_in_clock_stop();
+    logic [31:0] words [4];
+    logic [31:0] value;
+    int          lane;
+    longint      updates;
+    longint      spikes;
+    real         hold_ns    [2] = '{60.0, 150.0};
+    int          write_wait [2] = '{1, 5};
+    lane = 0;
+    note("reset_pe: rst_pe_n[0] while lane 0 changes level with pe_clk stopped, LIF_THRESH written before the restart");
+
+    // weight 500 to every neuron of lane 0
+    for (int l = 0; l < 16; l++) begin
+      for (int w = 0; w < 4; w++) begin
+        words[w] = make_synapse(1'b1, lane, 4 * l + w, 500);
+      end
+      write_line(680 + l, words);
+    end
+    write_entry(8'h55, make_entry(1'b1, TAG, 680, 16, 1));
+
+    foreach (hold_ns[round]) begin
+      // known handshake state
+      @(negedge core_clk);
+      rst_pe_n[lane] = 1'b0;
+      model.lanes[lane].reset_state();
+      #(20.0 * period_ns);
+      rst_pe_n[lane] = 1'b1;
+      ref_cycles(10);
+      lane_write(lane, LIF_THRESH, 32'd1000);
+      ref_cycles(6);
+      lane_write(lane, LIF_LEAK, 32'd2);
+      ref_cycles(6);
+
+      // level change to PL1, long clock stop
+      lane_write(lane, PMC_STEPS, 32'h2020_2004);
+      lane_write(lane, PMC_TH, 32'h01FF_01FF);
+      tick_and_wait();
+      wait_clock_enable(lane, 1'b0);
+      #(5.0 * period_ns);
+      if (pmc_clk_en[lane] !== 1'b0) begin
+        fail($sformatf("lane %0d clock restarted before its reset", lane));
+      end
+      rst_pe_n[lane] = 1'b0;
+      model.lanes[lane].reset_state();
+      #(hold_ns[round]);
+      rst_pe_n[lane] = 1'b1;
+      ref_cycles(write_wait[round]);
+      lane_write(lane, LIF_THRESH, 32'd450);
+      if (pmc_clk_en[lane] !== 1'b0) begin
+        fail($sformatf("lane %0d clock restarted before the LIF_THRESH write", lane));
+      end
+      wait_clock_enable(lane, 1'b1);
+
+      // every neuron spikes at the written threshold
+      send(make_packet(2'd0, make_key(TAG, 8'h55, 8'd0)));
+      drain();
+      tick_and_wait();
+      wait_update();
+      wait_spikes();
+      updates = model.lanes[lane].updates;
+      spikes  = model.lanes[lane].spikes;
+      tick_and_wait();
+      ref_cycles(10);
+      lane_read(lane, LANE_UPDATES, value);
+      expect_range("lane 0 LANE_UPDATES after a reset with pe_clk stopped", value, updates, updates);
+      lane_read(lane, LANE_SPIKES, value);
+      expect_range("lane 0 LANE_SPIKES after a reset with pe_clk stopped", value, spikes, spikes);
+
+      lane_write(lane, PMC_STEPS, 32'h0404_0404);
+      lane_write(lane, PMC_TH, 32'h0);
+      tick_and_wait();
+      wait_lane_idle(lane);
+    end
+    settle_and_check("lane reset with pe_clk stopped");
+  endtask
+
+  task automatic wait_clock_enable(int lane, logic value);
+    int cycles;
+    cycles = 0;
+    while (pmc_clk_en[lane] !== value) begin
+      @(posedge ref_clk);
+      cycles++;
+      if (cycles > 300) begin
+        fail($sformatf("lane %0d pmc_clk_en did not reach %b", lane, value));
+        break;
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -2894,6 +3089,7 @@ module npe_tile_tb;
     settle_and_check("stopped lane with a word in every line");
 
     fifo_lone_phase();
+    fifo_fill_bound();
   endtask
 
   // A lone event that finds its lane's FIFO empty is written in a word of its
@@ -2931,6 +3127,110 @@ module npe_tile_tb;
     end
     pll_hold[lane] = 1'b0;
     settle_and_check("lone word then pairs");
+  endtask
+
+  // A running lane whose FIFO is kept full holds words in its read pipeline
+  // and prefetch buffer. Those words must count in the fill until they are
+  // freed to the write side, so the fill at a tick never exceeds 256. Rows
+  // of 16 events are topped up to keep 192 events behind the FIFO, and the
+  // ticks come every 400 ns. Each marker then follows the last by about 100
+  // events, so every update at PL1 finishes before the next marker.
+  task automatic fifo_fill_bound();
+    logic [31:0] words [4];
+    logic [31:0] status;
+    realtime     start;
+    int          lane;
+    int          row;
+    int          fill;
+    int          lowest;
+    int          highest;
+    lane    = 0;
+    row     = 0;
+    lowest  = 511;
+    highest = 0;
+    note("fifo_full: lane 0 at PL1 with its FIFO kept full, fill read at every tick, then th1 and th2 257");
+
+    // four rows of four lines for lane 0 alone
+    for (int l = 0; l < 16; l++) begin
+      for (int w = 0; w < 4; w++) begin
+        words[w] = make_synapse(1'b1, lane, random.next(neurons), random.between(-30, 40));
+      end
+      write_line(660 + l, words);
+    end
+    write_entry(8'h54, make_entry(1'b1, TAG, 660, 4, 4));
+
+    // PL1 at any fill for lane 0, PL3 for the others
+    for (int i = 0; i < LANES; i++) begin
+      if (i != lane && model.lanes[i].pmc_th != 0) begin
+        lane_write(i, PMC_TH, 32'h0);
+      end
+    end
+    lane_write(lane, PMC_TH, 32'h01FF_01FF);
+    tick_and_wait();
+    wait_lane_idle(lane);
+    for (int p = 0; p < 28; p++) begin
+      send(make_packet(2'd0, make_key(TAG, 8'h54, 8'(row))));
+      row = (row + 1) % 4;
+    end
+    core_cycles(600);
+
+    // from tick 8, th1 = th2 = 257 sends the lane to PL3 at any fill above 256
+    for (int t = 0; t < 14; t++) begin
+      if (t == 8) begin
+        lane_write(lane, PMC_TH, 32'h0101_0101);
+      end
+      while (model.lanes[lane].stream.size() + 16 * send_queue.size() < 192) begin
+        send(make_packet(2'd0, make_key(TAG, 8'h54, 8'(row))));
+        row = (row + 1) % 4;
+      end
+      start = $realtime;
+      tick_now();
+      ref_cycles(1);
+      lane_read(lane, PMC_STATUS, status);
+      fill = int'(status[24:16]);
+      lowest  = (fill < lowest) ? fill : lowest;
+      highest = (fill > highest) ? fill : highest;
+      if (fill > 256) begin
+        fail($sformatf("lane %0d fill %0d at tick %0d, above the 256 events of a full FIFO", lane, fill, t));
+      end
+      if (int'(status[1:0]) != 1 || status[2] || level_for(model.lanes[lane].pmc_th, fill) != 1) begin
+        fail($sformatf("lane %0d PMC_STATUS 0x%08h at tick %0d, expected PL1 and idle", lane, status, t));
+      end
+      while ($realtime - start < 40.0 * ref_period_ns) begin
+        @(posedge ref_clk);
+      end
+    end
+    note($sformatf("lane %0d fill %0d to %0d at the ticks with its FIFO full", lane, lowest, highest));
+    if (lowest < 240) begin
+      fail($sformatf("lane %0d fill fell to %0d: the FIFO was not kept full", lane, lowest));
+    end
+
+    // Back to PL3 to drain the rows. The next marker waits until the FIFO
+    // is empty, or it would follow the last one directly.
+    lane_write(lane, PMC_TH, 32'h0);
+    tick_now();
+    wait_lane_idle(lane);
+    drain();
+    wait_update();
+    settle_and_check("full FIFO at PL1");
+  endtask
+
+  task automatic wait_lane_idle(int lane);
+    logic [31:0] status;
+    int          reads;
+    reads = 0;
+    forever begin
+      ref_cycles(4);
+      lane_read(lane, PMC_STATUS, status);
+      if (!status[2]) begin
+        break;
+      end
+      reads++;
+      if (reads > 100) begin
+        fail($sformatf("lane %0d power controller stays busy", lane));
+        break;
+      end
+    end
   endtask
 
   // ==========================================================================
