@@ -173,6 +173,13 @@ module npe_tile_tb;
   realtime core_release_time = 0.0;
   int      last_ack_cycles   = 0;
 
+  // ref_clk edges since rst_core_n was released, 0 while it is asserted
+  int core_release_edges = 0;
+
+  always @(posedge ref_clk) begin
+    core_release_edges = rst_core_n ? core_release_edges + 1 : 0;
+  end
+
   function automatic bit core_side(logic [15:0] address);
     return (address >= 16'h0010 && address < 16'h0020) || address >= 16'h1000;
   endfunction
@@ -224,11 +231,13 @@ module npe_tile_tb;
       int          since_core_release;
       bit          core_reset_seen;
       bit          ref_reset_seen;
+      bit          tick_write;
       logic [15:0] address;
       while (!request_go) begin
         @(posedge ref_clk);
       end
-      address = request_address;
+      address    = request_address;
+      tick_write = request_write && address == TICK_NOW;
       if (reg_edge_driven) begin
         @(posedge ref_clk);
         #0.002;
@@ -268,7 +277,19 @@ module npe_tile_tb;
       end
       request_rdata   = reg_rdata;
       last_ack_cycles = cycles;
-      if (core_side(address) && core_reset_seen) begin
+
+      // The tick crossing leaves reset at the second ref_clk edge after
+      // rst_core_n is released, and a TICK_NOW write waits for it
+      if (tick_write && !rst_core_n) begin
+        fail("TICK_NOW acknowledged while rst_core_n was asserted");
+      end else if (tick_write && core_release_edges < 2) begin
+        fail("TICK_NOW acknowledged at the first ref_clk edge after rst_core_n release");
+      end else if (tick_write && core_reset_seen) begin
+        if (since_core_release > 2 + ack_bound(address)) begin
+          fail($sformatf("TICK_NOW held by rst_core_n acknowledged %0d cycles after release, bound %0d",
+                         since_core_release, 2 + ack_bound(address)));
+        end
+      end else if (core_side(address) && core_reset_seen) begin
         if (since_core_release > 20) begin
           fail($sformatf("access to 0x%04h acknowledged %0d cycles after rst_core_n release", address, since_core_release));
         end
@@ -503,9 +524,11 @@ module npe_tile_tb;
     if (checks_on) begin
       // A shifted credit flop pulses tx_credit, which the router must not count
       if (tx_credit === 1'b1 && !scan_shifting) begin
-        if (router_reset) begin
+        // A credit launched at the core_clk edge before rst_rx_n fell is
+        // sampled here before any edge of the reset, and dropped by both ends
+        if (router_reset && $realtime - rx_reset_time >= 0.5 * period_ns) begin
           fail("tx_credit while the router is in reset: the credit is lost");
-        end else begin
+        end else if (!router_reset) begin
           credits_since_release++;
           if (first_credit_time == 0.0) begin
             first_credit_time = $realtime;
@@ -1633,6 +1656,193 @@ module npe_tile_tb;
       send(common_packet());
     end
     settle_and_check("after the mid-traffic core reset");
+
+    tick_now_across_core_reset();
+    periodic_tick_in_core_reset();
+    settle_and_check("after ticks across rst_core_n");
+  endtask
+
+  // Wait until every lane FIFO has taken one marker past its count in prior
+  task automatic expect_one_marker(longint prior [LANES], string where);
+    string counts;
+    int    cycles;
+    bit    done;
+    cycles = 0;
+    done   = 1'b0;
+    while (!done && cycles < 400) begin
+      @(posedge core_clk);
+      cycles++;
+      done = 1'b1;
+      foreach (prior[i]) begin
+        if (model.lanes[i].markers == prior[i]) begin
+          done = 1'b0;
+        end
+      end
+    end
+    counts = "";
+    done   = 1'b1;
+    foreach (prior[i]) begin
+      counts = $sformatf("%s %0d", counts, model.lanes[i].markers - prior[i]);
+      if (model.lanes[i].markers != prior[i] + 1) begin
+        done = 1'b0;
+      end
+    end
+    if (!done) begin
+      fail($sformatf("lanes 0 to 7 took%s markers for %s, expected 1 each", counts, where));
+    end
+  endtask
+
+  // ==========================================================================
+  // Ticks across rst_core_n
+  // ==========================================================================
+
+  // The tick crossing is in reset from the assertion of rst_core_n to the
+  // second ref_clk edge after its release. A TICK_NOW write requested in
+  // that time is acknowledged after it, and its marker reaches every lane.
+  // Case c holds the reset for 20 + 8c ns, releases it 0.7 + 0.6c ns after
+  // a rising ref_clk edge, and raises reg_req 2 - c % 3 cycles ahead of the
+  // release cycle, where 0 is the falling edge just after the release.
+  localparam int CORE_TICK_CASES = 6;
+
+  task automatic tick_now_across_core_reset();
+    longint      updates_start  [LANES];
+    longint      markers_before [LANES];
+    logic [31:0] value;
+
+    note("reset_core: TICK_NOW requested around the release of rst_core_n, every neuron firing at each update");
+    for (int i = 0; i < LANES; i++) begin
+      lane_write(i, LIF_THRESH, 32'h0000_8000);
+    end
+    drain(30);
+    foreach (updates_start[i]) begin
+      updates_start[i] = model.lanes[i].updates;
+    end
+
+    for (int c = 0; c < CORE_TICK_CASES; c++) begin
+      int    lead;
+      real   length;
+      real   phase;
+      string where;
+      lead   = 2 - c % 3;
+      length = 20.0 + 8.0 * c;
+      phase  = 0.7 + 0.6 * c;
+      where  = $sformatf("TICK_NOW in cycle %0d from the release of a %0.0f ns rst_core_n", -lead, length);
+      foreach (markers_before[i]) begin
+        markers_before[i] = model.lanes[i].markers;
+      end
+
+      // release in the eighth cycle from this edge
+      @(posedge ref_clk);
+      fork
+        begin
+          #(7.0 * ref_period_ns + (phase - length) * period_ns);
+          rst_core_n = 1'b0;
+          model.reset_core_counters();
+          #(length * period_ns);
+          rst_core_n        = 1'b1;
+          core_release_time = $realtime;
+        end
+        begin
+          #((7 - lead) * ref_period_ns - 1.0 * period_ns);
+          tick_now();
+        end
+      join
+
+      expect_one_marker(markers_before, where);
+      wait_update();
+      wait_spikes();
+      reg_expect(TICK_MARKERS, 32'h1, $sformatf("TICK_MARKERS after %s", where));
+    end
+
+    // the snapshot of the next tick holds one update of every lane for each case
+    tick_and_wait();
+    wait_update();
+    wait_spikes();
+    for (int i = 0; i < LANES; i++) begin
+      lane_read(i, LANE_UPDATES, value);
+      expect_range($sformatf("lane %0d LANE_UPDATES after %0d TICK_NOW writes across rst_core_n", i, CORE_TICK_CASES),
+                   value, updates_start[i] + CORE_TICK_CASES, updates_start[i] + CORE_TICK_CASES);
+    end
+    reg_expect(TICK_COUNT, 32'(model.tick_count), "TICK_COUNT after TICK_NOW writes across rst_core_n");
+  endtask
+
+  // A periodic tick due while the crossing is in reset is skipped, so every
+  // tick in TICK_COUNT has its marker. A marker reaches the lane FIFOs in the
+  // second ref_clk cycle after its tick, which places the generator's next
+  // tick. Window w asserts rst_core_n TICK_WINDOW_LEAD[w] ns ahead of that
+  // tick and holds it TICK_WINDOW_HOLD[w] ns. The last one is released just
+  // before the tick, which is then due at the first edge after the release.
+  localparam int  TICK_WINDOW_PERIOD   = 48;
+  localparam int  TICK_MARKER_EDGES    = 2;
+  localparam int  TICK_WINDOWS         = 3;
+  localparam real TICK_WINDOW_LEAD [3] = '{20.3, 4.1, 26.4};
+  localparam real TICK_WINDOW_HOLD [3] = '{50.0, 20.0, 22.0};
+
+  task automatic periodic_tick_in_core_reset();
+    logic [31:0] count_start;
+    logic [31:0] count_end;
+    logic [31:0] markers_end;
+    longint      markers_start;
+    longint      markers_at_reset;
+    longint      counted;
+
+    note("reset_core: periodic ticks due while the tick crossing is in reset");
+    for (int i = 0; i < LANES; i++) begin
+      lane_write(i, LIF_THRESH, 32'h0000_7FFF);
+    end
+    reg_read(TICK_COUNT, count_start);
+    markers_start    = model.lanes[7].markers;
+    markers_at_reset = markers_start;
+    reg_write(TICK_PERIOD, 32'(TICK_WINDOW_PERIOD));
+    reg_write(TILE_CTRL, 32'h1);
+
+    for (int w = 0; w <= TICK_WINDOWS; w++) begin
+      longint seen;
+      int     cycles;
+      seen   = model.lanes[7].markers;
+      cycles = 0;
+      while (model.lanes[7].markers == seen && cycles < 20 * TICK_WINDOW_PERIOD) begin
+        @(posedge core_clk);
+        cycles++;
+      end
+      if (model.lanes[7].markers == seen) begin
+        fail("the tick generator made no marker");
+        break;
+      end
+      if (w > 0 && (marker_gap[7] < (2 * TICK_WINDOW_PERIOD - 0.5) * ref_period_ns ||
+                    marker_gap[7] > (2 * TICK_WINDOW_PERIOD + 0.5) * ref_period_ns)) begin
+        fail($sformatf("markers %0.1f ns apart across rst_core_n window %0d, expected one tick skipped",
+                       marker_gap[7], w - 1));
+      end
+      if (w == TICK_WINDOWS) begin
+        break;
+      end
+
+      @(posedge ref_clk);
+      #((TICK_WINDOW_PERIOD - TICK_MARKER_EDGES) * ref_period_ns - TICK_WINDOW_LEAD[w] * period_ns);
+      rst_core_n = 1'b0;
+      model.reset_core_counters();
+      markers_at_reset = model.lanes[7].markers;
+      #(TICK_WINDOW_HOLD[w] * period_ns);
+      rst_core_n        = 1'b1;
+      core_release_time = $realtime;
+    end
+
+    reg_write(TILE_CTRL, 32'h0);
+    ref_cycles(5);
+    reg_read(TICK_COUNT, count_end);
+    reg_read(TICK_MARKERS, markers_end);
+    counted = model.lanes[7].markers - markers_start;
+    if (longint'(count_end - count_start) != counted) begin
+      fail($sformatf("TICK_COUNT rose by %0d across %0d rst_core_n windows, while the lanes took %0d markers",
+                     count_end - count_start, TICK_WINDOWS, counted));
+    end
+    if (longint'(markers_end) != model.lanes[7].markers - markers_at_reset) begin
+      fail($sformatf("TICK_MARKERS %0d after rst_core_n, while the lanes took %0d markers", markers_end,
+                     model.lanes[7].markers - markers_at_reset));
+    end
+    model.tick_count   += longint'(count_end - count_start);
+    model.tick_markers  = longint'(markers_end);
   endtask
 
   // After FIFO contents were dropped, the lane counts are taken from the
@@ -1767,10 +1977,106 @@ module npe_tile_tb;
     end
     model.flush_streams();
 
+    reset_rx_while_taking();
+
     for (int p = 0; p < 20; p++) begin
       send(common_packet());
     end
     settle_and_check("after rst_rx_n");
+  endtask
+
+  // The link reset clears the receive FIFO while the core side takes a
+  // burst from it. Every burst packet carries one key, whose row gives lanes
+  // 0 to 3 one event each. Entry 0 leads to the only event for lane 7, so a
+  // key of zeros read from a cleared entry shows as a lane 7 event, or with
+  // entry 0 invalid as a miss, and any other damaged key misses too.
+  localparam int RX_RESET_PHASES = 50;
+  localparam int RX_BURST        = 20;
+
+  task automatic reset_rx_while_taking();
+    logic [31:0] words [4];
+    logic [31:0] value;
+    longint      sent_before;
+    longint      events_before [LANES];
+    longint      launched;
+    longint      processed;
+    longint      lost_total;
+    real         offset;
+    real         length;
+
+    note("reset_rx: rst_rx_n asserted 0 to 12 ns after a burst reaches the pins, while the core side takes it");
+    for (int w = 0; w < 4; w++) begin
+      words[w] = make_synapse(1'b1, w, 11 * w + 5, 0);
+    end
+    write_line(320, words);
+    write_entry(8'h01, make_entry(1'b1, TAG, 320, 1, 1));
+    words    = '{default: 32'h0};
+    words[2] = make_synapse(1'b1, 7, 63, 16'h4000);
+    write_line(321, words);
+    drain(30);
+
+    lost_total = 0;
+    for (int phase = 0; phase < RX_RESET_PHASES; phase++) begin
+      if (phase == 0 || phase == RX_RESET_PHASES / 2) begin
+        write_entry(8'h00, make_entry(phase == 0, 16'h0000, 321, 1, 1));
+      end
+      offset = 12.0 * real'(phase % (RX_RESET_PHASES / 2)) / real'(RX_RESET_PHASES / 2 - 1);
+      length = 12.0 + real'((7 * phase) % 19);
+      wait_router_credits(16, 400);
+      for (int i = 0; i < LANES; i++) begin
+        events_before[i] = longint'(evf_events[i]);
+      end
+      sent_before = packets_sent;
+      for (int p = 0; p < RX_BURST; p++) begin
+        send(make_packet(2'd0, make_key(TAG, 8'h01, 8'd0)));
+      end
+
+      // timed from the first packet's launch onto rx_data
+      wait (packets_sent != sent_before);
+      #(offset);
+      rst_rx_n = 1'b0;
+      #(length);
+      rst_rx_n = 1'b1;
+      drain(30);
+
+      // each packet either gave its four events or was lost whole
+      launched  = packets_sent - sent_before;
+      processed = longint'(evf_events[0]) - events_before[0];
+      if (launched != RX_BURST || processed > launched || processed + 18 < launched) begin
+        fail($sformatf("link reset %0.2f ns into the burst: %0d packets sent, %0d processed",
+                       offset, launched, processed));
+      end
+      for (int i = 0; i < LANES; i++) begin
+        longint events;
+        longint expected;
+        events   = longint'(evf_events[i]) - events_before[i];
+        expected = (i < 4) ? processed : 0;
+        if (events != expected || model.lanes[i].stream.size() != ((i < 4) ? launched - processed : 0)) begin
+          fail($sformatf("link reset %0.2f ns into the burst: lane %0d took %0d events for %0d packets processed",
+                         offset, i, events, processed));
+        end
+      end
+      model.flush_streams();
+      model.rx_packets -= launched - processed;
+      lost_total       += launched - processed;
+
+      // Each reset is judged alone, so the model takes the counts read
+      reg_read(RX_PACKETS, value);
+      if (longint'(value) != model.rx_packets) begin
+        fail($sformatf("link reset %0.2f ns into the burst: RX_PACKETS rose by %0d for %0d packets processed",
+                       offset, longint'(value) - (model.rx_packets - processed), processed));
+        model.rx_packets = longint'(value);
+      end
+      reg_read(LOOKUP_MISS, value);
+      if (longint'(value) != model.lookup_miss) begin
+        fail($sformatf("link reset %0.2f ns into the burst: LOOKUP_MISS rose by %0d", offset,
+                       longint'(value) - model.lookup_miss));
+        model.lookup_miss = longint'(value);
+      end
+    end
+    note($sformatf("reset_rx: %0d of %0d burst packets lost in %0d link resets", lost_total,
+                   RX_RESET_PHASES * RX_BURST, RX_RESET_PHASES));
+    model.rx_drop_credit = 0;
   endtask
 
   // ==========================================================================
@@ -2522,8 +2828,9 @@ module npe_tile_tb;
   // core_clk periods from the edge at which the tick's counts are sampled:
   // two ref_clk edges ahead of the tick, the first edge after reg_req rises
   // for TICK_NOW, half a ref_clk period after it. Each lane reset has an
-  // offset of its own; the core reset comes where every lane reads the wrong
-  // fill.
+  // offset of its own. The core reset comes just ahead of that edge, so the
+  // TICK_NOW write waits for the tick crossing to leave reset, and its tick
+  // reads the FIFOs that the reset emptied.
   localparam int  RESET_TICK_FILL   = 8;
   localparam real RESET_OFFSETS [8] = '{-3.3, -0.9, -0.7, -0.4, -0.1, 0.5, 10.3, 20.1};
   localparam real CORE_RESET_OFFSET = -0.4;
@@ -2547,11 +2854,13 @@ module npe_tile_tb;
     longint      slots_before [LANES];
     int          written [LANES];
     int          fills   [LANES];
+    longint      markers_before [LANES];
+    longint      updates_before [LANES];
     int          wrong_fills;
     string       where;
     string       expected_wrong;
     where          = core_reset ? "rst_core_n" : "rst_pe_n";
-    expected_wrong = core_reset ? "all 8" : "at least 1";
+    expected_wrong = core_reset ? "none" : "at least 1";
     note($sformatf("levels: %s around the sample of a tick's counts", where));
     for (int i = 0; i < LANES; i++) begin
       lane_write(i, PMC_TH, 32'((RESET_TICK_FILL + 1) << 16) | 32'h1);
@@ -2585,8 +2894,13 @@ module npe_tile_tb;
       written[i] = int'(longint'(evf_events[i] + evf_markers[i]) - slots_before[i]);
     end
 
-    // Every reset lasts until the tick's marker has passed staging, so no
-    // lane takes it, and under rst_core_n no marker is made at all
+    // Every lane reset lasts until the tick's marker has passed staging, so
+    // no lane takes it. Under rst_core_n the write is acknowledged after
+    // release, and its marker reaches every lane.
+    foreach (markers_before[i]) begin
+      markers_before[i] = model.lanes[i].markers;
+      updates_before[i] = model.lanes[i].updates;
+    end
     released = 0;
     fork
       tick_now();
@@ -2595,6 +2909,7 @@ module npe_tile_tb;
         if (core_reset) begin
           #((0.5 * ref_period_ns) + CORE_RESET_OFFSET * period_ns);
           rst_core_n = 1'b0;
+          model.reset_core_counters();
           #(90.0 * period_ns);
           rst_core_n        = 1'b1;
           core_release_time = $realtime;
@@ -2624,12 +2939,15 @@ module npe_tile_tb;
 
     // the held events were counted as they were written, and are dropped
     if (core_reset) begin
-      model.reset_core_counters();
       foreach (model.lanes[i]) begin
         model.lanes[i].events -= longint'(RESET_TICK_FILL);
       end
     end
     pll_hold = 8'h00;
+    if (core_reset) begin
+      expect_one_marker(markers_before, "the TICK_NOW write held by rst_core_n");
+      reg_expect(TICK_MARKERS, 32'h1, "TICK_MARKERS after the TICK_NOW write held by rst_core_n");
+    end
     wait_pmc_idle();
 
     // the fill read at that tick: from before the reset, after it, or wrong
@@ -2640,6 +2958,8 @@ module npe_tile_tb;
       check_level_range(i, 0, fills[i], fills[i], 1'b1);
       if (fills[i] == written[i] % 512 && fills[i] != RESET_TICK_FILL) begin
         wrong_fills++;
+      end else if (core_reset && fills[i] != 0) begin
+        fail($sformatf("lane %0d read fill %0d at the tick held by rst_core_n, expected 0", i, fills[i]));
       end else if (fills[i] != 0 && fills[i] != RESET_TICK_FILL) begin
         fail($sformatf("lane %0d read fill %0d at the tick of %s, expected 0, %0d or %0d",
                        i, fills[i], where, RESET_TICK_FILL, written[i] % 512));
@@ -2647,7 +2967,7 @@ module npe_tile_tb;
       note($sformatf("lane %0d %s %0.1f ns from the count sample: fill %0d, PL%0d", i, where,
                      (core_reset ? CORE_RESET_OFFSET : RESET_OFFSETS[i]) * period_ns, fills[i], status[1:0]));
     end
-    if (core_reset ? wrong_fills != LANES : wrong_fills == 0) begin
+    if (core_reset ? wrong_fills != 0 : wrong_fills == 0) begin
       fail($sformatf("%0d lanes read the wrong fill at the tick of %s, expected %s", wrong_fills, where,
                      expected_wrong));
     end
@@ -2660,9 +2980,23 @@ module npe_tile_tb;
       check_level(i, 1, 0, 1'b1);
     end
 
+    // the update of that tick runs at PL1, a quarter of full speed
+    if (core_reset) begin
+      #((neurons * 16 + 200) * period_ns);
+    end
     all_lanes_full_speed();
     tick_and_wait();
     wait_pmc_idle();
+
+    // the last snapshot holds the updates of the held tick and the next
+    if (core_reset) begin
+      logic [31:0] value;
+      for (int i = 0; i < LANES; i++) begin
+        lane_read(i, LANE_UPDATES, value);
+        expect_range($sformatf("lane %0d LANE_UPDATES after the tick held by rst_core_n", i), value,
+                     updates_before[i] + 2, updates_before[i] + 2);
+      end
+    end
   endtask
 
   // ==========================================================================
