@@ -2033,9 +2033,9 @@ module npe_tile_tb;
 
       // timed from the first packet's launch onto rx_data
       wait (packets_sent != sent_before);
-      #(offset);
+      #(offset * period_ns);
       rst_rx_n = 1'b0;
-      #(length);
+      #(length * period_ns);
       rst_rx_n = 1'b1;
       drain(30);
 
