@@ -231,8 +231,11 @@ The effect of each reset alone at the tile's ports is given below, from
    =================  ==============================================================
    Reset              At the ports
    =================  ==============================================================
-   ``rst_rx_n``       No packet on ``rx_data`` is taken, and ``tx_credit`` grants
-                      nothing. Packets already granted a transmit credit, at most
+   ``rst_rx_n``       No packet on ``rx_data`` is taken, and from the first
+                      ``core_clk`` edge after the assertion ``tx_credit`` grants
+                      nothing. A credit that is high at the assertion stays high
+                      until that edge, and the router drops it with its own
+                      reset. Packets already granted a transmit credit, at most
                       three, still leave, then ``tx_valid`` waits for new credits
                       on ``rx_credit``.
    ``rst_core_n``     ``tx_valid`` stays low. Packets keep arriving into the receive
