@@ -133,6 +133,12 @@ from   = ["rst_pe_n", "u_fifo_rst_sync.rst_n"]
 reason = "lane reset and the FIFO reset, each released by a synchronizer in its domain"
 
 [[crossing]]
+scheme = "reset"
+from   = ["u_handshake_pe_rst_sync.rst_n"]
+to     = ["u_regs.u_param_ack_sync.meta_q", "u_regs.u_snap_ack_sync.meta_q"]
+reason = "the pe_clk handshake reset masks the parameter and snapshot acknowledges into their ref_clk synchronizers, so that a reset with pe_clk stopped reads as a cleared acknowledge from its assertion; the mask only falls at that assertion and rises at a pe_clk edge where both acknowledges are already 0"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_pe_regs.snap_data"]
 to     = ["u_regs.snapshot_q"]

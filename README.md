@@ -121,6 +121,7 @@ names its reason in its commit, as listed below.
 | ca2cc3b | FIFO flags unit beside staging; core counters registered at the counter read mux, whose read takes a cycle more | tile-19 extracted at SS: the decision's round trip to the write side, the discard counters drawn to the mux (-196.8 ps), the register read bound (-31.4 ps) |
 | 6144a98 | the flags unit counts staging's writes itself and registers the synchronized read pointer; the write side keeps its own pointer | tile-21's placement put the flags unit beside the write side again (-230.0 ps at the start of placement repair) |
 | 0560cd3, reverted in 635e85d | the transmit side's credit test registered a cycle ahead beside the credit count | worst path of signoff-tile-05 (-235.9 ps, grant to credit count and back across the tile); reverted because its routed tile (tile-23) did not finish its detailed route, for a placement cause, and the release goes on from tile-22's database |
+| fb86dfe, eacabf3 | the receive FIFO offers no entry during the core-side link reset; lane FIFO words freed as their last event is read; the lane's handshake acknowledges gated by the `pe_clk` handshake reset, and its parameters-loaded flag cleared by either lane reset; no tick while the tick crossing is in reset, and `TICK_NOW` held off until it leaves | four faults found by simulation at the ports: a link reset decoded a packet of zeros, the fill at a tick read 257 to 260, parameters were lost after a reset with `pe_clk` stopped, and `TICK_NOW` around `rst_core_n` made no marker; each has a bench check that fails on the RTL before |
 
 ## Layout of the repository
 
