@@ -698,10 +698,156 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     utl::info FLW 988 "route_repair: round $round: wires of $cleared nets cleared for a new detailed route"
   }
   detailed_route {*}$all_args
+  set route_repair_routed 1
 
   if { ![design_is_routed] } {
     utl::error FLW 994 "route_repair: round $round left unrouted nets"
   }
+}
+
+# ------------------------------------------------------------------------------
+# Slew misses left by the repair's own detailed route
+# ------------------------------------------------------------------------------
+
+# Routing the tile again from its guides can lengthen a long net past the
+# limit after the listing above (make-signoff-08: net14557 from 33.1 to
+# 40.1 fF of wire, wire14557/A from 261.7 to 332.7 ps against 320). Pins
+# within ROUTE_SLEW_MARGIN of the cells' 320 ps on the new wires get one
+# buffer a net, halfway along the wire to the farthest of them (every load
+# for a miss at the driver). Only in the session whose detailed route made
+# the wires: there the router routes the split nets alone, while a router
+# in a new session routes every net again over the old wires (a scratch
+# run on the lane: 256,838 violations a third through its first pass,
+# against 24 in the same session, 0 after its second pass, slew-pass-01).
+# Off unless ROUTE_SLEW_PASS = 1; no top has been routed with it yet.
+proc route_repair_slew_pass { margin } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set_max_transition [expr { 320 - $margin }] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set_max_transition 320 [current_design]
+  set by_net [dict create]
+  foreach line [split $text "\n"] {
+    if { ![regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line - name] } {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if { $pin == "" && [get_ports -quiet $name] != "" } {
+      utl::warn FLW 959 "route_repair: slew pass: port $name within the margin, left as it is"
+      continue
+    }
+    if { $pin == "" } {
+      utl::error FLW 958 "route_repair: slew pass: no pin $name"
+    }
+    dict lappend by_net [[[sta::sta_to_db_pin $pin] getNet] getName] $name
+  }
+  utl::info FLW 957 "route_repair: slew pass: [dict size $by_net] nets with pins within $margin ps of the limit"
+  if { [dict size $by_net] == 0 } {
+    return 0
+  }
+
+  global_route -start_incremental
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      lappend held $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+
+  set split_nets {}
+  set index 0
+  dict for {net_name names} $by_net {
+    set dbnet [$block findNet $net_name]
+    if { [$dbnet getSigType] == "CLOCK" || [$dbnet getWire] == "NULL" } {
+      utl::warn FLW 959 "route_repair: slew pass: $net_name is a clock net or has no wires, left as it is"
+      continue
+    }
+    set driver ""
+    foreach iterm [$dbnet getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "" } {
+      utl::warn FLW 959 "route_repair: slew pass: $net_name has no cell driver, left as it is"
+      continue
+    }
+    set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    set load_iterms {}
+    foreach iterm [$dbnet getITerms] {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if { [$iterm isInputSignal] && ([lsearch -exact $names $driver_name] >= 0 || [lsearch -exact $names $name] >= 0) } {
+        lappend load_iterms $iterm
+      }
+    }
+    set from [[$driver getInst] getLocation]
+    set to $from
+    set far -1
+    set loads {}
+    foreach iterm $load_iterms {
+      lappend loads [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      lassign [[$iterm getInst] getLocation] lx ly
+      set distance [expr { abs($lx - [lindex $from 0]) + abs($ly - [lindex $from 1]) }]
+      if { $distance > $far } {
+        set far $distance
+        set to [list $lx $ly]
+      }
+    }
+    if { $loads == {} } {
+      continue
+    }
+    set point [route_repair_wire_middle $dbnet $from $to]
+    if { $point == "" } {
+      set point [list [expr { ([lindex $from 0] + [lindex $to 0]) / 2 }] [expr { ([lindex $from 1] + [lindex $to 1]) / 2 }]]
+    }
+    lassign $point x y
+    set master_name [[[$driver getInst] getMaster] getName]
+    if { ![string match BUF* $master_name] } {
+      set master_name BUFx12f_ASAP7_75t_R
+    }
+    set buffer_name "route_slew_pass_$index"
+    insert_buffer -buffer_cell $master_name -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name $buffer_name -net_name "${buffer_name}_net"
+
+    # insert_buffer appends a number to the net name it is given
+    set new_net [[sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]] getName]
+    route_repair_check_drivers [list $net_name $new_net]
+    lappend split_nets $net_name $new_net
+    utl::info FLW 956 [format "route_repair: slew pass: %s inserted at (%.2f, %.2f) on %s for %d loads" \
+      $master_name [expr { double($x) / $dbu }] [expr { double($y) / $dbu }] $net_name [llength $loads]]
+    incr index
+  }
+
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  foreach name $split_nets {
+    set net [$block findNet $name]
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  return $index
+}
+
+if { [info exists ::route_repair_standalone] && [info exists route_repair_routed]
+     && [route_repair_setting ROUTE_SLEW_PASS 0] } {
+  route_repair_extract $route_repair_spef
+  set slew_buffers [route_repair_slew_pass [route_repair_setting ROUTE_SLEW_MARGIN 0]]
+  if { $slew_buffers > 0 } {
+    detailed_route {*}$all_args
+    if { ![design_is_routed] } {
+      utl::error FLW 994 "route_repair: the slew pass left unrouted nets"
+    }
+  }
+  utl::info FLW 955 "route_repair: slew pass: $slew_buffers buffers inserted"
 }
 
 route_repair_extract $route_repair_spef
