@@ -76,3 +76,7 @@ signoff-tile-12,npe_tile,"whole sign-off: FAIL (setup/func/SS -0.94 ps, slew wir
 make-signoff-08,all,"GDS of both levels; lane PASS, top FAIL (one setup endpoint, one slew pin)",core_clk,-0.94,,4.0,0,0,121054,32910,"clean clone of 7c658f8, end to end; own checks: clock insertion (core_clk 556.5 to 669.2 ps, skew 112.7) and flat timing fail, the rest pass; handoff_check PASS"
 tile-29,npe_tile,"GDS and whole sign-off (not recorded): FAIL on electrical (slew wire14557/A 332.7 ps), levels (top run alone), record; slack passes",all,2.03,,4.0,,0,121054,32910,make-signoff-08's folder resumed at its ECO stage with commit e2c5ce2's register swap (discarded_q[2] to SLVT); not a clean run
 slew-pass-01,npe_lane,"scratch: slew buffers and a detailed route of the split nets on the routed lane, margin 80 ps",pe_clk,55.5,,13.3,,0,6993,,"make-signoff-09's 5_2_route.odb copied; new session: 256,838 violations at 30% of the first pass, stopped; same session after a full route: 24 then 0 violations; scratch script, not in the tree"
+signoff-lane-15,npe_lane,"whole sign-off: FAIL (bench, gatesim, coverage, mutants on the bench's old levels run; crossings: 2 unlisted)",all,55.5,,12.0,,0,6987,25950,"make-signoff-09's lane, clone at eacabf3; --record"
+signoff-lane-16,npe_lane,whole sign-off: PASS (26 checks),all,55.5,,12.0,,0,6987,25950,"make-signoff-09's lane, clone fast-forwarded to 668dbc5 (bench, sign-off configuration); --record"
+signoff-tile-13,npe_tile,"whole sign-off: FAIL only on electrical: the pending slew row with nothing failing under it",all,5.6,,4.6,,0,120990,33441,"make-signoff-09's top, inside make signoff, bench of 668dbc5; --record; drc, lvs, routing, IR 1.76%, clock slew 47.3 ps at TT pass"
+make-signoff-09,all,"GDS of both levels; lane PASS (signoff-lane-16), top's first run FAIL on a stale pending row only",core_clk,5.6,,4.6,0,0,120990,33441,"clean clone of eacabf3, fast-forwarded to 668dbc5 before the sign-off runs; own checks: clock insertion (core_clk 561.8 to 689.4 ps, skew 127.6) and flat timing (pe_clk -5.7 ps) fail, the rest pass; handoff_check PASS"

@@ -13,94 +13,84 @@ The top (`npe_tile`) holds all 13 SRAM macros.
 
 ![Routed tile](doc/layout_tile.png)
 
-The picture is the routed tile of make-signoff-03, drawn from its database by
+The picture is the routed tile of make-signoff-09, drawn from its database by
 `scripts/layout_picture.py` (the recipe of `make picture`): the eight lanes in
 green along the south edge, their FIFO macros north of them and the table and
 bank macros at the west end in dark blue, the top's flops in red and its
 other cells in grey. Wires are not drawn.
 
 **Version 1.0.** Status of this checkout, with the figures of
-make-signoff-08 (one `make signoff` from a clean clone of commit 7c658f8,
-start to end, 2026-12-23 21:22 to 00:30 UTC, `runs/make-signoff-08.rst`)
-and of tile-29 (its database taken through commit e2c5ce2's ECO stage):
+make-signoff-09 (`runs/make-signoff-09.rst`): one `make signoff` from a clean
+clone of commit eacabf3, the RTL with its four repairs, 2026-12-24 15:59 to
+19:29 UTC. The clone was fast-forwarded to commit 668dbc5 (bench, sign-off
+configuration and documents only) before the top's sign-off, and both
+levels' whole sign-off runs below read that bench. The flow scripts that
+made the layout are those of eacabf3; commit 9776f5e adds a slew pass to the
+route repair that is off by default, so the committed flow is expected to
+make the same databases (not run).
 
-- **Lane: SIGNOFF PASS** (signoff-lane-14, 26 checks passed), made from
-  the same lane inputs as the released lane, with the same sign-off
-  figures.
-- **Top: SIGNOFF FAIL** (signoff-tile-12) by two items: setup at SS in
-  `func` misses by 0.94 ps at one endpoint of 12,244
-  (`g_lane[5].u_stage.discarded_q[2]` to `discard_count[30]`), and one pin
-  is over the slew limit at every corner (`wire14557/A`, 332.7 ps at SS
-  against 320). The other 26 checks that apply pass, drc, lvs, routing, IR and the
-  clock checks among them. Of the own checks, clock insertion and flat
-  timing fail (the same setup path); four-state simulation, scan shift at
-  both levels, SLVT share and the link report pass, and the hand-off views
-  are written and read back.
-- **tile-29** resumed make-signoff-08's build folder at its ECO stage with
-  the register swap of commit e2c5ce2 (the launch register of that path to
-  SLVT): setup at SS +2.03 ps, hold at least +4.0 ps, the slew pin
-  unchanged, so the top still fails on `electrical` (`runs/tile-29.rst`).
-  No clean run of e2c5ce2 or later has been made yet.
-- **The released databases are make-signoff-03's**, on which both levels
-  give SIGNOFF PASS: the lane with 26 checks (signoff-lane-09) and the top
-  with 28 (signoff-tile-09), drc, lvs and routing among them, and release
-  runs on the same databases (signoff-lane-10, 27 checks; signoff-tile-11,
-  29 checks, commit b66b953). The release note is *Kakisa-NPE tile: release
-  1.0*. make-signoff-03 resumed make-signoff-02's build folder at the top's
-  route repair, after the stages before it had been carried to the flow's
-  new stamps by hand (`runs/make-signoff-03.rst`), and the committed flow
-  does not make its top again: from commit a7116f4 on, the link strip is
-  ordered from each pin (make-signoff-04 had placed the top differently and
-  overflowed), so the top's placement and routing differ from it.
-- From a7116f4 on, the flow repeats byte for byte at a pinned thread count:
-  make-signoff-05 to -08, four clean clones on two machines, gave the same
-  lane and the same top global placement (`runs/make-signoff-06.rst`).
+- **Lane: SIGNOFF PASS** (signoff-lane-16, 26 checks passed), setup +55.5
+  ps at SS and hold +12.0 ps at FF in both modes. Its first whole run in
+  make signoff (signoff-lane-15) failed on the old bench and on two crossings
+  that the repair made and the configuration had not listed yet.
+- **Top: SIGNOFF PASS** in signoff-tile-14, the second whole run on the
+  same databases. The first, inside make signoff (signoff-tile-13), failed
+  only because `signoff/pending` still held the slew row of make-signoff-08
+  with nothing failing under it. Setup +5.6 ps at SS, hold +4.6 ps at FF;
+  no slew, capacitance or routing miss; drc, lvs and IR (1.76%) pass.
+- **Not signed off as a whole.** Two own checks fail: clock insertion
+  (`core_clk` 561.8 to 689.4 ps from the tile pin, skew 127.6 ps; listed
+  in `signoff/pending` after three recorded attempts) and flat timing
+  (`pe_clk` setup -5.0 to -5.7 ps at SS in every lane, on the paths from
+  each lane's last scan flop to the tile's scan output ports; listed in
+  `signoff/pending`).
+- The release's views, the integration notes and the link timing sheet
+  give make-signoff-09's figures. Earlier releases of the layout
+  (make-signoff-03) are of the RTL before its four repairs.
 
-Open: the top's setup and slew misses of make-signoff-08 (causes in its
-record, section 3), the clock insertion window (three recorded attempts),
-and the items listed at the end of this file and in `signoff/pending`.
+Open: flat timing, the clock insertion window, and the items listed at the
+end of this file and in `signoff/pending`.
 
 ## Targets and results
 
-The figures below come from make-signoff-08, one `make signoff` from a
-clean clone of commit 7c658f8, and its sign-off runs signoff-lane-14 and
-signoff-tile-12, unless the last column names another run. The column
-"Released" gives the figure of make-signoff-03's databases, which are
-those of release 1.0, where it differs. Run records are in `runs/`, with
-the table `runs/runs.csv` and signoff's recorded figures in
-`runs/signoff.csv`. Timing is at the slow and fast corners with extracted
-parasitics unless a row says otherwise. SRAM timing rests on the platform's
-typical-only views, derated by 10%, and is an estimate.
+The figures below come from make-signoff-09 (commit eacabf3, its bench
+and sign-off configuration those of 668dbc5) and its sign-off runs
+signoff-lane-16 and signoff-tile-14, unless the last column names another
+run. Run records are in `runs/`, with the table `runs/runs.csv` and
+signoff's recorded figures in `runs/signoff.csv`. Timing is at the slow and
+fast corners with extracted parasitics unless a row says otherwise. SRAM
+timing rests on the platform's typical-only views, derated by 10%, and is
+an estimate.
 
-| Target | Specification | Result (make-signoff-08) | Released (make-signoff-03) | Run |
-|---|---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS in the whole run (26 checks passed) | PASS (26 checks), and 27 in a release run | signoff-lane-14; signoff-lane-09, signoff-lane-10 |
-| Lane at 1.0 GHz, SS and FF, both modes | setup and hold slack not negative | setup +23.5 ps (SS), hold +11.8 ps (FF) | the same | signoff-lane-14 |
-| Lane routing, DRC, LVS, IR | clean, 1% drop | routing, drc, lvs, grid and ir pass; IR 0.24% | the same | signoff-lane-14; lane-07, signoff-lane-04 |
-| Lane outline | rectangle, aspect at most 1.5, 54% start, M1 to M5, at most 7,050 um2 | die 70.956 x 98.550 um (6,993 um2), core aspect 1.40, 53.9% at floorplan | the same | signoff-lane-14; lane-07 |
-| Lane cells (plan 25,000) | at most 50,000 | 25,896 synthesized | the same | signoff-lane-14 |
-| Lane mean insertion behind its pin | top pads to 600 ps | `pe_clk` 243.3 ps, `ref_clk` 133.7 ps (SS) | the same | lane-07 |
-| Top sign-off | SIGNOFF PASS | **FAIL**: 26 checks pass, 6 do not apply; `slack` (setup at SS) and `electrical` (one slew pin) fail | PASS (28 checks), and 29 in a release run | signoff-tile-12; signoff-tile-09, signoff-tile-11 |
-| Top at 1.0 GHz, SS and FF, both modes | setup and hold slack not negative | `func` setup **-0.94 ps** (SS, 1 of 12,244 endpoints), +90.8 (TT), +101.8 ps (FF); `shift` +3,777.7 ps at SS; hold +24.4 (SS), +12.1 (TT), +4.0 ps (FF) | setup +0.07 ps (SS), hold +1.4 ps (TT) | signoff-tile-12; signoff-tile-09 |
-| Top slew, capacitance and fanout | within the cells' limits | **1 pin over** at every corner: `wire14557/A` 332.7 ps at SS against 320 (324.7 TT, 322.2 FF); no capacitance miss | no miss | signoff-tile-12; signoff-tile-09 |
-| Top clock slew | at most 60 ps at TT | 28.5 ps | the same check passed | signoff-tile-12 |
-| Top routing | no overflow, clean detailed route | no overflow; 0 violations after the route repair's detailed route (4 optimization passes, 30.7 minutes); signoff's routing check passes | the same | make-signoff-08, signoff-tile-12 |
-| Insertion from the tile pin, `core_clk` and `pe_clk`, with skew | 550 to 650 ps at SS, skew at most 100 ps | MISSED (three recorded attempts: tile-19, tile-22, tile-23): `core_clk` 556.5 to 669.2 ps (mean 598.5, skew 112.7); `pe_clk0` to `pe_clk7` 549.0 to 614.2 ps (skew 47.6 to 65.0); across all 120.2 ps | `core_clk` 552.3 to 689.6 ps (skew 137.3), across all 140.6 ps; at FF `core_clk` 307.3 to 393.6 ps | make-signoff-08 (`make clock-insertion`); make-signoff-03 |
-| Link windows and spread | every lane inside, spread at most 40 ps | every wire inside at SS and FF; spread receive 13.7 and 5.3 ps, transmit 24.0 and 18.6 ps (SS, FF) | receive 12.2 and 5.5, transmit 27.2 and 20.3 ps | make-signoff-08 (`make link-report`); make-signoff-03 (`doc/link_timing.rst`) |
-| Tile outline and channels | at most 123,000 um2, channels at most 12 um, M1 to M7 | die 818.154 x 147.960 um (121,054 um2), channels 10.044 um, 37,464 placed cells at the top | the same outline | signoff-tile-12 |
-| SLVT share | at most 25% | lane 3.14%, top 6.58% | top 6.53% | make-signoff-08 (`make slvt-share`) |
-| Scan chains | within one domain, as planned | lane 2 chains (`pe_clk` 4,197 flops, `ref_clk` 420); top 4 `core_clk` chains of 985 to 987 flops, 1 `rx_clk` (613), 1 `ref_clk` (499) | the same | make-signoff-08 (`make scan-shift-tile`) |
-| Scan shift simulation | every chain shifts | lane: both chains pass; top: all 22 chains of the routed tile, with the routed lanes linked in, pass (Icarus, 0 mismatches) | the same | make-signoff-08 (own checks) |
-| Four-state simulation | no control output unknown after reset | tile and lane pass, 21 outputs | the same | make-signoff-08 (own checks) |
-| Events into lane FIFOs per `core_clk` cycle | at least 3.8 | 4.000 spread over all lanes; 4.000 with lane-sorted rows | the same | signoff-tile-12, CI |
-| Lane events per `pe_clk` cycle, one neuron back to back | at least 0.98 | 1.000 | the same | signoff-tile-12, CI |
-| Receive pins to first FIFO word, uncontended | at most 16 cycles | 13 | the same | signoff-tile-12, CI |
-| Coverage, lines and branches | at least 90% | tile 99.82% and 99.81%; lane 99.55% and 99.57% | the same | signoff-tile-12; signoff-lane-14 |
-| Mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 95.0% (29 of 30 and 19 of 20); lane 90%, 100% | the same | signoff-tile-12; lane in CI |
-| Cells at the top (plan 18,000) | at most 36,000 synthesized | 32,910 synthesized; 211,118 cells over both levels | the same | signoff-tile-12 |
-| Flat timing, both netlists and SPEF | setup and hold not negative | **FAIL**: `func` `core_clk` setup -0.9 ps at SS (the path of the sign-off miss); `pe_clk` at least +4.9 ps at SS; the register read bound met by 212.3 ps; hold at least +2.6 ps; 1 unconstrained endpoint in each session, the `tx_clk` port, the source of the forwarded clock | pass, `core_clk` setup +0.1 ps | make-signoff-08 (`make flat-timing`); make-signoff-03 |
-| Top IR drop | at most 2% (the top's share) | 1.61% (11.3 mV) | VDD 1.52%, VSS 1.61% | signoff-tile-12; signoff-tile-09 |
-| Top DRC and LVS | clean | drc and lvs pass | the same | signoff-tile-12 |
+| Target | Specification | Result (make-signoff-09) | Run |
+|---|---|---|---|
+| Lane sign-off | SIGNOFF PASS | PASS (26 checks passed) | signoff-lane-16 |
+| Lane at 1.0 GHz, SS, TT and FF, both modes | setup and hold slack not negative | `func` setup +55.5 (SS), +189.6 (TT), +224.9 ps (FF); `shift` +2,854.2 ps at SS; hold +44.6 (SS), +25.9 (TT), +12.0 ps (FF) | signoff-lane-16 |
+| Lane routing, DRC, LVS, IR | clean, 1% drop | routing (0 violations), drc, lvs, grid and ir pass; IR 0.23% | signoff-lane-16 |
+| Lane outline | rectangle, aspect at most 1.5, 54% start, M1 to M5, at most 7,050 um2 | die 70.902 x 98.550 um (6,987 um2), 57.0% of the core's area in cells | signoff-lane-16 |
+| Lane cells (plan 25,000) | at most 50,000 | 25,950 synthesized, 25,240 placed | signoff-lane-16 |
+| Lane mean clock arrival behind its pins, SS | the top pads to 600 ps | `pe_clk` 276.7 ps, `ref_clk` 161.3 ps | signoff-lane-16 |
+| Top sign-off | SIGNOFF PASS | PASS in the second whole run; the first failed only on a pending row with nothing under it | signoff-tile-14; signoff-tile-13 |
+| Top at 1.0 GHz, SS, TT and FF, both modes | setup and hold slack not negative | `func` setup +5.6 (SS), +92.7 (TT), +104.0 ps (FF); `shift` +3,455.7 ps at SS; hold +14.0 (SS), +11.2 (TT), +4.6 ps (FF) | signoff-tile-13 |
+| Top slew, capacitance and fanout | within the cells' limits | no miss; worst slew 300.2 ps at SS against 320 | signoff-tile-13 |
+| Top clock slew | at most 60 ps at TT | 47.3 ps | signoff-tile-13 |
+| Top routing | no overflow, clean detailed route | 0 violations after the route repair's detailed route; 0 opens | make-signoff-09, signoff-tile-13 |
+| Insertion from the tile pin, `core_clk` and `pe_clk`, with skew | 550 to 650 ps at SS, skew at most 100 ps | **MISSED** (three recorded attempts: tile-19, tile-22, tile-23): `core_clk` 561.8 to 689.4 ps (mean 616.8, skew 127.6); `pe_clk0` to `pe_clk7` 549.0 to 624.2 ps (skew 52.0 to 75.1); across all 140.4 ps | make-signoff-09 (`make clock-insertion`) |
+| Link windows and spread | every lane inside, spread at most 40 ps | every wire inside at SS and FF; spread receive 19.5 and 10.3 ps, transmit 21.5 and 15.7 ps (SS, FF) | make-signoff-09 (`make link-report`) |
+| Tile outline and channels | at most 123,000 um2, channels at most 12 um, M1 to M7 | die 817.722 x 147.960 um (120,990 um2), 38,317 placed cells at the top | signoff-tile-13 |
+| SLVT share | at most 25% | lane 2.42%, top 7.69% | make-signoff-09 (`make slvt-share`) |
+| Scan chains | within one domain, as planned | lane 2 chains (`pe_clk` 4,197 flops, `ref_clk` 420); top 4 `core_clk` chains, 1 `rx_clk` (613), 1 `ref_clk` (499) | make-signoff-09 (`make scan-shift-tile`) |
+| Scan shift simulation | every chain shifts | all 22 chains of the routed tile with the routed lanes linked in, and both lane chains, 0 mismatches | make-signoff-09 (own checks) |
+| Four-state simulation | no control output unknown after reset | tile and lane pass, 21 outputs | make-signoff-09 (own checks) |
+| Events into lane FIFOs per `core_clk` cycle | at least 3.8 | 4.000 spread over all lanes; 4.000 with lane-sorted rows | signoff-tile-13, CI |
+| Lane events per `pe_clk` cycle, one neuron back to back | at least 0.98 | 1.000 | signoff-tile-13, CI |
+| Receive pins to first FIFO word, uncontended | at most 16 cycles | 13 | signoff-tile-13, CI |
+| Coverage, lines and branches | at least 90% | tile 99.82% and 99.81%; lane 99.55% and 99.58% | signoff-tile-13; signoff-lane-16 |
+| Mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 95.0% (29 of 30 and 19 of 20); lane 90%, 100% | signoff-tile-13; signoff-lane-16 |
+| Cells at the top (plan 18,000) | at most 36,000 synthesized | 33,441 synthesized; 212,209 cells over both levels | signoff-tile-13 |
+| Flat timing, both netlists and SPEF | setup and hold not negative | **FAIL**: `func` `pe_clk` setup -5.0 to -5.7 ps at SS in all eight lanes, each lane's last scan flop to the tile's `scan_out` port; `core_clk` +5.6 ps; hold at least +0.2 ps | make-signoff-09 (`make flat-timing`) |
+| Top IR drop | at most 2% (the top's share) | VDD 1.76%, VSS 1.61% | signoff-tile-13 |
+| Top DRC and LVS | clean | drc and lvs pass | signoff-tile-13 |
 
 ## RTL freeze
 
@@ -186,7 +176,10 @@ make-signoff-08 the same settings took 27 minutes for the lane to its
 views, 44 for the lane's whole run, 2 hours 28 minutes from the start to
 the top's GDS (route repair with its detailed route about 45 minutes), 27
 minutes for the top's whole run and about 10 more for the hand-off views:
-3 hours 8 minutes in all.
+3 hours 8 minutes in all. make-signoff-09 (11 flow threads, 10 sign-off
+jobs, beside CI and scratch runs) took 30 minutes to the lane's views, 2
+hours 50 minutes to the top's GDS, 34 minutes for the top's whole run and
+3 hours 30 minutes in all.
 
 The flow's results are judged by their inputs' content, not their dates,
 so a run stopped part way goes on from its last finished stage when it is
@@ -238,34 +231,32 @@ The project needs these tools, all installed on the build machine:
 
 ## Open items
 
-- The top's setup at SS in `make signoff` from a clean checkout:
-  make-signoff-08 misses by 0.94 ps at `g_lane[5].u_stage.discard_count[30]`,
-  whose path is SLVT throughout but for its RVT launch register, since the
-  resizer's threshold-voltage swap passes over registers. The ECO stage's
-  register swap (`flow/scripts/route_eco_swap.tcl`, commit e2c5ce2) was run
-  on make-signoff-08's database as tile-29: setup at SS +2.03 ps, hold
-  +4.0 ps at FF, the slew miss below unchanged (`runs/tile-29.rst`). No
-  clean run has yet taken it from start to end.
-- The top's slew miss at `wire14557/A` (332.7 ps at SS against 320 in
-  make-signoff-08): the route repair routes the whole tile again from its
-  guides, and net14557 came out of that with 40.1 fF of wire against 33.1
-  fF on the route stage's wires (261.7 ps). The repair's slew listing,
-  which runs before that route, cannot see it, and no threshold-voltage
-  swap meets the limit (323.9 ps with the driver at SLVT). Attempts:
-  tile-26 (design repair on the extracted wires), make-signoff-08 (misses
-  listed on the extracted wires and split halfway along their route). A fix
-  needs a buffer and a route after the repair's detailed route, or a
-  detailed route that keeps the wires it is given.
+- Flat timing (`make flat-timing`) fails in make-signoff-09: `func` setup
+  at SS in the `pe_clk` group of every lane, -5.0 to -5.7 ps, while the top's
+  sign-off, which reads the lane's timing views, passes. The worst path,
+  read in a scratch `sta` session with the check's own inputs, runs from a
+  lane's last scan flop (`u_lane1/u_fifo_read.evf_raddr[3]`, clocked 665.0
+  ps behind the tile pin) through the lane's and the top's output buffers to
+  the tile's `scan_out[2]`, 5.7 ps late against its 400 ps output delay. The
+  lane's timing view gives that arc a few ps less than the flat netlist.
+  Listed in `signoff/pending`, no attempt yet.
 - The clock insertion window and skew (`make clock-insertion`), missed
   after three recorded attempts (tile-19, tile-22, tile-23): in
-  make-signoff-08 `core_clk` reaches its sinks 556.5 to 669.2 ps from the
-  tile pin at SS, mean 598.5, skew 112.7 ps (at most 100), the latest at
-  `u_evf2.u_ram/wclk`; the FIFO macros' read clocks of lanes 6 and 7 come
-  at 550.0 and 549.0 ps; 120.2 ps across all clocks. In make-signoff-03
-  (released) it was 552.3 to 689.6 ps with 137.3 ps of skew. signoff's own
-  clock checks pass.
-- The released top (make-signoff-03) meets setup at SS by 0.07 ps, and the
-  committed flow does not make it again (see the status above).
+  make-signoff-09 `core_clk` reaches its sinks 561.8 to 689.4 ps from the
+  tile pin at SS, mean 616.8, skew 127.6 ps (at most 100), the latest at
+  `u_evf2.u_ram/wclk`; `pe_clk7` reaches `u_evf7.u_ram/rclk` at 549.0 ps;
+  140.4 ps across all clocks. signoff's own clock checks pass.
+- The route repair routes the whole tile again from its guides, so a long
+  net can come out of it over the slew limit after the repair's listing
+  (make-signoff-08: `wire14557/A` at 332.7 ps). make-signoff-09 has no such
+  miss. The slew pass of commit 9776f5e (`ROUTE_SLEW_PASS = 1`) buffers
+  such nets and routes them in the repair's own session, the way
+  slew-pass-01 showed to work on the lane; no top has been routed with it.
+- Design review finding 22 gives 21 to 23 cycles at PL3 for the lone
+  event's wait behind the lane's previous word, measured before the lane
+  freed FIFO words at their last event (commit fb86dfe); the interface now
+  gives 10 to 13 cycles for the round trip from a scratch simulation, and
+  the finding's figure was not measured again.
 - The route repair's new messages reuse two message numbers of
   `route_repair_run.tcl`: FLW 986 (a split left as it is, against "nothing
   routed again") and FLW 987 (the one-driver check's error, against "written
@@ -286,6 +277,16 @@ The project needs these tools, all installed on the build machine:
   latest rising `core_clk` edge (tile-bench-02). Lane mutant 24 (the
   parameter copy repeating) shows only as the time a written parameter takes
   to reach `pe_clk`, which the interface does not bound.
+- Weaknesses of the bench's new checks, read from their runs: in the
+  mid-burst link resets of `+test=reset_rx` the old RTL failed 12 of 50
+  resets; the periodic-tick windows of `+test=reset_core` are placed from
+  a measured marker latency (two `ref_clk` cycles) and fail loudly if it
+  changes; the register driver accepts a `TICK_NOW` acknowledge from the
+  second `ref_clk` edge after the release, one edge earlier than the RTL
+  can give it; in `+test=reset_ref` `LANE_UPDATES` is read before the stale
+  snapshot would load, so only `LANE_EVENTS` and the spikes catch that
+  fault; the router model drops a credit that is high at the assertion of
+  `rst_rx_n`, which integration notes 4.2 now describe.
 - Design review: finding 28 (the spine's window, the clock insertion miss
   above) stays open, and 22 (the 16-cycle bound holds only with the lane
   FIFO empty) is accepted. Findings 20 and 29 are closed on signoff-tile-09,
