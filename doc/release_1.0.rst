@@ -10,31 +10,32 @@ Release 1.0 hands off the tile ``npe_tile`` and its hardened lane
 or writes every view below into ``build/handoff`` from the final databases,
 lists each file with its size, md5 and source in
 ``build/handoff/MANIFEST.txt``, and reads every view back. The views of this
-release come from the routed lane and the routed top of make-signoff-03,
-whose whole sign-off runs pass (signoff-lane-09, signoff-tile-09); ``make
-handoff LANE_RUN=make-signoff-03 TILE_RUN=make-signoff-03`` wrote them and
-its read-back gave ``handoff_check: PASS``.
+release come from the routed lane and the routed top of make-signoff-09, one
+``make signoff`` from a clean clone of commit eacabf3. ``make handoff
+LANE_RUN=make-signoff-09 TILE_RUN=make-signoff-09`` wrote them, and its
+read-back gave ``handoff_check: PASS``.
 
 .. table:: Hand-off items
 
    ==================================  ==========================================  =============================
    Item                                Made by                                     Source
    ==================================  ==========================================  =============================
-   Lane abstract (LEF)                 ``make lane-abstract``                      make-signoff-03
-   Lane Liberty at SS, TT and FF       ``make lane-abstract``, one corner a        make-signoff-03
+   Lane abstract (LEF)                 ``make lane-abstract``                      make-signoff-09
+   Lane Liberty at SS, TT and FF       ``make lane-abstract``, one corner a        make-signoff-09
                                        session
-   Lane GDS                            ``make lane-final``                         make-signoff-03
-   Top GDS, lanes merged in            ``make tile-final``                         make-signoff-03
-   Gate netlists of both levels        ``make lane-final``, ``make tile-final``    make-signoff-03
-   SPEF of both levels, SS, TT, FF     sign-off extraction                         signoff-lane-09,
-                                                                                   signoff-tile-09
-   SDC of both levels, ``func`` and    ``make handoff``, from the project's        make-signoff-03
+   Lane GDS                            ``make lane-final``                         make-signoff-09
+   Top GDS, lanes merged in            ``make tile-final``                         make-signoff-09
+   Gate netlists of both levels        ``make lane-final``, ``make tile-final``    make-signoff-09
+   SPEF of both levels, SS, TT, FF     sign-off extraction                         signoff-lane-16,
+                                                                                   signoff-tile-13
+   SDC of both levels, ``func`` and    ``make handoff``, from the project's        make-signoff-09
    ``shift``, one standalone file      constraints resolved on the routed
    each                                database
-   Pin maps of both levels             ``make handoff``                            make-signoff-03
-   Link timing sheet                   ``make link-sheet``                         make-signoff-03
-   Integration notes                   from the runs named in them                 make-signoff-03,
-                                                                                   signoff-tile-09
+   Pin maps of both levels             ``make handoff``                            make-signoff-09
+   Link timing sheet                   ``make link-sheet``                         make-signoff-09
+   Integration notes                   from the runs named in them                 make-signoff-09,
+                                                                                   signoff-lane-16,
+                                                                                   signoff-tile-13
    ==================================  ==========================================  =============================
 
 The link timing sheet is *Kakisa-NPE tile: link timing sheet*, and the
@@ -47,61 +48,75 @@ estimate.
 2. Sign-off state
 =================
 
-Both levels give SIGNOFF PASS in the whole runs of ``make signoff`` run
-make-signoff-03: the lane with 26 checks passed (signoff-lane-09) and the
-top with 28 (signoff-tile-09), drc, lvs and routing among them, in the
-``func`` and ``shift`` modes at SS, TT and FF. The lane also passes a
-release run on the same database (signoff-lane-10, 27 checks), and so
-does the top (signoff-tile-11, 29 checks, ``record`` among them).
+Release 1.0 is not signed off as a whole. Two of the project's own checks
+fail on make-signoff-09 (flat timing and clock insertion, below), and the
+verdict of the top's second whole sign-off run is not yet available.
 
-.. table:: Worst slack of the top (signoff-tile-09)
+The lane gives SIGNOFF PASS with 26 checks passed in signoff-lane-16, a
+whole sign-off run of make-signoff-09's lane database with the bench and
+sign-off configuration of commit 668dbc5, which changes no RTL, constraint
+or flow. The lane's first whole run, signoff-lane-15, failed on the earlier
+bench and on one crossing that was not listed. The lane's worst slack is
++55.5 ps of setup at SS and +12.0 ps of hold at FF.
+
+The top's sign-off verdict is that of signoff-tile-14, a second whole run
+of the top's database after the top's slew row was removed from
+``signoff/pending``. Its result was not available when this document was
+written. The figures below are those of the first whole run,
+signoff-tile-13, which gave SIGNOFF FAIL on the electrical check alone,
+because ``signoff/pending`` still held a slew row while nothing failed under
+it. Every slew and capacitance item of that check passes, and so do its 27
+other checks that apply, setup, hold, drc, lvs and routing among them, in
+the ``func`` and ``shift`` modes at SS, TT and FF.
+
+.. table:: Worst slack of the top (signoff-tile-13)
 
    =========  ============  ============  ============
    Mode       Corner        Setup (ps)    Hold (ps)
    =========  ============  ============  ============
-   ``func``   SS            +0.07         +10.7
-   ``func``   TT            +172.3        +1.4
-   ``func``   FF            +175.3        +1.6
-   ``shift``  SS            +3,764.2      +10.7
-   ``shift``  TT            +4,045.3      +1.4
-   ``shift``  FF            +4,195.5      +1.6
+   ``func``   SS            +5.6          +14.0
+   ``func``   TT            +92.7         +11.2
+   ``func``   FF            +104.0        +4.6
+   ``shift``  SS            +3,455.7      +14.0
+   ``shift``  TT            +3,785.6      +11.2
+   ``shift``  FF            +3,961.4      +4.6
    =========  ============  ============  ============
 
-The lane's worst slack is +23.5 ps of setup at SS and +11.8 ps of hold at FF
-(signoff-lane-09). make-signoff-03 resumed the build folder of
-make-signoff-02, a clean clone, at the top's route repair; the top's stages
-before it are make-signoff-02's (run record make-signoff-03).
+The project's own checks on these databases are given below.
 
-The project's own checks on these databases: four-state simulation, scan
-shift at both levels (all 22 chains of the top, 0 mismatches), SLVT share (lane 3.14%, top 6.53%), the link report
-(every wire inside its window, spread at most 27.2 ps) and flat timing
-(``core_clk`` setup +0.1 ps at SS, hold at least +1.6 ps) pass. The clock
-insertion check fails: ``core_clk`` reaches its sinks 552.3 to 689.6 ps after
-the tile pin at SS, with 137.3 ps of skew against 100, and ``pe_clk7``'s
-earliest sink comes at 549.0 ps, 1 ps before the window.
+.. table:: Own checks on make-signoff-09
+
+   ===============  ======  ====================================================
+   Check            Result  Figures
+   ===============  ======  ====================================================
+   Four-state       pass    21 outputs
+   simulation
+   Scan shift       pass    all 22 chains of the top and both lane chains,
+                            0 mismatches
+   SLVT share       pass    lane 2.42%, top 7.69%
+   Link report      pass    every wire inside its window, spread at most
+                            21.5 ps
+   Flat timing      fail    ``pe_clk`` setup -5.0 to -5.7 ps at SS in ``func``
+                            in all eight lanes, cause not yet investigated
+   Clock insertion  fail    ``core_clk`` 561.8 to 689.4 ps from the tile pin at
+                            SS, skew 127.6 ps against 100, ``pe_clk7``'s
+                            earliest sink at 549.0 ps, 140.4 ps across all
+                            clocks
+   ===============  ======  ====================================================
 
 3. Open items
 =============
 
 The items below stay open for 1.0.
 
-* The committed flow does not make the released top again. make-signoff-04,
-  from a clean clone, made the lane byte-identical but placed the top
-  differently, because the link strip was ordered by object handle, and
-  its global route overflowed. Commit a7116f4 fixes the order and the
-  global route's iteration limit. From it, make-signoff-05 gave the top
-  SIGNOFF FAIL (setup -33.9 ps at SS, one slew pin, clock slew at TT), and
-  make-signoff-08, one ``make signoff`` from a clean clone of commit
-  7c658f8 from start to end, gave the lane SIGNOFF PASS (signoff-lane-14)
-  and the top SIGNOFF FAIL by two items (signoff-tile-12): setup at SS
-  -0.94 ps at one endpoint of 12,244, and ``wire14557/A`` at 332.7 ps
-  against a slew limit of 320 ps. Its other 26 checks that apply pass, drc, lvs and
-  routing among them (run record make-signoff-08).
-* Setup at SS on the released top meets by 0.07 ps: any change to its
-  placement or routing has to be judged again.
-* The clock insertion window and skew of ``core_clk`` (552.3 to 689.6 ps,
-  skew 137.3 ps) and the earliest ``pe_clk7`` sink (549.0 ps), missed after
+* Flat timing fails on make-signoff-09: ``pe_clk`` setup misses by 5.0 to
+  5.7 ps at SS in ``func`` in every lane, with the lane netlists linked into
+  the top. The cause has not been investigated.
+* The clock insertion window and skew of ``core_clk`` (561.8 to 689.4 ps,
+  skew 127.6 ps) and the earliest ``pe_clk7`` sink (549.0 ps), missed after
   three recorded attempts.
+* Setup at SS on the released top meets by 5.6 ps, so any change to its
+  placement or routing has to be judged again.
 * Finding 28 of *Kakisa-NPE tile: design review* (the same window) and
   finding 22 (accepted); W1 is measured and accepted and W3 is listed in the
   link timing sheet. W2, W4 to W7 and findings 20 and 29 are closed.
