@@ -16,10 +16,11 @@ receives. Every figure names the run it comes from.
 The figures come from the final databases of make-signoff-09, one ``make
 signoff`` from a clean clone of commit eacabf3, which made the lane and the
 top from the RTL to the GDS. The sign-off runs of these databases are
-signoff-lane-16 and signoff-tile-13, with signoff-tile-14 as the top's
-second whole run, and ``make handoff`` wrote the hand-off views from them in
-make-signoff-09. The figures marked make-signoff-03 or signoff-tile-09 were
-not measured again on make-signoff-09 and belong to the earlier databases.
+signoff-lane-16 and signoff-tile-13, and ``make handoff`` wrote the
+hand-off views from them in make-signoff-09. The top's verdict is that of
+its second whole run, signoff-tile-14, which gives SIGNOFF PASS. The
+figures marked make-signoff-03 or signoff-tile-09 were not measured again
+on make-signoff-09 and belong to the earlier databases.
 The halos and blockages inside the tile, read from make-signoff-09's final
 DEF, are still those of tile-15 with lane-04.
 
