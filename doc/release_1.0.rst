@@ -48,9 +48,8 @@ estimate.
 2. Sign-off state
 =================
 
-Release 1.0 is not signed off as a whole. Two of the project's own checks
-fail on make-signoff-09 (flat timing and clock insertion, below), and the
-verdict of the top's second whole sign-off run is not yet available.
+Release 1.0 is not signed off as a whole, because two of the project's own
+checks fail on make-signoff-09 (flat timing and clock insertion, below).
 
 The lane gives SIGNOFF PASS with 26 checks passed in signoff-lane-16, a
 whole sign-off run of make-signoff-09's lane database with the bench and
@@ -59,17 +58,15 @@ or flow. The lane's first whole run, signoff-lane-15, failed on the earlier
 bench and on one crossing that was not listed. The lane's worst slack is
 +55.5 ps of setup at SS and +12.0 ps of hold at FF.
 
-The top's sign-off verdict is that of signoff-tile-14, a second whole run
-of the top's database after the top's slew row was removed from
-``signoff/pending``. Its result was not available when this document was
-written. The figures below are those of the first whole run,
-signoff-tile-13, which gave SIGNOFF FAIL on the electrical check alone,
-because ``signoff/pending`` still held a slew row while nothing failed under
-it. Every slew and capacitance item of that check passes, and so do its 27
-other checks that apply, setup, hold, drc, lvs and routing among them, in
-the ``func`` and ``shift`` modes at SS, TT and FF.
+The top gives SIGNOFF PASS with 28 checks passed in signoff-tile-14, a
+second whole run of the top's database after the top's slew row was removed
+from ``signoff/pending``. Setup, hold, slew, drc, lvs and routing are among
+them, in the ``func`` and ``shift`` modes at SS, TT and FF. The first whole
+run, signoff-tile-13, gave SIGNOFF FAIL on the electrical check alone,
+because ``signoff/pending`` still held that row while nothing failed under
+it. Both runs give the same slack and IR figures.
 
-.. table:: Worst slack of the top (signoff-tile-13)
+.. table:: Worst slack of the top (signoff-tile-14)
 
    =========  ============  ============  ============
    Mode       Corner        Setup (ps)    Hold (ps)
