@@ -27,7 +27,9 @@ DEF, are still those of tile-15 with lane-04.
 make-signoff-09 is not signed off as a whole, because the project's own
 clock insertion check (section 3.2) and flat timing check fail on it. Flat
 timing gives ``pe_clk`` setup slacks of -5.0 to -5.7 ps at SS in ``func``
-in all eight lanes, and its cause has not yet been investigated.
+in all eight lanes, on the paths from each lane's last scan flop through
+the output buffers to the tile's ``scan_out`` ports, against their 400 ps
+output delay.
 
 The SRAM macros are the platform's fake SRAMs. They have a typical timing
 view only and no layout, so every figure that rests on a macro is marked as

@@ -94,7 +94,8 @@ The project's own checks on these databases are given below.
    Link report      pass    every wire inside its window, spread at most
                             21.5 ps
    Flat timing      fail    ``pe_clk`` setup -5.0 to -5.7 ps at SS in ``func``
-                            in all eight lanes, cause not yet investigated
+                            in all eight lanes, from each lane's last scan
+                            flop to the tile's ``scan_out`` ports
    Clock insertion  fail    ``core_clk`` 561.8 to 689.4 ps from the tile pin at
                             SS, skew 127.6 ps against 100, ``pe_clk7``'s
                             earliest sink at 549.0 ps, 140.4 ps across all

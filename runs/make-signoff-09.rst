@@ -133,6 +133,9 @@ Lane outline 70.902 x 98.550 um (6,987 um2), 25,950 cells synthesized,
 4. Second top run
 =================
 
-signoff-tile-14 reads the same databases with ``signoff/pending`` holding
-only the clock insertion row. Its verdict is given in the README status,
-with the commit that records it.
+signoff-tile-14 (6 jobs, 19:26 to 20:17) read the same databases with
+``signoff/pending`` holding only the clock insertion row. It gives SIGNOFF
+PASS, 28 checks passed and 6 not applicable, with the slack, slew, IR and
+size figures of signoff-tile-13. Of the requirements' sign-off, both levels
+now pass signoff, but not in one run of ``make signoff``, and two own
+checks (clock insertion, flat timing) fail, so the design is not signed off.

@@ -80,3 +80,4 @@ signoff-lane-15,npe_lane,"whole sign-off: FAIL (bench, gatesim, coverage, mutant
 signoff-lane-16,npe_lane,whole sign-off: PASS (26 checks),all,55.5,,12.0,,0,6987,25950,"make-signoff-09's lane, clone fast-forwarded to 668dbc5 (bench, sign-off configuration); --record"
 signoff-tile-13,npe_tile,"whole sign-off: FAIL only on electrical: the pending slew row with nothing failing under it",all,5.6,,4.6,,0,120990,33441,"make-signoff-09's top, inside make signoff, bench of 668dbc5; --record; drc, lvs, routing, IR 1.76%, clock slew 47.3 ps at TT pass"
 make-signoff-09,all,"GDS of both levels; lane PASS (signoff-lane-16), top's first run FAIL on a stale pending row only",core_clk,5.6,,4.6,0,0,120990,33441,"clean clone of eacabf3, fast-forwarded to 668dbc5 before the sign-off runs; own checks: clock insertion (core_clk 561.8 to 689.4 ps, skew 127.6) and flat timing (pe_clk -5.7 ps) fail, the rest pass; handoff_check PASS"
+signoff-tile-14,npe_tile,whole sign-off: PASS (28 checks),all,5.6,,4.6,,0,120990,33441,"make-signoff-09's top again by hand, signoff/pending without the stale slew row; --record"

@@ -293,9 +293,9 @@ The project needs these tools, all installed on the build machine:
   20 without margin. Of the weaknesses, W1 is measured and accepted, W3 is
   listed in the link timing sheet, and W2, W4, W5, W6 and W7 are closed by
   a test, a run or a fix, each named in the review's table.
-- The integration notes, the hand-off views and the link timing sheet give
-  the figures of make-signoff-03's databases (signoff-tile-09,
-  signoff-lane-09), the released ones, with the clock insertion at FF made
-  on them after the run. make-signoff-08 wrote and read back its own
-  hand-off views (`handoff_check: PASS`), but its top is not signed off, so
-  the documents were not moved to it.
+- The link timing sheet's header names commit 8d0fbd2, the checkout that
+  ran its generator, while its tables come from make-signoff-09 (layout of
+  eacabf3, link report on the clone at 668dbc5); the generator stamps its
+  own checkout's commit. The integration notes keep make-signoff-03's FF
+  clock insertion rows and macro power split, marked as not measured
+  again.
