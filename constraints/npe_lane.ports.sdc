@@ -92,18 +92,23 @@ set_output_delay {*}$register_clock -min 0              $power_outputs
 
 # Chain 0 is on pe_clk and chain 1 on ref_clk. Of each functional period the
 # lane keeps half, the top 10% for the hop to its south pins and the tile's
-# outside 40%, in both modes.
+# outside 40%, in both modes. A lane's pe_clk reaches no register of the top,
+# so the top counts its chain ports from the clock at the lane's pin. The
+# lane's outputs count from the same pin, so that the lane's share holds its
+# own clock insertion and the top keeps its 10% behind it. Its inputs count
+# from the mean arrival at its registers, as the top repairs their hold
+# against the lane's timing view.
 set pe_outside  500
 set ref_outside 5000
 
 set_input_delay  {*}$lane_clock     -max $pe_outside  [get_ports {scan_in[0]}]
 set_input_delay  {*}$lane_clock     -min 0            [get_ports {scan_in[0]}]
-set_output_delay {*}$lane_clock     -max $pe_outside  [get_ports {scan_out[0]}]
-set_output_delay {*}$lane_clock     -min 0            [get_ports {scan_out[0]}]
+set_output_delay -clock pe_clk      -max $pe_outside  [get_ports {scan_out[0]}]
+set_output_delay -clock pe_clk      -min 0            [get_ports {scan_out[0]}]
 set_input_delay  {*}$register_clock -max $ref_outside [get_ports {scan_in[1]}]
 set_input_delay  {*}$register_clock -min 0            [get_ports {scan_in[1]}]
-set_output_delay {*}$register_clock -max $ref_outside [get_ports {scan_out[1]}]
-set_output_delay {*}$register_clock -min 0            [get_ports {scan_out[1]}]
+set_output_delay -clock ref_clk     -max $ref_outside [get_ports {scan_out[1]}]
+set_output_delay -clock ref_clk     -min 0            [get_ports {scan_out[1]}]
 
 # ------------------------------------------------------------------------------
 # Asynchronous inputs

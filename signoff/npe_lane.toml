@@ -44,11 +44,16 @@ input_ns = [0.096, 0.65]
 name      = ["evf_ren", "evf_raddr*"]
 output_ns = [0.0, 0.65]
 
-# lane chains: half the functional period inside the lane
+# lane chains: half the functional period inside the lane; the outputs
+# count from the clock pin, as the top counts its lane chain ports from it
 [[timing.port]]
 name      = "scan_*"
 input_ns  = [0.0, 0.5]
+
+[[timing.port]]
+name      = "scan_out*"
 output_ns = [0.0, 0.5]
+against   = "pin"
 
 # register port and tick: 4.0 ns inside the lane, 6.0 ns for the top
 [[timing.port]]
