@@ -649,10 +649,10 @@ cannot stop a ``pe_clk`` or move a rail.
 The flow replaces the flops by scan flops before the floorplan and stitches
 the chains after global placement, by location. Each clock domain's flops are
 cut into strips along the block's long side, one strip a chain, and each
-strip is walked as a serpentine of bins about three flop pitches wide. At the
-top, where the scan pins stand together on the north edge, a chain goes out
-over one half of its strip and comes back over the other, so that it begins
-and ends near its pins. A synchronizer's first stage is never the last flop of
+strip is walked as a serpentine of bins about three flop pitches wide. The
+scan pins of each level stand together on one edge, the lane's on its south
+edge and the top's on its north edge, so a chain goes out over one half of
+its strip and comes back over the other, and begins and ends near its pins. A synchronizer's first stage is never the last flop of
 a chain. The output port of each chain is driven by a buffer beside its last
 flop. The ASAP7 scan flop has only an inverted output, so a chain of odd
 length inverts its data.

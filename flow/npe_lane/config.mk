@@ -67,6 +67,11 @@ export TNS_END_PERCENT        = 20
 # One pe_clk chain and one ref_clk chain
 export SCAN_CHAINS            = pe_clk:0 ref_clk:1
 
+# The lane's scan pins stand together on its south edge, so each chain turns
+# back to end near its output pin, and the port buffer beside the last flop
+# drives a short wire
+export SCAN_RETURN            = 1
+
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_FLOW)/npe_lane/global_place.tcl
 export POST_RESIZE_TCL        = $(PROJECT_FLOW)/scripts/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_FLOW)/scripts/place_report.tcl
