@@ -97,15 +97,15 @@ signoff:
 	$(MAKE) lane-final lane-abstract
 	echo "$$(date -u +%FT%TZ) lane views" >> build/signoff/stages.log
 	( $(SIGNOFF) run signoff/npe_lane.toml -j $(LANE_SIGNOFF_JOBS) --record --out build/signoff/npe_lane \
-	    > build/signoff/npe_lane.log 2>&1; \
-	  echo "$$(date -u +%FT%TZ) lane sign-off exit $$?" >> build/signoff/stages.log ) & \
+	    > build/signoff/npe_lane.log 2>&1; status=$$?; \
+	  echo "$$(date -u +%FT%TZ) lane sign-off exit $$status" >> build/signoff/stages.log ) & \
 	$(MAKE) tile-final; status=$$?; \
 	echo "$$(date -u +%FT%TZ) tile GDS exit $$status" >> build/signoff/stages.log; \
 	wait; test $$status -eq 0
-	( $(MAKE) --no-print-directory own-checks > build/signoff/own-checks.log 2>&1; \
-	  echo "$$(date -u +%FT%TZ) own checks exit $$?" >> build/signoff/stages.log ) & \
-	$(SIGNOFF) run signoff/npe_tile.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/npe_tile; \
-	echo "$$(date -u +%FT%TZ) tile sign-off exit $$?" >> build/signoff/stages.log; \
+	( $(MAKE) --no-print-directory own-checks > build/signoff/own-checks.log 2>&1; status=$$?; \
+	  echo "$$(date -u +%FT%TZ) own checks exit $$status" >> build/signoff/stages.log ) & \
+	$(SIGNOFF) run signoff/npe_tile.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/npe_tile; status=$$?; \
+	echo "$$(date -u +%FT%TZ) tile sign-off exit $$status" >> build/signoff/stages.log; \
 	wait; cat build/signoff/own-checks.log
 	-$(MAKE) handoff LANE_RUN=$(SIGNOFF_RUN) TILE_RUN=$(SIGNOFF_RUN)
 	bash scripts/signoff_summary.sh
