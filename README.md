@@ -13,84 +13,77 @@ The top (`npe_tile`) holds all 13 SRAM macros.
 
 ![Routed tile](doc/layout_tile.png)
 
-The picture is the routed tile of make-signoff-09, drawn from its database by
+The picture is the routed tile of make-signoff-10, drawn from its database by
 `scripts/layout_picture.py` (the recipe of `make picture`): the eight lanes in
 green along the south edge, their FIFO macros north of them and the table and
 bank macros at the west end in dark blue, the top's flops in red and its
 other cells in grey. Wires are not drawn.
 
 **Version 1.0.** Status of this checkout, with the figures of
-make-signoff-09 (`runs/make-signoff-09.rst`): one `make signoff` from a clean
-clone of commit eacabf3, the RTL with its four repairs, 2026-12-24 15:59 to
-19:29 UTC. The clone was fast-forwarded to commit 668dbc5 (bench, sign-off
-configuration and documents only) before the top's sign-off, and both
-levels' whole sign-off runs below read that bench. The flow scripts that
-made the layout are those of eacabf3; commit 9776f5e adds a slew pass to the
-route repair that is off by default, so the committed flow is expected to
-make the same databases (not run).
+make-signoff-10 (`runs/make-signoff-10.rst`): one `make signoff` from a clean
+clone of commit c6b04b5, 2026-12-24 21:34 UTC to 2026-12-25 01:15 UTC. Both
+levels were built and signed off inside that one run. Later commits change
+the README, documents, records, `signoff/pending` and the status lines that
+`make signoff` writes to `build/signoff/stages.log`, and nothing that the
+layout or the sign-off reads.
 
-- **Lane: SIGNOFF PASS** (signoff-lane-16, 26 checks passed), setup +55.5
-  ps at SS and hold +12.0 ps at FF in both modes. Its first whole run in
-  make signoff (signoff-lane-15) failed on the old bench and on two crossings
-  that the repair made and the configuration had not listed yet.
-- **Top: SIGNOFF PASS** in signoff-tile-14, the second whole run on the
-  same databases. The first, inside make signoff (signoff-tile-13), failed
-  only because `signoff/pending` still held the slew row of make-signoff-08
-  with nothing failing under it. Setup +5.6 ps at SS, hold +4.6 ps at FF;
-  no slew, capacitance or routing miss; drc, lvs and IR (1.76%) pass.
-- **Not signed off as a whole.** Two own checks fail: clock insertion
-  (`core_clk` 561.8 to 689.4 ps from the tile pin, skew 127.6 ps; listed
-  in `signoff/pending` after three recorded attempts) and flat timing
-  (`pe_clk` setup -5.0 to -5.7 ps at SS in every lane, on the paths from
-  each lane's last scan flop to the tile's scan output ports; listed in
-  `signoff/pending`).
+- **Lane: SIGNOFF PASS** (signoff-lane-17, 26 checks passed), setup +41.7
+  ps at SS and hold +11.4 ps at FF in both modes.
+- **Top: SIGNOFF FAIL** (signoff-tile-15) on one check, `electrical`: one
+  pin over the capacitance limit at TT and FF in both modes (`_37386_/Y`,
+  24.46 fF at FF against 23.04), listed in `signoff/pending`. The other 27
+  checks pass: setup +0.3 ps at SS and hold +3.0 ps at FF, no slew or
+  routing miss, drc, lvs and IR (1.61%).
+- **Not signed off as a whole.** Besides the top's capacitance miss, the own
+  clock insertion check fails (`core_clk` 571.5 to 689.6 ps from the tile
+  pin, skew 118.2 ps; listed in `signoff/pending` after three recorded
+  attempts). Flat timing now passes (`pe_clk` +51.4 ps at SS).
 - The release's views, the integration notes and the link timing sheet
-  give make-signoff-09's figures. Earlier releases of the layout
+  give make-signoff-10's figures. Earlier releases of the layout
   (make-signoff-03) are of the RTL before its four repairs.
 
-Open: flat timing, the clock insertion window, and the items listed at the
-end of this file and in `signoff/pending`.
+Open: the top's capacitance pin, the clock insertion window, and the items
+listed at the end of this file and in `signoff/pending`.
 
 ## Targets and results
 
-The figures below come from make-signoff-09 (commit eacabf3, its bench
-and sign-off configuration those of 668dbc5) and its sign-off runs
-signoff-lane-16 and signoff-tile-14, unless the last column names another
-run. Run records are in `runs/`, with the table `runs/runs.csv` and
-signoff's recorded figures in `runs/signoff.csv`. Timing is at the slow and
-fast corners with extracted parasitics unless a row says otherwise. SRAM
-timing rests on the platform's typical-only views, derated by 10%, and is
-an estimate.
+The figures below come from make-signoff-10 (commit c6b04b5) and its
+sign-off runs signoff-lane-17 and signoff-tile-15, unless the last column
+names another run. Run records are in `runs/`, with the table
+`runs/runs.csv` and signoff's recorded figures in `runs/signoff.csv`.
+Timing is at the slow and fast corners with extracted parasitics unless a
+row says otherwise. SRAM timing rests on the platform's typical-only views,
+derated by 10%, and is an estimate.
 
-| Target | Specification | Result (make-signoff-09) | Run |
+| Target | Specification | Result (make-signoff-10) | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS (26 checks passed) | signoff-lane-16 |
-| Lane at 1.0 GHz, SS, TT and FF, both modes | setup and hold slack not negative | `func` setup +55.5 (SS), +189.6 (TT), +224.9 ps (FF); `shift` +2,854.2 ps at SS; hold +44.6 (SS), +25.9 (TT), +12.0 ps (FF) | signoff-lane-16 |
-| Lane routing, DRC, LVS, IR | clean, 1% drop | routing (0 violations), drc, lvs, grid and ir pass; IR 0.23% | signoff-lane-16 |
-| Lane outline | rectangle, aspect at most 1.5, 54% start, M1 to M5, at most 7,050 um2 | die 70.902 x 98.550 um (6,987 um2), 57.0% of the core's area in cells | signoff-lane-16 |
-| Lane cells (plan 25,000) | at most 50,000 | 25,950 synthesized, 25,240 placed | signoff-lane-16 |
-| Lane mean clock arrival behind its pins, SS | the top pads to 600 ps | `pe_clk` 276.7 ps, `ref_clk` 161.3 ps | signoff-lane-16 |
-| Top sign-off | SIGNOFF PASS | PASS in the second whole run; the first failed only on a pending row with nothing under it | signoff-tile-14; signoff-tile-13 |
-| Top at 1.0 GHz, SS, TT and FF, both modes | setup and hold slack not negative | `func` setup +5.6 (SS), +92.7 (TT), +104.0 ps (FF); `shift` +3,455.7 ps at SS; hold +14.0 (SS), +11.2 (TT), +4.6 ps (FF) | signoff-tile-13 |
-| Top slew, capacitance and fanout | within the cells' limits | no miss; worst slew 300.2 ps at SS against 320 | signoff-tile-13 |
-| Top clock slew | at most 60 ps at TT | 47.3 ps | signoff-tile-13 |
-| Top routing | no overflow, clean detailed route | 0 violations after the route repair's detailed route; 0 opens | make-signoff-09, signoff-tile-13 |
-| Insertion from the tile pin, `core_clk` and `pe_clk`, with skew | 550 to 650 ps at SS, skew at most 100 ps | **MISSED** (three recorded attempts: tile-19, tile-22, tile-23): `core_clk` 561.8 to 689.4 ps (mean 616.8, skew 127.6); `pe_clk0` to `pe_clk7` 549.0 to 624.2 ps (skew 52.0 to 75.1); across all 140.4 ps | make-signoff-09 (`make clock-insertion`) |
-| Link windows and spread | every lane inside, spread at most 40 ps | every wire inside at SS and FF; spread receive 19.5 and 10.3 ps, transmit 21.5 and 15.7 ps (SS, FF) | make-signoff-09 (`make link-report`) |
-| Tile outline and channels | at most 123,000 um2, channels at most 12 um, M1 to M7 | die 817.722 x 147.960 um (120,990 um2), 38,317 placed cells at the top | signoff-tile-13 |
-| SLVT share | at most 25% | lane 2.42%, top 7.69% | make-signoff-09 (`make slvt-share`) |
-| Scan chains | within one domain, as planned | lane 2 chains (`pe_clk` 4,197 flops, `ref_clk` 420); top 4 `core_clk` chains, 1 `rx_clk` (613), 1 `ref_clk` (499) | make-signoff-09 (`make scan-shift-tile`) |
-| Scan shift simulation | every chain shifts | all 22 chains of the routed tile with the routed lanes linked in, and both lane chains, 0 mismatches | make-signoff-09 (own checks) |
-| Four-state simulation | no control output unknown after reset | tile and lane pass, 21 outputs | make-signoff-09 (own checks) |
-| Events into lane FIFOs per `core_clk` cycle | at least 3.8 | 4.000 spread over all lanes; 4.000 with lane-sorted rows | signoff-tile-13, CI |
-| Lane events per `pe_clk` cycle, one neuron back to back | at least 0.98 | 1.000 | signoff-tile-13, CI |
-| Receive pins to first FIFO word, uncontended | at most 16 cycles | 13 | signoff-tile-13, CI |
-| Coverage, lines and branches | at least 90% | tile 99.82% and 99.81%; lane 99.55% and 99.58% | signoff-tile-13; signoff-lane-16 |
-| Mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 95.0% (29 of 30 and 19 of 20); lane 90%, 100% | signoff-tile-13; signoff-lane-16 |
-| Cells at the top (plan 18,000) | at most 36,000 synthesized | 33,441 synthesized; 212,209 cells over both levels | signoff-tile-13 |
-| Flat timing, both netlists and SPEF | setup and hold not negative | **FAIL**: `func` `pe_clk` setup -5.0 to -5.7 ps at SS in all eight lanes, each lane's last scan flop to the tile's `scan_out` port; `core_clk` +5.6 ps; hold at least +0.2 ps | make-signoff-09 (`make flat-timing`) |
-| Top IR drop | at most 2% (the top's share) | VDD 1.76%, VSS 1.61% | signoff-tile-13 |
-| Top DRC and LVS | clean | drc and lvs pass | signoff-tile-13 |
+| Lane sign-off | SIGNOFF PASS | PASS (26 checks passed) | signoff-lane-17 |
+| Lane at 1.0 GHz, SS, TT and FF, both modes | setup and hold slack not negative | `func` setup +41.7 (SS), +169.1 (TT), +233.5 ps (FF); `shift` +2,854.0 ps at SS; hold +44.6 (SS), +24.7 (TT), +11.4 ps (FF) | signoff-lane-17 |
+| Lane routing, DRC, LVS, IR | clean, 1% drop | routing (0 violations), drc, lvs, grid and ir pass; IR 0.24% | signoff-lane-17 |
+| Lane outline | rectangle, aspect at most 1.5, 54% start, M1 to M5, at most 7,050 um2 | die 70.902 x 98.550 um (6,987 um2), 57.1% of the core's area in cells | signoff-lane-17 |
+| Lane cells (plan 25,000) | at most 50,000 | 25,950 synthesized, 25,263 placed besides taps | signoff-lane-17 |
+| Lane mean clock arrival behind its pins, SS | the top pads to 600 ps | `pe_clk` 273.2 ps, `ref_clk` 160.3 ps | signoff-lane-17 |
+| Top sign-off | SIGNOFF PASS | **FAIL** on `electrical` only: `_37386_/Y` at 23.52 fF (TT) and 24.46 fF (FF) against 23.04, in both modes; 27 checks pass | signoff-tile-15 |
+| Top at 1.0 GHz, SS, TT and FF, both modes | setup and hold slack not negative | `func` setup +0.3 (SS), +85.3 (TT), +97.3 ps (FF); `shift` +3,431.8 ps at SS; hold +23.2 (SS), +12.1 (TT), +3.0 ps (FF) | signoff-tile-15 |
+| Top slew, capacitance and fanout | within the cells' limits | **one capacitance miss** (above); no slew miss, worst 302.5 ps at SS against 320 | signoff-tile-15 |
+| Top clock slew | at most 60 ps at TT | 37.2 ps | signoff-tile-15 |
+| Top routing | no overflow, clean detailed route | 0 violations after the route repair's detailed route; 0 opens | make-signoff-10, signoff-tile-15 |
+| Insertion from the tile pin, `core_clk` and `pe_clk`, with skew | 550 to 650 ps at SS, skew at most 100 ps | **MISSED** (three recorded attempts: tile-19, tile-22, tile-23): `core_clk` 571.5 to 689.6 ps (mean 628.4, skew 118.2); `pe_clk0` to `pe_clk7` 549.1 to 616.8 ps (skew 41.9 to 67.5); across all 140.5 ps | make-signoff-10 (`make clock-insertion`) |
+| Link windows and spread | every lane inside, spread at most 40 ps | every wire inside at SS and FF; spread receive 19.1 and 12.6 ps, transmit 31.2 and 23.1 ps (SS, FF) | make-signoff-10 (`make link-report`) |
+| Tile outline and channels | at most 123,000 um2, channels at most 12 um, M1 to M7 | die 817.722 x 147.960 um (120,990 um2), 38,005 placed cells at the top | signoff-tile-15 |
+| SLVT share | at most 25% | lane 2.47%, top 7.95% | make-signoff-10 (`make slvt-share`) |
+| Scan chains | within one domain, as planned | lane 2 chains (`pe_clk` 4,197 flops, `ref_clk` 420); top 4 `core_clk` chains, 1 `rx_clk` (613), 1 `ref_clk` (499) | make-signoff-10 (`make scan-shift-tile`) |
+| Scan shift simulation | every chain shifts | all 22 chains of the routed tile with the routed lanes linked in, and both lane chains, 0 mismatches | make-signoff-10 (own checks) |
+| Four-state simulation | no control output unknown after reset | tile and lane pass, 21 outputs | make-signoff-10 (own checks) |
+| Events into lane FIFOs per `core_clk` cycle | at least 3.8 | 4.000 spread over all lanes; 4.000 with lane-sorted rows | signoff-tile-15, CI |
+| Lane events per `pe_clk` cycle, one neuron back to back | at least 0.98 | 1.000 | signoff-tile-15, CI |
+| Receive pins to first FIFO word, uncontended | at most 16 cycles | 13 | signoff-tile-15, CI |
+| Coverage, lines and branches | at least 90% | tile 99.82% and 99.81%; lane 99.55% and 99.58% | signoff-tile-15; signoff-lane-17 |
+| Mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 95.0% (29 of 30 and 19 of 20); lane 90%, 100% | signoff-tile-15; signoff-lane-17 |
+| Cells at the top (plan 18,000) | at most 36,000 synthesized | 33,441 synthesized; 212,209 logic cells over both levels | signoff-tile-15 |
+| Flat timing, both netlists and SPEF | setup and hold not negative | PASS: `func` setup at SS +51.4 ps in every `pe_clk` group, `core_clk` +0.3 ps; hold at least +23.2 ps | make-signoff-10 (`make flat-timing`) |
+| Top IR drop | at most 2% (the top's share) | VDD 1.52%, VSS 1.61% | signoff-tile-15 |
+| Top DRC and LVS | clean | drc and lvs pass | signoff-tile-15 |
 
 ## RTL freeze
 
@@ -179,7 +172,9 @@ minutes for the top's whole run and about 10 more for the hand-off views:
 3 hours 8 minutes in all. make-signoff-09 (11 flow threads, 10 sign-off
 jobs, beside CI and scratch runs) took 30 minutes to the lane's views, 2
 hours 50 minutes to the top's GDS, 34 minutes for the top's whole run and
-3 hours 30 minutes in all.
+3 hours 30 minutes in all. make-signoff-10 (the same settings, alone on the
+machine) took 28 minutes to the lane's views, 59 for the lane's whole run,
+2 hours 50 minutes to the top's GDS and 35 minutes for the top's whole run.
 
 The flow's results are judged by their inputs' content, not their dates,
 so a run stopped part way goes on from its last finished stage when it is
@@ -231,25 +226,29 @@ The project needs these tools, all installed on the build machine:
 
 ## Open items
 
-- Flat timing (`make flat-timing`) fails in make-signoff-09: `func` setup
-  at SS in the `pe_clk` group of every lane, -5.0 to -5.7 ps, while the top's
-  sign-off, which reads the lane's timing views, passes. The worst path,
-  read in a scratch `sta` session with the check's own inputs, runs from a
-  lane's last scan flop (`u_lane1/u_fifo_read.evf_raddr[3]`, clocked 665.0
-  ps behind the tile pin) through the lane's and the top's output buffers to
-  the tile's `scan_out[2]`, 5.7 ps late against its 400 ps output delay. The
-  lane's timing view gives that arc a few ps less than the flat netlist.
-  Listed in `signoff/pending`, no attempt yet.
+- The top's capacitance miss (signoff-tile-15): `_37386_/Y`, an AOI21x1
+  driving 9 loads within 35 um, at 23.52 fF at TT and 24.46 fF at FF
+  against the cell's 23.04 fF. The route repair's report counts it only
+  after the repair's own detailed route, and no step after that route
+  repairs capacitance. A fix on the routed database needs a buffer and a
+  new wire, and a detailed route in a new session routes the whole tile
+  again. Listed in `signoff/pending`. Next: a capacitance pass beside the
+  slew pass below, in the repair's own session.
 - The clock insertion window and skew (`make clock-insertion`), missed
   after three recorded attempts (tile-19, tile-22, tile-23): in
-  make-signoff-09 `core_clk` reaches its sinks 561.8 to 689.4 ps from the
-  tile pin at SS, mean 616.8, skew 127.6 ps (at most 100), the latest at
-  `u_evf2.u_ram/wclk`; `pe_clk7` reaches `u_evf7.u_ram/rclk` at 549.0 ps;
-  140.4 ps across all clocks. signoff's own clock checks pass.
+  make-signoff-10 `core_clk` reaches its sinks 571.5 to 689.6 ps from the
+  tile pin at SS, mean 628.4, skew 118.2 ps (at most 100), the latest at
+  `g_lane[4].u_stage.line_select_q[14]` behind a capture clock delay of the
+  route repair; `pe_clk7` reaches `u_evf7.u_ram/rclk` at 549.1 ps; 140.5
+  ps across all clocks. signoff's own clock checks pass.
+- The top's setup margin at SS is +0.3 ps in make-signoff-10. make-signoff-09
+  had +5.6 ps with the same RTL and top flow and the lane's earlier views,
+  so a change to the lane alone moves the top's result by several ps, and
+  it can fall on either side of zero.
 - The route repair routes the whole tile again from its guides, so a long
   net can come out of it over the slew limit after the repair's listing
-  (make-signoff-08: `wire14557/A` at 332.7 ps). make-signoff-09 has no such
-  miss. The slew pass of commit 9776f5e (`ROUTE_SLEW_PASS = 1`) buffers
+  (make-signoff-08: `wire14557/A` at 332.7 ps). make-signoff-09 and
+  make-signoff-10 have no slew miss. The slew pass of commit 9776f5e (`ROUTE_SLEW_PASS = 1`) buffers
   such nets and routes them in the repair's own session, the way
   slew-pass-01 showed to work on the lane; no top has been routed with it.
 - Design review finding 22 gives 21 to 23 cycles at PL3 for the lone
