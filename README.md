@@ -202,7 +202,7 @@ Other targets:
 | `make tile-route-repair` | the route repair alone on the swapped checkpoint: capture clock delays (`flow/npe_tile/clock_skew.tcl`), design and hold repair, then a new detailed route of the whole tile from its guides; part of `make tile-final` (tile-25) |
 | `make clock-insertion-fast` | the clock insertion report at FF, without limits |
 | `make stage-select-proof`, `make stage-select-proof-bad` | the k-induction proof that the staging unit's two-level event read equals the read of commit baa06da, and its bad case |
-| `make tile-eco` | the transmit link ECO on the routed tile, then its fill, final report and GDS (variant `eco`; not yet run through, eco-01) |
+| `make tile-eco` | the transmit link ECO on the routed tile, then its fill, final report and GDS (variant `eco`). The layout no longer needs it, since the link report passes, and neither `make signoff` nor CI runs it. Its one run (eco-01, commit f9b3e88) stopped in the detailed route |
 | `make power-sources` | the feed points of the tile's IR check, `signoff/npe_tile.sources.toml` |
 | `make lane-abstract` | the lane's LEF and Liberty, one corner a session, and its clock insertion |
 | `make own-checks` | four-state simulation, scan shift at both levels, SLVT share, clock insertion, link report, flat timing |
