@@ -5,7 +5,7 @@ Kakisa-NPE tile: integration notes
 1. Tile
 =======
 
-``npe_tile`` is a hard block of 817.722 x 147.960 um (make-signoff-09;
+``npe_tile`` is a hard block of 817.722 x 147.960 um (make-signoff-10;
 tile-15 was 862.650 x 155.790 um before the lane shrank to 64 neurons). It
 contains eight copies of the hardened lane ``npe_lane`` and 13 SRAM macros,
 and the chip carries 24 tiles. The tile has one supply and routes on M1 to
@@ -13,23 +13,23 @@ M7. Its ports, formats and registers are specified in *Kakisa-NPE tile:
 interface*. This document gives what the chip must provide and what it
 receives. Every figure names the run it comes from.
 
-The figures come from the final databases of make-signoff-09, one ``make
-signoff`` from a clean clone of commit eacabf3, which made the lane and the
+The figures come from the final databases of make-signoff-10, one ``make
+signoff`` from a clean clone of commit c6b04b5, which made the lane and the
 top from the RTL to the GDS. The sign-off runs of these databases are
-signoff-lane-16 and signoff-tile-13, and ``make handoff`` wrote the
-hand-off views from them in make-signoff-09. The top's verdict is that of
-its second whole run, signoff-tile-14, which gives SIGNOFF PASS. The
-figures marked make-signoff-03 or signoff-tile-09 were not measured again
-on make-signoff-09 and belong to the earlier databases.
-The halos and blockages inside the tile, read from make-signoff-09's final
+signoff-lane-17 and signoff-tile-15, and ``make handoff`` wrote the
+hand-off views from them in make-signoff-10. Against make-signoff-09, the
+lane budgets its scan outputs from its clock pin, as the top counts its
+lane chain ports, and the lane's chains turn back to end near its south
+pins. The figures marked make-signoff-03 or signoff-tile-09 were not
+measured again on make-signoff-10 and belong to the earlier databases.
+The halos and blockages inside the tile, read from make-signoff-10's final
 DEF, are still those of tile-15 with lane-04.
 
-make-signoff-09 is not signed off as a whole, because the project's own
-clock insertion check (section 3.2) and flat timing check fail on it. Flat
-timing gives ``pe_clk`` setup slacks of -5.0 to -5.7 ps at SS in ``func``
-in all eight lanes, on the paths from each lane's last scan flop through
-the output buffers to the tile's ``scan_out`` ports, against their 400 ps
-output delay.
+make-signoff-10 is not signed off. The lane gives SIGNOFF PASS in
+signoff-lane-17. The top gives SIGNOFF FAIL in signoff-tile-15 on one pin
+over its capacitance limit, ``_37386_/Y``, which is listed in
+``signoff/pending``, and passes every other check. Of the project's own
+checks, clock insertion (section 3.2) fails and flat timing passes.
 
 The SRAM macros are the platform's fake SRAMs. They have a typical timing
 view only and no layout, so every figure that rests on a macro is marked as
@@ -46,12 +46,12 @@ Every signal pin lies on the die edge, 0.270 um deep. West pins are M4
 shapes of 0.270 x 0.024 um on the M4 track grid, north and south pins M3
 shapes of 0.018 x 0.270 um. The pins are grouped below by interface, with the
 span along the edge measured from the die's south-west corner to the pin
-centres (make-signoff-09, ``npe_tile_pins.txt`` of ``make handoff``). The
+centres (make-signoff-10, ``npe_tile_pins.txt`` of ``make handoff``). The
 link, register and lane 0 pins have the same spans as in make-signoff-03.
 The die is 0.432 um narrower, so the north pins lie 0.216 um and the pins
 of lanes 1 to 7 up to 0.432 um further west.
 
-.. table:: Pin map of the tile (make-signoff-09)
+.. table:: Pin map of the tile (make-signoff-10)
 
    =======================================  =====  =====  ====  =====================  ==================================
    Pins                                     Edge   Layer  Pins  Span along the edge    Order
@@ -88,10 +88,10 @@ wires. The full list with every pin's centre is ``npe_tile_pins.txt``.
 -------------
 
 The lane's pins are given below for reference, from its abstract
-(make-signoff-09, ``npe_lane_pins.txt``). All are M3 pins on the lane's north
+(make-signoff-10, ``npe_lane_pins.txt``). All are M3 pins on the lane's north
 and south edges.
 
-.. table:: Pin map of the lane (make-signoff-09)
+.. table:: Pin map of the lane (make-signoff-10)
 
    ==============================================  =====  ====  ==================
    Pins                                            Edge   Pins  Span along the edge
@@ -135,9 +135,9 @@ The insertion of ``core_clk`` and of each ``pe_clk`` is specified as 550 to
 neighbouring tiles, with at most 100 ps of skew across the hierarchy. The
 figures of the routed tile are given below, with the lane netlists linked
 in. Each sink is taken midway between its early and late arrival, with the
-SDC's port driving cell. The SS rows come from make-signoff-09's own ``make
+SDC's port driving cell. The SS rows come from make-signoff-10's own ``make
 clock-insertion``. The FF rows are make-signoff-03's and were not measured
-again on make-signoff-09. They were made after that run from its netlists
+again on make-signoff-10. They were made after that run from its netlists
 and SPEF by ``make clock-insertion-fast``, the same script with FF views,
 which reports without limits.
 
@@ -146,36 +146,36 @@ which reports without limits.
    ===========================  ======  =====  ==============  =====  ==============  =========================
    Clock                        Corner  Min    Mean            Max    Skew            Run
    ===========================  ======  =====  ==============  =====  ==============  =========================
-   ``core_clk``                 SS      561.8  616.8           689.4  127.6           make-signoff-09
-   ``pe_clk0`` to ``pe_clk7``   SS      549.0  608.1 to 608.5  624.2  52.0 to 75.1    make-signoff-09
-   all of them                  SS      549.0  \-              689.4  140.4           make-signoff-09
+   ``core_clk``                 SS      571.5  628.4           689.6  118.2           make-signoff-10
+   ``pe_clk0`` to ``pe_clk7``   SS      549.1  604.8 to 605.3  616.8  41.9 to 67.5    make-signoff-10
+   all of them                  SS      549.1  \-              689.6  140.5           make-signoff-10
    ``core_clk``                 FF      307.3  337.1           393.6  86.3            make-signoff-03 databases
    ``pe_clk0`` to ``pe_clk7``   FF      283.3  323.1 to 323.3  331.8  41.0 to 48.3    make-signoff-03 databases
    all of them                  FF      283.3  \-              393.6  110.3           make-signoff-03 databases
    ===========================  ======  =====  ==============  =====  ==============  =========================
 
-At SS the earliest ``core_clk`` sink is the register ``u_ring.pending[176]``
-and the latest the write clock of ``u_evf2.u_ram``. The earliest sink of all
-clocks is the read clock of lane 7's FIFO macro (``u_evf7.u_ram``). The
-maximum of ``core_clk``, the minimum of ``pe_clk7`` and both ends of all
-clocks therefore rest on the macros' typical view and are estimates. The
-``core_clk`` registers alone span 561.8 to 678.5 ps
-(``clock_insertion_sinks.txt`` of make-signoff-09), the latest being lane
-5's staging selects. In the FF rows the latest sink is the register
+At SS both ends of ``core_clk`` are registers. The earliest is
+``g_lane[7].u_write.shown_q[1]`` and the latest is one of lane 4's staging
+selects, ``g_lane[4].u_stage.line_select_q[14]``
+(``clock_insertion_sinks.txt`` of make-signoff-10). The earliest sink of all
+clocks is the read clock of lane 7's FIFO macro (``u_evf7.u_ram``), so the
+minimum of ``pe_clk7`` and of all clocks rests on the macros' typical view
+and is an estimate. In the FF rows the latest sink is the register
 ``u_decode.rx_drop_type[8]`` and the earliest of ``core_clk`` is a register
 of lane 4's staging unit. The earliest of all clocks is again
 ``u_evf7.u_ram``'s read clock, so the minimum of ``pe_clk7`` and of all
 clocks is an estimate there too.
 
-At SS ``core_clk`` reaches 689.4 ps against 650 ps, with 454 sinks above
-the limit, and ``pe_clk7`` falls to 549.0 ps against 550 ps. The skew is
-127.6 ps within ``core_clk`` and 140.4 ps across the hierarchy, against
+At SS ``core_clk`` reaches 689.6 ps against 650 ps, with 1,007 sinks above
+the limit, and ``pe_clk7`` falls to 549.1 ps against 550 ps. The skew is
+118.2 ps within ``core_clk`` and 140.5 ps across the hierarchy, against
 100 ps. The final top therefore fails the specified window and skew, and
-the clock insertion check of make-signoff-09 fails. The misses are listed
+the clock insertion check of make-signoff-10 fails. The misses are listed
 under ``clock-insertion`` in ``signoff/pending`` and are not a met target.
-make-signoff-03 gave ``core_clk`` 552.3 to 689.6 ps (skew 137.3 ps) and
-140.6 ps across the hierarchy, and tile-22 gave 564.1 to 683.2 ps (skew
-119.0 ps) and 134.2 ps. At FF the ``core_clk`` skew was 86.3 ps on
+make-signoff-09 gave ``core_clk`` 561.8 to 689.4 ps (skew 127.6 ps) and
+140.4 ps across the hierarchy, make-signoff-03 gave 552.3 to 689.6 ps (skew
+137.3 ps) and 140.6 ps, and tile-22 gave 564.1 to 683.2 ps (skew 119.0 ps)
+and 134.2 ps. At FF the ``core_clk`` skew was 86.3 ps on
 make-signoff-03's databases, against 107.7 ps in tile-24. The chip's own
 trees must deliver ``core_clk`` and
 each ``pe_clk`` to every tile pin with the tile's mean insertion from the
@@ -188,21 +188,22 @@ construction.
 The register port, the power-controller outputs and the top's scan ports are
 budgeted from the mean register arrival of their clock, which the
 constraints take from the routed tree. The means at SS are given below
-(make-signoff-09, written by ``make handoff``). The standalone SDC of the
+(make-signoff-10, written by ``make handoff``). The standalone SDC of the
 hand-off names the register taken as the reference.
 
-.. table:: Mean register arrival at SS (make-signoff-09)
+.. table:: Mean register arrival at SS (make-signoff-10)
 
    ============  ========  ===========================================
    Clock         Mean      Ports budgeted from it
    ============  ========  ===========================================
-   ``core_clk``  616.8 ps  ``scan_in`` and ``scan_out`` bits 16 to 19
-   ``rx_clk``    173.4 ps  ``scan_in[20]``, ``scan_out[20]``
-   ``ref_clk``   509.7 ps  ``reg_``, ``pmc_``, ``scan`` bits 21 and 2i+1
+   ``core_clk``  628.4 ps  ``scan_in`` and ``scan_out`` bits 16 to 19
+   ``rx_clk``    175.0 ps  ``scan_in[20]``, ``scan_out[20]``
+   ``ref_clk``   499.8 ps  ``reg_``, ``pmc_``, ``scan`` bits 21 and 2i+1
    ============  ========  ===========================================
 
-The ``core_clk`` mean was 600.7 ps in make-signoff-03, so budgets must be
-taken from the hand-off SDC of make-signoff-09 only.
+The ``core_clk`` mean was 616.8 ps in make-signoff-09 and 600.7 ps in
+make-signoff-03, so budgets must be taken from the hand-off SDC of
+make-signoff-10 only.
 
 The receive link is budgeted from the ``rx_clk`` pin itself (section 5.1),
 and each lane's ``pe_clk`` scan bits from the arrival at the lane's clock
@@ -307,10 +308,10 @@ specification*, section 10.
 The margin of every wire against its window at SS and FF, its data-to-clock
 offset and each direction's spread are listed in *Kakisa-NPE tile: link
 timing sheet*, generated from the routed tile by ``make link-sheet``. On
-make-signoff-09 every timed wire is inside its window at both corners
-(``make link-report``). At SS the worst receive margins are setup +132.4 ps
-and hold +79.1 ps, and the worst transmit margins are setup +71.0 ps and
-hold +180.6 ps. The spread is 19.5 ps on receive and 21.5 ps on transmit.
+make-signoff-10 every timed wire is inside its window at both corners
+(``make link-report``). At SS the worst receive margins are setup +125.7 ps
+and hold +78.9 ps, and the worst transmit margins are setup +62.0 ps and
+hold +181.0 ps. The spread is 19.1 ps on receive and 31.2 ps on transmit.
 No link path passes a macro, so none of these figures is an estimate.
 
 The reserved bits ``rx_data[37:32]`` have no capture flop, and
@@ -336,7 +337,7 @@ and ``rx_clk`` runs a few ps off 1.0 GHz. The tile's bench times each credit
 from the capture edge to the first ``rx_clk`` edge after the ``tx_clk`` edge
 that samples it, where the router can take it, and checks it at every phase
 (``+test=credits``, figures ``rx_credit_latency_min_cycles`` and
-``rx_credit_latency_max_cycles``, 8 and 9 in signoff-tile-13). With 16
+``rx_credit_latency_max_cycles``, 8 and 9 in signoff-tile-15). With 16
 credits the link runs at one packet per cycle while the router takes at most
 7 cycles from the credit at the tile's pins to the next packet at the tile's
 pins. The bench checks exactly
@@ -396,11 +397,11 @@ every lane drives ``pmc_clk_en`` to 1, ``pmc_rail_sel`` to 2 and
 
 The tile has one scan enable, ``scan_en``, and 22 chains on ``scan_in[21:0]``
 and ``scan_out[21:0]``. Each chain stays within one clock domain. The chains
-are given below with their lengths in the routed tile (make-signoff-09). In
+are given below with their lengths in the routed tile (make-signoff-10). In
 that run ``make scan-shift-tile`` shifted all 22 chains of the routed tile
 with the routed lanes through without a mismatch.
 
-.. table:: Scan chains (make-signoff-09)
+.. table:: Scan chains (make-signoff-10)
 
    ==================  =================  ======  ======  ===========
    ``scan_in`` bits    Shift clock        Length  Edge    Inverts
@@ -436,7 +437,7 @@ used.
 
 The tile has one supply, VDD and VSS. Its supply pins are its M7 straps,
 which run over the whole height of the tile. The grid's layers are given
-below (make-signoff-09, read from the final DEF of the top and of the lane).
+below (make-signoff-10, read from the final DEF of the top and of the lane).
 
 .. table:: Power grid layers
 
@@ -471,17 +472,17 @@ this figure.
    =============  ===========================  ======  ================
    Level          Drop                         Limit   Run
    =============  ===========================  ======  ================
-   Lane           0.23%                        1%      signoff-lane-16
-   Top            1.76% VDD (12.3 mV) at a     2%      signoff-tile-13
-                  ``core_clk`` buffer beside
-                  ``u_evf0``, 1.61% VSS
-                  (11.3 mV) at ``u_evf2``
+   Lane           0.24% VDD, 0.23% VSS         1%      signoff-lane-17
+   Top            1.52% VDD (10.7 mV) and      2%      signoff-tile-15
+                  1.61% VSS (11.3 mV), both
+                  at ``u_evf2.u_ram``
    =============  ===========================  ======  ================
 
-The analysis of signoff-tile-13 takes each instance's power from the
-sign-off's power run (the workload at TT, 152.6 mW in all), with each lane
-at 3.35 mW. The split over the macros is signoff-tile-09's and was not read
-again from make-signoff-09. There the 13 macros drew 109.9 mW: 8.5 mW for
+The analysis of signoff-tile-15 takes each instance's power from the
+sign-off's power run (the workload at TT, 152.8 mW in all, 136.8 mW of it
+in the macros), with each lane at 3.36 mW. The split over the macros is
+signoff-tile-09's and was not read again from make-signoff-10. There the 13
+macros drew 109.9 mW: 8.5 mW for
 each ``fakeregfile_128x64``, 8.8 mW for each ``fakeram_256x128`` and 6.8 mW
 for the ``fakeram_256x64``. The macro powers rest on their typical views and
 are estimates.
@@ -493,7 +494,7 @@ are estimates.
 -------------
 
 The lane's abstract is a BLOCK of 70.902 x 98.550 um with 198 signal pins on
-M3 and its VDD and VSS pins on M5 (make-signoff-09, ``make
+M3 and its VDD and VSS pins on M5 (make-signoff-10, ``make
 lane-abstract``). It obstructs M1 to M5 over its whole height and over the
 width of its core, from x 1.080 to 69.822 um, so the top routes over a lane
 on M6 and M7 only.
@@ -505,34 +506,34 @@ In the tile each lane stands with the halo given in section 11.
 The lane has a Liberty view at SS, TT and FF, each written from the routed
 lane and its SPEF in its own session. The arcs are given below by port
 group, each the worst over the group's bits, with the clock-to-output delay
-at 10 fF (make-signoff-09, ``npe_lane_timing.txt`` of ``make handoff``).
+at 10 fF (make-signoff-10, ``npe_lane_timing.txt`` of ``make handoff``).
 The lane holds no macro, so no arc
 of its views is an estimate. A negative setup is a path from the pin that is
 shorter than the clock's insertion behind it.
 
-.. table:: Lane timing views by port group (make-signoff-09, ps)
+.. table:: Lane timing views by port group (make-signoff-10, ps)
 
    ============================  =======  ===============  ======  ======  ======
    Ports                         Clock    Figure           SS      TT      FF
    ============================  =======  ===============  ======  ======  ======
-   ``evf_raddr``, ``evf_ren``    pe_clk   clock to output  439.9   312.2   239.1
-   ``evf_rdata``                 pe_clk   setup            -166.4  -129.8  -104.1
-   ``evf_rdata``                 pe_clk   hold             229.9   175.2   142.0
-   ``evf_rptr_gray``             pe_clk   clock to output  505.0   361.8   280.3
-   ``spk_req``, ``spk_neuron``   pe_clk   clock to output  496.0   356.0   276.8
-   ``lreg_`` inputs, ``tick``    ref_clk  setup            647.6   455.1   355.7
-   ``lreg_`` inputs, ``tick``    ref_clk  hold             63.2    56.0    50.7
-   ``lreg_ack``, ``lreg_rdata``  ref_clk  clock to output  313.8   222.8   169.8
-   ``pmc_`` outputs              ref_clk  clock to output  428.5   299.4   224.1
-   ``pe_clk`` pin                \-       insertion, min   230.4   168.1   132.4
-   ``pe_clk`` pin                \-       insertion, max   310.5   217.0   166.7
-   ``ref_clk`` pin               \-       insertion, min   124.1   94.1    76.3
-   ``ref_clk`` pin               \-       insertion, max   157.5   115.8   92.9
+   ``evf_raddr``, ``evf_ren``    pe_clk   clock to output  416.1   297.1   228.5
+   ``evf_rdata``                 pe_clk   setup            -138.4  -110.6  -89.9
+   ``evf_rdata``                 pe_clk   hold             207.4   160.7   132.5
+   ``evf_rptr_gray``             pe_clk   clock to output  472.6   338.9   262.7
+   ``spk_req``, ``spk_neuron``   pe_clk   clock to output  464.5   333.8   259.5
+   ``lreg_`` inputs, ``tick``    ref_clk  setup            648.5   455.8   356.1
+   ``lreg_`` inputs, ``tick``    ref_clk  hold             56.0    49.6    44.1
+   ``lreg_ack``, ``lreg_rdata``  ref_clk  clock to output  315.7   223.2   169.1
+   ``pmc_`` outputs              ref_clk  clock to output  425.2   297.3   222.6
+   ``pe_clk`` pin                \-       insertion, min   214.4   158.5   125.8
+   ``pe_clk`` pin                \-       insertion, max   285.4   205.7   161.8
+   ``ref_clk`` pin               \-       insertion, min   123.1   93.0    75.3
+   ``ref_clk`` pin               \-       insertion, max   157.3   115.4   92.2
    ============================  =======  ===============  ======  ======  ======
 
 The lane's mean register insertion behind its pins, written beside the views
-for the top's clock tree, is 247.7 ps for ``pe_clk`` and 132.9 ps for
-``ref_clk`` at SS (make-signoff-09, ``npe_lane_latency.txt``), taken
+for the top's clock tree, is 242.0 ps for ``pe_clk`` and 132.3 ps for
+``ref_clk`` at SS (make-signoff-10, ``npe_lane_latency.txt``), taken
 without a driving cell at the pin. The crossing inputs (``evf_wptr_gray``,
 ``evf_wevt_gray``, ``spk_ack``) and the resets are bounded by
 ``set_max_delay`` in the lane's constraints, not by the setup arcs. The
@@ -540,7 +541,7 @@ FIFO read across the lane boundary depends on the FIFO macro's typical view:
 the lane keeps 350 ps of the 1 ns cycle on each side, and the top's 650
 ps, which covers the macro's derated 240 ps access, is an estimate
 (*Kakisa-NPE tile: specification*, section 10.3). At sign-off the lane meets
-setup by +55.5 ps at SS and hold by +12.0 ps at FF (signoff-lane-16).
+setup by +41.7 ps at SS and hold by +11.4 ps at FF (signoff-lane-17).
 
 11. Keep-outs and blockages
 ===========================
@@ -551,7 +552,7 @@ route over the tile on M8 and above only, and its M8 straps must follow
 section 9.2. The pins reach the die edge, and the chip's wires
 must meet them on the pin's layer at the edge. Inside the tile, each lane has
 a 1 um halo and each SRAM a 2 um halo, and a soft placement blockage of 4 um
-runs along each SRAM's pin edge (tile-15, read again from make-signoff-09's
+runs along each SRAM's pin edge (tile-15, read again from make-signoff-10's
 final DEF). These are internal to the tile and need nothing from the chip.
 
 12. Hand-off views
@@ -592,18 +593,18 @@ hands off.
 
 The SPEF of each level is the sign-off run's extraction when that run read
 the same database, and otherwise an extraction of the database by ``make
-handoff``. In make-signoff-09 both levels take the extraction of their
-sign-off runs, signoff-tile-13 and signoff-lane-16. The platform's
+handoff``. In make-signoff-10 both levels take the extraction of their
+sign-off runs, signoff-tile-15 and signoff-lane-17. The platform's
 extraction rules hold one process corner, so the SS, TT and FF files are one
-extraction. ``MANIFEST.txt`` of make-signoff-09 gives the same md5 for the
-three files of each level (``796ef27d...`` for the top and ``bc2cee9a...``
+extraction. ``MANIFEST.txt`` of make-signoff-10 gives the same md5 for the
+three files of each level (``7fbc0cba...`` for the top and ``0e808365...``
 for the lane). Each differs from the flow's final SPEF, which ``make
 clock-insertion`` and ``make link-report`` read, only in its date line.
 Each SDC is the project's constraints of that level and mode with the
 sourced files and the port references resolved on the routed database, as
-one plain file. On make-signoff-09 each gives the same worst slack at SS as
-the project's constraints. At SS the top's ``func`` SDC gives setup +5.62
-ps and hold +13.95 ps, and the lane's gives +55.54 ps and +44.57 ps.
+one plain file. On make-signoff-10 each gives the same worst slack at SS as
+the project's constraints. At SS the top's ``func`` SDC gives setup +0.28
+ps and hold +23.19 ps, and the lane's gives +41.69 ps and +44.57 ps.
 
 The top GDS holds the lanes' layout and empty cells for the SRAM macros
 (``fakeram_256x64``, ``fakeram_256x128``, ``fakeregfile_128x64``), which
