@@ -136,8 +136,7 @@ neighbouring tiles, with at most 100 ps of skew across the hierarchy. The
 figures of the routed tile are given below, with the lane netlists linked
 in. Each sink is taken midway between its early and late arrival, with the
 SDC's port driving cell. The SS rows come from make-signoff-10's own ``make
-clock-insertion``. The FF rows are make-signoff-03's and were not measured
-again on make-signoff-10. They were made after that run from its netlists
+clock-insertion``. The FF rows were made after that run from its netlists
 and SPEF by ``make clock-insertion-fast``, the same script with FF views,
 which reports without limits.
 
@@ -149,9 +148,9 @@ which reports without limits.
    ``core_clk``                 SS      571.5  628.4           689.6  118.2           make-signoff-10
    ``pe_clk0`` to ``pe_clk7``   SS      549.1  604.8 to 605.3  616.8  41.9 to 67.5    make-signoff-10
    all of them                  SS      549.1  \-              689.6  140.5           make-signoff-10
-   ``core_clk``                 FF      307.3  337.1           393.6  86.3            make-signoff-03 databases
-   ``pe_clk0`` to ``pe_clk7``   FF      283.3  323.1 to 323.3  331.8  41.0 to 48.3    make-signoff-03 databases
-   all of them                  FF      283.3  \-              393.6  110.3           make-signoff-03 databases
+   ``core_clk``                 FF      315.2  357.9           409.8  94.6            make-signoff-10
+   ``pe_clk0`` to ``pe_clk7``   FF      283.4  323.3 to 323.6  332.5  36.1 to 49.0    make-signoff-10
+   all of them                  FF      283.4  \-              409.8  126.5           make-signoff-10
    ===========================  ======  =====  ==============  =====  ==============  =========================
 
 At SS both ends of ``core_clk`` are registers. The earliest is
@@ -160,11 +159,12 @@ selects, ``g_lane[4].u_stage.line_select_q[14]``
 (``clock_insertion_sinks.txt`` of make-signoff-10). The earliest sink of all
 clocks is the read clock of lane 7's FIFO macro (``u_evf7.u_ram``), so the
 minimum of ``pe_clk7`` and of all clocks rests on the macros' typical view
-and is an estimate. In the FF rows the latest sink is the register
-``u_decode.rx_drop_type[8]`` and the earliest of ``core_clk`` is a register
-of lane 4's staging unit. The earliest of all clocks is again
-``u_evf7.u_ram``'s read clock, so the minimum of ``pe_clk7`` and of all
-clocks is an estimate there too.
+and is an estimate. In the FF rows the latest sink is a register of the
+receive FIFO's ``core_clk`` side (``u_rx.u_wptr_sync.meta_q[0]``), and the
+earliest of ``core_clk`` is the write clock of lane 4's FIFO macro
+(``u_evf4.u_ram``). The earliest of all clocks is again ``u_evf7.u_ram``'s
+read clock, so the minima of ``core_clk``, ``pe_clk7`` and all clocks are
+estimates there.
 
 At SS ``core_clk`` reaches 689.6 ps against 650 ps, with 1,007 sinks above
 the limit, and ``pe_clk7`` falls to 549.1 ps against 550 ps. The skew is
@@ -175,8 +175,8 @@ under ``clock-insertion`` in ``signoff/pending`` and are not a met target.
 make-signoff-09 gave ``core_clk`` 561.8 to 689.4 ps (skew 127.6 ps) and
 140.4 ps across the hierarchy, make-signoff-03 gave 552.3 to 689.6 ps (skew
 137.3 ps) and 140.6 ps, and tile-22 gave 564.1 to 683.2 ps (skew 119.0 ps)
-and 134.2 ps. At FF the ``core_clk`` skew was 86.3 ps on
-make-signoff-03's databases, against 107.7 ps in tile-24. The chip's own
+and 134.2 ps. At FF the ``core_clk`` skew is 94.6 ps, against 86.3 ps on
+make-signoff-03's databases and 107.7 ps in tile-24. The chip's own
 trees must deliver ``core_clk`` and
 each ``pe_clk`` to every tile pin with the tile's mean insertion from the
 table counted in. Tiles built from the same database match each other by

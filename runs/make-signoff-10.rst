@@ -67,6 +67,10 @@ Top whole sign-off (10 jobs)    FAIL (signoff-tile-15), ended 00:59: only
                                 limit
 Own checks                      ended 00:59: clock insertion fails, the rest
                                 pass
+Hand-off views                  written and read back, ``handoff_check:
+                                PASS``; ``make signoff`` ended at 01:04 with
+                                the summary's failure (top FAIL, clock
+                                insertion FAIL)
 ==============================  ==============================================
 
 ``stages.log`` gives "exit 0" for both sign-off runs and the own checks. The

@@ -21,7 +21,7 @@ other cells in grey. Wires are not drawn.
 
 **Version 1.0.** Status of this checkout, with the figures of
 make-signoff-10 (`runs/make-signoff-10.rst`): one `make signoff` from a clean
-clone of commit c6b04b5, 2026-12-24 21:34 UTC to 2026-12-25 01:15 UTC. Both
+clone of commit c6b04b5, 2026-12-24 21:34 UTC to 2026-12-25 01:04 UTC. Both
 levels were built and signed off inside that one run. Later commits change
 the README, documents, records, `signoff/pending` and the status lines that
 `make signoff` writes to `build/signoff/stages.log`, and nothing that the
@@ -292,9 +292,9 @@ The project needs these tools, all installed on the build machine:
   20 without margin. Of the weaknesses, W1 is measured and accepted, W3 is
   listed in the link timing sheet, and W2, W4, W5, W6 and W7 are closed by
   a test, a run or a fix, each named in the review's table.
-- The link timing sheet's header names commit 8d0fbd2, the checkout that
-  ran its generator, while its tables come from make-signoff-09 (layout of
-  eacabf3, link report on the clone at 668dbc5); the generator stamps its
-  own checkout's commit. The integration notes keep make-signoff-03's FF
-  clock insertion rows and macro power split, marked as not measured
-  again.
+- The link timing sheet's header names commit 89e57b2, the checkout that
+  ran its generator, while its tables come from make-signoff-10 (layout of
+  c6b04b5); the two differ only in `make signoff`'s status lines. Its
+  inputs table gives the build folder's paths on the machine that ran it.
+  The integration notes keep signoff-tile-09's split of the macro power,
+  marked as not measured again.
