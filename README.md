@@ -153,7 +153,10 @@ FIFO write-time check, the flow's fixes of make-signoff-04) ran it the
 same way, at nice 5 beside make-signoff-05's top flow, in 22.5 minutes:
 `ci: 12 passed, 0 failed`. A clean clone of commit 915cb06 ran it the same
 way, at nice 15 beside make-signoff-08's lane flow on a 15-core machine, in
-12.3 minutes: `ci: 12 passed, 0 failed`.
+12.3 minutes: `ci: 12 passed, 0 failed`. A clean clone of commit e46826a
+(make-signoff-10's records) ran it the same way on an idle machine in 13.3
+minutes: `ci: 12 passed, 0 failed`. The commits after it change only the
+README.
 
 `make signoff` builds both levels from the checkout to GDS (lane first, then
 its views, then the top, with the lane's whole sign-off run beside the top's
