@@ -25,9 +25,9 @@ clone of commit c6b04b5, 2026-12-24 21:34 UTC to 2026-12-25 01:04 UTC. Both
 levels were built and signed off inside that one run. Later commits change
 the README, documents, records, the status lines that `make signoff` writes
 to `build/signoff/stages.log` and `signoff/pending`, and nothing that the
-layout reads. With the capacitance row now in `signoff/pending`, a new top
-sign-off on the same databases would end SIGNOFF OPEN rather than FAIL (not
-run).
+layout reads. With the capacitance row now in `signoff/pending`, `signoff
+run --only electrical` on the same databases gives the check OPEN; a whole
+top run with the row was not made.
 
 - **Lane: SIGNOFF PASS** (signoff-lane-17, 26 checks passed), setup +41.7
   ps at SS and hold +11.4 ps at FF in both modes.
