@@ -268,7 +268,9 @@ module npe_reg_block #(
     .q   (access_ack_sync)
   );
 
-  assign access_done = access_sent_q & (access_ack_sync ^ access_ack_seen_q);
+  // Masked by the reset itself: a reset of core_clk clears the read data
+  // there before these flops see their next edge
+  assign access_done = access_sent_q & (access_ack_sync ^ access_ack_seen_q) & ~cross_rst;
 
   always_ff @(posedge clk) begin
     if (cross_rst) begin

@@ -50,13 +50,20 @@ module npe_transmit (
     if (cross_rst) begin
       key_base_seen_q  <= 1'b0;
       key_base_valid_q <= 1'b0;
-      key_base_q       <= 21'd0;
       key_base_ack_q   <= 1'b0;
     end else if (key_base_arrived) begin
       key_base_seen_q  <= key_base_sync;
       key_base_valid_q <= 1'b1;
-      key_base_q       <= key_base_hold;
       key_base_ack_q   <= ~key_base_ack_q;
+    end
+  end
+
+  // Kept through the crossing's reset, which is asserted at once but clears
+  // flops only at the next edge: a spike granted up to that edge is still
+  // built with this value two edges later.
+  always_ff @(posedge clk) begin
+    if (key_base_arrived && !cross_rst) begin
+      key_base_q <= key_base_hold;
     end
   end
 
@@ -97,11 +104,12 @@ module npe_transmit (
 
     // The lane holds the neuron from before its toggle until the
     // acknowledge, so it is taken here once the toggle has been synchronized
-    // and the round robin then selects among flops beside it
+    // and the round robin then selects among flops beside it.
+    // The neuron has no reset. The round robin can still grant the old
+    // request at the first edge of a lane reset, and the pick register
+    // reads the neuron one edge later.
     always_ff @(posedge clk) begin
-      if (lane_rst[lane]) begin
-        neuron_q[lane] <= 8'd0;
-      end else if (request_sync[lane] != request_q[lane]) begin
+      if (request_sync[lane] != request_q[lane]) begin
         neuron_q[lane] <= spk_neuron[lane];
       end
     end
