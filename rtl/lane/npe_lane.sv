@@ -245,11 +245,22 @@ module npe_lane #(
   logic [8:0]   pmc_fill;
   logic [31:0]  pmc_tick_busy;
 
+  // The ref_clk end clears its request toggles only at a ref_clk edge,
+  // up to 10 ns after the reset is asserted, and a short rst_pe_n can
+  // release the pe_clk end before that edge. Gated by the ref_clk end's
+  // synchronizer output, the pe_clk end reads 0 from the moment of reset
+  // until the ref_clk end has been reset, and never takes cleared data.
+  logic param_req_in;
+  logic snap_req_in;
+
+  assign param_req_in = param_req & handshake_ref_rst_n;
+  assign snap_req_in  = snap_req & handshake_ref_rst_n;
+
   npe_lane_pe_regs u_pe_regs (
     .clk           (pe_clk),
     .rst           (~pe_rst_n),
     .handshake_rst (~handshake_pe_rst_n),
-    .param_req     (param_req),
+    .param_req     (param_req_in),
     .param_data    (param_data),
     .param_ack     (param_ack),
     .lif_quiet     (lif_quiet),
@@ -257,7 +268,7 @@ module npe_lane #(
     .thresh        (thresh),
     .leak          (leak),
     .vreset        (vreset),
-    .snap_req      (snap_req),
+    .snap_req      (snap_req_in),
     .snap_ack      (snap_ack),
     .snap_data     (snap_data),
     .count_event   (count_event),
