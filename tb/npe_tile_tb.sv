@@ -394,6 +394,8 @@ module npe_tile_tb;
   bit          force_no_credit    = 1'b0;
   bit          launch_late        = 1'b0;
   bit          check_key_base     = 1'b1;
+  int          spike_log_lane     = -1;
+  int          spike_log [$];
   logic [39:0] send_queue [$];
   bit          send_decode [$];
   realtime     last_pin_time      = 0.0;
@@ -591,6 +593,11 @@ module npe_tile_tb;
     neuron = int'(packet[7:0]);
     if (check_key_base && packet[31:11] !== model.key_base[31:11]) begin
       fail($sformatf("spike key 0x%08h does not carry KEY_BASE 0x%08h", packet[31:0], model.key_base));
+    end
+    // one lane's spikes kept in order for its test to judge
+    if (lane == spike_log_lane) begin
+      spike_log.push_back(neuron);
+      return;
     end
     if (model.lanes[lane].expected_spikes.size() == 0) begin
       fail($sformatf("unexpected spike from lane %0d neuron %0d", lane, neuron));
@@ -1660,6 +1667,40 @@ module npe_tile_tb;
     tick_now_across_core_reset();
     periodic_tick_in_core_reset();
     settle_and_check("after ticks across rst_core_n");
+    read_across_core_reset();
+  endtask
+
+  // rst_core_n asserted at every 2 ns of a population table read, from the
+  // request to past its acknowledge. A read caught on the core_clk side is
+  // sent again after the release, so each must return the stored word.
+  task automatic read_across_core_reset();
+    logic [63:0] entry;
+    logic [31:0] value;
+    entry = 64'h3C96_0FA5_D2E1_4B78;
+    note("reset_core: rst_core_n at each point of a memory read's crossing");
+    write_entry(8'h3E, entry);
+    for (int step = 0; step < 32; step++) begin
+      logic [15:0] address;
+      address = TABLE_BASE + 16'(2 * 8'h3E + step % 2);
+      fork
+        reg_read(address, value);
+        begin
+          wait (reg_req === 1'b1);
+          #(2.0 * step * period_ns + 0.3 * period_ns);
+          rst_core_n = 1'b0;
+          model.reset_core_counters();
+          #(12.0 * period_ns);
+          rst_core_n        = 1'b1;
+          core_release_time = $realtime;
+        end
+      join
+      if (value !== entry[32 * (step % 2) +: 32]) begin
+        fail($sformatf("table word 0x%04h read 0x%08h with rst_core_n %0d ns into the read, expected 0x%08h",
+                       address, value, 2 * step, entry[32 * (step % 2) +: 32]));
+      end
+    end
+    model.flush_streams();
+    resync_lane_counts();
   endtask
 
   // Wait until every lane FIFO has taken one marker past its count in prior
@@ -2195,6 +2236,54 @@ module npe_tile_tb;
     settle_and_check("after rst_ref_n");
 
     reset_ref_in_clock_stop();
+    reset_ref_in_transmit();
+  endtask
+
+  // rst_ref_n while every lane's spikes leave the tile. Spikes granted up to
+  // the first core_clk edge of the reset still leave, with the key base that
+  // they were granted under; later ones wait for the key base, back at its
+  // reset value.
+  task automatic reset_ref_in_transmit();
+    logic [31:0] base;
+    longint      received;
+    base = 32'h5A5A_5800;
+    note("reset_ref: rst_ref_n while spikes leave the tile");
+    grant_window = 64;
+    program_key_base(base);
+    all_lanes_full_speed();
+    for (int i = 0; i < LANES; i++) begin
+      write_lane_parameters(i, -32768, 0, 0);
+    end
+    wait_pmc_idle();
+
+    received = packets_received;
+    tick_now();
+    while (packets_received - received < 100) begin
+      @(posedge core_clk);
+    end
+    #(0.43 * period_ns);
+    rst_ref_n = 1'b0;
+    model.reset_ref();
+    model.key_base = base;
+    received       = packets_received;
+    core_cycles(8);
+    if (packets_received == received) begin
+      fail("no spike left the tile after the assertion of rst_ref_n, so none was in flight");
+    end
+    model.key_base = 32'h0;
+    ref_cycles(12);
+    #(0.61 * ref_period_ns);
+    rst_ref_n        = 1'b1;
+    ref_release_time = $realtime;
+
+    // the rest of the burst leaves with key base 0
+    wait_clocks_running(300);
+    wait_spikes();
+    wait_pmc_idle();
+    grant_window = 32;
+    program_key_base(32'h1357_9800);
+    program_lanes(1500, 3000);
+    settle_and_check("after rst_ref_n in transmit");
   endtask
 
   // rst_ref_n while lane 0's power controller holds pe_clk stopped, so the
@@ -2412,6 +2501,7 @@ module npe_tile_tb;
 
     long_lane_reset();
     reset_in_clock_stop();
+    reset_with_spike_waiting();
   endtask
 
   // A lane held in reset under rows of its own discards more than 65,536
@@ -2536,6 +2626,75 @@ module npe_tile_tb;
       wait_lane_idle(lane);
     end
     settle_and_check("lane reset with pe_clk stopped");
+  endtask
+
+  // Lane 1 spikes neurons 1 to 63 at each update and never neuron 0, and
+  // every other lane spikes all its neurons, so lane 1's spikes wait for the
+  // round robin at the transmit side. rst_pe_n[1] is asserted at a new point
+  // of that burst each round. The lane's packets must carry neurons 1, 2, 3
+  // and so on up to the reset, and nothing after it.
+  localparam int SPIKE_WAIT_RESETS = 24;
+
+  task automatic reset_with_spike_waiting();
+    logic [31:0] words [4];
+    int          lane;
+    int          rounds_hit;
+    lane       = 1;
+    rounds_hit = 0;
+    note($sformatf("reset_pe: rst_pe_n[1] while its spikes wait at the transmit side, %0d resets", SPIKE_WAIT_RESETS));
+
+    // weight 2000 to neurons 1 to 63 of lane 1
+    for (int l = 0; l < 16; l++) begin
+      for (int w = 0; w < 4; w++) begin
+        int neuron;
+        neuron   = 4 * l + w + 1;
+        words[w] = (neuron < neurons) ? make_synapse(1'b1, lane, neuron, 2000) : 32'h0;
+      end
+      write_line(720 + l, words);
+    end
+    write_entry(8'h56, make_entry(1'b1, TAG, 720, 16, 1));
+    for (int i = 0; i < LANES; i++) begin
+      write_lane_parameters(i, (i == lane) ? 1000 : -32768, 0, 0);
+    end
+    grant_window = 64;
+
+    for (int round = 0; round < SPIKE_WAIT_RESETS; round++) begin
+      realtime delay;
+      realtime hold;
+      delay = 20.0 + 430.0 * round / SPIKE_WAIT_RESETS + 0.37 * random.next(8);
+      hold  = 20.0 + random.next(41);
+      send(make_packet(2'd0, make_key(TAG, 8'h56, 8'd0)));
+      drain();
+      spike_log.delete();
+      spike_log_lane = lane;
+      tick_now();
+      #(delay * period_ns);
+      rst_pe_n[lane] = 1'b0;
+      model.lanes[lane].reset_state();
+      #(hold * period_ns);
+      rst_pe_n[lane] = 1'b1;
+      wait_update();
+      wait_spikes();
+      core_cycles(200);
+      spike_log_lane = -1;
+      foreach (spike_log[i]) begin
+        if (spike_log[i] != i + 1) begin
+          fail($sformatf("round %0d: lane 1 packet %0d carried neuron %0d, expected %0d (reset %0.1f ns after TICK_NOW)",
+                         round, i, spike_log[i], i + 1, delay));
+          break;
+        end
+      end
+      if (spike_log.size() > 0 && spike_log.size() < neurons - 1) begin
+        rounds_hit++;
+      end
+    end
+    // Rounds whose reset came before the first or after the last spike of
+    // the lane test nothing
+    if (rounds_hit < SPIKE_WAIT_RESETS / 2) begin
+      fail($sformatf("only %0d of %0d resets fell inside lane 1's spikes", rounds_hit, SPIKE_WAIT_RESETS));
+    end
+    note($sformatf("reset_pe: %0d of %0d resets fell inside lane 1's spikes", rounds_hit, SPIKE_WAIT_RESETS));
+    grant_window = 32;
   endtask
 
   task automatic wait_clock_enable(int lane, logic value);
