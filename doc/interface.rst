@@ -122,6 +122,10 @@ to their reset values. Each lane loads its parameters again once ``pe_clk``
 runs, and its first LIF update after the reset waits for that load, also
 when its power controller keeps ``pe_clk`` stopped through the whole reset.
 ``reg_ack`` stays low while it is asserted. The power controllers follow the reset sequence of section 8.3.
+Spikes granted by the transmit side up to the first ``core_clk`` edge after
+the assertion, at most three, are still sent, with the key base that they
+were granted under. The transmit side then sends no spike until the key base
+has arrived again after release.
 
 ``rst_pe_n[i]`` resets lane i: its FIFO read side, the top's write side for
 its FIFO, its event counts, its spike channel at both ends, its neuron state,
@@ -129,7 +133,9 @@ which sets every potential to 0, its input arrays and its ``pe_clk``
 counters. The other lanes keep running. After release the lane loads every
 parameter again before its first LIF update, also when its power controller
 keeps ``pe_clk`` stopped through the whole reset. The load and the update
-then wait until ``pe_clk`` runs.
+then wait until ``pe_clk`` runs. A spike of lane i that waits at the top when
+the reset is asserted is sent with its own neuron if the round robin grants
+it at the first ``core_clk`` edge of the reset, and is lost otherwise.
 
 From the first ``core_clk`` cycle of the write side's reset to the first
 cycle after its release, staging takes no word for lane i. What happens to

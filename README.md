@@ -107,6 +107,7 @@ names its reason in its commit, as listed below.
 | 6144a98 | the flags unit counts staging's writes itself and registers the synchronized read pointer; the write side keeps its own pointer | tile-21's placement put the flags unit beside the write side again (-230.0 ps at the start of placement repair) |
 | 0560cd3, reverted in 635e85d | the transmit side's credit test registered a cycle ahead beside the credit count | worst path of signoff-tile-05 (-235.9 ps, grant to credit count and back across the tile); reverted because its routed tile (tile-23) did not finish its detailed route, for a placement cause, and the release goes on from tile-22's database |
 | fb86dfe, eacabf3 | the receive FIFO offers no entry during the core-side link reset; lane FIFO words freed as their last event is read; the lane's handshake acknowledges gated by the `pe_clk` handshake reset, and its parameters-loaded flag cleared by either lane reset; no tick while the tick crossing is in reset, and `TICK_NOW` held off until it leaves | four faults found by simulation at the ports: a link reset decoded a packet of zeros, the fill at a tick read 257 to 260, parameters were lost after a reset with `pe_clk` stopped, and `TICK_NOW` around `rst_core_n` made no marker; each has a bench check that fails on the RTL before |
+| e344ece, f2f6959 | the transmit side's neuron and key base registers kept through the resets of the channel and key base crossings; the register block's memory access completes only outside the crossing's reset; the lane's `pe_clk` handshake end reads the `ref_clk` end's requests only outside that end's reset | a lane reset while its spike waited at the transmit side sent a packet for neuron 0; under `rst_ref_n` spikes in flight left with key base 0; under `rst_core_n` a memory read returned 0; a short `rst_pe_n` could load zero parameters (found by reading the RTL, needs skew between the lane's two synchronizers, no bench check); the first three have bench checks that fail on the RTL before (8067d2d) |
 
 ## Layout of the repository
 
