@@ -85,3 +85,4 @@ make-signoff-10 (first start),npe_lane,global route (stopped),pe_clk,-84.5,,,,,,
 signoff-lane-17,npe_lane,whole sign-off: PASS (26 checks),all,41.7,,11.4,,0,6987,25950,"make-signoff-10's lane, clone at c6b04b5; --record; worst setup at SS on scan_out[0]"
 signoff-tile-15,npe_tile,"whole sign-off: FAIL only on electrical: one pin over the capacitance limit at TT and FF (_37386_/Y, 24.46 fF against 23.04 at FF)",all,0.3,,3.0,,0,120990,33441,"make-signoff-10's top, inside make signoff; --record; drc, lvs, routing, IR 1.61%, clock slew 37.2 ps at TT pass"
 make-signoff-10,all,"GDS of both levels; lane PASS (signoff-lane-17), top FAIL on one capacitance pin (signoff-tile-15)",core_clk,0.3,,3.0,0,0,120990,33441,"clean clone of c6b04b5 (lane scan outputs budgeted at the pin, lane chains turn back); own checks: flat timing passes (pe_clk +51.4 ps), clock insertion fails (core_clk 571.5 to 689.6 ps, skew 118.2); the rest pass; handoff_check PASS"
+tile-bench-03,npe_tile,"bench, mutants and coverage: PASS at both levels; the three new cases fail on the RTL of d785eee",,,,,,,,,"commits e344ece, f2f6959 (resets read as data outside them) and 8067d2d (bench cases); run by hand against both RTLs"
