@@ -144,6 +144,12 @@ to     = ["u_regs.u_param_ack_sync.meta_q", "u_regs.u_snap_ack_sync.meta_q"]
 reason = "the pe_clk handshake reset masks the parameter and snapshot acknowledges into their ref_clk synchronizers, so that a reset with pe_clk stopped reads as a cleared acknowledge from its assertion; the mask only falls at that assertion and rises at a pe_clk edge where both acknowledges are already 0"
 
 [[crossing]]
+scheme = "reset"
+from   = ["u_handshake_ref_rst_sync.rst_n"]
+to     = ["u_pe_regs.u_param_sync.meta_q", "u_pe_regs.u_snap_sync.meta_q"]
+reason = "the ref_clk handshake reset masks the parameter and snapshot requests into their pe_clk synchronizers, so that a short rst_pe_n never lets the pe_clk end take a request before the ref_clk end has cleared it; the mask only falls at that assertion and rises at a ref_clk edge where both requests are already 0"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_pe_regs.snap_data"]
 to     = ["u_regs.snapshot_q"]
