@@ -144,8 +144,79 @@ if { $::env(ROUTE_SWAP_STEP) == "pick" } {
       incr register_swaps
     }
   }
-  unset_path_exceptions -hold -to $skipped
   utl::info FLW 907 "route_eco_swap: $register_swaps registers swapped"
+
+  # Hold misses left after the repair's hold buffers and detailed route
+  # (make-signoff-11: -2.4 ps at FF from reg_wdata[20], whose input buffer
+  # was LVT). A logic cell of the failing path goes to the RVT cell of the
+  # same function and drive, which shares its layout, and keeps it where the
+  # endpoint's hold slack improves, the worst setup slack does not fall and
+  # the setup slack through the cell stays at or above zero.
+  set hold_swaps 0
+  set hold_ends {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 50 \
+                      -endpoint_path_count 1 -slack_max 0] {
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+      if { [get_ports -quiet [get_full_name $pin]] != "" } {
+        continue
+      }
+      set name [get_full_name [$pin instance]]
+      if { [lsearch -exact $cells $name] < 0 } {
+        lappend cells $name
+      }
+    }
+    lappend hold_ends [list [get_full_name [$path_end pin]] [lreverse $cells]]
+  }
+  utl::info FLW 922 [format "route_eco_swap: %d endpoints below zero hold" [llength $hold_ends]]
+  foreach hold_end $hold_ends {
+    lassign $hold_end end_name cells
+    set end_pin [get_pins -quiet [string map {[ \\[ ] \\]} $end_name]]
+    if { $end_pin == "" } {
+      continue
+    }
+    foreach name $cells {
+      set hold_before [get_property $end_pin slack_min]
+      if { $hold_before >= 0 } {
+        break
+      }
+      set inst [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+      if { $inst == "" } {
+        continue
+      }
+      set ref [get_property $inst ref_name]
+      if { ![regexp {^(\S+_ASAP7_75t_)(SL|L)$} $ref - stem] || [regexp {^(S?DF|ASYNC|DHL|DLL|ICG)} $ref] } {
+        continue
+      }
+      set target "${stem}R"
+      if { [get_lib_cells -quiet */$target] == "" } {
+        continue
+      }
+      set setup_before [sta::worst_slack_cmd max]
+      replace_cell $inst $target
+      set hold_after [get_property $end_pin slack_min]
+      set setup_after [sta::worst_slack_cmd max]
+      set through 1e30
+      foreach pin [get_pins -of_objects $inst] {
+        set slack [get_property $pin slack_max]
+        if { $slack != "" && $slack != "INF" && $slack < $through } {
+          set through $slack
+        }
+      }
+      if { $hold_after <= $hold_before || $setup_after < $setup_before || $through < 0 } {
+        replace_cell $inst $ref
+        utl::info FLW 924 [format "route_eco_swap: %s kept at %s (hold at %s %.1f to %.1f ps, setup through it %.1f ps)" \
+          $name $ref $end_name $hold_before $hold_after $through]
+        continue
+      }
+      utl::info FLW 923 [format "route_eco_swap: %s %s to %s, hold at %s %.1f to %.1f ps, setup through it %.1f ps" \
+        $name $ref $target $end_name $hold_before $hold_after $through]
+      incr hold_swaps
+    }
+  }
+  unset_path_exceptions -hold -to $skipped
+  utl::info FLW 925 [format "route_eco_swap: %d cells swapped for hold, worst hold %.1f ps" \
+    $hold_swaps [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
   set out [open $swaps_file w]
   set count 0
