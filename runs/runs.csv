@@ -86,3 +86,10 @@ signoff-lane-17,npe_lane,whole sign-off: PASS (26 checks),all,41.7,,11.4,,0,6987
 signoff-tile-15,npe_tile,"whole sign-off: FAIL only on electrical: one pin over the capacitance limit at TT and FF (_37386_/Y, 24.46 fF against 23.04 at FF)",all,0.3,,3.0,,0,120990,33441,"make-signoff-10's top, inside make signoff; --record; drc, lvs, routing, IR 1.61%, clock slew 37.2 ps at TT pass"
 make-signoff-10,all,"GDS of both levels; lane PASS (signoff-lane-17), top FAIL on one capacitance pin (signoff-tile-15)",core_clk,0.3,,3.0,0,0,120990,33441,"clean clone of c6b04b5 (lane scan outputs budgeted at the pin, lane chains turn back); own checks: flat timing passes (pe_clk +51.4 ps), clock insertion fails (core_clk 571.5 to 689.6 ps, skew 118.2); the rest pass; handoff_check PASS"
 tile-bench-03,npe_tile,"bench, mutants and coverage: PASS at both levels; the three new cases fail on the RTL of d785eee",,,,,,,,,"commits e344ece, f2f6959 (resets read as data outside them) and 8067d2d (bench cases); run by hand against both RTLs"
+signoff-lane-18,npe_lane,"whole sign-off: FAIL only on crossings: two reset crossings of f2f6959 without an entry",all,39.1,,10.9,,0,6977,25881,"make-signoff-11's lane, clone at f2f6959; --record"
+signoff-lane-19,npe_lane,whole sign-off: PASS (26 checks),all,39.1,,10.9,,0,6977,25881,"make-signoff-11's lane again by hand, clone at 8dc17f1 (crossing entries added); --record"
+signoff-tile-16,npe_tile,"whole sign-off: FAIL on slack (hold at FF -2.4 ps, reg_wdata[20] to u_reg.line_word_q[52]) and on the stale pending capacitance row; stopped before its last checks",all,7.1,,-2.4,,,120862,32656,"make-signoff-11's first top, inside make signoff; --record"
+make-signoff-11 (first pass),all,"GDS of both levels; lane FAIL on crossings (signoff-lane-18), then PASS (signoff-lane-19); top FAIL on one hold endpoint (signoff-tile-16)",core_clk,7.1,,-2.4,0,0,120862,32656,"clean clone of f2f6959 (reset repairs of e344ece and f2f6959); route stage swaps to +0.2 ps, route repair, ECO swaps to +7.1 ps"
+signoff-lane-20,npe_lane,whole sign-off: PASS (26 checks),all,39.1,,10.9,,0,6977,25881,"make-signoff-11's lane, inside make signoff at 685eba5; --record"
+signoff-tile-17,npe_tile,whole sign-off: PASS (28 checks),all,7.1,,3.2,,0,120862,32656,"make-signoff-11's top after the ECO stage's hold swaps (input694, input695 to RVT), inside make signoff at 685eba5; --record; drc, lvs, routing, IR 1.58%, clock slew 33.1 ps at TT pass"
+make-signoff-11,all,"GDS of both levels; lane PASS (signoff-lane-20), top PASS (signoff-tile-17)",core_clk,7.1,,3.2,0,0,120862,32656,"second pass in the same clone at 685eba5: ECO stage, final report and GDS of the top again; own checks: clock insertion fails (core_clk 549.6 to 669.5 ps, skew 119.9), the rest pass; handoff_check PASS"

@@ -10,19 +10,19 @@ npe_lane,bench_rx_credit_latency_min_cycles,8
 npe_lane,bench_rx_latency_cycles,13
 npe_lane,bench_sorted_events_per_cycle,4
 npe_lane,bench_stopped_lane_fifo_events,256
-npe_lane,cell_area_um2,3749.58
-npe_lane,core_area_um2,6626.04
-npe_lane,die_area_um2,6987.39
+npe_lane,cell_area_um2,3750.53
+npe_lane,core_area_um2,6615.63
+npe_lane,die_area_um2,6976.75
 npe_lane,excepted_endpoints,1032
 npe_lane,exceptions,13
-npe_lane,hold_slack_ns,0.01143
+npe_lane,hold_slack_ns,0.010885
 npe_lane,max_delays_ns,15.4
 npe_lane,period_ns,1
-npe_lane,power_mw,3.35821
-npe_lane,setup_slack_ns,0.041686
-npe_lane,synth_cells,25950
+npe_lane,power_mw,3.39497
+npe_lane,setup_slack_ns,0.03905
+npe_lane,synth_cells,25881
 npe_lane,timed_endpoints,18657
-npe_lane,wire_length_um,97937
+npe_lane,wire_length_um,97412.7
 npe_tile,bench_core_reset_tick_wrong_fills,0
 npe_tile,bench_events_per_cycle,4
 npe_tile,bench_lane_events_per_cycle,1
@@ -34,16 +34,16 @@ npe_tile,bench_rx_credit_latency_min_cycles,8
 npe_tile,bench_rx_latency_cycles,13
 npe_tile,bench_sorted_events_per_cycle,4
 npe_tile,bench_stopped_lane_fifo_events,256
-npe_tile,cell_area_um2,5320.27
-npe_tile,core_area_um2,118909
-npe_tile,die_area_um2,120990
+npe_tile,cell_area_um2,5227.41
+npe_tile,core_area_um2,118783
+npe_tile,die_area_um2,120862
 npe_tile,excepted_endpoints,4944
 npe_tile,exceptions,7
-npe_tile,hold_slack_ns,0.002959
+npe_tile,hold_slack_ns,0.003188
 npe_tile,max_delays_ns,11
 npe_tile,period_ns,1
-npe_tile,power_mw,152.758
-npe_tile,setup_slack_ns,0.000279
-npe_tile,synth_cells,33441
+npe_tile,power_mw,152.911
+npe_tile,setup_slack_ns,0.00712
+npe_tile,synth_cells,32656
 npe_tile,timed_endpoints,24750
-npe_tile,wire_length_um,562814
+npe_tile,wire_length_um,550428
