@@ -13,79 +13,77 @@ The top (`npe_tile`) holds all 13 SRAM macros.
 
 ![Routed tile](doc/layout_tile.png)
 
-The picture is the routed tile of make-signoff-10, drawn from its database by
+The picture is the routed tile of make-signoff-11, drawn from its database by
 `scripts/layout_picture.py` (the recipe of `make picture`): the eight lanes in
 green along the south edge, their FIFO macros north of them and the table and
 bank macros at the west end in dark blue, the top's flops in red and its
 other cells in grey. Wires are not drawn.
 
-**Version 1.0.** Status of this checkout, with the figures of
-make-signoff-10 (`runs/make-signoff-10.rst`): one `make signoff` from a clean
-clone of commit c6b04b5, 2026-12-24 21:34 UTC to 2026-12-25 01:04 UTC. Both
-levels were built and signed off inside that one run. Later commits change
-the README, documents, records, the status lines that `make signoff` writes
-to `build/signoff/stages.log` and `signoff/pending`, and nothing that the
-layout reads. With the capacitance row now in `signoff/pending`, `signoff
-run --only electrical` on the same databases gives the check OPEN; a whole
-top run with the row was not made.
+**Version 1.1.** Status of this checkout, with the figures of
+make-signoff-11 (`runs/make-signoff-11.rst`): one `make signoff` from a clean
+clone of commit f2f6959 at 03:18 UTC on 2026-12-25, taken on in the same
+clone at commit 685eba5 from 06:08 to 07:11 UTC. The second call made the
+top's ECO stage, final report and GDS again, with the ECO stage's new hold
+swaps, and ran the whole sign-off of both levels. Later commits change the
+README, documents and records, and nothing that the layout reads.
 
-- **Lane: SIGNOFF PASS** (signoff-lane-17, 26 checks passed), setup +41.7
-  ps at SS and hold +11.4 ps at FF in both modes.
-- **Top: SIGNOFF FAIL** (signoff-tile-15) on one check, `electrical`: one
-  pin over the capacitance limit at TT and FF in both modes (`_37386_/Y`,
-  24.46 fF at FF against 23.04), listed in `signoff/pending`. The other 27
-  checks pass: setup +0.3 ps at SS and hold +3.0 ps at FF, no slew or
-  routing miss, drc, lvs and IR (1.61%).
-- **Not signed off as a whole.** Besides the top's capacitance miss, the own
-  clock insertion check fails (`core_clk` 571.5 to 689.6 ps from the tile
-  pin, skew 118.2 ps; listed in `signoff/pending` after three recorded
-  attempts). Flat timing now passes (`pe_clk` +51.4 ps at SS).
-- The release's views, the integration notes and the link timing sheet
-  give make-signoff-10's figures. Earlier releases of the layout
-  (make-signoff-03) are of the RTL before its four repairs.
+- **Lane: SIGNOFF PASS** (signoff-lane-20, 26 checks passed), setup +39.1
+  ps at SS and hold +10.9 ps at FF in both modes.
+- **Top: SIGNOFF PASS** (signoff-tile-17, 28 checks passed), setup +7.1 ps
+  at SS and hold +3.2 ps at FF in both modes, no slew, capacitance or
+  routing miss, drc, lvs and IR (1.58%).
+- **Not signed off as a whole.** The own clock insertion check fails
+  (`core_clk` 549.6 to 669.5 ps from the tile pin, skew 119.9 ps; listed in
+  `signoff/pending` after three recorded attempts). The other own checks
+  pass, flat timing among them (`pe_clk` +41.9 ps, `core_clk` +7.1 ps at
+  SS).
+- The layout is of the RTL after the reset repairs of e344ece and f2f6959.
+  The integration notes, the link timing sheet and the hand-off views give
+  make-signoff-11's figures. Earlier layouts (make-signoff-10 and before)
+  are of the RTL before those repairs.
 
-Open: the top's capacitance pin, the clock insertion window, and the items
-listed at the end of this file and in `signoff/pending`.
+Open: the clock insertion window, and the items listed at the end of this
+file and in `signoff/pending`.
 
 ## Targets and results
 
-The figures below come from make-signoff-10 (commit c6b04b5) and its
-sign-off runs signoff-lane-17 and signoff-tile-15, unless the last column
-names another run. Run records are in `runs/`, with the table
+The figures below come from make-signoff-11 (commits f2f6959 and 685eba5)
+and its sign-off runs signoff-lane-20 and signoff-tile-17, unless the last
+column names another run. Run records are in `runs/`, with the table
 `runs/runs.csv` and signoff's recorded figures in `runs/signoff.csv`.
 Timing is at the slow and fast corners with extracted parasitics unless a
 row says otherwise. SRAM timing rests on the platform's typical-only views,
 derated by 10%, and is an estimate.
 
-| Target | Specification | Result (make-signoff-10) | Run |
+| Target | Specification | Result (make-signoff-11) | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS (26 checks passed) | signoff-lane-17 |
-| Lane at 1.0 GHz, SS, TT and FF, both modes | setup and hold slack not negative | `func` setup +41.7 (SS), +169.1 (TT), +233.5 ps (FF); `shift` +2,854.0 ps at SS; hold +44.6 (SS), +24.7 (TT), +11.4 ps (FF) | signoff-lane-17 |
-| Lane routing, DRC, LVS, IR | clean, 1% drop | routing (0 violations), drc, lvs, grid and ir pass; IR 0.24% | signoff-lane-17 |
-| Lane outline | rectangle, aspect at most 1.5, 54% start, M1 to M5, at most 7,050 um2 | die 70.902 x 98.550 um (6,987 um2), 57.1% of the core's area in cells | signoff-lane-17 |
-| Lane cells (plan 25,000) | at most 50,000 | 25,950 synthesized, 25,263 placed besides taps | signoff-lane-17 |
-| Lane mean clock arrival behind its pins, SS | the top pads to 600 ps | `pe_clk` 273.2 ps, `ref_clk` 160.3 ps | signoff-lane-17 |
-| Top sign-off | SIGNOFF PASS | **FAIL** on `electrical` only: `_37386_/Y` at 23.52 fF (TT) and 24.46 fF (FF) against 23.04, in both modes; 27 checks pass | signoff-tile-15 |
-| Top at 1.0 GHz, SS, TT and FF, both modes | setup and hold slack not negative | `func` setup +0.3 (SS), +85.3 (TT), +97.3 ps (FF); `shift` +3,431.8 ps at SS; hold +23.2 (SS), +12.1 (TT), +3.0 ps (FF) | signoff-tile-15 |
-| Top slew, capacitance and fanout | within the cells' limits | **one capacitance miss** (above); no slew miss, worst 302.5 ps at SS against 320 | signoff-tile-15 |
-| Top clock slew | at most 60 ps at TT | 37.2 ps | signoff-tile-15 |
-| Top routing | no overflow, clean detailed route | 0 violations after the route repair's detailed route; 0 opens | make-signoff-10, signoff-tile-15 |
-| Insertion from the tile pin, `core_clk` and `pe_clk`, with skew | 550 to 650 ps at SS, skew at most 100 ps | **MISSED** (three recorded attempts: tile-19, tile-22, tile-23): `core_clk` 571.5 to 689.6 ps (mean 628.4, skew 118.2); `pe_clk0` to `pe_clk7` 549.1 to 616.8 ps (skew 41.9 to 67.5); across all 140.5 ps | make-signoff-10 (`make clock-insertion`) |
-| Link windows and spread | every lane inside, spread at most 40 ps | every wire inside at SS and FF; spread receive 19.1 and 12.6 ps, transmit 31.2 and 23.1 ps (SS, FF) | make-signoff-10 (`make link-report`) |
-| Tile outline and channels | at most 123,000 um2, channels at most 12 um, M1 to M7 | die 817.722 x 147.960 um (120,990 um2), 38,005 placed cells at the top | signoff-tile-15 |
-| SLVT share | at most 25% | lane 2.47%, top 7.95% | make-signoff-10 (`make slvt-share`) |
-| Scan chains | within one domain, as planned | lane 2 chains (`pe_clk` 4,197 flops, `ref_clk` 420); top 4 `core_clk` chains, 1 `rx_clk` (613), 1 `ref_clk` (499) | make-signoff-10 (`make scan-shift-tile`) |
-| Scan shift simulation | every chain shifts | all 22 chains of the routed tile with the routed lanes linked in, and both lane chains, 0 mismatches | make-signoff-10 (own checks) |
-| Four-state simulation | no control output unknown after reset | tile and lane pass, 21 outputs | make-signoff-10 (own checks) |
-| Events into lane FIFOs per `core_clk` cycle | at least 3.8 | 4.000 spread over all lanes; 4.000 with lane-sorted rows | signoff-tile-15, CI |
-| Lane events per `pe_clk` cycle, one neuron back to back | at least 0.98 | 1.000 | signoff-tile-15, CI |
-| Receive pins to first FIFO word, uncontended | at most 16 cycles | 13 | signoff-tile-15, CI |
-| Coverage, lines and branches | at least 90% | tile 99.82% and 99.81%; lane 99.55% and 99.58% | signoff-tile-15; signoff-lane-17 |
-| Mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 95.0% (29 of 30 and 19 of 20); lane 90%, 100% | signoff-tile-15; signoff-lane-17 |
-| Cells at the top (plan 18,000) | at most 36,000 synthesized | 33,441 synthesized; 212,209 logic cells over both levels | signoff-tile-15 |
-| Flat timing, both netlists and SPEF | setup and hold not negative | PASS: `func` setup at SS +51.4 ps in every `pe_clk` group, `core_clk` +0.3 ps; hold at least +23.2 ps | make-signoff-10 (`make flat-timing`) |
-| Top IR drop | at most 2% (the top's share) | VDD 1.52%, VSS 1.61% | signoff-tile-15 |
-| Top DRC and LVS | clean | drc and lvs pass | signoff-tile-15 |
+| Lane sign-off | SIGNOFF PASS | PASS (26 checks passed) | signoff-lane-20 |
+| Lane at 1.0 GHz, SS, TT and FF, both modes | setup and hold slack not negative | `func` setup +39.1 (SS), +166.1 (TT), +223.8 ps (FF); `shift` +2,898.0 ps at SS; hold +41.7 (SS), +23.3 (TT), +10.9 ps (FF) | signoff-lane-20 |
+| Lane routing, DRC, LVS, IR | clean, 1% drop | routing (0 violations), drc, lvs, grid and ir pass; IR 0.27% | signoff-lane-20 |
+| Lane outline | rectangle, aspect at most 1.5, 54% start, M1 to M5, at most 7,050 um2 | die 70.794 x 98.550 um (6,977 um2), 56.7% of the core's area in cells | signoff-lane-20 |
+| Lane cells (plan 25,000) | at most 50,000 | 25,881 synthesized, 25,176 placed besides taps | signoff-lane-20 |
+| Lane mean clock arrival behind its pins, SS | the top pads to 600 ps | `pe_clk` 281.3 ps, `ref_clk` 164.2 ps | signoff-lane-20 |
+| Top sign-off | SIGNOFF PASS | PASS (28 checks passed) | signoff-tile-17 |
+| Top at 1.0 GHz, SS, TT and FF, both modes | setup and hold slack not negative | `func` setup +7.1 (SS), +96.5 (TT), +107.3 ps (FF); `shift` +3,407.0 ps at SS; hold +21.5 (SS), +14.2 (TT), +3.2 ps (FF) | signoff-tile-17 |
+| Top slew, capacitance and fanout | within the cells' limits | no miss; worst slew 293.1 ps at SS against 320, worst load 17.4 fF at FF against 23.04 | signoff-tile-17 |
+| Top clock slew | at most 60 ps at TT | 33.1 ps | signoff-tile-17 |
+| Top routing | no overflow, clean detailed route | 0 violations, 0 opens | signoff-tile-17 |
+| Insertion from the tile pin, `core_clk` and `pe_clk`, with skew | 550 to 650 ps at SS, skew at most 100 ps | **MISSED** (three recorded attempts: tile-19, tile-22, tile-23): `core_clk` 549.6 to 669.5 ps (mean 598.4, skew 119.9); `pe_clk0` to `pe_clk7` 546.9 to 633.9 ps (skew 63.6 to 84.8); across all 122.6 ps | make-signoff-11 (`make clock-insertion`) |
+| Link windows and spread | every lane inside, spread at most 40 ps | every wire inside at SS and FF; spread receive 20.8 and 12.4 ps, transmit 16.5 and 12.3 ps (SS, FF) | make-signoff-11 (`make link-report`) |
+| Tile outline and channels | at most 123,000 um2, channels at most 12 um, M1 to M7 | die 816.858 x 147.960 um (120,862 um2), 37,542 placed cells at the top | signoff-tile-17 |
+| SLVT share | at most 25% | lane 4.22%, top 4.35% | make-signoff-11 (`make slvt-share`) |
+| Scan chains | within one domain, as planned | lane 2 chains (`pe_clk` 4,197 flops, `ref_clk` 420); top 4 `core_clk` chains, 1 `rx_clk` (613), 1 `ref_clk` (499) | make-signoff-11 (`make scan-shift-tile`) |
+| Scan shift simulation | every chain shifts | all 22 chains of the routed tile with the routed lanes linked in, and both lane chains, 0 mismatches | make-signoff-11 (own checks) |
+| Four-state simulation | no control output unknown after reset | tile and lane pass, 21 outputs | make-signoff-11 (own checks) |
+| Events into lane FIFOs per `core_clk` cycle | at least 3.8 | 4.000 spread over all lanes; 4.000 with lane-sorted rows | signoff-tile-17, CI |
+| Lane events per `pe_clk` cycle, one neuron back to back | at least 0.98 | 1.000 | signoff-tile-17, CI |
+| Receive pins to first FIFO word, uncontended | at most 16 cycles | 13 | signoff-tile-17, CI |
+| Coverage, lines and branches | at least 90% | tile 99.82% and 99.81%; lane 99.55% and 99.58% | signoff-tile-17; signoff-lane-20 |
+| Mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 95.0% (29 of 30 and 19 of 20); lane 90%, 100% | signoff-tile-17; signoff-lane-20 |
+| Cells at the top (plan 18,000) | at most 36,000 synthesized | 32,656 synthesized; 210,990 logic cells over both levels | signoff-tile-17 |
+| Flat timing, both netlists and SPEF | setup and hold not negative | PASS: `func` setup at SS +41.9 ps in every `pe_clk` group, `core_clk` +7.1 ps; hold at least +4.5 ps | make-signoff-11 (`make flat-timing`) |
+| Top IR drop | at most 2% (the top's share) | VDD 1.50%, VSS 1.58% | signoff-tile-17 |
+| Top DRC and LVS | clean | drc and lvs pass | signoff-tile-17 |
 
 ## RTL freeze
 
@@ -181,6 +179,10 @@ hours 50 minutes to the top's GDS, 34 minutes for the top's whole run and
 3 hours 30 minutes in all. make-signoff-10 (the same settings, alone on the
 machine) took 28 minutes to the lane's views, 59 for the lane's whole run,
 2 hours 50 minutes to the top's GDS and 35 minutes for the top's whole run.
+make-signoff-11's first pass took 27 minutes to the lane's views and 2 hours
+31 minutes to the top's GDS. Its second pass, from the ECO stage, took 9
+minutes to the top's GDS, 29 minutes for the lane's whole run on 5 jobs and
+29 for the top's.
 
 The flow's results are judged by their inputs' content, not their dates,
 so a run stopped part way goes on from its last finished stage when it is
@@ -232,29 +234,28 @@ The project needs these tools, all installed on the build machine:
 
 ## Open items
 
-- The top's capacitance miss (signoff-tile-15): `_37386_/Y`, an AOI21x1
-  driving 9 loads within 35 um, at 23.52 fF at TT and 24.46 fF at FF
-  against the cell's 23.04 fF. The route repair's report counts it only
-  after the repair's own detailed route, and no step after that route
-  repairs capacitance. A fix on the routed database needs a buffer and a
-  new wire, and a detailed route in a new session routes the whole tile
-  again. Listed in `signoff/pending`. Next: a capacitance pass beside the
-  slew pass below, in the repair's own session.
 - The clock insertion window and skew (`make clock-insertion`), missed
   after three recorded attempts (tile-19, tile-22, tile-23): in
-  make-signoff-10 `core_clk` reaches its sinks 571.5 to 689.6 ps from the
-  tile pin at SS, mean 628.4, skew 118.2 ps (at most 100), the latest at
-  `g_lane[4].u_stage.line_select_q[14]` behind a capture clock delay of the
-  route repair; `pe_clk7` reaches `u_evf7.u_ram/rclk` at 549.1 ps; 140.5
-  ps across all clocks. signoff's own clock checks pass.
-- The top's setup margin at SS is +0.3 ps in make-signoff-10. make-signoff-09
-  had +5.6 ps with the same RTL and top flow and the lane's earlier views,
-  so a change to the lane alone moves the top's result by several ps, and
-  it can fall on either side of zero.
+  make-signoff-11 `core_clk` reaches its sinks 549.6 to 669.5 ps from the
+  tile pin at SS, mean 598.4, skew 119.9 ps (at most 100), the earliest at
+  `u_resets.g_lane[6].u_lane_rst.rst_n` and the latest at
+  `u_evf2.u_ram/wclk`; `pe_clk7` reaches `u_evf7.u_ram/rclk` at 546.9 ps;
+  122.6 ps across all clocks. signoff's own clock checks pass.
+- The top's margins are small: setup +7.1 ps at SS and hold +3.2 ps at FF
+  in make-signoff-11, against +0.3 ps and +3.0 ps in make-signoff-10. A
+  change to the RTL or to the lane moves the top's result by several ps,
+  and it can fall on either side of zero. The hold miss of the first pass
+  (-2.4 ps at `u_reg.line_word_q[52]`, behind a `ref_clk` leaf 85 ps later
+  than the mean that the port budget counts from) was mended by the ECO
+  stage's threshold-voltage swaps, not by the tree.
+- The lane's gate of its `pe_clk` handshake requests (commit f2f6959) has
+  no bench case that fails without it. The fault needs `rst_pe_n` to reach
+  the lane's two handshake synchronizers far enough apart in time, which
+  the zero-delay bench does not model (tile-bench-03).
 - The route repair routes the whole tile again from its guides, so a long
   net can come out of it over the slew limit after the repair's listing
-  (make-signoff-08: `wire14557/A` at 332.7 ps). make-signoff-09 and
-  make-signoff-10 have no slew miss. The slew pass of commit 9776f5e (`ROUTE_SLEW_PASS = 1`) buffers
+  (make-signoff-08: `wire14557/A` at 332.7 ps). make-signoff-09 to
+  make-signoff-11 have no slew miss. The slew pass of commit 9776f5e (`ROUTE_SLEW_PASS = 1`) buffers
   such nets and routes them in the repair's own session, the way
   slew-pass-01 showed to work on the lane; no top has been routed with it.
 - Design review finding 22 gives 21 to 23 cycles at PL3 for the lone
@@ -298,9 +299,9 @@ The project needs these tools, all installed on the build machine:
   20 without margin. Of the weaknesses, W1 is measured and accepted, W3 is
   listed in the link timing sheet, and W2, W4, W5, W6 and W7 are closed by
   a test, a run or a fix, each named in the review's table.
-- The link timing sheet's header names commit 89e57b2, the checkout that
-  ran its generator, while its tables come from make-signoff-10 (layout of
-  c6b04b5); the two differ only in `make signoff`'s status lines. Its
-  inputs table gives the build folder's paths on the machine that ran it.
-  The integration notes keep signoff-tile-09's split of the macro power,
-  marked as not measured again.
+- The link timing sheet's header names commit 685eba5 "with uncommitted
+  changes": the clone that ran its generator held signoff's recorded
+  figures (`runs/signoff.csv`) and the new layout picture, which the sheet
+  does not read. Its inputs table gives the build folder's paths on the
+  machine that ran it. The integration notes keep signoff-tile-09's split
+  of the macro power, marked as not measured again.
