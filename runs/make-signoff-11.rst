@@ -41,8 +41,9 @@ Repair's detailed route         hold -7.8 ps, setup -14.5 ps, 0 slew and 0
 ECO swaps                       3 swaps, setup +7.1 ps
 Top GDS                         05:49
 Top whole sign-off (10 jobs)    FAIL (signoff-tile-16) on ``slack`` and
-                                ``electrical``; stopped at 06:08 once the
-                                other checks were seen to pass
+                                ``electrical``; stopped at 06:08 with 22
+                                other checks passed and drc, mutants,
+                                levels and goals not yet reported
 ==============================  ==============================================
 
 The lane's sign-off found the two crossings that f2f6959 made, from the
@@ -180,5 +181,7 @@ Mode       Corner  Setup (ps)    Hold (ps)
 The clock insertion window stays missed and listed in ``signoff/pending``.
 The lane's sign-off ran three times on the same lane databases (18, 19 and
 20) because ``make signoff`` runs it at every call. The first pass's top
-sign-off was stopped before its last checks had reported, so its drc,
-mutants and power results were not read.
+sign-off was stopped before its drc, mutants, levels and goals checks had
+reported. The link timing sheet's header says "with uncommitted changes":
+the clone then held signoff's recorded figures (``runs/signoff.csv``) and
+the new layout picture, which the sheet does not read.
