@@ -5,7 +5,7 @@ Kakisa-NPE tile: integration notes
 1. Tile
 =======
 
-``npe_tile`` is a hard block of 817.722 x 147.960 um (make-signoff-10;
+``npe_tile`` is a hard block of 816.858 x 147.960 um (make-signoff-11;
 tile-15 was 862.650 x 155.790 um before the lane shrank to 64 neurons). It
 contains eight copies of the hardened lane ``npe_lane`` and 13 SRAM macros,
 and the chip carries 24 tiles. The tile has one supply and routes on M1 to
@@ -13,23 +13,23 @@ M7. Its ports, formats and registers are specified in *Kakisa-NPE tile:
 interface*. This document gives what the chip must provide and what it
 receives. Every figure names the run it comes from.
 
-The figures come from the final databases of make-signoff-10, one ``make
-signoff`` from a clean clone of commit c6b04b5, which made the lane and the
+The figures come from the final databases of make-signoff-11, one ``make
+signoff`` from a clean clone of commit 685eba5, which made the lane and the
 top from the RTL to the GDS. The sign-off runs of these databases are
-signoff-lane-17 and signoff-tile-15, and ``make handoff`` wrote the
-hand-off views from them in make-signoff-10. Against make-signoff-09, the
-lane budgets its scan outputs from its clock pin, as the top counts its
-lane chain ports, and the lane's chains turn back to end near its south
-pins. The figures marked make-signoff-03 or signoff-tile-09 were not
-measured again on make-signoff-10 and belong to the earlier databases.
-The halos and blockages inside the tile, read from make-signoff-10's final
-DEF, are still those of tile-15 with lane-04.
+signoff-lane-20 and signoff-tile-17, and ``make handoff`` wrote the
+hand-off views from them in make-signoff-11. Against make-signoff-10, the
+RTL of the lane and the top no longer takes data from flops that another
+domain's reset has just cleared, and the route ECO swaps the logic cells of
+paths below zero hold to RVT cells. The figures marked make-signoff-03 or
+signoff-tile-09 were not measured again on make-signoff-11 and belong to
+the earlier databases. The halos and blockages inside the tile, read from
+make-signoff-11's final DEF, are still those of tile-15 with lane-04.
 
-make-signoff-10 is not signed off. The lane gives SIGNOFF PASS in
-signoff-lane-17. The top gives SIGNOFF FAIL in signoff-tile-15 on one pin
-over its capacitance limit, ``_37386_/Y``, which is listed in
-``signoff/pending``, and passes every other check. Of the project's own
-checks, clock insertion (section 3.2) fails and flat timing passes.
+make-signoff-11 is not signed off as a whole. The lane gives SIGNOFF PASS
+in signoff-lane-20, and the top gives SIGNOFF PASS in signoff-tile-17. Of
+the project's own checks, flat timing passes and clock insertion (section
+3.2) fails. The clock insertion miss is listed in ``signoff/pending`` and
+keeps the tile from being signed off.
 
 The SRAM macros are the platform's fake SRAMs. They have a typical timing
 view only and no layout, so every figure that rests on a macro is marked as
@@ -46,12 +46,13 @@ Every signal pin lies on the die edge, 0.270 um deep. West pins are M4
 shapes of 0.270 x 0.024 um on the M4 track grid, north and south pins M3
 shapes of 0.018 x 0.270 um. The pins are grouped below by interface, with the
 span along the edge measured from the die's south-west corner to the pin
-centres (make-signoff-10, ``npe_tile_pins.txt`` of ``make handoff``). The
-link, register and lane 0 pins have the same spans as in make-signoff-03.
-The die is 0.432 um narrower, so the north pins lie 0.216 um and the pins
-of lanes 1 to 7 up to 0.432 um further west.
+centres (make-signoff-11, ``npe_tile_pins.txt`` of ``make handoff``). The
+link and register pins have the same spans as in make-signoff-10. The die
+is 0.864 um and the lane 0.108 um narrower than in that run, so the north
+pins lie 0.432 um further west, and the lane pins from 0.072 um under lane 0
+to 0.828 um under lane 7.
 
-.. table:: Pin map of the tile (make-signoff-10)
+.. table:: Pin map of the tile (make-signoff-11)
 
    =======================================  =====  =====  ====  =====================  ==================================
    Pins                                     Edge   Layer  Pins  Span along the edge    Order
@@ -63,21 +64,21 @@ of lanes 1 to 7 up to 0.432 um further west.
    ``rst_rx_n``                             west   M4     1     y 60.588
    ``tx_data``, ``tx_clk``, ``tx_valid``,   west   M4     43    y 64.908 to 110.268    as receive, ``tx_clk`` at y 86.508
    ``tx_credit``
-   ``rst_core_n``, ``core_clk``,            north  M3     3     x 408.285 to 409.437   in that order, ``core_clk`` at
-   ``scan_en``                                                                         x 408.861, the middle of the edge
-   ``scan_in[21:16]``                       north  M3     6     x 410.013 to 412.893
-   ``scan_out[21:16]``                      north  M3     6     x 413.469 to 416.349
+   ``rst_core_n``, ``core_clk``,            north  M3     3     x 407.853 to 409.005   in that order, ``core_clk`` at
+   ``scan_en``                                                                         x 408.429, the middle of the edge
+   ``scan_in[21:16]``                       north  M3     6     x 409.581 to 412.461
+   ``scan_out[21:16]``                      north  M3     6     x 413.037 to 415.917
    ``reg_req``, ``reg_we``, ``reg_addr``,   south  M3     83    x 15.993 to 75.033     in that order
    ``reg_wdata``, ``reg_ack``,
    ``reg_rdata``
    ``rst_ref_n``, ``ref_clk``               south  M3     2     x 167.121, 169.137
-   lane 0: ``pe_clk[0]``, ``rst_pe_n[0]``,  south  M3     11    x 206.865 to 214.929   under lane 0, each pin under
+   lane 0: ``pe_clk[0]``, ``rst_pe_n[0]``,  south  M3     11    x 206.793 to 214.857   under lane 0, each pin under
    ``pmc_`` bits, ``scan_in`` and                                                      the lane's own pin
    ``scan_out`` bits 1 and 0
-   lane i, i = 1 to 7                       south  M3     11    as lane 0, 80.892 or
-                                                                81.000 um further a
-                                                                lane, to x 773.433 to
-                                                                781.497 for lane 7
+   lane i, i = 1 to 7                       south  M3     11    as lane 0, 80.784 or
+                                                                80.892 um further a
+                                                                lane, to x 772.605 to
+                                                                780.669 for lane 7
    =======================================  =====  =====  ====  =====================  ==================================
 
 The link pins stand about 1.08 um apart, the north pins 0.576 um and the
@@ -88,10 +89,10 @@ wires. The full list with every pin's centre is ``npe_tile_pins.txt``.
 -------------
 
 The lane's pins are given below for reference, from its abstract
-(make-signoff-10, ``npe_lane_pins.txt``). All are M3 pins on the lane's north
+(make-signoff-11, ``npe_lane_pins.txt``). All are M3 pins on the lane's north
 and south edges.
 
-.. table:: Pin map of the lane (make-signoff-10)
+.. table:: Pin map of the lane (make-signoff-11)
 
    ==============================================  =====  ====  ==================
    Pins                                            Edge   Pins  Span along the edge
@@ -101,7 +102,7 @@ and south edges.
    ``evf_wevt_gray``
    ``spk_req``, ``spk_neuron``, ``spk_ack``        north  10    x 20.277 to 21.573
    ``tick``, ``lreg_``                             north  76    x 23.157 to 35.397
-   clocks, resets, ``pmc_``, scan                  south  15    x 33.741 to 41.805
+   clocks, resets, ``pmc_``, scan                  south  15    x 33.669 to 41.733
    ==============================================  =====  ====  ==================
 
 3. Clocks
@@ -135,7 +136,7 @@ The insertion of ``core_clk`` and of each ``pe_clk`` is specified as 550 to
 neighbouring tiles, with at most 100 ps of skew across the hierarchy. The
 figures of the routed tile are given below, with the lane netlists linked
 in. Each sink is taken midway between its early and late arrival, with the
-SDC's port driving cell. The SS rows come from make-signoff-10's own ``make
+SDC's port driving cell. The SS rows come from make-signoff-11's own ``make
 clock-insertion``. The FF rows were made after that run from its netlists
 and SPEF by ``make clock-insertion-fast``, the same script with FF views,
 which reports without limits.
@@ -145,38 +146,42 @@ which reports without limits.
    ===========================  ======  =====  ==============  =====  ==============  =========================
    Clock                        Corner  Min    Mean            Max    Skew            Run
    ===========================  ======  =====  ==============  =====  ==============  =========================
-   ``core_clk``                 SS      571.5  628.4           689.6  118.2           make-signoff-10
-   ``pe_clk0`` to ``pe_clk7``   SS      549.1  604.8 to 605.3  616.8  41.9 to 67.5    make-signoff-10
-   all of them                  SS      549.1  \-              689.6  140.5           make-signoff-10
-   ``core_clk``                 FF      315.2  357.9           409.8  94.6            make-signoff-10
-   ``pe_clk0`` to ``pe_clk7``   FF      283.4  323.3 to 323.6  332.5  36.1 to 49.0    make-signoff-10
-   all of them                  FF      283.4  \-              409.8  126.5           make-signoff-10
+   ``core_clk``                 SS      549.6  598.4           669.5  119.9           make-signoff-11
+   ``pe_clk0`` to ``pe_clk7``   SS      546.9  610.9 to 613.0  633.9  63.6 to 84.8    make-signoff-11
+   all of them                  SS      546.9  \-              669.5  122.6           make-signoff-11
+   ``core_clk``                 FF      307.9  341.3           382.7  74.8            make-signoff-11
+   ``pe_clk0`` to ``pe_clk7``   FF      282.4  326.9 to 327.8  344.1  50.3 to 60.8    make-signoff-11
+   all of them                  FF      282.4  \-              382.7  100.3           make-signoff-11
    ===========================  ======  =====  ==============  =====  ==============  =========================
 
-At SS both ends of ``core_clk`` are registers. The earliest is
-``g_lane[7].u_write.shown_q[1]`` and the latest is one of lane 4's staging
-selects, ``g_lane[4].u_stage.line_select_q[14]``
-(``clock_insertion_sinks.txt`` of make-signoff-10). The earliest sink of all
-clocks is the read clock of lane 7's FIFO macro (``u_evf7.u_ram``), so the
-minimum of ``pe_clk7`` and of all clocks rests on the macros' typical view
-and is an estimate. In the FF rows the latest sink is a register of the
-receive FIFO's ``core_clk`` side (``u_rx.u_wptr_sync.meta_q[0]``), and the
-earliest of ``core_clk`` is the write clock of lane 4's FIFO macro
-(``u_evf4.u_ram``). The earliest of all clocks is again ``u_evf7.u_ram``'s
-read clock, so the minima of ``core_clk``, ``pe_clk7`` and all clocks are
-estimates there.
+At SS the earliest sink of ``core_clk`` is a register of the top's reset
+block, ``u_resets.g_lane[6].u_lane_rst.rst_n``, and the latest is the write
+clock of lane 2's FIFO macro (``u_evf2.u_ram``)
+(``clock_insertion_sinks.txt`` of make-signoff-11). The earliest sink of all
+clocks is the read clock of lane 7's FIFO macro (``u_evf7.u_ram``). The
+maximum of ``core_clk`` and of all clocks and the minimum of ``pe_clk7``
+and of all clocks therefore rest on the macros' typical view and are
+estimates. In the FF rows both ends of ``core_clk`` are registers. The
+earliest is one of lane 7's staging counters,
+``g_lane[7].u_stage.discard_count[2]``, and the latest is a register of the
+transmit side (``u_transmit.key_base_q[2]``). The earliest of all clocks is
+again ``u_evf7.u_ram``'s read clock, so the minima of ``pe_clk7`` and all
+clocks are estimates there.
 
-At SS ``core_clk`` reaches 689.6 ps against 650 ps, with 1,007 sinks above
-the limit, and ``pe_clk7`` falls to 549.1 ps against 550 ps. The skew is
-118.2 ps within ``core_clk`` and 140.5 ps across the hierarchy, against
+At SS ``core_clk`` reaches 669.5 ps against 650 ps at one sink, the write
+clock of ``u_evf2.u_ram``, and falls to 549.6 ps against 550 ps at one
+register. ``pe_clk7`` falls to 546.9 ps against 550 ps. The skew is
+119.9 ps within ``core_clk`` and 122.6 ps across the hierarchy, against
 100 ps. The final top therefore fails the specified window and skew, and
-the clock insertion check of make-signoff-10 fails. The misses are listed
+the clock insertion check of make-signoff-11 fails. The misses are listed
 under ``clock-insertion`` in ``signoff/pending`` and are not a met target.
-make-signoff-09 gave ``core_clk`` 561.8 to 689.4 ps (skew 127.6 ps) and
-140.4 ps across the hierarchy, make-signoff-03 gave 552.3 to 689.6 ps (skew
+make-signoff-10 gave ``core_clk`` 571.5 to 689.6 ps (skew 118.2 ps) and
+140.5 ps across the hierarchy, make-signoff-09 gave 561.8 to 689.4 ps (skew
+127.6 ps) and 140.4 ps, make-signoff-03 gave 552.3 to 689.6 ps (skew
 137.3 ps) and 140.6 ps, and tile-22 gave 564.1 to 683.2 ps (skew 119.0 ps)
-and 134.2 ps. At FF the ``core_clk`` skew is 94.6 ps, against 86.3 ps on
-make-signoff-03's databases and 107.7 ps in tile-24. The chip's own
+and 134.2 ps. At FF the ``core_clk`` skew is 74.8 ps, against 94.6 ps on
+make-signoff-10's databases, 86.3 ps on make-signoff-03's and 107.7 ps in
+tile-24. The chip's own
 trees must deliver ``core_clk`` and
 each ``pe_clk`` to every tile pin with the tile's mean insertion from the
 table counted in. Tiles built from the same database match each other by
@@ -188,22 +193,22 @@ construction.
 The register port, the power-controller outputs and the top's scan ports are
 budgeted from the mean register arrival of their clock, which the
 constraints take from the routed tree. The means at SS are given below
-(make-signoff-10, written by ``make handoff``). The standalone SDC of the
+(make-signoff-11, written by ``make handoff``). The standalone SDC of the
 hand-off names the register taken as the reference.
 
-.. table:: Mean register arrival at SS (make-signoff-10)
+.. table:: Mean register arrival at SS (make-signoff-11)
 
    ============  ========  ===========================================
    Clock         Mean      Ports budgeted from it
    ============  ========  ===========================================
-   ``core_clk``  628.4 ps  ``scan_in`` and ``scan_out`` bits 16 to 19
-   ``rx_clk``    175.0 ps  ``scan_in[20]``, ``scan_out[20]``
-   ``ref_clk``   499.8 ps  ``reg_``, ``pmc_``, ``scan`` bits 21 and 2i+1
+   ``core_clk``  598.4 ps  ``scan_in`` and ``scan_out`` bits 16 to 19
+   ``rx_clk``    175.4 ps  ``scan_in[20]``, ``scan_out[20]``
+   ``ref_clk``   500.2 ps  ``reg_``, ``pmc_``, ``scan`` bits 21 and 2i+1
    ============  ========  ===========================================
 
-The ``core_clk`` mean was 616.8 ps in make-signoff-09 and 600.7 ps in
-make-signoff-03, so budgets must be taken from the hand-off SDC of
-make-signoff-10 only.
+The ``core_clk`` mean was 628.4 ps in make-signoff-10, 616.8 ps in
+make-signoff-09 and 600.7 ps in make-signoff-03, so budgets must be taken
+from the hand-off SDC of make-signoff-11 only.
 
 The receive link is budgeted from the ``rx_clk`` pin itself (section 5.1),
 and each lane's ``pe_clk`` scan bits from the arrival at the lane's clock
@@ -308,10 +313,10 @@ specification*, section 10.
 The margin of every wire against its window at SS and FF, its data-to-clock
 offset and each direction's spread are listed in *Kakisa-NPE tile: link
 timing sheet*, generated from the routed tile by ``make link-sheet``. On
-make-signoff-10 every timed wire is inside its window at both corners
-(``make link-report``). At SS the worst receive margins are setup +125.7 ps
-and hold +78.9 ps, and the worst transmit margins are setup +62.0 ps and
-hold +181.0 ps. The spread is 19.1 ps on receive and 31.2 ps on transmit.
+make-signoff-11 every timed wire is inside its window at both corners
+(``make link-report``). At SS the worst receive margins are setup +135.5 ps
+and hold +69.3 ps, and the worst transmit margins are setup +76.3 ps and
+hold +180.7 ps. The spread is 20.8 ps on receive and 16.5 ps on transmit.
 No link path passes a macro, so none of these figures is an estimate.
 
 The reserved bits ``rx_data[37:32]`` have no capture flop, and
@@ -337,7 +342,7 @@ and ``rx_clk`` runs a few ps off 1.0 GHz. The tile's bench times each credit
 from the capture edge to the first ``rx_clk`` edge after the ``tx_clk`` edge
 that samples it, where the router can take it, and checks it at every phase
 (``+test=credits``, figures ``rx_credit_latency_min_cycles`` and
-``rx_credit_latency_max_cycles``, 8 and 9 in signoff-tile-15). With 16
+``rx_credit_latency_max_cycles``, 8 and 9 in signoff-tile-17). With 16
 credits the link runs at one packet per cycle while the router takes at most
 7 cycles from the credit at the tile's pins to the next packet at the tile's
 pins. The bench checks exactly
@@ -397,11 +402,11 @@ every lane drives ``pmc_clk_en`` to 1, ``pmc_rail_sel`` to 2 and
 
 The tile has one scan enable, ``scan_en``, and 22 chains on ``scan_in[21:0]``
 and ``scan_out[21:0]``. Each chain stays within one clock domain. The chains
-are given below with their lengths in the routed tile (make-signoff-10). In
+are given below with their lengths in the routed tile (make-signoff-11). In
 that run ``make scan-shift-tile`` shifted all 22 chains of the routed tile
 with the routed lanes through without a mismatch.
 
-.. table:: Scan chains (make-signoff-10)
+.. table:: Scan chains (make-signoff-11)
 
    ==================  =================  ======  ======  ===========
    ``scan_in`` bits    Shift clock        Length  Edge    Inverts
@@ -437,7 +442,7 @@ used.
 
 The tile has one supply, VDD and VSS. Its supply pins are its M7 straps,
 which run over the whole height of the tile. The grid's layers are given
-below (make-signoff-10, read from the final DEF of the top and of the lane).
+below (make-signoff-11, read from the final DEF of the top and of the lane).
 
 .. table:: Power grid layers
 
@@ -472,16 +477,16 @@ this figure.
    =============  ===========================  ======  ================
    Level          Drop                         Limit   Run
    =============  ===========================  ======  ================
-   Lane           0.24% VDD, 0.23% VSS         1%      signoff-lane-17
-   Top            1.52% VDD (10.7 mV) and      2%      signoff-tile-15
-                  1.61% VSS (11.3 mV), both
+   Lane           0.27% VDD, 0.23% VSS         1%      signoff-lane-20
+   Top            1.50% VDD (10.5 mV) and      2%      signoff-tile-17
+                  1.58% VSS (11.1 mV), both
                   at ``u_evf2.u_ram``
    =============  ===========================  ======  ================
 
-The analysis of signoff-tile-15 takes each instance's power from the
-sign-off's power run (the workload at TT, 152.8 mW in all, 136.8 mW of it
-in the macros), with each lane at 3.36 mW. The split over the macros is
-signoff-tile-09's and was not read again from make-signoff-10. There the 13
+The analysis of signoff-tile-17 takes each instance's power from the
+sign-off's power run (the workload at TT, 152.9 mW in all, 137.1 mW of it
+in the macros), with each lane at 3.39 mW. The split over the macros is
+signoff-tile-09's and was not read again from make-signoff-11. There the 13
 macros drew 109.9 mW: 8.5 mW for
 each ``fakeregfile_128x64``, 8.8 mW for each ``fakeram_256x128`` and 6.8 mW
 for the ``fakeram_256x64``. The macro powers rest on their typical views and
@@ -493,10 +498,10 @@ are estimates.
 10.1 Abstract
 -------------
 
-The lane's abstract is a BLOCK of 70.902 x 98.550 um with 198 signal pins on
-M3 and its VDD and VSS pins on M5 (make-signoff-10, ``make
+The lane's abstract is a BLOCK of 70.794 x 98.550 um with 198 signal pins on
+M3 and its VDD and VSS pins on M5 (make-signoff-11, ``make
 lane-abstract``). It obstructs M1 to M5 over its whole height and over the
-width of its core, from x 1.080 to 69.822 um, so the top routes over a lane
+width of its core, from x 1.080 to 69.714 um, so the top routes over a lane
 on M6 and M7 only.
 In the tile each lane stands with the halo given in section 11.
 
@@ -506,34 +511,34 @@ In the tile each lane stands with the halo given in section 11.
 The lane has a Liberty view at SS, TT and FF, each written from the routed
 lane and its SPEF in its own session. The arcs are given below by port
 group, each the worst over the group's bits, with the clock-to-output delay
-at 10 fF (make-signoff-10, ``npe_lane_timing.txt`` of ``make handoff``).
+at 10 fF (make-signoff-11, ``npe_lane_timing.txt`` of ``make handoff``).
 The lane holds no macro, so no arc
 of its views is an estimate. A negative setup is a path from the pin that is
 shorter than the clock's insertion behind it.
 
-.. table:: Lane timing views by port group (make-signoff-10, ps)
+.. table:: Lane timing views by port group (make-signoff-11, ps)
 
    ============================  =======  ===============  ======  ======  ======
    Ports                         Clock    Figure           SS      TT      FF
    ============================  =======  ===============  ======  ======  ======
-   ``evf_raddr``, ``evf_ren``    pe_clk   clock to output  416.1   297.1   228.5
-   ``evf_rdata``                 pe_clk   setup            -138.4  -110.6  -89.9
-   ``evf_rdata``                 pe_clk   hold             207.4   160.7   132.5
-   ``evf_rptr_gray``             pe_clk   clock to output  472.6   338.9   262.7
-   ``spk_req``, ``spk_neuron``   pe_clk   clock to output  464.5   333.8   259.5
-   ``lreg_`` inputs, ``tick``    ref_clk  setup            648.5   455.8   356.1
-   ``lreg_`` inputs, ``tick``    ref_clk  hold             56.0    49.6    44.1
-   ``lreg_ack``, ``lreg_rdata``  ref_clk  clock to output  315.7   223.2   169.1
-   ``pmc_`` outputs              ref_clk  clock to output  425.2   297.3   222.6
-   ``pe_clk`` pin                \-       insertion, min   214.4   158.5   125.8
-   ``pe_clk`` pin                \-       insertion, max   285.4   205.7   161.8
-   ``ref_clk`` pin               \-       insertion, min   123.1   93.0    75.3
-   ``ref_clk`` pin               \-       insertion, max   157.3   115.4   92.2
+   ``evf_raddr``, ``evf_ren``    pe_clk   clock to output  446.9   316.5   242.7
+   ``evf_rdata``                 pe_clk   setup            -165.2  -128.3  -103.6
+   ``evf_rdata``                 pe_clk   hold             239.4   182.9   148.2
+   ``evf_rptr_gray``             pe_clk   clock to output  507.8   361.6   279.2
+   ``spk_req``, ``spk_neuron``   pe_clk   clock to output  506.7   360.9   278.7
+   ``lreg_`` inputs, ``tick``    ref_clk  setup            602.8   423.7   331.6
+   ``lreg_`` inputs, ``tick``    ref_clk  hold             55.9    52.7    50.1
+   ``lreg_ack``, ``lreg_rdata``  ref_clk  clock to output  321.3   228.0   173.4
+   ``pmc_`` outputs              ref_clk  clock to output  421.1   297.2   226.0
+   ``pe_clk`` pin                \-       insertion, min   226.6   165.0   129.8
+   ``pe_clk`` pin                \-       insertion, max   320.3   225.7   174.4
+   ``ref_clk`` pin               \-       insertion, min   125.4   95.2    77.3
+   ``ref_clk`` pin               \-       insertion, max   161.8   119.7   96.2
    ============================  =======  ===============  ======  ======  ======
 
 The lane's mean register insertion behind its pins, written beside the views
-for the top's clock tree, is 242.0 ps for ``pe_clk`` and 132.3 ps for
-``ref_clk`` at SS (make-signoff-10, ``npe_lane_latency.txt``), taken
+for the top's clock tree, is 252.7 ps for ``pe_clk`` and 135.7 ps for
+``ref_clk`` at SS (make-signoff-11, ``npe_lane_latency.txt``), taken
 without a driving cell at the pin. The crossing inputs (``evf_wptr_gray``,
 ``evf_wevt_gray``, ``spk_ack``) and the resets are bounded by
 ``set_max_delay`` in the lane's constraints, not by the setup arcs. The
@@ -541,7 +546,7 @@ FIFO read across the lane boundary depends on the FIFO macro's typical view:
 the lane keeps 350 ps of the 1 ns cycle on each side, and the top's 650
 ps, which covers the macro's derated 240 ps access, is an estimate
 (*Kakisa-NPE tile: specification*, section 10.3). At sign-off the lane meets
-setup by +41.7 ps at SS and hold by +11.4 ps at FF (signoff-lane-17).
+setup by +39.1 ps at SS and hold by +10.9 ps at FF (signoff-lane-20).
 
 11. Keep-outs and blockages
 ===========================
@@ -552,7 +557,7 @@ route over the tile on M8 and above only, and its M8 straps must follow
 section 9.2. The pins reach the die edge, and the chip's wires
 must meet them on the pin's layer at the edge. Inside the tile, each lane has
 a 1 um halo and each SRAM a 2 um halo, and a soft placement blockage of 4 um
-runs along each SRAM's pin edge (tile-15, read again from make-signoff-10's
+runs along each SRAM's pin edge (tile-15, read again from make-signoff-11's
 final DEF). These are internal to the tile and need nothing from the chip.
 
 12. Hand-off views
@@ -593,18 +598,18 @@ hands off.
 
 The SPEF of each level is the sign-off run's extraction when that run read
 the same database, and otherwise an extraction of the database by ``make
-handoff``. In make-signoff-10 both levels take the extraction of their
-sign-off runs, signoff-tile-15 and signoff-lane-17. The platform's
+handoff``. In make-signoff-11 both levels take the extraction of their
+sign-off runs, signoff-tile-17 and signoff-lane-20. The platform's
 extraction rules hold one process corner, so the SS, TT and FF files are one
-extraction. ``MANIFEST.txt`` of make-signoff-10 gives the same md5 for the
-three files of each level (``7fbc0cba...`` for the top and ``0e808365...``
+extraction. ``MANIFEST.txt`` of make-signoff-11 gives the same md5 for the
+three files of each level (``a0696362...`` for the top and ``85a32c63...``
 for the lane). Each differs from the flow's final SPEF, which ``make
 clock-insertion`` and ``make link-report`` read, only in its date line.
 Each SDC is the project's constraints of that level and mode with the
 sourced files and the port references resolved on the routed database, as
-one plain file. On make-signoff-10 each gives the same worst slack at SS as
-the project's constraints. At SS the top's ``func`` SDC gives setup +0.28
-ps and hold +23.19 ps, and the lane's gives +41.69 ps and +44.57 ps.
+one plain file. On make-signoff-11 each gives the same worst slack at SS as
+the project's constraints. At SS the top's ``func`` SDC gives setup +7.12
+ps and hold +21.51 ps, and the lane's gives +39.05 ps and +41.72 ps.
 
 The top GDS holds the lanes' layout and empty cells for the SRAM macros
 (``fakeram_256x64``, ``fakeram_256x128``, ``fakeregfile_128x64``), which
