@@ -14,8 +14,9 @@ interface*. This document gives what the chip must provide and what it
 receives. Every figure names the run it comes from.
 
 The figures come from the final databases of make-signoff-11, one ``make
-signoff`` from a clean clone of commit 685eba5, which made the lane and the
-top from the RTL to the GDS. The sign-off runs of these databases are
+signoff`` from a clean clone of commit f2f6959, which made the lane and the
+top from the RTL to the GDS, called again in the same clone at commit
+685eba5 to make the top's ECO stage and GDS again. The sign-off runs of these databases are
 signoff-lane-20 and signoff-tile-17, and ``make handoff`` wrote the
 hand-off views from them in make-signoff-11. Against make-signoff-10, the
 RTL of the lane and the top no longer takes data from flops that another
