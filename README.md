@@ -154,8 +154,12 @@ same way, at nice 5 beside make-signoff-05's top flow, in 22.5 minutes:
 way, at nice 15 beside make-signoff-08's lane flow on a 15-core machine, in
 12.3 minutes: `ci: 12 passed, 0 failed`. A clean clone of commit e46826a
 (make-signoff-10's records) ran it the same way on an idle machine in 13.3
-minutes: `ci: 12 passed, 0 failed`. The commits after it change only the
-README.
+minutes: `ci: 12 passed, 0 failed`. A clean clone of commit fd1718e (the
+reset repairs and their bench cases) ran it the same way beside
+make-signoff-11's top flow in 14.8 minutes, and one of commit fa43cb8
+(make-signoff-11's records) on an idle machine in 12.6 minutes, both `ci:
+12 passed, 0 failed`. The commits after fa43cb8 change only documents and
+records.
 
 `make signoff` builds both levels from the checkout to GDS (lane first, then
 its views, then the top, with the lane's whole sign-off run beside the top's
