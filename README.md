@@ -30,8 +30,8 @@ README, documents and records, and nothing that the layout reads.
 - **Lane: SIGNOFF PASS** (signoff-lane-20, 26 checks passed), setup +39.1
   ps at SS and hold +10.9 ps at FF in both modes.
 - **Top: SIGNOFF PASS** (signoff-tile-17, 28 checks passed), setup +7.1 ps
-  at SS and hold +3.2 ps at FF in both modes, no slew, capacitance or
-  routing miss, drc, lvs and IR (1.58%).
+  at SS and hold +3.2 ps at FF in both modes, with no slew, capacitance or
+  routing miss. drc, lvs and IR (1.58%) pass.
 - **Not signed off as a whole.** The own clock insertion check fails
   (`core_clk` 549.6 to 669.5 ps from the tile pin, skew 119.9 ps; listed in
   `signoff/pending` after three recorded attempts). The other own checks
