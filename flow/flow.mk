@@ -201,11 +201,12 @@ tile-route-swap:
 # The route stage's repair with design repair, hold repair and the capture
 # clock delays, run alone on the swapped database; its detailed route goes
 # over the whole tile but re-routes only the changed nets
-ROUTE_REPAIR_SCRIPTS = $(FLOW_ROOT)/flow/scripts/route_repair_run.tcl $(FLOW_ROOT)/flow/scripts/route_repair.tcl
+ROUTE_REPAIR_SCRIPTS = $(FLOW_ROOT)/flow/scripts/route_repair_run.tcl $(FLOW_ROOT)/flow/scripts/route_repair.tcl \
+                       $(FLOW_ROOT)/flow/scripts/route_clock_window.tcl
 ROUTE_REPAIR_ARGS = ROUTE_REPAIR_SOURCE=5_2_route_vt.odb ROUTE_REPAIR_TARGET=5_2_route_eco.odb \
                     ROUTE_REPAIR_DESIGN=1 ROUTE_REPAIR_SETUP=1 ROUTE_SLEW_MARGIN=10 \
                     ROUTE_REPAIR_SIZE=1 ROUTE_SETUP_MARGIN=15 ROUTE_LATE_SLACK=8 \
-                    ROUTE_CLOCK_SLEW=55 ROUTE_SLEW_SPLIT=1
+                    ROUTE_CLOCK_SLEW=55 ROUTE_SLEW_SPLIT=1 ROUTE_CLOCK_WINDOW=1
 
 tile-route-repair:
 	test -s $(TILE_RESULTS)/5_2_route_vt.odb

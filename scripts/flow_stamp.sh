@@ -23,8 +23,8 @@
 # not hashed (CI places the lane on 6 threads); runs pin it themselves.
 #
 # The scripts of the tile's steps after the route stage's detailed route
-# (STEP_SCRIPTS: the route stage's repair hook, the route repair run, the
-# threshold-voltage swaps and the ECO stage's swaps) are left out of this
+# (STEP_SCRIPTS: the route stage's repair hook, the route repair run and its
+# clock window step, the threshold-voltage swaps and the ECO stage's swaps) are left out of this
 # hash. No stage of the stage rules reads them, and each step that does is
 # stamped by step_stamp.sh with its script among its sources, so a change
 # to one of them makes that step and the ones after it again, not the whole
@@ -49,7 +49,7 @@ for path in "${inputs[@]}"; do
     [ -d "${path}" ] || { echo "flow_stamp: missing input folder ${path}" >&2; exit 1; }
 done
 
-STEP_SCRIPTS=(route_repair.tcl route_repair_run.tcl route_vt_swap.tcl route_eco_swap.tcl)
+STEP_SCRIPTS=(route_repair.tcl route_repair_run.tcl route_clock_window.tcl route_vt_swap.tcl route_eco_swap.tcl)
 for name in "${STEP_SCRIPTS[@]}"; do
     [ -f "${root}/flow/scripts/${name}" ] || { echo "flow_stamp: missing step script flow/scripts/${name}" >&2; exit 1; }
 done

@@ -37,6 +37,16 @@ proc route_repair_write_routed { command code result op } {
 }
 trace add execution detailed_route leave route_repair_write_routed
 
+# With ROUTE_CLOCK_WINDOW = 1 the repair's clock hook is the window step
+# (route_clock_window.tcl), which brings the top-level clock sinks into the
+# insertion window and then sources the level's own hook, so that the clock
+# corrections and the repair see the new arrivals. The route stage's hook,
+# route_repair.tcl, stays as it was, and with it the route stage.
+if { [info exists ::env(ROUTE_CLOCK_WINDOW)] && $::env(ROUTE_CLOCK_WINDOW) == 1 } {
+  set ::env(ROUTE_WINDOW_NEXT_TCL) [expr { [info exists ::env(ROUTE_REPAIR_CLOCK_TCL)] ? $::env(ROUTE_REPAIR_CLOCK_TCL) : "" }]
+  set ::env(ROUTE_REPAIR_CLOCK_TCL) $::env(PROJECT_FLOW)/scripts/route_clock_window.tcl
+}
+
 source $::env(PROJECT_FLOW)/scripts/route_repair.tcl
 
 if { ![design_is_routed] } {
