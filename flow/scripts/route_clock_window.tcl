@@ -217,11 +217,38 @@ proc window_early_target { name kind } {
   return [list $sink [window_location $sink]]
 }
 
+# The new buffers, legalized with every other cell held where it stands.
+# insert_buffer places each at a legal site, but not clear of the others:
+# the placement check of the clock corrections that follow found 9
+# overlaps (make-signoff-12's first start).
+proc window_legalize { names } {
+  # insert_buffer leaves its buffers in a status that the detailed placer
+  # does not move (no cell moved in the first try), so they are set PLACED
+  set new [dict create]
+  foreach name $names {
+    dict set new $name 1
+    [$::window_block findInst $name] setPlacementStatus PLACED
+  }
+  set held {}
+  foreach inst [$::window_block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $new [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
 # Up to three passes, each timed once on the new global routes: the stages
 # that the shortfall needs at about 30 ps a stage, then one more stage for a
 # sink that is still below ROUTE_WINDOW_LOW
 set window_pending $window_early
 set window_stages [dict create]
+set window_new {}
 for {set pass 1} {$pass <= 3 && [llength $window_pending] > 0} {incr pass} {
   foreach early $window_pending {
     lassign $early name clock kind arrival
@@ -234,10 +261,14 @@ for {set pass 1} {$pass <= 3 && [llength $window_pending] > 0} {incr pass} {
         -load_pins [list $target_pin] -location $where \
         -buffer_name $buffer_name -net_name "${buffer_name}_net"
       [sta::sta_to_db_net [get_nets -of_objects $target_pin]] setSigType CLOCK
+      # The buffer by the net it drives, since insert_buffer may change the
+      # name that it is given
+      lappend window_new [[[window_driver $target] getInst] getName]
       incr window_index
     }
     dict incr window_stages $name $count
   }
+  window_legalize $window_new
   estimate_parasitics -global_routing
   if { [info exists route_repair_spef] } {
     route_repair_read_spef $route_repair_spef
