@@ -328,30 +328,26 @@ foreach late $window_late {
       break
     }
     lassign $stage inst delay
-    # The stage's load moves to the stage's input net; the stage and its
-    # output net go
-    set in_net  [[window_input $inst] getNet]
-    set out_net ""
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set out_net [$iterm getNet]
-      }
-    }
-    set loads {}
-    foreach iterm [$out_net getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend loads $iterm
-      }
-    }
-    foreach load $loads {
-      $load disconnect
-      $load connect $in_net
-    }
-    set inst_name [$inst getName]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $out_net
-    lappend removed $inst_name
+    lappend removed [$inst getName]
     set predicted [expr { $predicted - $delay }]
+  }
+  # Taken out by the resizer, which keeps the parasitics' state: taken out
+  # through the database (dbInst_destroy), the next buffer that the clock
+  # corrections inserted stopped with EST-0104 (make-signoff-12's second
+  # start). remove_buffers without a name strips every buffer, the tree's
+  # too, so it is given the names, and the cell count is checked after it.
+  if { [llength $removed] > 0 } {
+    set before [llength [$::window_block getInsts]]
+    remove_buffers {*}[lmap removed_name $removed { get_cells $removed_name }]
+    set after [llength [$::window_block getInsts]]
+    foreach removed_name $removed {
+      if { [$::window_block findInst $removed_name] != "NULL" } {
+        utl::error FLW 929 "route_clock_window: $removed_name was not taken out"
+      }
+    }
+    if { $before - $after != [llength $removed] } {
+      utl::error FLW 929 "route_clock_window: [expr { $before - $after }] cells taken out, [llength $removed] named"
+    }
   }
   estimate_parasitics -global_routing
   if { [info exists route_repair_spef] } {
