@@ -69,6 +69,92 @@ if { $::env(ROUTE_SWAP_STEP) == "pick" } {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+
+  # Registers whose clock comes after ROUTE_WINDOW_LATEST (645 ps at SS,
+  # midway between early and late, as the own clock insertion check
+  # measures it) behind capture clock delay stages, which the route
+  # repair's clock corrections add (core_clk_skew_*, core_clk_late_*): the
+  # stages nearest the register go to the SLVT buffer of the same drive,
+  # which shares its layout, one at a time until the register's clock is
+  # inside. make-signoff-12's route repair left five lane 6 write registers
+  # at 656.4 to 656.8 ps, above the 650 ps of the requirements, behind two
+  # stages each. The setup repair below then takes up the paths that these
+  # registers capture, and the hold pass after it those that they launch.
+  if { ![namespace exists ::clock_arrival] } {
+    source /opt/signoff/sdc.tcl
+  }
+  set window_latest [expr { [info exists ::env(ROUTE_WINDOW_LATEST)] && $::env(ROUTE_WINDOW_LATEST) != ""
+                            ? $::env(ROUTE_WINDOW_LATEST) : 645.0 }]
+  proc route_eco_arrival { pin clock } {
+    # The worst slack query times the design again after a swap, so that
+    # the path iterators read new arrivals
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if { ![dict exists $times $clock slow] } {
+      utl::error FLW 926 "route_eco_swap: no slow-corner arrival of $clock at [get_full_name $pin]"
+    }
+    return [sta::time_sta_ui [dict get $times $clock slow]]
+  }
+  sta::worst_slack_cmd max
+  set window_swaps 0
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set cell [get_name [[$pin instance] cell]]
+    if { [string match ICG* $cell] || $cell == "npe_lane" || [string match fake* $cell] } {
+      continue
+    }
+    set before [route_eco_arrival $pin core_clk]
+    if { $before <= $window_latest } {
+      continue
+    }
+    # The capture delay stages between the register and its leaf
+    set stages {}
+    set at [sta::sta_to_db_pin $pin]
+    while { 1 } {
+      set driver ""
+      foreach iterm [[$at getNet] getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        }
+      }
+      if { $driver == "" || ![regexp {^core_clk_(skew|late)_} [$driver getName]] } {
+        break
+      }
+      lappend stages $driver
+      set at ""
+      foreach iterm [$driver getITerms] {
+        if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+          set at $iterm
+        }
+      }
+      if { $at == "" } {
+        break
+      }
+    }
+    set now $before
+    set swapped {}
+    foreach stage $stages {
+      if { $now <= $window_latest } {
+        break
+      }
+      set ref [[$stage getMaster] getName]
+      if { ![regexp {^(BUF\S*_ASAP7_75t_)(R|L)$} $ref - stem] } {
+        continue
+      }
+      replace_cell [get_cells [$stage getName]] "${stem}SL"
+      set now [route_eco_arrival $pin core_clk]
+      lappend swapped [$stage getName]
+      incr window_swaps
+    }
+    utl::info FLW 927 [format "route_eco_swap: %s clock %.1f ps, %d of %d capture delay stages to SLVT (%s), now %.1f ps" \
+      [get_full_name $pin] $before [llength $swapped] [llength $stages] [join $swapped {, }] $now]
+    if { $now > $window_latest } {
+      utl::warn FLW 928 [format "route_eco_swap: %s clock still %.1f ps, after %.1f" \
+        [get_full_name $pin] $now $window_latest]
+    }
+  }
+  utl::info FLW 927 [format "route_eco_swap: %d capture delay stages swapped for the clock window, setup %.1f ps" \
+    $window_swaps [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
   repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_last_gasp
 
   # Registers on the paths that still fail, launch first, then capture

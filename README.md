@@ -211,7 +211,7 @@ Other targets:
 |---|---|
 | `make lane-final`, `make tile-final` | one level through routing, fill, final report and GDS |
 | `make tile-route-swap` | the tile's setup repair on the routed checkpoint: threshold-voltage swaps picked on the extracted wires in one session and made in a second; part of `make tile-final` |
-| `make tile-route-repair` | the route repair alone on the swapped checkpoint: capture clock delays (`flow/npe_tile/clock_skew.tcl`), design and hold repair, then a new detailed route of the whole tile from its guides; part of `make tile-final` (tile-25) |
+| `make tile-route-repair` | the route repair alone on the swapped checkpoint: the clock window step (`flow/scripts/route_clock_window.tcl`: top-level clock sinks below 560 ps at SS get BUFx4 stages ahead of them, a macro clock pin above 645 ps loses stages of its own chain), capture clock delays (`flow/npe_tile/clock_skew.tcl`), design and hold repair, then a new detailed route of the whole tile from its guides; part of `make tile-final` (tile-25, make-signoff-12) |
 | `make clock-insertion-fast` | the clock insertion report at FF, without limits |
 | `make stage-select-proof`, `make stage-select-proof-bad` | the k-induction proof that the staging unit's two-level event read equals the read of commit baa06da, and its bad case |
 | `make tile-eco` | the transmit link ECO on the routed tile, then its fill, final report and GDS (variant `eco`). The layout no longer needs it, since the link report passes, and neither `make signoff` nor CI runs it. Its one run (eco-01, commit f9b3e88) stopped in the detailed route |
