@@ -260,17 +260,20 @@ run that covers them; "documents" marks a fix in the documents alone.
 |     |                                                |          | its FIFO macro, and the word runs along the    |                                |                  |
 |     |                                                |          | band from the staging unit to it.              |                                |                  |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
-| 28  | The plan did not describe the ``core_clk``     | medium   | The plan describes the built tree: the spine   | tile-19 sign-off (clocks) and  | open: on         |
-|     | spine or place the ``core_clk`` pin, and gave  |          | from the pin in the middle of the north edge   | ``make clock-insertion``       | make-signoff-03  |
-|     | each SRAM clock pin a leaf buffer beside the   |          | (at the engine's east end until tile-21), a    |                                | ``core_clk``     |
-|     | nearest leaf driver. East of the region there  |          | ``BUFx16f`` every 80 um at most, 24 padded     |                                | spans 552.3 to   |
-|     | is no ``core_clk`` register near the band, so  |          | taps (8 until tile-21) with the builder's      |                                | 689.6 ps, skew   |
-|     | one buffer would drive 80 to 600 um of wire to |          | buffers moved to their loads, a chain of its   |                                | 137.3 ps; listed |
-|     | ``u_evf1`` to ``u_evf7``, unpadded.            |          | own from its tap to each ``core_clk`` SRAM     |                                | with its three   |
-|     |                                                |          | clock pin with a ``BUFx16f`` every 60 um, and  |                                | attempts         |
-|     |                                                |          | the root padded to a mean register insertion   |                                | (tile-19,        |
-|     |                                                |          | of 600 ps at SS where the tree alone stays     |                                | tile-22,         |
-|     |                                                |          | below it.                                      |                                | tile-23)         |
+| 28  | The plan did not describe the ``core_clk``     | medium   | The plan describes the built tree: the spine   | ``make clock-insertion`` on    | closed: passes   |
+|     | spine or place the ``core_clk`` pin, and gave  |          | from the pin in the middle of the north edge,  | the routed tile with the       | on               |
+|     | each SRAM clock pin a leaf buffer beside the   |          | a ``BUFx16f`` every 80 um at most, 24 padded   | lanes, extracted, at SS        | make-signoff-12, |
+|     | nearest leaf driver. East of the region there  |          | taps with the builder's buffers moved to their |                                | ``core_clk``     |
+|     | is no ``core_clk`` register near the band, so  |          | loads, a chain from its tap to each            |                                | 571.7 to 643.1   |
+|     | one buffer would drive 80 to 600 um of wire to |          | ``core_clk`` SRAM clock pin with a ``BUFx16f`` |                                | ps, skew 71.4    |
+|     | ``u_evf1`` to ``u_evf7``, unpadded.            |          | every 60 um, and the root padded to a mean     |                                | ps, 75.2 ps      |
+|     |                                                |          | register insertion of 600 ps at SS where the   |                                | across all       |
+|     |                                                |          | tree alone stays below it. After the padded    |                                | clocks           |
+|     |                                                |          | spine, the route repair's clock window step    |                                |                  |
+|     |                                                |          | adds stages ahead of sinks below 560 ps at SS  |                                |                  |
+|     |                                                |          | and takes them out of chains above 645 ps, and |                                |                  |
+|     |                                                |          | the ECO stage swaps the capture clock delay    |                                |                  |
+|     |                                                |          | stages of registers later than 645 ps to SLVT. |                                |                  |
 +-----+------------------------------------------------+----------+------------------------------------------------+--------------------------------+------------------+
 | 29  | Hold at the ``u_evf0`` write pins was not      | medium   | A row in the plan's band budget, marked as an  | tile-19, tile-22, tile-24 and  | closed: hold and |
 |     | budgeted. With a write register's leaf at 560  |          | estimate: on tile-15's placement the FIFO      | make-signoff-03 sign-off (hold | setup pass on    |
@@ -313,11 +316,11 @@ region with the ``core_clk`` spine, have had their review too (section 3,
 faults 21 to 29). Faults 21, 24, 26 and 27 are fixed in the documents. Fault
 22 is accepted. Faults 23 and 25 are fixed in the documents. The bench
 checks fault 25 in the last phase of ``+test=fifo_full``, and fault 23
-leaves a bench case open. Faults 28 and 29 were measured on the routed
-tile-19, tile-22 and make-signoff-03. Hold and setup pass at the FIFO write
-pins at every corner (signoff-tile-09), so fault 29 is closed. The
-``core_clk`` window is still missed (make-signoff-03: 552.3 to 689.6 ps,
-skew 137.3 ps), so fault 28 stays open.
+leaves a bench case open. Hold and setup pass at the FIFO write pins at
+every corner (signoff-tile-09), so fault 29 is closed. ``make
+clock-insertion`` passes on the routed tile of make-signoff-12, with
+``core_clk`` at 571.7 to 643.1 ps from the pin, a skew of 71.4 ps and
+75.2 ps across all clocks, so fault 28 is closed too.
 
 5. Weaknesses
 =============
@@ -368,11 +371,13 @@ given below.
           placement parasitics, the two edges reach the forwarding
           inverter and the transmit flops 26 ps apart, and the
           transmit wires spread by 103 ps.
-   W7     The tree builder's ``core_clk`` leaf nets span up to 154 um,  fixed at the cause: the builder's tree was
-          and the SRAM clock pins hung on them after the tree reach     replaced by the ``core_clk`` spine with
-          64 um from their drivers. On the routed tile the sinks lie    padded taps (tile-17 on). The window is
-          588 to 712 ps from the pin (skew 124.3 ps). Skew costs the    still missed, with the sinks 552.3 to 689.6
-          worst setup path at sign-off 77 ps; its data path alone,      ps from the pin and a skew of 137.3 ps
-          from the line ring to a lane's write data, takes 1,066 ps.    (make-signoff-03, ``make
-                                                                        clock-insertion``), and stays open
+   W7     The tree builder's ``core_clk`` leaf nets span up to 154 um,  closed: the builder's tree was replaced by
+          and the SRAM clock pins hung on them after the tree reach     the ``core_clk`` spine with padded taps,
+          64 um from their drivers. On the routed tile the sinks lie    and after it the route repair's clock
+          588 to 712 ps from the pin (skew 124.3 ps). Skew costs the    window step and the ECO stage's swaps of
+          worst setup path at sign-off 77 ps; its data path alone,      capture delay stages bring every sink into
+          from the line ring to a lane's write data, takes 1,066 ps.    the window. ``make clock-insertion``
+                                                                        passes on make-signoff-12: ``core_clk``
+                                                                        571.7 to 643.1 ps from the pin, skew
+                                                                        71.4 ps, 75.2 ps across all clocks
    =====  ============================================================  ===========================================
