@@ -5,32 +5,27 @@ Kakisa-NPE tile: integration notes
 1. Tile
 =======
 
-``npe_tile`` is a hard block of 816.858 x 147.960 um (make-signoff-11;
-tile-15 was 862.650 x 155.790 um before the lane shrank to 64 neurons). It
+``npe_tile`` is a hard block of 816.858 x 147.960 um (make-signoff-12). It
 contains eight copies of the hardened lane ``npe_lane`` and 13 SRAM macros,
 and the chip carries 24 tiles. The tile has one supply and routes on M1 to
 M7. Its ports, formats and registers are specified in *Kakisa-NPE tile:
 interface*. This document gives what the chip must provide and what it
 receives. Every figure names the run it comes from.
 
-The figures come from the final databases of make-signoff-11, one ``make
-signoff`` from a clean clone of commit f2f6959, which made the lane and the
-top from the RTL to the GDS, called again in the same clone at commit
-685eba5 to make the top's ECO stage and GDS again. The sign-off runs of these databases are
-signoff-lane-20 and signoff-tile-17, and ``make handoff`` wrote the
-hand-off views from them in make-signoff-11. Against make-signoff-10, the
-RTL of the lane and the top no longer takes data from flops that another
-domain's reset has just cleared, and the route ECO swaps the logic cells of
-paths below zero hold to RVT cells. The figures marked make-signoff-03 or
-signoff-tile-09 were not measured again on make-signoff-11 and belong to
-the earlier databases. The halos and blockages inside the tile, read from
-make-signoff-11's final DEF, are still those of tile-15 with lane-04.
+The figures come from the final databases of make-signoff-12, one ``make
+signoff`` at commit 7999de5. The flow's input ledger kept the results whose
+inputs had not changed, the whole lane and the top up to its detailed route,
+and the run made the top's route repair, ECO stage, final report and GDS.
+The sign-off runs of these databases are signoff-lane-22 and
+signoff-tile-18, and ``make handoff`` wrote the hand-off views from them in
+make-signoff-12. The figures marked signoff-tile-09 were not measured again
+on make-signoff-12 and belong to an earlier database.
 
-make-signoff-11 is not signed off as a whole. The lane gives SIGNOFF PASS
-in signoff-lane-20, and the top gives SIGNOFF PASS in signoff-tile-17. Of
-the project's own checks, flat timing passes and clock insertion (section
-3.2) fails. The clock insertion miss is listed in ``signoff/pending`` and
-keeps the tile from being signed off.
+make-signoff-12 is signed off as a whole. The lane gives SIGNOFF PASS in
+signoff-lane-22 with 26 checks, and the top gives SIGNOFF PASS in
+signoff-tile-18 with 28 checks. The project's checks outside sign-off all
+pass on these databases, among them clock insertion (section 3.2) and flat
+timing.
 
 The SRAM macros are the platform's fake SRAMs. They have a typical timing
 view only and no layout, so every figure that rests on a macro is marked as
@@ -47,13 +42,9 @@ Every signal pin lies on the die edge, 0.270 um deep. West pins are M4
 shapes of 0.270 x 0.024 um on the M4 track grid, north and south pins M3
 shapes of 0.018 x 0.270 um. The pins are grouped below by interface, with the
 span along the edge measured from the die's south-west corner to the pin
-centres (make-signoff-11, ``npe_tile_pins.txt`` of ``make handoff``). The
-link and register pins have the same spans as in make-signoff-10. The die
-is 0.864 um and the lane 0.108 um narrower than in that run, so the north
-pins lie 0.432 um further west, and the lane pins from 0.072 um under lane 0
-to 0.828 um under lane 7.
+centres (make-signoff-12, ``npe_tile_pins.txt`` of ``make handoff``).
 
-.. table:: Pin map of the tile (make-signoff-11)
+.. table:: Pin map of the tile (make-signoff-12)
 
    =======================================  =====  =====  ====  =====================  ==================================
    Pins                                     Edge   Layer  Pins  Span along the edge    Order
@@ -90,10 +81,10 @@ wires. The full list with every pin's centre is ``npe_tile_pins.txt``.
 -------------
 
 The lane's pins are given below for reference, from its abstract
-(make-signoff-11, ``npe_lane_pins.txt``). All are M3 pins on the lane's north
+(make-signoff-12, ``npe_lane_pins.txt``). All are M3 pins on the lane's north
 and south edges.
 
-.. table:: Pin map of the lane (make-signoff-11)
+.. table:: Pin map of the lane (make-signoff-12)
 
    ==============================================  =====  ====  ==================
    Pins                                            Edge   Pins  Span along the edge
@@ -135,58 +126,46 @@ The tile takes the clocks below. Every pair is asynchronous except
 The insertion of ``core_clk`` and of each ``pe_clk`` is specified as 550 to
 650 ps from the tile pin at the slow corner, which matches the 600 ps of the
 neighbouring tiles, with at most 100 ps of skew across the hierarchy. The
-figures of the routed tile are given below, with the lane netlists linked
-in. Each sink is taken midway between its early and late arrival, with the
-SDC's port driving cell. The SS rows come from make-signoff-11's own ``make
-clock-insertion``. The FF rows were made after that run from its netlists
-and SPEF by ``make clock-insertion-fast``, the same script with FF views,
-which reports without limits.
+figures of the routed tile are given below, with the lane netlists and both
+levels' extracted SPEF linked in. Each sink is taken midway between its
+early and late arrival, with the SDC's port driving cell. The SS rows come
+from ``make clock-insertion`` in make-signoff-12. The FF rows were made from
+the same netlists and SPEF by ``make clock-insertion-fast``, the same script
+with FF views, which reports without limits.
 
-.. table:: Clock insertion from the tile pin (ps)
+.. table:: Clock insertion from the tile pin (make-signoff-12, ps)
 
-   ===========================  ======  =====  ==============  =====  ==============  =========================
-   Clock                        Corner  Min    Mean            Max    Skew            Run
-   ===========================  ======  =====  ==============  =====  ==============  =========================
-   ``core_clk``                 SS      549.6  598.4           669.5  119.9           make-signoff-11
-   ``pe_clk0`` to ``pe_clk7``   SS      546.9  610.9 to 613.0  633.9  63.6 to 84.8    make-signoff-11
-   all of them                  SS      546.9  \-              669.5  122.6           make-signoff-11
-   ``core_clk``                 FF      307.9  341.3           382.7  74.8            make-signoff-11
-   ``pe_clk0`` to ``pe_clk7``   FF      282.4  326.9 to 327.8  344.1  50.3 to 60.8    make-signoff-11
-   all of them                  FF      282.4  \-              382.7  100.3           make-signoff-11
-   ===========================  ======  =====  ==============  =====  ==============  =========================
+   ===========================  ======  ==============  ==============  ==============  ============
+   Clock                        Corner  Min             Mean            Max             Skew
+   ===========================  ======  ==============  ==============  ==============  ============
+   ``core_clk``                 SS      571.7           599.2           643.1           71.4
+   ``pe_clk0`` to ``pe_clk7``   SS      567.9 to 588.3  610.9 to 613.0  631.7 to 633.9  45.6 to 65.9
+   all of them                  SS      567.9           \-              643.1           75.2
+   ``core_clk``                 FF      307.9           341.8           383.2           75.3
+   ``pe_clk0`` to ``pe_clk7``   FF      292.4 to 303.5  326.9 to 327.8  343.2 to 344.1  40.5 to 51.6
+   all of them                  FF      292.4           \-              383.2           90.8
+   ===========================  ======  ==============  ==============  ==============  ============
 
-At SS the earliest sink of ``core_clk`` is a register of the top's reset
-block, ``u_resets.g_lane[6].u_lane_rst.rst_n``, and the latest is the write
-clock of lane 2's FIFO macro (``u_evf2.u_ram``)
-(``clock_insertion_sinks.txt`` of make-signoff-11). The earliest sink of all
-clocks is the read clock of lane 7's FIFO macro (``u_evf7.u_ram``). The
-maximum of ``core_clk`` and of all clocks and the minimum of ``pe_clk7``
-and of all clocks therefore rest on the macros' typical view and are
-estimates. In the FF rows both ends of ``core_clk`` are registers. The
-earliest is one of lane 7's staging counters,
-``g_lane[7].u_stage.discard_count[2]``, and the latest is a register of the
-transmit side (``u_transmit.key_base_q[2]``). The earliest of all clocks is
-again ``u_evf7.u_ram``'s read clock, so the minima of ``pe_clk7`` and all
-clocks are estimates there.
+At SS every sink lies inside the window, and the skew is 71.4 ps within
+``core_clk`` and 75.2 ps across the hierarchy, so the clock insertion check
+of make-signoff-12 passes. Both ends of ``core_clk`` are registers. The
+earliest, at 571.7 ps, are registers of the memory access block and the
+receive side (``u_mem_access.counter_q[91]``,
+``u_rx.drop_credit_count[27]``), and the latest, at 643.1 ps, is a write
+register of lane 6 (``g_lane[6].u_write.wevt_gray[0]``). The earliest sink
+of each ``pe_clk`` is the read clock of its lane's FIFO macro, and the
+earliest of all clocks is that of lane 3 (``u_evf3.u_ram``). At FF the ends
+of ``core_clk`` are registers again (``g_lane[4].u_stage.high_valid_q`` and
+``u_transmit.key_base_q[2]``), and the earliest of all clocks is the read
+clock of ``u_evf0.u_ram``. At both corners the minima of the ``pe_clk``
+rows and of all clocks therefore rest on the macros' typical view and are
+estimates, while the ``core_clk`` row and every maximum are register
+figures. Each script lists the insertion of every sink
+(``clock_insertion_sinks.txt``, ``clock_insertion_fast_sinks.txt``).
 
-At SS ``core_clk`` reaches 669.5 ps against 650 ps at one sink, the write
-clock of ``u_evf2.u_ram``, and falls to 549.6 ps against 550 ps at one
-register. ``pe_clk7`` falls to 546.9 ps against 550 ps. The skew is
-119.9 ps within ``core_clk`` and 122.6 ps across the hierarchy, against
-100 ps. The final top therefore fails the specified window and skew, and
-the clock insertion check of make-signoff-11 fails. The misses are listed
-under ``clock-insertion`` in ``signoff/pending`` and are not a met target.
-make-signoff-10 gave ``core_clk`` 571.5 to 689.6 ps (skew 118.2 ps) and
-140.5 ps across the hierarchy, make-signoff-09 gave 561.8 to 689.4 ps (skew
-127.6 ps) and 140.4 ps, make-signoff-03 gave 552.3 to 689.6 ps (skew
-137.3 ps) and 140.6 ps, and tile-22 gave 564.1 to 683.2 ps (skew 119.0 ps)
-and 134.2 ps. At FF the ``core_clk`` skew is 74.8 ps, against 94.6 ps on
-make-signoff-10's databases, 86.3 ps on make-signoff-03's and 107.7 ps in
-tile-24. The chip's own
-trees must deliver ``core_clk`` and
-each ``pe_clk`` to every tile pin with the tile's mean insertion from the
-table counted in. Tiles built from the same database match each other by
-construction.
+The chip's clock trees must deliver ``core_clk`` and each ``pe_clk`` to
+every tile pin with the tile's mean insertion from the table counted in.
+Tiles built from the same database match each other by construction.
 
 3.3 Reference points of the port budgets
 ----------------------------------------
@@ -194,22 +173,21 @@ construction.
 The register port, the power-controller outputs and the top's scan ports are
 budgeted from the mean register arrival of their clock, which the
 constraints take from the routed tree. The means at SS are given below
-(make-signoff-11, written by ``make handoff``). The standalone SDC of the
-hand-off names the register taken as the reference.
+(make-signoff-12, from the headers of the standalone SDC written by ``make
+handoff``). That SDC names the register taken as the reference.
 
-.. table:: Mean register arrival at SS (make-signoff-11)
+.. table:: Mean register arrival at SS (make-signoff-12)
 
    ============  ========  ===========================================
    Clock         Mean      Ports budgeted from it
    ============  ========  ===========================================
-   ``core_clk``  598.4 ps  ``scan_in`` and ``scan_out`` bits 16 to 19
-   ``rx_clk``    175.4 ps  ``scan_in[20]``, ``scan_out[20]``
-   ``ref_clk``   500.2 ps  ``reg_``, ``pmc_``, ``scan`` bits 21 and 2i+1
+   ``core_clk``  599.2 ps  ``scan_in`` and ``scan_out`` bits 16 to 19
+   ``rx_clk``    176.6 ps  ``scan_in[20]``, ``scan_out[20]``
+   ``ref_clk``   499.8 ps  ``reg_``, ``pmc_``, ``scan`` bits 21 and 2i+1
    ============  ========  ===========================================
 
-The ``core_clk`` mean was 628.4 ps in make-signoff-10, 616.8 ps in
-make-signoff-09 and 600.7 ps in make-signoff-03, so budgets must be taken
-from the hand-off SDC of make-signoff-11 only.
+The means depend on the routed tree, so the budgets must be taken from the
+hand-off SDC of make-signoff-12.
 
 The receive link is budgeted from the ``rx_clk`` pin itself (section 5.1),
 and each lane's ``pe_clk`` scan bits from the arrival at the lane's clock
@@ -314,11 +292,12 @@ specification*, section 10.
 The margin of every wire against its window at SS and FF, its data-to-clock
 offset and each direction's spread are listed in *Kakisa-NPE tile: link
 timing sheet*, generated from the routed tile by ``make link-sheet``. On
-make-signoff-11 every timed wire is inside its window at both corners
-(``make link-report``). At SS the worst receive margins are setup +135.5 ps
-and hold +69.3 ps, and the worst transmit margins are setup +76.3 ps and
-hold +180.7 ps. The spread is 20.8 ps on receive and 16.5 ps on transmit.
-No link path passes a macro, so none of these figures is an estimate.
+make-signoff-12 every timed wire is inside its window at both corners
+(``make link-report``). At SS the worst receive margins are setup +135.9 ps
+and hold +68.9 ps, and the worst transmit margins are setup +76.5 ps and
+hold +180.4 ps. The spread is 20.7 ps on receive and 16.5 ps on transmit at
+SS, and 12.4 ps and 12.3 ps at FF. No link path passes a macro, so none of
+these figures is an estimate.
 
 The reserved bits ``rx_data[37:32]`` have no capture flop, and
 ``tx_data[39:32]`` are driven by tie-low cells. These 14 wires have no timed
@@ -343,7 +322,7 @@ and ``rx_clk`` runs a few ps off 1.0 GHz. The tile's bench times each credit
 from the capture edge to the first ``rx_clk`` edge after the ``tx_clk`` edge
 that samples it, where the router can take it, and checks it at every phase
 (``+test=credits``, figures ``rx_credit_latency_min_cycles`` and
-``rx_credit_latency_max_cycles``, 8 and 9 in signoff-tile-17). With 16
+``rx_credit_latency_max_cycles``, 8 and 9 in signoff-tile-18). With 16
 credits the link runs at one packet per cycle while the router takes at most
 7 cycles from the credit at the tile's pins to the next packet at the tile's
 pins. The bench checks exactly
@@ -403,11 +382,11 @@ every lane drives ``pmc_clk_en`` to 1, ``pmc_rail_sel`` to 2 and
 
 The tile has one scan enable, ``scan_en``, and 22 chains on ``scan_in[21:0]``
 and ``scan_out[21:0]``. Each chain stays within one clock domain. The chains
-are given below with their lengths in the routed tile (make-signoff-11). In
+are given below with their lengths in the routed tile (make-signoff-12). In
 that run ``make scan-shift-tile`` shifted all 22 chains of the routed tile
 with the routed lanes through without a mismatch.
 
-.. table:: Scan chains (make-signoff-11)
+.. table:: Scan chains (make-signoff-12)
 
    ==================  =================  ======  ======  ===========
    ``scan_in`` bits    Shift clock        Length  Edge    Inverts
@@ -443,7 +422,7 @@ used.
 
 The tile has one supply, VDD and VSS. Its supply pins are its M7 straps,
 which run over the whole height of the tile. The grid's layers are given
-below (make-signoff-11, read from the final DEF of the top and of the lane).
+below (make-signoff-12, read from the final DEF of the top and of the lane).
 
 .. table:: Power grid layers
 
@@ -478,16 +457,16 @@ this figure.
    =============  ===========================  ======  ================
    Level          Drop                         Limit   Run
    =============  ===========================  ======  ================
-   Lane           0.27% VDD, 0.23% VSS         1%      signoff-lane-20
-   Top            1.50% VDD (10.5 mV) and      2%      signoff-tile-17
+   Lane           0.27% VDD, 0.23% VSS         1%      signoff-lane-22
+   Top            1.50% VDD (10.5 mV) and      2%      signoff-tile-18
                   1.58% VSS (11.1 mV), both
                   at ``u_evf2.u_ram``
    =============  ===========================  ======  ================
 
-The analysis of signoff-tile-17 takes each instance's power from the
-sign-off's power run (the workload at TT, 152.9 mW in all, 137.1 mW of it
+The analysis of signoff-tile-18 takes each instance's power from the
+sign-off's power run (the workload at TT, 153.0 mW in all, 137.1 mW of it
 in the macros), with each lane at 3.39 mW. The split over the macros is
-signoff-tile-09's and was not read again from make-signoff-11. There the 13
+signoff-tile-09's and was not read again from make-signoff-12. There the 13
 macros drew 109.9 mW: 8.5 mW for
 each ``fakeregfile_128x64``, 8.8 mW for each ``fakeram_256x128`` and 6.8 mW
 for the ``fakeram_256x64``. The macro powers rest on their typical views and
@@ -500,7 +479,7 @@ are estimates.
 -------------
 
 The lane's abstract is a BLOCK of 70.794 x 98.550 um with 198 signal pins on
-M3 and its VDD and VSS pins on M5 (make-signoff-11, ``make
+M3 and its VDD and VSS pins on M5 (make-signoff-12, ``make
 lane-abstract``). It obstructs M1 to M5 over its whole height and over the
 width of its core, from x 1.080 to 69.714 um, so the top routes over a lane
 on M6 and M7 only.
@@ -512,12 +491,12 @@ In the tile each lane stands with the halo given in section 11.
 The lane has a Liberty view at SS, TT and FF, each written from the routed
 lane and its SPEF in its own session. The arcs are given below by port
 group, each the worst over the group's bits, with the clock-to-output delay
-at 10 fF (make-signoff-11, ``npe_lane_timing.txt`` of ``make handoff``).
+at 10 fF (make-signoff-12, ``npe_lane_timing.txt`` of ``make handoff``).
 The lane holds no macro, so no arc
 of its views is an estimate. A negative setup is a path from the pin that is
 shorter than the clock's insertion behind it.
 
-.. table:: Lane timing views by port group (make-signoff-11, ps)
+.. table:: Lane timing views by port group (make-signoff-12, ps)
 
    ============================  =======  ===============  ======  ======  ======
    Ports                         Clock    Figure           SS      TT      FF
@@ -539,7 +518,7 @@ shorter than the clock's insertion behind it.
 
 The lane's mean register insertion behind its pins, written beside the views
 for the top's clock tree, is 252.7 ps for ``pe_clk`` and 135.7 ps for
-``ref_clk`` at SS (make-signoff-11, ``npe_lane_latency.txt``), taken
+``ref_clk`` at SS (make-signoff-12, ``npe_lane_latency.txt``), taken
 without a driving cell at the pin. The crossing inputs (``evf_wptr_gray``,
 ``evf_wevt_gray``, ``spk_ack``) and the resets are bounded by
 ``set_max_delay`` in the lane's constraints, not by the setup arcs. The
@@ -547,7 +526,7 @@ FIFO read across the lane boundary depends on the FIFO macro's typical view:
 the lane keeps 350 ps of the 1 ns cycle on each side, and the top's 650
 ps, which covers the macro's derated 240 ps access, is an estimate
 (*Kakisa-NPE tile: specification*, section 10.3). At sign-off the lane meets
-setup by +39.1 ps at SS and hold by +10.9 ps at FF (signoff-lane-20).
+setup by +39.1 ps at SS and hold by +10.9 ps at FF (signoff-lane-22).
 
 11. Keep-outs and blockages
 ===========================
@@ -558,8 +537,8 @@ route over the tile on M8 and above only, and its M8 straps must follow
 section 9.2. The pins reach the die edge, and the chip's wires
 must meet them on the pin's layer at the edge. Inside the tile, each lane has
 a 1 um halo and each SRAM a 2 um halo, and a soft placement blockage of 4 um
-runs along each SRAM's pin edge (tile-15, read again from make-signoff-11's
-final DEF). These are internal to the tile and need nothing from the chip.
+runs along each SRAM's pin edge (make-signoff-12, read from the final
+DEF). These are internal to the tile and need nothing from the chip.
 
 12. Hand-off views
 ==================
@@ -599,18 +578,18 @@ hands off.
 
 The SPEF of each level is the sign-off run's extraction when that run read
 the same database, and otherwise an extraction of the database by ``make
-handoff``. In make-signoff-11 both levels take the extraction of their
-sign-off runs, signoff-tile-17 and signoff-lane-20. The platform's
+handoff``. In make-signoff-12 both levels take the extraction of their
+sign-off runs, signoff-tile-18 and signoff-lane-22. The platform's
 extraction rules hold one process corner, so the SS, TT and FF files are one
-extraction. ``MANIFEST.txt`` of make-signoff-11 gives the same md5 for the
-three files of each level (``a0696362...`` for the top and ``85a32c63...``
+extraction. ``MANIFEST.txt`` of make-signoff-12 gives the same md5 for the
+three files of each level (``0927bf13...`` for the top and ``a80fddf2...``
 for the lane). Each differs from the flow's final SPEF, which ``make
 clock-insertion`` and ``make link-report`` read, only in its date line.
 Each SDC is the project's constraints of that level and mode with the
 sourced files and the port references resolved on the routed database, as
-one plain file. On make-signoff-11 each gives the same worst slack at SS as
-the project's constraints. At SS the top's ``func`` SDC gives setup +7.12
-ps and hold +21.51 ps, and the lane's gives +39.05 ps and +41.72 ps.
+one plain file. On make-signoff-12 each gives the same worst slack at SS as
+the project's constraints. At SS the top's ``func`` SDC gives setup +1.09
+ps and hold +22.44 ps, and the lane's gives +39.05 ps and +41.72 ps.
 
 The top GDS holds the lanes' layout and empty cells for the SRAM macros
 (``fakeram_256x64``, ``fakeram_256x128``, ``fakeregfile_128x64``), which
