@@ -23,7 +23,7 @@ The tile is described in the documents below.
                                integration
    :doc:`link_timing`          window margins of every link wire at SS and FF, generated
    :doc:`design_review`        faults found in the plan, their fixes and covering runs
-   :doc:`release_1.1`          contents and sign-off state of release 1.1
+   :doc:`release_1.2`          contents and sign-off state of release 1.2
    ==========================  ================================================================
 
 .. toctree::
@@ -34,4 +34,4 @@ The tile is described in the documents below.
    integration
    link_timing
    design_review
-   release_1.1
+   release_1.2
