@@ -33,7 +33,7 @@ them, and its read-back gave ``handoff_check: PASS``.
    ``shift``, one standalone file      constraints resolved on the routed
    each                                database
    Pin maps of both levels             ``make handoff``                            make-signoff-12
-   Link timing sheet                   ``make link-sheet``                         make-signoff-11
+   Link timing sheet                   ``make link-sheet``                         make-signoff-12
    Integration notes                   from the runs named in them                 make-signoff-12,
                                                                                    signoff-lane-22,
                                                                                    signoff-tile-18
@@ -106,8 +106,4 @@ The items below stay open for 1.2.
 * Finding 22 of *Kakisa-NPE tile: design review* is accepted, W1 is
   measured and accepted, and W3 is listed in the link timing sheet. W2, W4
   to W7 and findings 20, 28 and 29 are closed.
-* The link timing sheet of this release was generated from the routed
-  tile of make-signoff-11 and not again from make-signoff-12. The link
-  report of make-signoff-12 puts every wire inside its window
-  (*Kakisa-NPE tile: integration notes*, section 5.1).
 * A tile abstract (LEF) and a tile timing view are not part of 1.2.

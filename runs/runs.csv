@@ -93,3 +93,8 @@ make-signoff-11 (first pass),all,"GDS of both levels; lane FAIL on crossings (si
 signoff-lane-20,npe_lane,whole sign-off: PASS (26 checks),all,39.1,,10.9,,0,6977,25881,"make-signoff-11's lane, inside make signoff at 685eba5; --record"
 signoff-tile-17,npe_tile,whole sign-off: PASS (28 checks),all,7.1,,3.2,,0,120862,32656,"make-signoff-11's top after the ECO stage's hold swaps (input694, input695 to RVT), inside make signoff at 685eba5; --record; drc, lvs, routing, IR 1.58%, clock slew 33.1 ps at TT pass"
 make-signoff-11,all,"GDS of both levels; lane PASS (signoff-lane-20), top PASS (signoff-tile-17)",core_clk,7.1,,3.2,0,0,120862,32656,"second pass in the same clone at 685eba5: ECO stage, final report and GDS of the top again; own checks: clock insertion fails (core_clk 549.6 to 669.5 ps, skew 119.9), the rest pass; handoff_check PASS"
+signoff-lane-21,npe_lane,whole sign-off: PASS (26 checks),all,39.1,,10.9,,0,6977,25881,"make-signoff-11's lane, inside make-signoff-12's start at d6e481f; --record"
+make-signoff-12 (start at d6e481f),npe_tile,"route repair with the clock window step, ECO stage, GDS; own clock insertion FAIL (core_clk 571.7 to 656.8 ps, skew 85.1); top sign-off stopped before it reported",core_clk,1.1,,,0,,120862,32656,"clone of make-signoff-11 at d6e481f; starts at 8c92cea, 77cb814 and e2d7342 stopped by hand or in the route repair (DPL-0033, EST-0104)"
+signoff-lane-22,npe_lane,whole sign-off: PASS (26 checks),all,39.1,,10.9,,0,6977,25881,"make-signoff-11's lane, inside make-signoff-12 at 7999de5; --record"
+signoff-tile-18,npe_tile,whole sign-off: PASS (28 checks),all,1.1,,4.2,,0,120862,32656,"make-signoff-12's top, inside make signoff at 7999de5; --record; drc, lvs, routing, IR 1.58%, clock slew 33.5 ps at TT pass"
+make-signoff-12,all,"GDS of both levels; lane PASS (signoff-lane-22), top PASS (signoff-tile-18)",core_clk,1.1,,4.2,0,0,120862,32656,"clone of make-signoff-11 at 7999de5: ECO stage with the clock swaps, final report and GDS of the top again; own checks all pass, clock insertion core_clk 571.7 to 643.1 ps, skew 71.4, 75.2 across all; handoff_check PASS"

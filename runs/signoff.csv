@@ -34,16 +34,16 @@ npe_tile,bench_rx_credit_latency_min_cycles,8
 npe_tile,bench_rx_latency_cycles,13
 npe_tile,bench_sorted_events_per_cycle,4
 npe_tile,bench_stopped_lane_fifo_events,256
-npe_tile,cell_area_um2,5227.41
+npe_tile,cell_area_um2,5236.07
 npe_tile,core_area_um2,118783
 npe_tile,die_area_um2,120862
 npe_tile,excepted_endpoints,4944
 npe_tile,exceptions,7
-npe_tile,hold_slack_ns,0.003188
+npe_tile,hold_slack_ns,0.00424
 npe_tile,max_delays_ns,11
 npe_tile,period_ns,1
-npe_tile,power_mw,152.911
-npe_tile,setup_slack_ns,0.00712
+npe_tile,power_mw,152.952
+npe_tile,setup_slack_ns,0.00109
 npe_tile,synth_cells,32656
 npe_tile,timed_endpoints,24750
-npe_tile,wire_length_um,550428
+npe_tile,wire_length_um,550526

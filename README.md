@@ -13,77 +13,76 @@ The top (`npe_tile`) holds all 13 SRAM macros.
 
 ![Routed tile](doc/layout_tile.png)
 
-The picture is the routed tile of make-signoff-11, drawn from its database by
+The picture is the routed tile of make-signoff-12, drawn from its database by
 `scripts/layout_picture.py` (the recipe of `make picture`): the eight lanes in
 green along the south edge, their FIFO macros north of them and the table and
 bank macros at the west end in dark blue, the top's flops in red and its
 other cells in grey. Wires are not drawn.
 
-**Version 1.1.** Status of this checkout, with the figures of
-make-signoff-11 (`runs/make-signoff-11.rst`): one `make signoff` from a clean
-clone of commit f2f6959 at 03:18 UTC on 2026-12-25, taken on in the same
-clone at commit 685eba5 from 06:08 to 07:11 UTC. The second call made the
-top's ECO stage, final report and GDS again, with the ECO stage's new hold
-swaps, and ran the whole sign-off of both levels. Later commits change the
-README, documents and records, and nothing that the layout reads.
+**Version 1.2, signed off as a whole.** Status of this checkout, with the
+figures of make-signoff-12 (`runs/make-signoff-12.rst`): `make signoff` at
+commit 7999de5 from 11:09 to 12:26 UTC on 2026-12-25, in the clone of an
+earlier run whose lane and top results up to the route stage's swaps have
+the same flow inputs and were kept. It made the top's route repair, ECO
+stage, final report and GDS, and ran the whole sign-off of both levels, the
+own checks and the hand-off views. Later commits change the README,
+documents, records and the design review's table script, and nothing that
+the layout reads.
 
-- **Lane: SIGNOFF PASS** (signoff-lane-20, 26 checks passed), setup +39.1
+- **Lane: SIGNOFF PASS** (signoff-lane-22, 26 checks passed), setup +39.1
   ps at SS and hold +10.9 ps at FF in both modes.
-- **Top: SIGNOFF PASS** (signoff-tile-17, 28 checks passed), setup +7.1 ps
-  at SS and hold +3.2 ps at FF in both modes, with no slew, capacitance or
+- **Top: SIGNOFF PASS** (signoff-tile-18, 28 checks passed), setup +1.1 ps
+  at SS and hold +4.2 ps at FF in both modes, with no slew, capacitance or
   routing miss. drc, lvs and IR (1.58%) pass.
-- **Not signed off as a whole.** The own clock insertion check fails
-  (`core_clk` 549.6 to 669.5 ps from the tile pin, skew 119.9 ps; listed in
-  `signoff/pending` after three recorded attempts). The other own checks
-  pass, flat timing among them (`pe_clk` +41.9 ps, `core_clk` +7.1 ps at
-  SS).
-- The layout is of the RTL after the reset repairs of e344ece and f2f6959.
-  The integration notes, the link timing sheet and the hand-off views give
-  make-signoff-11's figures. Earlier layouts (make-signoff-10 and before)
-  are of the RTL before those repairs.
+- **Own checks: all pass**, among them the clock insertion window
+  (`core_clk` 571.7 to 643.1 ps from the tile pin at SS, skew 71.4 ps; 75.2
+  ps across all clocks) and flat timing (`pe_clk` +41.9 ps, `core_clk` +1.1
+  ps at SS).
+- The integration notes, the link timing sheet and the hand-off views give
+  make-signoff-12's figures.
 
-Open: the clock insertion window, and the items listed at the end of this
-file and in `signoff/pending`.
+Open: the items listed at the end of this file, first among them the top's
+small setup and hold margins.
 
 ## Targets and results
 
-The figures below come from make-signoff-11 (commits f2f6959 and 685eba5)
-and its sign-off runs signoff-lane-20 and signoff-tile-17, unless the last
-column names another run. Run records are in `runs/`, with the table
+The figures below come from make-signoff-12 (commit 7999de5) and its
+sign-off runs signoff-lane-22 and signoff-tile-18, unless the last column
+names another run. Run records are in `runs/`, with the table
 `runs/runs.csv` and signoff's recorded figures in `runs/signoff.csv`.
 Timing is at the slow and fast corners with extracted parasitics unless a
 row says otherwise. SRAM timing rests on the platform's typical-only views,
 derated by 10%, and is an estimate.
 
-| Target | Specification | Result (make-signoff-11) | Run |
+| Target | Specification | Result (make-signoff-12) | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS (26 checks passed) | signoff-lane-20 |
-| Lane at 1.0 GHz, SS, TT and FF, both modes | setup and hold slack not negative | `func` setup +39.1 (SS), +166.1 (TT), +223.8 ps (FF); `shift` +2,898.0 ps at SS; hold +41.7 (SS), +23.3 (TT), +10.9 ps (FF) | signoff-lane-20 |
-| Lane routing, DRC, LVS, IR | clean, 1% drop | routing (0 violations), drc, lvs, grid and ir pass; IR 0.27% | signoff-lane-20 |
-| Lane outline | rectangle, aspect at most 1.5, 54% start, M1 to M5, at most 7,050 um2 | die 70.794 x 98.550 um (6,977 um2), 56.7% of the core's area in cells | signoff-lane-20 |
-| Lane cells (plan 25,000) | at most 50,000 | 25,881 synthesized, 25,176 placed besides taps | signoff-lane-20 |
-| Lane mean clock arrival behind its pins, SS | the top pads to 600 ps | `pe_clk` 281.3 ps, `ref_clk` 164.2 ps | signoff-lane-20 |
-| Top sign-off | SIGNOFF PASS | PASS (28 checks passed) | signoff-tile-17 |
-| Top at 1.0 GHz, SS, TT and FF, both modes | setup and hold slack not negative | `func` setup +7.1 (SS), +96.5 (TT), +107.3 ps (FF); `shift` +3,407.0 ps at SS; hold +21.5 (SS), +14.2 (TT), +3.2 ps (FF) | signoff-tile-17 |
-| Top slew, capacitance and fanout | within the cells' limits | no miss; worst slew 293.1 ps at SS against 320, worst load 17.4 fF at FF against 23.04 | signoff-tile-17 |
-| Top clock slew | at most 60 ps at TT | 33.1 ps | signoff-tile-17 |
-| Top routing | no overflow, clean detailed route | 0 violations, 0 opens | signoff-tile-17 |
-| Insertion from the tile pin, `core_clk` and `pe_clk`, with skew | 550 to 650 ps at SS, skew at most 100 ps | **MISSED** (three recorded attempts: tile-19, tile-22, tile-23): `core_clk` 549.6 to 669.5 ps (mean 598.4, skew 119.9); `pe_clk0` to `pe_clk7` 546.9 to 633.9 ps (skew 63.6 to 84.8); across all 122.6 ps | make-signoff-11 (`make clock-insertion`) |
-| Link windows and spread | every lane inside, spread at most 40 ps | every wire inside at SS and FF; spread receive 20.8 and 12.4 ps, transmit 16.5 and 12.3 ps (SS, FF) | make-signoff-11 (`make link-report`) |
-| Tile outline and channels | at most 123,000 um2, channels at most 12 um, M1 to M7 | die 816.858 x 147.960 um (120,862 um2), 37,542 placed cells at the top | signoff-tile-17 |
-| SLVT share | at most 25% | lane 4.22%, top 4.35% | make-signoff-11 (`make slvt-share`) |
-| Scan chains | within one domain, as planned | lane 2 chains (`pe_clk` 4,197 flops, `ref_clk` 420); top 4 `core_clk` chains, 1 `rx_clk` (613), 1 `ref_clk` (499) | make-signoff-11 (`make scan-shift-tile`) |
-| Scan shift simulation | every chain shifts | all 22 chains of the routed tile with the routed lanes linked in, and both lane chains, 0 mismatches | make-signoff-11 (own checks) |
-| Four-state simulation | no control output unknown after reset | tile and lane pass, 21 outputs | make-signoff-11 (own checks) |
-| Events into lane FIFOs per `core_clk` cycle | at least 3.8 | 4.000 spread over all lanes; 4.000 with lane-sorted rows | signoff-tile-17, CI |
-| Lane events per `pe_clk` cycle, one neuron back to back | at least 0.98 | 1.000 | signoff-tile-17, CI |
-| Receive pins to first FIFO word, uncontended | at most 16 cycles | 13 | signoff-tile-17, CI |
-| Coverage, lines and branches | at least 90% | tile 99.82% and 99.81%; lane 99.55% and 99.58% | signoff-tile-17; signoff-lane-20 |
-| Mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 95.0% (29 of 30 and 19 of 20); lane 90%, 100% | signoff-tile-17; signoff-lane-20 |
-| Cells at the top (plan 18,000) | at most 36,000 synthesized | 32,656 synthesized; 210,990 logic cells over both levels | signoff-tile-17 |
-| Flat timing, both netlists and SPEF | setup and hold not negative | PASS: `func` setup at SS +41.9 ps in every `pe_clk` group, `core_clk` +7.1 ps; hold at least +4.5 ps | make-signoff-11 (`make flat-timing`) |
-| Top IR drop | at most 2% (the top's share) | VDD 1.50%, VSS 1.58% | signoff-tile-17 |
-| Top DRC and LVS | clean | drc and lvs pass | signoff-tile-17 |
+| Lane sign-off | SIGNOFF PASS | PASS (26 checks passed) | signoff-lane-22 |
+| Lane at 1.0 GHz, SS, TT and FF, both modes | setup and hold slack not negative | `func` setup +39.1 (SS), +166.1 (TT), +223.8 ps (FF); `shift` +2,898.0 ps at SS; hold +41.7 (SS), +23.3 (TT), +10.9 ps (FF) | signoff-lane-22 |
+| Lane routing, DRC, LVS, IR | clean, 1% drop | routing (0 violations), drc, lvs, grid and ir pass; IR 0.27% | signoff-lane-22 |
+| Lane outline | rectangle, aspect at most 1.5, 54% start, M1 to M5, at most 7,050 um2 | die 70.794 x 98.550 um (6,977 um2), 56.7% of the core's area in cells | signoff-lane-22 |
+| Lane cells (plan 25,000) | at most 50,000 | 25,881 synthesized, 25,176 placed besides taps | signoff-lane-22 |
+| Lane mean clock arrival behind its pins, SS | the top pads to 600 ps | `pe_clk` 281.3 ps, `ref_clk` 164.2 ps | signoff-lane-22 |
+| Top sign-off | SIGNOFF PASS | PASS (28 checks passed) | signoff-tile-18 |
+| Top at 1.0 GHz, SS, TT and FF, both modes | setup and hold slack not negative | `func` setup +1.1 (SS), +96.7 (TT), +107.3 ps (FF); `shift` +3,408.5 ps at SS; hold +22.4 (SS), +14.1 (TT), +4.2 ps (FF) | signoff-tile-18 |
+| Top slew, capacitance and fanout | within the cells' limits | no miss; worst slew 297.3 ps at SS against 320, worst load 17.2 fF at FF against 23.04 | signoff-tile-18 |
+| Top clock slew | at most 60 ps at TT | 33.5 ps | signoff-tile-18 |
+| Top routing | no overflow, clean detailed route | 0 violations, 0 opens | signoff-tile-18 |
+| Insertion from the tile pin, `core_clk` and `pe_clk`, with skew | 550 to 650 ps at SS, skew at most 100 ps | PASS: `core_clk` 571.7 to 643.1 ps (mean 599.2, skew 71.4); `pe_clk0` to `pe_clk7` 567.9 to 633.9 ps (skew 45.6 to 65.9); across all 75.2 ps | make-signoff-12 (`make clock-insertion`) |
+| Link windows and spread | every lane inside, spread at most 40 ps | every wire inside at SS and FF; spread receive 20.7 and 12.4 ps, transmit 16.5 and 12.3 ps (SS, FF) | make-signoff-12 (`make link-report`) |
+| Tile outline and channels | at most 123,000 um2, channels at most 12 um, M1 to M7 | die 816.858 x 147.960 um (120,862 um2), 37,570 placed cells at the top | signoff-tile-18 |
+| SLVT share | at most 25% | lane 4.22%, top 4.29% | make-signoff-12 (`make slvt-share`) |
+| Scan chains | within one domain, as planned | lane 2 chains (`pe_clk` 4,197 flops, `ref_clk` 420); top 4 `core_clk` chains, 1 `rx_clk` (613), 1 `ref_clk` (499) | make-signoff-12 (`make scan-shift-tile`) |
+| Scan shift simulation | every chain shifts | all 22 chains of the routed tile with the routed lanes linked in, and both lane chains, 0 mismatches | make-signoff-12 (own checks) |
+| Four-state simulation | no control output unknown after reset | tile and lane pass, 21 outputs | make-signoff-12 (own checks) |
+| Events into lane FIFOs per `core_clk` cycle | at least 3.8 | 4.000 spread over all lanes; 4.000 with lane-sorted rows | signoff-tile-18, CI |
+| Lane events per `pe_clk` cycle, one neuron back to back | at least 0.98 | 1.000 | signoff-tile-18, CI |
+| Receive pins to first FIFO word, uncontended | at most 16 cycles | 13 | signoff-tile-18, CI |
+| Coverage, lines and branches | at least 90% | tile 99.82% and 99.81%; lane 99.55% and 99.58% | signoff-tile-18; signoff-lane-22 |
+| Mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 95.0% (29 of 30 and 19 of 20); lane 90%, 100% | signoff-tile-18; signoff-lane-22 |
+| Cells at the top (plan 18,000) | at most 36,000 synthesized | 32,656 synthesized; 210,990 logic cells over both levels | signoff-tile-18 |
+| Flat timing, both netlists and SPEF | setup and hold not negative | PASS: `func` setup at SS +41.9 ps in every `pe_clk` group, `core_clk` +1.1 ps; hold at least +4.5 ps | make-signoff-12 (`make flat-timing`) |
+| Top IR drop | at most 2% (the top's share) | VDD 1.50%, VSS 1.58% | signoff-tile-18 |
+| Top DRC and LVS | clean | drc and lvs pass | signoff-tile-18 |
 
 ## RTL freeze
 
@@ -118,7 +117,7 @@ names its reason in its commit, as listed below.
 | `flow/` | OpenROAD-flow-scripts settings and hooks for each level, own check targets |
 | `scripts/` | floorplan, flow, timing, scan and four-state checks, layout picture |
 | `tests/` | CI script, test inputs (`tests/cases/`), scan and four-state benches |
-| `signoff/` | sign-off configurations, the specification's locked limits and the open items (`pending`) |
+| `signoff/` | sign-off configurations, the specification's locked limits and the IR feed points |
 | `doc/` | specification (reStructuredText): plan, interface, integration notes, design review |
 | `runs/` | run table, run records and signoff's recorded figures |
 
@@ -132,61 +131,25 @@ It runs signoff's lock, design, bench, coverage and mutant checks on both
 levels side by side, the proof of the staging unit's event read with its bad
 case, the lane's flow through global placement with its flow, floorplan and
 chain checks, and signoff's early runs on the placed lane and the
-synthesized tile. It ends with a line `ci: N passed, N failed`. A clean clone
-of commit dd74a66 ran it with `env -i` and an empty HOME on an otherwise idle
-machine in 18.8 minutes: `ci: 12 passed, 0 failed`. A clean clone of
-commit 4fd6dca (the bench's new credit and reset cases, the flow's input
-ledger) ran it the same way, niced, beside make-signoff-01's 12 threads, in
-21.3 minutes: `ci: 12 passed, 0 failed`. A clean clone of commit 0450a64
-(the lone-word phase of `+test=fifo_full`) ran it the same way beside
-make-signoff-02's route repair in 16.0 minutes: `ci: 12 passed, 0 failed`.
-The run of commit 788eddb before it failed in signoff's design check
-(13 bench runs, at most 12 allowed), which is why the lone-word case is a
-phase of `+test=fifo_full`. A clean clone of commit a24929b (the
-flow's new stamps) ran it the same way, at nice 19 beside make-signoff-03's
-route repair, in 20.6 minutes: `ci: 12 passed, 0 failed`. A clean clone of
-commit 6234e82 (make-signoff-03's records) ran it the same way, at nice 5
-beside the top's release run and the end of make signoff, in 26.5 minutes:
-`ci: 12 passed, 0 failed`. A clean clone of commit 88a4d3a (the bench's
-FIFO write-time check, the flow's fixes of make-signoff-04) ran it the
-same way, at nice 5 beside make-signoff-05's top flow, in 22.5 minutes:
-`ci: 12 passed, 0 failed`. A clean clone of commit 915cb06 ran it the same
-way, at nice 15 beside make-signoff-08's lane flow on a 15-core machine, in
-12.3 minutes: `ci: 12 passed, 0 failed`. A clean clone of commit e46826a
-(make-signoff-10's records) ran it the same way on an idle machine in 13.3
-minutes: `ci: 12 passed, 0 failed`. A clean clone of commit fd1718e (the
-reset repairs and their bench cases) ran it the same way beside
-make-signoff-11's top flow in 14.8 minutes, and one of commit fa43cb8
-(make-signoff-11's records) on an idle machine in 12.6 minutes, both `ci:
-12 passed, 0 failed`. The commits after fa43cb8 change only documents and
-records.
+synthesized tile. It ends with a line `ci: N passed, N failed`. A clean
+clone of commit 7999de5 ran it with `env -i` and an empty HOME, at nice 10
+beside make-signoff-12's lane sign-off, in 18.6 minutes: `ci: 12 passed, 0
+failed`. CI_FINAL_SENTENCE
 
 `make signoff` builds both levels from the checkout to GDS (lane first, then
 its views, then the top, with the lane's whole sign-off run beside the top's
 flow), runs signoff whole on the top with the own checks beside it, writes
 the hand-off views and sums up the verdicts; `build/signoff/stages.log` takes
-the time of each step. In make-signoff-02 (12 flow threads, 11 sign-off
-jobs, 3 for the lane's whole run) the lane took 42 minutes to GDS and views,
-and its whole run 73 minutes beside the top's flow. The top took 5 minutes to
-its floorplan, 18 to legal placement, 19 for the tree step, 33 for global
-routing, 81 for the route stage, about 10 for the swaps, about 70 for the
-route repair and 12 for fill, report and GDS, so the top's GDS came 5 hours
-after the start. The top's whole sign-off run then takes about an hour
-(signoff-tile-07: 60 minutes on 11 threads). On the 15-core machine of
-make-signoff-08 the same settings took 27 minutes for the lane to its
-views, 44 for the lane's whole run, 2 hours 28 minutes from the start to
-the top's GDS (route repair with its detailed route about 45 minutes), 27
-minutes for the top's whole run and about 10 more for the hand-off views:
-3 hours 8 minutes in all. make-signoff-09 (11 flow threads, 10 sign-off
-jobs, beside CI and scratch runs) took 30 minutes to the lane's views, 2
-hours 50 minutes to the top's GDS, 34 minutes for the top's whole run and
-3 hours 30 minutes in all. make-signoff-10 (the same settings, alone on the
-machine) took 28 minutes to the lane's views, 59 for the lane's whole run,
-2 hours 50 minutes to the top's GDS and 35 minutes for the top's whole run.
-make-signoff-11's first pass took 27 minutes to the lane's views and 2 hours
-31 minutes to the top's GDS. Its second pass, from the ECO stage, took 9
-minutes to the top's GDS, 29 minutes for the lane's whole run on 5 jobs and
-29 for the top's.
+the time of each step. From a clean clone on this 15-core machine (11 flow
+threads, 10 sign-off jobs, 3 for the lane's whole run; make-signoff-11's
+first pass) the lane took 27 minutes to its views and the top's GDS came 2
+hours 31 minutes after the start; the lane's whole run takes about an hour
+on 3 jobs and 29 minutes on 5, the top's about 30 minutes on 10. Started
+again after a change to a step after the route stage, the run goes on from
+that step: make-signoff-12's last start, from the ECO stage, took 13
+minutes to the top's GDS, 36 for the lane's whole run on 6 jobs, 37 for
+the top's whole run with the own checks beside it, and 1 hour 17 minutes in
+all.
 
 The flow's results are judged by their inputs' content, not their dates,
 so a run stopped part way goes on from its last finished stage when it is
@@ -238,28 +201,29 @@ The project needs these tools, all installed on the build machine:
 
 ## Open items
 
-- The clock insertion window and skew (`make clock-insertion`), missed
-  after three recorded attempts (tile-19, tile-22, tile-23): in
-  make-signoff-11 `core_clk` reaches its sinks 549.6 to 669.5 ps from the
-  tile pin at SS, mean 598.4, skew 119.9 ps (at most 100), the earliest at
-  `u_resets.g_lane[6].u_lane_rst.rst_n` and the latest at
-  `u_evf2.u_ram/wclk`; `pe_clk7` reaches `u_evf7.u_ram/rclk` at 546.9 ps;
-  122.6 ps across all clocks. signoff's own clock checks pass.
-- The top's margins are small: setup +7.1 ps at SS and hold +3.2 ps at FF
-  in make-signoff-11, against +0.3 ps and +3.0 ps in make-signoff-10. A
-  change to the RTL or to the lane moves the top's result by several ps,
-  and it can fall on either side of zero. The hold miss of the first pass
-  (-2.4 ps at `u_reg.line_word_q[52]`, behind a `ref_clk` leaf 85 ps later
-  than the mean that the port budget counts from) was mended by the ECO
-  stage's threshold-voltage swaps, not by the tree.
+- The top's margins are small: setup +1.1 ps at SS
+  (`u_streamer.issue_bank[1]` to `u_ring.event_word[365]`) and hold +4.2 ps
+  at FF (`reg_wdata[20]` to `u_reg.line_word_q[52]`) in signoff-tile-18. A
+  change to the RTL, the lane or the flow moves the top's result by several
+  ps, and it can fall on either side of zero.
+- The clock insertion window is met with 17.9 ps to spare at its lower end
+  (`u_evf3.u_ram/rclk` at 567.9 ps, which rests on the macro's typical-only
+  view) and 6.9 ps at its upper end (`g_lane[6].u_write.wevt_gray[0]` at
+  643.1 ps). The route repair's clock window step mends only macro clock
+  pins with a chain of their own and registers that it can delay: a
+  register later than 645 ps is listed (FLW 934) and left to the ECO stage,
+  whose swaps reach only capture clock delay stages. The step times its
+  changes on the route stage's extracted wires and the new nets' global
+  routes, and the sinks that it moved came out 0.2 to 3.8 ps from its
+  figures after the repair's detailed route (make-signoff-12).
 - The lane's gate of its `pe_clk` handshake requests (commit f2f6959) has
   no bench case that fails without it. The fault needs `rst_pe_n` to reach
   the lane's two handshake synchronizers far enough apart in time, which
   the zero-delay bench does not model (tile-bench-03).
 - The route repair routes the whole tile again from its guides, so a long
   net can come out of it over the slew limit after the repair's listing
-  (make-signoff-08: `wire14557/A` at 332.7 ps). make-signoff-09 to
-  make-signoff-11 have no slew miss. The slew pass of commit 9776f5e (`ROUTE_SLEW_PASS = 1`) buffers
+  (make-signoff-08: `wire14557/A` at 332.7 ps). make-signoff-12 has no
+  slew miss. The slew pass of commit 9776f5e (`ROUTE_SLEW_PASS = 1`) buffers
   such nets and routes them in the repair's own session, the way
   slew-pass-01 showed to work on the lane; no top has been routed with it.
 - Design review finding 22 gives 21 to 23 cycles at PL3 for the lone
@@ -297,15 +261,15 @@ The project needs these tools, all installed on the build machine:
   snapshot would load, so only `LANE_EVENTS` and the spikes catch that
   fault; the router model drops a credit that is high at the assertion of
   `rst_rx_n`, which integration notes 4.2 now describe.
-- Design review: finding 28 (the spine's window, the clock insertion miss
-  above) stays open, and 22 (the 16-cycle bound holds only with the lane
-  FIFO empty) is accepted. Findings 20 and 29 are closed on signoff-tile-09,
-  20 without margin. Of the weaknesses, W1 is measured and accepted, W3 is
-  listed in the link timing sheet, and W2, W4, W5, W6 and W7 are closed by
-  a test, a run or a fix, each named in the review's table.
-- The link timing sheet's header names commit 685eba5 "with uncommitted
-  changes": the clone that ran its generator held signoff's recorded
-  figures (`runs/signoff.csv`) and the new layout picture, which the sheet
-  does not read. Its inputs table gives the build folder's paths on the
-  machine that ran it. The integration notes keep signoff-tile-09's split
-  of the macro power, marked as not measured again.
+- Design review: finding 22 (the 16-cycle bound holds only with the lane
+  FIFO empty) is accepted. Findings 20, 28 and 29 are closed, 20 without
+  margin. Of the weaknesses, W1 is measured and accepted, W3 is listed in
+  the link timing sheet, and W2, W4, W5, W6 and W7 are closed by a test, a
+  run or a fix, each named in the review's table.
+- The integration notes keep signoff-tile-09's split of the macro power,
+  marked as not measured again.
+- The comments of the route repair's clock window step and of the ECO
+  stage's clock swaps give the figures of the runs that led to their rules
+  (make-signoff-11, make-signoff-12), as the other flow scripts do. They
+  were left as they ran, since a change to a step script makes that step
+  and the ones after it again.
