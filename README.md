@@ -134,7 +134,9 @@ chain checks, and signoff's early runs on the placed lane and the
 synthesized tile. It ends with a line `ci: N passed, N failed`. A clean
 clone of commit 7999de5 ran it with `env -i` and an empty HOME, at nice 10
 beside make-signoff-12's lane sign-off, in 18.6 minutes: `ci: 12 passed, 0
-failed`. CI_FINAL_SENTENCE
+failed`. A clean clone of commit b1015c4 (make-signoff-12's records) ran
+it the same way on an otherwise idle machine in 13.8 minutes: `ci: 12
+passed, 0 failed`. The commits after b1015c4 change only the README.
 
 `make signoff` builds both levels from the checkout to GDS (lane first, then
 its views, then the top, with the lane's whole sign-off run beside the top's
