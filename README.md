@@ -20,12 +20,14 @@ bank macros at the west end in dark blue, the top's flops in red and its
 other cells in grey. Wires are not drawn.
 
 **Version 1.2, signed off as a whole.** Status of this checkout, with the
-figures of make-signoff-12 (`runs/make-signoff-12.rst`): `make signoff` at
-commit 7999de5 from 11:09 to 12:26 UTC on 2026-12-25, in the clone of an
-earlier run whose lane and top results up to the route stage's swaps have
-the same flow inputs and were kept. It made the top's route repair, ECO
-stage, final report and GDS, and ran the whole sign-off of both levels, the
-own checks and the hand-off views. Later commits change the README,
+figures of make-signoff-12 (`runs/make-signoff-12.rst`): `make signoff` in
+the clone of an earlier run, whose lane and top results up to the route
+stage's swaps have the same flow inputs and were kept. Its start at commit
+d6e481f made the top's route repair with the clock window step. Its last
+start, at commit 7999de5 from 11:09 to 12:26 UTC on 2026-12-25, kept that
+repair, made the ECO stage, final report and GDS again, and ran the whole
+sign-off of both levels, the own checks and the hand-off views. Later
+commits change the README,
 documents, records and the design review's table script, and nothing that
 the layout reads.
 
