@@ -2237,6 +2237,68 @@ module npe_tile_tb;
 
     reset_ref_in_clock_stop();
     reset_ref_in_transmit();
+    reset_ref_at_tick();
+  endtask
+
+  // rst_ref_n in the ref_clk cycle that carries a TICK_NOW tick to the
+  // lanes: the register block takes the write at the first ref_clk edge
+  // after reg_req rises, and the tick generator issues its tick at the next
+  // edge, for one cycle. The lanes' power controllers and snapshot ends are
+  // in reset at the edge that ends that cycle, so no lane takes the tick,
+  // and none may take it after the release either: no tick is issued until
+  // the tick crossing has left reset (interface, section 2.2). So
+  // PMC_TICK_BUSY reads 0 although every controller runs its reset
+  // sequence, and the snapshots read 0 until the next tick (section 6.2).
+  // The acknowledged write still makes its marker.
+  task automatic reset_ref_at_tick();
+    logic [31:0] value;
+    longint      markers_before [LANES];
+    note("reset_ref: rst_ref_n in the ref_clk cycle in which a TICK_NOW tick reaches the lanes");
+    wait_pmc_idle();
+    foreach (markers_before[i]) begin
+      markers_before[i] = model.lanes[i].markers;
+    end
+    fork
+      tick_now();
+      begin
+        wait (reg_req === 1'b1 && reg_addr == TICK_NOW);
+        @(posedge ref_clk);
+        @(posedge ref_clk);
+        #(0.8 * ref_period_ns);
+        rst_ref_n = 1'b0;
+      end
+    join
+
+    // The write ends a fifth of a ref_clk period after the assertion, and
+    // the model takes it first, as the tile did. The key base's reset
+    // reaches the model that much late, long before the update that the
+    // tick's marker starts, over every neuron, can send a spike.
+    model.reset_ref();
+    ref_cycles(12);
+    #(0.61 * ref_period_ns);
+    rst_ref_n        = 1'b1;
+    ref_release_time = $realtime;
+
+    // no controller has taken a tick since the release
+    for (int i = 0; i < LANES; i++) begin
+      lane_read(i, PMC_TICK_BUSY, value);
+      expect_range($sformatf("lane %0d PMC_TICK_BUSY after rst_ref_n at a tick", i), value, 0, 0);
+    end
+    expect_one_marker(markers_before, "the TICK_NOW write ahead of rst_ref_n");
+    wait_clocks_running(300);
+    wait_pmc_idle();
+    ref_cycles(10);
+    for (int i = 0; i < LANES; i++) begin
+      lane_read(i, PMC_TICK_BUSY, value);
+      expect_range($sformatf("lane %0d PMC_TICK_BUSY after the reset sequence", i), value, 0, 0);
+      lane_read(i, LANE_UPDATES, value);
+      expect_range($sformatf("lane %0d LANE_UPDATES after rst_ref_n at a tick", i), value, 0, 0);
+      check_level(i, 3, 0, 1'b1);
+    end
+
+    program_key_base(32'h1357_9800);
+    program_lanes(1500, 3000);
+    settle_and_check("after rst_ref_n at a tick");
   endtask
 
   // rst_ref_n while every lane's spikes leave the tile. Spikes granted up to
