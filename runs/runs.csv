@@ -98,3 +98,4 @@ make-signoff-12 (start at d6e481f),npe_tile,"route repair with the clock window 
 signoff-lane-22,npe_lane,whole sign-off: PASS (26 checks),all,39.1,,10.9,,0,6977,25881,"make-signoff-11's lane, inside make-signoff-12 at 7999de5; --record"
 signoff-tile-18,npe_tile,whole sign-off: PASS (28 checks),all,1.1,,4.2,,0,120862,32656,"make-signoff-12's top, inside make signoff at 7999de5; --record; drc, lvs, routing, IR 1.58%, clock slew 33.5 ps at TT pass"
 make-signoff-12,all,"GDS of both levels; lane PASS (signoff-lane-22), top PASS (signoff-tile-18)",core_clk,1.1,,4.2,0,0,120862,32656,"clone of make-signoff-11 at 7999de5: ECO stage with the clock swaps, final report and GDS of the top again; own checks all pass, clock insertion core_clk 571.7 to 643.1 ps, skew 71.4, 75.2 across all; handoff_check PASS"
+tile-bench-04,npe_tile,"bench, coverage and mutants: PASS at both levels (make ci, 12 passed); the new reset_ref case fails on the tick register without its reset",,,,,,,,,"commit 3366c6b (rst_ref_n in the cycle of a TICK_NOW tick); bad case run by signoff --only bench on a clone with line 58 of npe_tick_gen.sv emptied: reset_ref fails with 24 errors, 11 runs pass"

@@ -27,9 +27,12 @@ d6e481f made the top's route repair with the clock window step. Its last
 start, at commit 7999de5 from 11:09 to 12:26 UTC on 2026-12-25, kept that
 repair, made the ECO stage, final report and GDS again, and ran the whole
 sign-off of both levels, the own checks and the hand-off views. Later
-commits change the README,
-documents, records and the design review's table script, and nothing that
-the layout reads.
+commits change the README, documents, records, the design review's table
+script and the bench, and nothing that the layout reads. The bench's new
+case (commit 3366c6b, `rst_ref_n` in the cycle of a tick, in
+`+test=reset_ref`) has been run by `make ci`, with signoff's bench,
+coverage and mutant checks of both levels (tile-bench-04), and by no whole
+sign-off run.
 
 - **Lane: SIGNOFF PASS** (signoff-lane-22, 26 checks passed), setup +39.1
   ps at SS and hold +10.9 ps at FF in both modes.
@@ -80,7 +83,7 @@ derated by 10%, and is an estimate.
 | Lane events per `pe_clk` cycle, one neuron back to back | at least 0.98 | 1.000 | signoff-tile-18, CI |
 | Receive pins to first FIFO word, uncontended | at most 16 cycles | 13 | signoff-tile-18, CI |
 | Coverage, lines and branches | at least 90% | tile 99.82% and 99.81%; lane 99.55% and 99.58% | signoff-tile-18; signoff-lane-22 |
-| Mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 95.0% (29 of 30 and 19 of 20); lane 90%, 100% | signoff-tile-18; signoff-lane-22 |
+| Mutants caught | 85% of 30, 70% of 20 | tile 96.7%, 95.0% (29 of 30 and 19 of 20); lane 90%, 100% | signoff-tile-18; signoff-lane-22; the same with the bench of 3366c6b (tile-bench-04) |
 | Cells at the top (plan 18,000) | at most 36,000 synthesized | 32,656 synthesized; 210,990 logic cells over both levels | signoff-tile-18 |
 | Flat timing, both netlists and SPEF | setup and hold not negative | PASS: `func` setup at SS +41.9 ps in every `pe_clk` group, `core_clk` +1.1 ps; hold at least +4.5 ps | make-signoff-12 (`make flat-timing`) |
 | Top IR drop | at most 2% (the top's share) | VDD 1.50%, VSS 1.58% | signoff-tile-18 |
@@ -138,7 +141,10 @@ clone of commit 7999de5 ran it with `env -i` and an empty HOME, at nice 10
 beside make-signoff-12's lane sign-off, in 18.6 minutes: `ci: 12 passed, 0
 failed`. A clean clone of commit b1015c4 (make-signoff-12's records) ran
 it the same way on an otherwise idle machine in 13.8 minutes: `ci: 12
-passed, 0 failed`. The commits after b1015c4 change only the README.
+passed, 0 failed`. A clean clone of commit 3366c6b (the bench's new
+`rst_ref_n` case) ran it the same way in 17.2 minutes, beside a 3-job
+bench run for its first 4 minutes: `ci: 12 passed, 0 failed`
+(tile-bench-04).
 
 `make signoff` builds both levels from the checkout to GDS (lane first, then
 its views, then the top, with the lane's whole sign-off run beside the top's
@@ -252,7 +258,11 @@ The project needs these tools, all installed on the build machine:
   clear, lane 5's `pe_clk` reset synchronizer enters reset one `pe_clk` edge
   late, inside the 8 reset cycles. The third, the inverted write clock of
   `u_evf0` (W5), is caught since the bench holds each FIFO write to the
-  latest rising `core_clk` edge (tile-bench-02). Lane mutant 24 (the
+  latest rising `core_clk` edge (tile-bench-02). The tick generator's tick
+  register without its reset, a fault outside signoff's draw, is caught by
+  `+test=reset_ref`, which asserts `rst_ref_n` in the cycle of a
+  `TICK_NOW` tick and fails when a lane takes the held tick after the
+  release (tile-bench-04). Lane mutant 24 (the
   parameter copy repeating) shows only as the time a written parameter takes
   to reach `pe_clk`, which the interface does not bound.
 - Weaknesses of the bench's new checks, read from their runs: in the
@@ -264,7 +274,17 @@ The project needs these tools, all installed on the build machine:
   can give it; in `+test=reset_ref` `LANE_UPDATES` is read before the stale
   snapshot would load, so only `LANE_EVENTS` and the spikes catch that
   fault; the router model drops a credit that is high at the assertion of
-  `rst_rx_n`, which integration notes 4.2 now describe.
+  `rst_rx_n`, which integration notes 4.2 now describe; the case of
+  `+test=reset_ref` with `rst_ref_n` in the cycle of a tick (tile-bench-04)
+  places the reset from the register block's timing, the tick issued at
+  the second `ref_clk` edge after `reg_req` rises: a tick one edge later
+  would fail it loudly (no marker), but one edge earlier would reach the
+  lanes before the reset and let it pass without reaching the fault.
+- The tile bench's 12 runs take more than the 40 s in all that signoff's
+  bench check asks for (a note, not a miss): 52 s inside `make ci` on
+  3366c6b and 52 s on a copy of 564fe69 before the new case, at 12 jobs on
+  an idle machine (tile-bench-04). gatesim and mutants repeat them, which
+  makes those checks slow.
 - Design review: finding 22 (the 16-cycle bound holds only with the lane
   FIFO empty) is accepted. Findings 20, 28 and 29 are closed, 20 without
   margin. Of the weaknesses, W1 is measured and accepted, W3 is listed in
