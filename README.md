@@ -144,7 +144,9 @@ it the same way on an otherwise idle machine in 13.8 minutes: `ci: 12
 passed, 0 failed`. A clean clone of commit 3366c6b (the bench's new
 `rst_ref_n` case) ran it the same way in 17.2 minutes, beside a 3-job
 bench run for its first 4 minutes: `ci: 12 passed, 0 failed`
-(tile-bench-04).
+(tile-bench-04). A clean clone of commit 64b01b9 (its records) ran it the
+same way on an otherwise idle machine in 16.8 minutes: `ci: 12 passed, 0
+failed`. The commits after 64b01b9 change only the README.
 
 `make signoff` builds both levels from the checkout to GDS (lane first, then
 its views, then the top, with the lane's whole sign-off run beside the top's
